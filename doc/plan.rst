@@ -337,6 +337,10 @@ the evaluator and a host command need one bank on the same cycle, the
 evaluator goes first. So every interval uses a record that is wholly old or
 wholly new.
 
+The table is neither cleared by reset nor defined at power-up. The host
+must write every row that the evaluator reads (rows 0 to 2 and 8 to 23 of
+the record) before it publishes the record.
+
 The record layout is listed below (rows relative to 32r).
 
 ======== =============== ===================================================

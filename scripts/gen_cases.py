@@ -48,6 +48,7 @@ COUNTERS = {FRAME_COUNT: "frame_count", INTERVAL_COUNT: "interval_count", DROP_C
             SATURATION_COUNT: "saturation_count", STROBE_ERROR_COUNT: "strobe_error_count",
             ZERO_FRAME_COUNT: "zero_frame_count", EPOCH_OFFSET: "epoch_offset"}
 BLOCK_ID = 0x44540001
+EVALUATED_ROWS = set(range(3)) | set(range(8, 24))
 
 OP_END = 0x00
 OP_WRITE = 0x01
@@ -389,7 +390,7 @@ class Case:
         for record, rows in rows_by_record.items():
             for offset, value in enumerate(rows):
                 row = 32 * record + offset
-                if value or offset < 3:
+                if value or offset in EVALUATED_ROWS:
                     self.table[row] = value
                     self.host.table_write(row, value)
         if verify:

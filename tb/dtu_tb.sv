@@ -664,8 +664,14 @@ module dtu_tb;
       output_last[slice]  = 0;
       output_count[slice] = 0;
     end
-    host_rst_dsp_n = 1'b0;
-    host_rst_reg_n = 1'b0;
+    // The resets start inactive for two clk_reg cycles, so that every
+    // internal reset net has risen and then falls with the first reset.
+    // A reset net that starts low in a simulation gives the asynchronous
+    // clears no edge, and a gated clock may give them no cycle either.
+    // Assertions stay off until the reset is asserted.
+    $assertoff;
+    host_rst_dsp_n = 1'b1;
+    host_rst_reg_n = 1'b1;
     drive_idle();
     reg_req   = 1'b0;
     reg_write = 1'b0;
@@ -673,7 +679,7 @@ module dtu_tb;
     reg_wdata = 32'd0;
     scan_en   = 1'b0;
     scan_mode = 1'b0;
-    scan_in   = 37'd0;
+    scan_in   = '0;
 
     if (!$value$plusargs("test=%s", test_name))
       test_name = "workload";
@@ -681,6 +687,12 @@ module dtu_tb;
     $readmemh({case_dir, "/host.hex"}, host_mem);
     $readmemh({case_dir, "/stim.hex"}, stim_mem);
     $readmemh({case_dir, "/expect.hex"}, expect_mem);
+
+    #100.5;
+    host_rst_dsp_n = 1'b0;
+    host_rst_reg_n = 1'b0;
+    #0.5;
+    $asserton;
 
     // Initial reset, longer than the 200 ns minimum
     // The port takes no request until the control set has crossed after

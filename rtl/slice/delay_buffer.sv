@@ -113,7 +113,7 @@ module delay_buffer (
   // --------------------------------------------------------------------
 
   read_write_exclusive: assert property (
-    @(posedge clk) !(memory_read && memory_write)
+    @(posedge clk) disable iff (!rst_n) !(memory_read && memory_write)
   );
 
 endmodule

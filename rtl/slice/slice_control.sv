@@ -425,11 +425,11 @@ module slice_control (
   // --------------------------------------------------------------------
 
   commit_before_snapshot: assert property (
-    @(posedge clk) model_commit |=> snapshot_strobe
+    @(posedge clk) disable iff (!rst_n) model_commit |=> snapshot_strobe
   );
 
   commit_outside_advance: assert property (
-    @(posedge clk) model_commit |-> !advance
+    @(posedge clk) disable iff (!rst_n) model_commit |-> !advance
   );
 
 endmodule

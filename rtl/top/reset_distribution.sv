@@ -28,14 +28,16 @@ module reset_distribution (
   // --------------------------------------------------------------------
 
   // One two-stage branch per slice so each can be placed at its slice.
-  // The port mux after the last stage keeps scan shifting from
-  // resetting a slice.
+  // Every stage is cleared straight from the port, so the assertion
+  // reaches all flops at once, and only the release goes through the
+  // synchronizer. The port mux after the last stage keeps scan shifting
+  // from resetting a slice.
   for (genvar s = 0; s < 4; s++) begin : g_slice
-    always_ff @(posedge clk_dsp or negedge synced_rst_n) begin
-      if (!synced_rst_n) begin
+    always_ff @(posedge clk_dsp or negedge rst_dsp_n) begin
+      if (!rst_dsp_n) begin
         slice_stages[s] <= 2'b00;
       end else begin
-        slice_stages[s] <= {slice_stages[s][0], 1'b1};
+        slice_stages[s] <= {slice_stages[s][0], synced_rst_n};
       end
     end
 
@@ -46,11 +48,11 @@ module reset_distribution (
   // Top branch
   // --------------------------------------------------------------------
 
-  always_ff @(posedge clk_dsp or negedge synced_rst_n) begin
-    if (!synced_rst_n) begin
+  always_ff @(posedge clk_dsp or negedge rst_dsp_n) begin
+    if (!rst_dsp_n) begin
       top_stages <= 2'b00;
     end else begin
-      top_stages <= {top_stages[0], 1'b1};
+      top_stages <= {top_stages[0], synced_rst_n};
     end
   end
 
