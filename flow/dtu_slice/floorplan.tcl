@@ -57,14 +57,19 @@ set bank_width  [expr {[[[lindex $banks 0] getMaster] getWidth] / double($dbu)}]
 set bank_height [expr {[[[lindex $banks 0] getMaster] getHeight] / double($dbu)}]
 set core_top    [expr {$margin_y + $core_height}]
 set bank_y      [expr {$core_top - $bank_height}]
-set pair_x      [expr {$margin_x + round(($core_width - 2 * $bank_width) / 2 / $site_width) * $site_width}]
 
+# The banks stand 9.6 um apart, because their wells and buried layers
+# need 3.2 um of clearance (NBL.c, NBL.d, NW.b1) and the gap is kept
+# free of rows by the halo anyway.
+set bank_gap 9.6
+set pair_x   [expr {$margin_x + round(($core_width - 2 * $bank_width - $bank_gap) / 2 / $site_width) * $site_width}]
 set x $pair_x
 foreach bank $banks {
     place_macro -macro_name [$bank getName] -location [list $x $bank_y] -orientation R0 -exact
     $bank setPlacementStatus FIRM
     puts [format "floorplan: %s at (%.2f, %.2f) R0" [$bank getName] $x $bank_y]
-    set x [expr {ceil(($x + $bank_width) / $site_width) * $site_width}]
+    set pair_end [expr {$x + $bank_width}]
+    set x [expr {ceil(($pair_end + $bank_gap) / $site_width) * $site_width}]
 }
 
 # ======================================================================
@@ -80,7 +85,7 @@ cut_rows -halo_width_x $halo_x -halo_width_y $halo_y
 # so the capture and write registers find room right at the pins.
 set band_bottom [expr {$bank_y - $halo_y - 22.68}]
 create_blockage -region [list [expr {$pair_x - $halo_x}] $band_bottom \
-    [expr {$x + $halo_x}] [expr {$bank_y - $halo_y}]] -max_density 50
+    [expr {$pair_end + $halo_x}] [expr {$bank_y - $halo_y}]] -max_density 50
 
 # ======================================================================
 # Pins

@@ -19,6 +19,40 @@ estimate_parasitics -placement
 report_level_timing "global placement" 3
 
 # ======================================================================
+# Capture registers
+# ======================================================================
+# Each DOUT capture flop goes to the row under its own pin and stays there
+# while the rest settles around it. Left to the placer, they gathered in
+# the middle of the pin field, and the outer pins drove up to 250 um of
+# wire, over the 64 fF that the SRAM's delay tables cover.
+set block      [ord::get_db_block]
+set dbu        [$block getDbUnitsPerMicron]
+set row_height [expr {round(3.78 * $dbu)}]
+set core_y     [[$block getCoreArea] yMin]
+set capture_flops {}
+foreach bank [$block getInsts] {
+    if {![[$bank getMaster] isBlock]} { continue }
+    set capture_top [expr {[[$bank getBBox] yMin] - round(7.56 * $dbu)}]
+    set capture_y   [expr {$core_y + (($capture_top - $core_y) / $row_height - 1) * $row_height}]
+    foreach iterm [$bank getITerms] {
+        if {![string match A_DOUT* [[$iterm getMTerm] getName]]} { continue }
+        set net [$iterm getNet]
+        if {$net eq "NULL"} { continue }
+        set pin_box [$iterm getBBox]
+        set pin_x   [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
+        foreach sink [$net getITerms] {
+            set flop [$sink getInst]
+            if {$flop eq $bank || ![[$flop getMaster] isSequential]} { continue }
+            $flop setLocation [expr {$pin_x - [[$flop getMaster] getWidth] / 2}] $capture_y
+            $flop setPlacementStatus FIRM
+            lappend capture_flops $flop
+        }
+    }
+}
+puts "place: [llength $capture_flops] capture flops under their pins"
+if {[llength $capture_flops] != 128} { error "place: expected 128 capture flops" }
+
+# ======================================================================
 # Scan chains
 # ======================================================================
 # Eight chains on clk_dsp, cut by height so each starts and ends next to
@@ -28,6 +62,9 @@ set sync_first {{(^|\.)meta(\[|\$|$)} {sync[^.]*\.stages\[0\]}}
 stitch_scan_chains {clk_dsp {0 1 2 3 4 5 6 7}} 512 $sync_first
 global_placement -incremental -density [level_env SLICE_PLACE_DENSITY 0.60] \
     -timing_driven -routability_driven -pad_left 1 -pad_right 1
+foreach flop $capture_flops {
+    $flop setPlacementStatus PLACED
+}
 
 # ======================================================================
 # Repair
