@@ -1,0 +1,90 @@
+# ----------------------------------------------------------------------
+# eco.tcl
+# Slice hold repair on extracted parasitics
+# ----------------------------------------------------------------------
+source $::env(FLOW_COMMON)/level.tcl
+source $::env(FLOW_COMMON)/report.tcl
+
+set dir     [level_env LEVEL_DIR]
+set reports [file join $dir reports]
+set ::clock_tree_built 1
+
+# ======================================================================
+# Extracted timing
+# ======================================================================
+# Hold moved by up to 0.1 ns between the global-route estimate and the
+# extracted layout, so the last hold misses are found here on the same
+# extraction as finish.tcl. Extraction rewrites the wires that it reads,
+# which the router then cannot take up again (DRT-1010), so it runs in a
+# session of its own (ECO_STEP=extract) and the repair reads its SPEF.
+array set cap_scale {slow 1.12 fast 0.88}
+if {[level_env ECO_STEP repair] eq "extract"} {
+    read_db [file join $dir 5_3_route.odb]
+    read_level_liberty
+    define_process_corner -ext_model_index 0 X
+    foreach scene {slow fast} {
+        extract_parasitics -ext_model_file [file join [level_env PLATFORM_DIR] rcx_patterns.rules]
+        adjust_rc -cc_factor $cap_scale($scene) -gndc_factor $cap_scale($scene)
+        write_spef [file join $dir 5_4_eco_$scene.spef]
+    }
+    exit
+}
+
+load_level 5_3_route
+set_level_dont_use
+set_routing_layers -signal Metal2-Metal5 -clock Metal4-Metal5
+set_thread_count [level_env ROUTE_THREADS 8]
+foreach scene {slow fast} {
+    read_spef -corner $scene [file join $dir 5_4_eco_$scene.spef]
+}
+report_level_timing "routed, extracted" 3
+
+# ======================================================================
+# Hold repair
+# ======================================================================
+# Only hold buffers are added, each beside its load. Setup keeps 0.05 ns.
+proc net_pins {} {
+    set pins [dict create]
+    foreach net [[ord::get_db_block] getNets] {
+        if {[$net isSpecial]} { continue }
+        set terms {}
+        foreach iterm [$net getITerms] {
+            set inst [$iterm getInst]
+            lappend terms "[$inst getName]/[[$iterm getMTerm] getName]@[join [$inst getLocation] ,]"
+        }
+        dict set pins [$net getName] [lsort $terms]
+    }
+    return $pins
+}
+
+set before [net_pins]
+remove_fillers
+repair_timing -hold -hold_margin 0.04 -setup_margin 0.05 -max_utilization 80
+
+# ======================================================================
+# Incremental route
+# ======================================================================
+# The new buffers are legalized next to their loads. Every net whose pins
+# changed or moved loses its wire, and the router mends only those.
+global_route -start_incremental
+detailed_placement
+set after   [net_pins]
+set touched 0
+dict for {name terms} $after {
+    if {[dict exists $before $name] && [dict get $before $name] eq $terms} { continue }
+    set wire [[[ord::get_db_block] findNet $name] getWire]
+    if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+    incr touched
+}
+global_route -end_incremental
+puts "eco: $touched nets rerouted"
+if {$touched > 0} {
+    detailed_route \
+        -output_drc [file join $reports 5_4_eco_drc.rpt] \
+        -verbose 1
+}
+filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+global_connect
+check_placement -verbose
+report_level_cells "hold repair"
+save_level 5_4_eco
