@@ -24,6 +24,7 @@
     "rtl/top/model_evaluator.sv",
     "rtl/top/model_table.sv",
     "rtl/top/output_merge.sv",
+    "rtl/top/prefix_adder.sv",
     "rtl/top/register_file.sv",
     "rtl/top/reset_distribution.sv",
     "rtl/top/status_counters.sv"

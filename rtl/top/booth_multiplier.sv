@@ -149,20 +149,24 @@ module booth_multiplier (
   end
 
   // --------------------------------------------------------------------
-  // Final carry-select adder
+  // Final adder
   // --------------------------------------------------------------------
-  // The area-mapped 64-bit adder missed the period after placement, so
-  // the upper half is formed for both carries beside the lower half.
-  logic [32:0] low_sum;
-  logic [31:0] high_sum;
-  logic [31:0] high_sum_carry;
+  // A prefix adder, because the 64-bit sum mapped as a ripple carry
+  // missed the period once placed.
+  logic [63:0] final_sum;
 
-  assign low_sum        = {1'b0, partial_sum[31:0]} + {1'b0, partial_carry[31:0]};
-  assign high_sum       = partial_sum[63:32] + partial_carry[63:32];
-  assign high_sum_carry = partial_sum[63:32] + partial_carry[63:32] + 32'd1;
+  prefix_adder #(
+    .WIDTH (64)
+  ) u_final_adder (
+    .a         (partial_sum),
+    .b         (partial_carry),
+    .carry_in  (1'b0),
+    .sum       (final_sum),
+    .carry_out ()
+  );
 
   always_ff @(posedge clk) begin
-    product <= {low_sum[32] ? high_sum_carry : high_sum, low_sum[31:0]};
+    product <= final_sum;
   end
 
 endmodule

@@ -70,7 +70,21 @@ module model_broadcast (
   logic [31:0] this_frame;
   logic        timeline_valid;
 
+  logic [31:0] frame_plus_one;
+
   assign this_frame = flag_zero ? 32'd0 : next_frame;
+
+  // A prefix incrementer, because the carry chain mapped as a ripple
+  // missed the period once placed.
+  prefix_adder #(
+    .WIDTH (32)
+  ) u_frame_incrementer (
+    .a         (next_frame),
+    .b         (32'd0),
+    .carry_in  (1'b1),
+    .sum       (frame_plus_one),
+    .carry_out ()
+  );
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -78,7 +92,7 @@ module model_broadcast (
       timeline_valid <= 1'b0;
     end else begin
       if (flag_start) begin
-        next_frame <= this_frame + 32'd1;
+        next_frame <= flag_zero ? 32'd1 : frame_plus_one;
       end
 
       if (epoch_seen) begin

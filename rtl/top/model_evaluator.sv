@@ -298,6 +298,21 @@ module model_evaluator (
   // Intermediate values and accumulator
   // --------------------------------------------------------------------
 
+  // Accumulator adder
+  // A prefix adder, because a rippling 64-bit carry misses the cycle once
+  // the evaluator is spread over the column.
+  logic [63:0] accumulator_sum;
+
+  prefix_adder #(
+    .WIDTH (64)
+  ) u_accumulator_adder (
+    .a         (accumulator),
+    .b         (product),
+    .carry_in  (1'b0),
+    .sum       (accumulator_sum),
+    .carry_out ()
+  );
+
   always_ff @(posedge datapath_clk) begin
     if (load_u) begin
       u_value <= frame_value - table_word[31:0];
@@ -319,7 +334,7 @@ module model_evaluator (
     if (load_c0) begin
       accumulator <= table_word;
     end else if (product_kind == KIND_OFFSET || product_kind == KIND_QU) begin
-      accumulator <= accumulator + product;
+      accumulator <= accumulator_sum;
     end
   end
 
