@@ -149,10 +149,14 @@ a review of its own. It is listed below.
      - With the two table banks around a band at mid height of the
        column, the placer spread the evaluator and merge to both sides of
        both banks, and global routing overflowed over the banks (run 7,
-       9,718 overflows).
+       9,718 overflows). Stacked at the north end with their pins facing
+       south, bank 1's buses crossed bank 0, and detailed routing did not
+       converge there (run 9, 1,409 violations).
      - medium
-     - Both banks stand at the north end of the column with their pin
-       edges facing south, and the column's logic sits in one block south
-       of them. Detailed routing over bank 0 did not converge yet (run 9,
-       1,409 violations), so the change is not closed.
-     - Top runs 9 and 10 in ``runs/runs.rst``
+     - Both banks stand upright side by side at the north-east corner
+       (bank 0 R90, bank 1 R270), with their pin edges facing each other
+       across a 112.5 um channel that opens south onto the logic block.
+       No bus crosses a bank. The banks' Metal4 supply pins then run
+       east-west under the TopMetal1 pairs, and the floorplan script sets
+       each bank so that a VDD line crosses its short VDD! pins.
+     - Top runs 9, 10 and 16 in ``runs/runs.rst``

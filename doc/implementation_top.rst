@@ -26,7 +26,7 @@ Figure                    Value            Derivation
 ========================= ================ =========================================
 Slice                     3072.96 x 483.84 slice abstract (TAPS = 3)
 West strip                30.24 um         63 sites: port buffers, ``smp_valid``, ``scan_en``, ``scan_mode``
-East column               840.00 um        bank width 784.48 um plus a 55.20 um corridor
+East column               840.00 um        die at about 2:1; the upright banks and channel take 495 um
 Slice pitch               506.52 um        slice height plus at least 20 um, rounded up to rows
 Channel                   22.68 um         slice pitch less slice height (limit 25 um)
 Die width                 3943.20 um       strip + slice + column
@@ -36,8 +36,8 @@ Aspect                    1.97 : 1         planned about 2 : 1
 
 The core equals the die, because the top has no ring of its own. The
 whole core is about 83% filled by slices, banks and cells, and the
-column's rows outside the banks are about 30% filled. The column width is
-set by the banks, not by the cell area.
+column's rows outside the banks are about 30% filled. The column width
+keeps the outline near 2:1, and is not set by the cell area.
 
 2.2 Macros
 ----------
@@ -49,31 +49,29 @@ sizes. Their placement is listed below.
 Instance              Orient    Placement
 ===================== ========= ======================================================
 ``u_slice0`` to 3     R0        x = 30.24 um, south to north at the slice pitch
-Table bank 1          R0        flush with the east edge, top edge at the die's north edge
-Capture band          (rows)    30 rows (113.40 um) under bank 1, for bank 1's registers
-Table bank 0          R0        flush with the east edge, top edge on the capture band
-Logic block           (rows)    the column south of bank 0 (0 to 1504.44 um)
+Table bank 1          R270      upright, 1.92 um or more from the east edge, top at the north edge
+Bank channel          (rows)    112.50 um between the banks, open to the south, held to 50% fill
+Table bank 0          R90       upright, west of the channel, top at the north edge
+Logic block           (rows)    the column south of the banks (0 to 1217.16 um)
 ===================== ========= ======================================================
 
-All signal pins of a bank lie on its bottom edge at R0, so both banks face
-south. Bank 1 (rows 512 to 1023) faces the capture band, and bank 0 (rows
-0 to 511) faces the logic block, which holds the register file, the
-crossings, the evaluator and the output merge in one piece. A 22.68 um band along each pin edge is held to 50% fill, so the
-capture registers of the read path (A_DOUT about 6.6 ns after A_CLK at the
-slow corner) find room at the pins. Only bank 1's address, data and read
-words cross bank 0, on TopMetal1 and the free tracks of Metal2 and Metal4.
-The corridor on the column's west side carries the ``mdl_`` bus north to
-each slice's east edge, and the frame words and status flags back to the
-merge. The channels carry wires only and are kept free of cells by
-placement blockages.
+A bank's signal pins all lie on one long edge. Upright, bank 0 faces east
+and bank 1 faces west, so both pin fields face the channel between them,
+where the capture registers of the read path sit (A_DOUT about 6.6 ns
+after A_CLK at the slow corner). The channel opens to the south onto the
+logic block, which holds the register file, the crossings, the evaluator
+and the output merge, so no bus crosses a bank. The column's west side
+beside the banks and the logic block stays open for the ``mdl_`` bus, the
+frame words and the status flags. The channels between slices carry
+wires only and are kept free of cells by placement blockages.
 
 The block specification (Section 8) places the evaluator and the output
-merge between the two banks. With the banks enclosing a band at mid
-height, the placer spread the evaluator and the merge to both sides of
-both banks, and the wires across the banks overflowed global routing
-(9,718 overflows, recorded in Top Routing, First Runs, Section 2.3). The
-arrangement above is the one that routed, and it departs from the
-specification's text.
+merge between two banks that lie across the column. That arrangement
+overflowed global routing (9,718 overflows, recorded in Top Routing, First
+Runs, Section 2.3), and two banks stacked at the north end with their pins
+facing south left bank 1's buses to cross bank 0, where detailed routing
+did not converge (1,409 violations). The upright pair is the third
+arrangement, and it departs from the specification's text.
 
 2.3 Ports
 ---------
@@ -109,12 +107,15 @@ and VSS by global connection.
 Layer       Width    Pitch      Use
 =========== ======== ========== ==================================================
 Metal1      0.44 um  row        rails of the strip and the column
-Metal5      2.00 um  15.00 um   over the banks, crossing their Metal4 supply pins
 TopMetal1   4.00 um  50.40 um   VDD and VSS 14 um apart, strip and column only
 TopMetal2   12.00 um 150.00 um  VDD and VSS 75 um apart, die edge to die edge
 =========== ======== ========== ==================================================
 
-Vias join Metal1 and Metal5 to TopMetal1 and TopMetal1 to TopMetal2. The
+Upright, the banks' Metal4 supply pins run east-west under the TopMetal1
+pairs, which join them through stacked vias. Each bank is set so that a
+VDD line of the pairs runs down the middle of its short VDD! pins, the
+38.8 um next to the pin edge, and the floorplan script stops if one does
+not. Vias join Metal1 to TopMetal1 and TopMetal1 to TopMetal2. The
 slices are joined where the TopMetal2 straps cross their TopMetal1 supply
 pins (a macro grid with connections only). TopMetal1 of the top is kept
 off the whole slice stack, channels included, so that it never meets the

@@ -493,9 +493,10 @@ strips stacked from south to north (``u_slice0`` at the south) with plain
 channels of at most 25 um between them. A strip of the top's own rows
 along the west edge holds the sampler and scan port buffers and the
 distribution of ``smp_valid``, ``scan_en`` and ``scan_mode``, and a column
-on the east side holds the register file at the south edge, the two table
-banks with the evaluator and output merge between them, and the ``mdl_``
-bus along its west side. Data flows west to east through each strip into
+on the east side holds the two table banks upright at its north end, with
+their pin edges facing each other across a channel that opens to the
+south, and below them the register file, the evaluator and the output
+merge, with the ``mdl_`` bus along the column's west side. Data flows west to east through each strip into
 the column and leaves at the east edge. No top wire crosses a slice.
 
 Inside a slice the two banks stand side by side at R0 against the north
@@ -522,5 +523,5 @@ Item                  Size               Basis
 Slice die             3072.96 x 483.84   56% utilization at TAPS = 3
 Channel               at most 25 um      slice pitch rounded up to rows
 West strip            30.24 um           port buffers and distribution
-East column           840.00 um          bank width and the ``mdl_`` corridor
+East column           840.00 um          outline of about 2:1, banks upright
 ===================== ================== ====================================

@@ -90,29 +90,61 @@ foreach slice $slices {
 # ======================================================================
 # Table banks
 # ======================================================================
-# Both banks stand at the north end of the column, flush with the east
-# edge, leaving a corridor on the column's west side for the model bus,
-# the frame words and the status flags. Both are R0 with their pins on
-# the south edge. Bank 1 sits on the die's north edge over a capture band
-# of TOP_CAPTURE_ROWS rows for its own registers, and bank 0 below that
-# band faces the rest of the column. The evaluator, the output merge and
-# the register file then share one block south of the banks, and only
-# bank 1's bus crosses bank 0.
-set column_x   [expr {$strip_width + $slice_span}]
-set bank_x     [expr {floor(($die_width - $bank_width) / $site_width) * $site_width}]
-set bank_rows  [snap_up $bank_height $row_height]
-set band_north [expr {floor(($die_height - $bank_rows) / $row_height + 1e-6) * $row_height}]
-set band_south [expr {$band_north - [level_env TOP_CAPTURE_ROWS 30] * $row_height}]
-set south_y    [expr {$band_south - $bank_rows}]
+# The banks stand upright side by side at the north-east corner, with
+# their pin edges facing each other across a channel that opens to the
+# south. Bank 0 is R90 (pins east) and bank 1 is R270 (pins west), flush
+# with the east edge. No bus then crosses a bank, and the column's west
+# side stays open beside the slices for the model bus, the frame words
+# and the status flags.
+#
+# Rotated, the banks' Metal4 supply pins run east-west, so the top's
+# TopMetal1 pairs (VDD centred at 5.0 um + k x 50.4 um, see pdn.tcl) cross
+# them. Each bank is set so that a VDD line runs down the middle of its
+# VDD! pin band, the 38.8 um next to the pin edge.
+set column_x       [expr {$strip_width + $slice_span}]
+set strap_pitch    50.4
+set vdd_centre     5.0
+set vdd_band       38.825
+set channel_straps [level_env TOP_BANK_CHANNEL_STRAPS 3]
+set bank_rows      [snap_up $bank_width $row_height]
+set bank_y         [expr {floor(($die_height - $bank_rows) / $row_height + 1e-6) * $row_height}]
 
-place_macro -macro_name [[lindex $banks 0] getName] -location [list $bank_x $south_y] -orientation R0 -exact
-place_macro -macro_name [[lindex $banks 1] getName] -location [list $bank_x $band_north] -orientation R0 -exact
-foreach bank $banks {
+set east_k  [expr {int(floor(($die_width - 1.92 - $bank_height + $vdd_band / 2 - $vdd_centre) / $strap_pitch))}]
+set east_x  [expr {round(($vdd_centre + $east_k * $strap_pitch - $vdd_band / 2) / $site_width) * $site_width}]
+set west_k  [expr {$east_k - $channel_straps}]
+set west_x  [expr {round(($vdd_centre + $west_k * $strap_pitch + $vdd_band / 2 - $bank_height) / $site_width) * $site_width}]
+
+# place_macro checks a rotated macro against its unrotated outline, so
+# the banks are placed in odb, at the lower left corner of their outline.
+foreach bank $banks x [list $west_x $east_x] orient {R90 R270} {
+    $bank setOrient $orient
+    $bank setLocation [expr {round($x * $dbu)}] [expr {round($bank_y * $dbu)}]
+}
+
+# The pins must face the channel, and a VDD line must lie inside each
+# VDD! band with 3 um to spare.
+set channel_west [expr {$west_x + $bank_height}]
+set channel_east $east_x
+foreach bank $banks expected_side {east west} {
     $bank setPlacementStatus FIRM
     set box [$bank getBBox]
-    puts [format "floorplan: %s at (%.2f, %.2f) %s" [$bank getName] \
-        [expr {[$box xMin] / double($dbu)}] [expr {[$box yMin] / double($dbu)}] [$bank getOrient]]
+    set x0  [expr {[$box xMin] / double($dbu)}]
+    set x1  [expr {[$box xMax] / double($dbu)}]
+    set pin_box [[$bank findITerm "A_DOUT\[0\]"] getBBox]
+    set pin_x   [expr {([$pin_box xMin] + [$pin_box xMax]) / 2.0 / $dbu}]
+    set side [expr {$pin_x > ($x0 + $x1) / 2 ? "east" : "west"}]
+    if {$side ne $expected_side} {
+        error "floorplan: [$bank getName] has its pins on the $side side"
+    }
+    set band [expr {$side eq "east" ? [list [expr {$x1 - $vdd_band}] $x1] : [list $x0 [expr {$x0 + $vdd_band}]]}]
+    set line [expr {$vdd_centre + round(([lindex $band 0] + $vdd_band / 2 - $vdd_centre) / $strap_pitch) * $strap_pitch}]
+    if {$line - 2.0 < [lindex $band 0] + 3.0 || $line + 2.0 > [lindex $band 1] - 3.0} {
+        error "floorplan: no VDD line inside the VDD! band of [$bank getName]"
+    }
+    puts [format "floorplan: %s at (%.2f, %.2f) %s, pins %s, VDD line at %.2f" [$bank getName] \
+        $x0 [expr {[$box yMin] / double($dbu)}] [$bank getOrient] $side $line]
 }
+puts [format "floorplan: bank channel %.2f um" [expr {$channel_east - $channel_west}]]
 
 # ======================================================================
 # Rows and keep-outs
@@ -138,9 +170,17 @@ for {set index 0} {$index < 3} {incr index} {
     keep_out $strip_width $bottom $column_x [expr {$bottom + $channel}]
 }
 
-set pin_band [expr {6 * $row_height}]
-keep_out $bank_x [expr {$south_y - $pin_band}] [expr {$bank_x + $bank_width}] $south_y 50
-keep_out $bank_x [expr {$band_north - $pin_band}] [expr {$bank_x + $bank_width}] $band_north 50
+# The channel between the banks takes the capture registers and the
+# table's own logic at half density, which leaves room for the banks'
+# buses running south along it.
+keep_out $channel_west $bank_y $channel_east $die_height 50
+
+# Beside the banks the rows stay empty, but for 24 um along the slices
+# for the diodes and buffers at their pins. Cells placed west of bank 0 or
+# east of bank 1 pulled the channel's nets across a bank on Metal5,
+# which overflowed global routing over bank 1 (205 overflows).
+keep_out [expr {$column_x + 24.0}] $bank_y [expr {$west_x - 1.92}] $die_height
+keep_out [expr {$east_x + $bank_height + 1.92}] $bank_y $die_width $die_height
 
 # ======================================================================
 # Scan replacement

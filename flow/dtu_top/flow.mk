@@ -33,7 +33,7 @@ TOP_CHANNEL       ?= 20.0
 TOP_WEST_STRIP    ?= 30.24
 TOP_COLUMN_WIDTH  ?= 840.0
 TOP_PLACE_DENSITY ?= 0.60
-TOP_CAPTURE_ROWS  ?= 30
+TOP_BANK_CHANNEL_STRAPS ?= 3
 # Longest scan chain
 TOP_CHAIN_LIMIT   ?= 512
 # Detailed route threads
@@ -46,7 +46,7 @@ top_env = FLOW_COMMON=$(PROJECT_ROOT)/flow/common TOP_FLOW=$(TOP_FLOW) \
     LEVEL_SDC=$(TOP_SDC) SLICE_LEF=$(SLICE_LEF) \
     TOP_CHANNEL=$(TOP_CHANNEL) TOP_WEST_STRIP=$(TOP_WEST_STRIP) \
     TOP_COLUMN_WIDTH=$(TOP_COLUMN_WIDTH) TOP_PLACE_DENSITY=$(TOP_PLACE_DENSITY) TOP_CHAIN_LIMIT=$(TOP_CHAIN_LIMIT) \
-    TOP_CAPTURE_ROWS=$(TOP_CAPTURE_ROWS) \
+    TOP_BANK_CHANNEL_STRAPS=$(TOP_BANK_CHANNEL_STRAPS) \
     TMPDIR=/tmp QT_QPA_PLATFORM=offscreen
 
 # $(call top_openroad,SCRIPT,LOG)
@@ -64,7 +64,7 @@ TOP_COMMON_TCL = $(wildcard $(PROJECT_ROOT)/flow/common/*.tcl)
 TOP_KEY_SYNTH = $(call content_key,$(TOP_RTL) $(TOP_FLOW)/config.mk $(TOP_SDC) $(SLICE_VIEWS) \
     $(PROJECT_ROOT)/flow/common/synth.mk $(PROJECT_ROOT)/scripts/make_platform.sh,$(TOP_RTL))
 TOP_KEY_FLOORPLAN = $(call content_key,$(TOP_FLOW)/floorplan.tcl $(TOP_COMMON_TCL), \
-    $(TOP_KEY_SYNTH) $(TOP_CHANNEL) $(TOP_WEST_STRIP) $(TOP_COLUMN_WIDTH) $(TOP_CAPTURE_ROWS))
+    $(TOP_KEY_SYNTH) $(TOP_CHANNEL) $(TOP_WEST_STRIP) $(TOP_COLUMN_WIDTH) $(TOP_BANK_CHANNEL_STRAPS))
 TOP_KEY_PINS = $(call content_key,$(TOP_FLOW)/pins.tcl,$(TOP_KEY_FLOORPLAN))
 TOP_KEY_PDN = $(call content_key,$(TOP_FLOW)/pdn.tcl,$(TOP_KEY_PINS))
 TOP_KEY_PLACE = $(call content_key,$(TOP_FLOW)/place.tcl $(TOP_FLOW)/test_ports.tcl \

@@ -46,13 +46,12 @@ add_pdn_connect -grid slices -layers {TopMetal1 TopMetal2}
 # ======================================================================
 # Table banks
 # ======================================================================
-# The banks' VDD!, VDDARRAY! and VSS! pins run upright on Metal4 along
-# the pin edge. Metal5 straps at 15 um cross them at least twice and meet
-# the TopMetal1 pairs above.
+# The banks stand upright (R90 and R270), so their VDD!, VDDARRAY! and
+# VSS! pins run east-west on Metal4 under the TopMetal1 pairs, which
+# join them through stacked vias. The floorplan sets each bank so that a
+# VDD line crosses its short VDD! pins next to the pin edge.
 define_pdn_grid -macro -name banks -cells RM_IHPSG13_1P_512x64_c2_bm_bist -grid_over_boundary
-add_pdn_stripe -grid banks -layer Metal5 -width 2.0 -pitch 15.0 -offset 3.0
-add_pdn_connect -grid banks -layers {Metal4 Metal5}
-add_pdn_connect -grid banks -layers {Metal5 TopMetal1}
+add_pdn_connect -grid banks -layers {Metal4 TopMetal1}
 
 # pdngen draws the core grid's TopMetal1 pairs across the slices too,
 # where they would meet the slices' own TopMetal1 pins, and leaves stubs

@@ -33,6 +33,46 @@ estimate_parasitics -placement
 report_level_timing "global placement" 3
 
 # ======================================================================
+# Capture registers
+# ======================================================================
+# Each DOUT capture flop goes into the channel beside its own pin and
+# stays there while the rest settles. Left to the placer, bank 1's flops
+# missed setup by up to 0.29 ns on the 6.6 ns clock-to-output path.
+set block      [ord::get_db_block]
+set dbu        [$block getDbUnitsPerMicron]
+set row_height [expr {round(3.78 * $dbu)}]
+set halo       [expr {round(1.92 * $dbu)}]
+set core_y     [[$block getCoreArea] yMin]
+set capture_flops {}
+foreach bank [$block getInsts] {
+    if {[[$bank getMaster] getName] ne "RM_IHPSG13_1P_512x64_c2_bm_bist"} { continue }
+    set box [$bank getBBox]
+    foreach iterm [$bank getITerms] {
+        if {![string match A_DOUT* [[$iterm getMTerm] getName]]} { continue }
+        set net [$iterm getNet]
+        if {$net eq "NULL"} { continue }
+        set pin_box [$iterm getBBox]
+        set pin_x   [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
+        set pin_y   [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
+        set row_y   [expr {$core_y + (($pin_y - $core_y) / $row_height) * $row_height}]
+        foreach sink [$net getITerms] {
+            set flop [$sink getInst]
+            if {$flop eq $bank || ![[$flop getMaster] isSequential]} { continue }
+            if {$pin_x > ([$box xMin] + [$box xMax]) / 2} {
+                set x [expr {[$box xMax] + $halo}]
+            } else {
+                set x [expr {[$box xMin] - $halo - [[$flop getMaster] getWidth]}]
+            }
+            $flop setLocation $x $row_y
+            $flop setPlacementStatus FIRM
+            lappend capture_flops $flop
+        }
+    }
+}
+puts "place: [llength $capture_flops] capture flops beside their pins"
+if {[llength $capture_flops] != 128} { error "place: expected 128 capture flops" }
+
+# ======================================================================
 # Scan chains
 # ======================================================================
 # Five chains on clk_dsp and two on clk_reg, cut by height. The slices'
@@ -41,6 +81,9 @@ report_level_timing "global placement" 3
 set sync_first {{_sync\.meta(\[|\$|$)} {_sync\.stages\[0\]}}
 stitch_scan_chains {clk_dsp {32 33 34 35 36} clk_reg {37 38}} [level_env TOP_CHAIN_LIMIT 512] $sync_first
 global_placement -incremental -density $density -timing_driven -pad_left 1 -pad_right 1
+foreach flop $capture_flops {
+    $flop setPlacementStatus PLACED
+}
 
 # ======================================================================
 # Repair

@@ -1,6 +1,6 @@
 // ----------------------------------------------------------------------
 // prefix_adder.sv
-// Kogge-Stone adder for the evaluator and frame count
+// Kogge-Stone adder for long sums and counts
 // ----------------------------------------------------------------------
 
 module prefix_adder #(

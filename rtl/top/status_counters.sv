@@ -47,6 +47,20 @@ module status_counters (
                         + {2'd0, saturation_seen[2]}
                         + {2'd0, saturation_seen[3]};
 
+  // A prefix adder, because the sum mapped as a ripple carry missed the
+  // period once placed.
+  logic [31:0] saturation_next;
+
+  prefix_adder #(
+    .WIDTH (32)
+  ) u_saturation_adder (
+    .a         (saturation_count),
+    .b         ({29'd0, saturation_sum}),
+    .carry_in  (1'b0),
+    .sum       (saturation_next),
+    .carry_out ()
+  );
+
   // --------------------------------------------------------------------
   // Counters
   // --------------------------------------------------------------------
@@ -63,7 +77,7 @@ module status_counters (
       end
 
       if (saturation_seen != 4'd0) begin
-        saturation_count <= saturation_count + {29'd0, saturation_sum};
+        saturation_count <= saturation_next;
       end
 
       if (strobe_error_seen) begin
