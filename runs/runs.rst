@@ -32,10 +32,12 @@ Run   Level      Stage reached  WNS (ns) TNS (ns)   Hold (ns) Overflow   DRC    
 11    dtu_slice  detailed route +0.392   0          -0.017    0          0       --           dtu_slice_route.rst, R1, sign-off hold fast
 12    dtu_slice  detailed route +0.527   0          -0.005    0          0       --           dtu_slice_route.rst, R2, 33,366 cells, 58.3%
 13    dtu_slice  placement      +0.068   0          --        --         --      502,542      packed coefficient tables, 32,296 cells, 55.9%
+14    dtu_slice  detailed route +0.176   0          -0.054    0          0       --           dtu_slice_signoff.rst, reset and floorplan fixes
+15    dtu_slice  sign-off       +0.176   0          +0.023    0          0       537,674      dtu_slice_signoff.rst, hold ECO, SIGNOFF PASS
 ===== ========== ============== ======== ========== ========= ========== ======= ============ ===================================
 
-Runs 11 and 12 report sign-off's hold at the fast corner, the others the
-flow's own figure. Run 13 is the placement that CI makes after the filter
+Runs 11, 12 and 15 report sign-off's hold at the fast corner, run 14 the
+flow's extracted figure, the others the flow's own estimate. Run 13 is the placement that CI makes after the filter
 coefficients and sine table were changed to packed vectors (the same
 values, so that Icarus reads them); runs 4 to 12 were built from the RTL
 before that change.
