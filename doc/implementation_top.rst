@@ -50,7 +50,7 @@ Instance              Orient    Placement
 ===================== ========= ======================================================
 ``u_slice0`` to 3     R0        x = 30.24 um, south to north at the slice pitch
 Table bank 1          R270      upright, 1.92 um or more from the east edge, top at the north edge
-Bank channel          (rows)    112.50 um between the banks, open to the south, held to 50% fill
+Bank channel          (rows)    112.50 um between the banks, open to the south
 Table bank 0          R90       upright, west of the channel, top at the north edge
 Logic block           (rows)    the column south of the banks (0 to 1217.16 um)
 ===================== ========= ======================================================
@@ -58,12 +58,14 @@ Logic block           (rows)    the column south of the banks (0 to 1217.16 um)
 A bank's signal pins all lie on one long edge. Upright, bank 0 faces east
 and bank 1 faces west, so both pin fields face the channel between them,
 where the capture registers of the read path sit (A_DOUT about 6.6 ns
-after A_CLK at the slow corner). The channel opens to the south onto the
-logic block, which holds the register file, the crossings, the evaluator
-and the output merge, so no bus crosses a bank. The column's west side
-beside the banks and the logic block stays open for the ``mdl_`` bus, the
-frame words and the status flags. The channels between slices carry
-wires only and are kept free of cells by placement blockages.
+after A_CLK at the slow corner). Each capture flop is placed in the row
+beside its own pin. The channel opens to the south onto the logic block,
+which holds the register file, the crossings, the evaluator and the
+output merge, so no bus crosses a bank. Beside the banks the rows are
+blocked, except for a 60 um strip along the slices for the repeaters of
+the nets to ``u_slice3``, because logic placed there pulled the channel's
+nets across a bank. The channels between slices carry wires only and are
+kept free of cells by placement blockages.
 
 The block specification (Section 8) places the evaluator and the output
 merge between two banks that lie across the column. That arrangement

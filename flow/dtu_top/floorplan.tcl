@@ -170,16 +170,13 @@ for {set index 0} {$index < 3} {incr index} {
     keep_out $strip_width $bottom $column_x [expr {$bottom + $channel}]
 }
 
-# The channel between the banks takes the capture registers and the
-# table's own logic at half density, which leaves room for the banks'
-# buses running south along it.
-keep_out $channel_west $bank_y $channel_east $die_height 50
-
-# Beside the banks the rows stay empty, but for 24 um along the slices
-# for the diodes and buffers at their pins. Cells placed west of bank 0 or
-# east of bank 1 pulled the channel's nets across a bank on Metal5,
-# which overflowed global routing over bank 1 (205 overflows).
-keep_out [expr {$column_x + 24.0}] $bank_y [expr {$west_x - 1.92}] $die_height
+# Beside the banks the rows stay empty, but for 60 um along the slices,
+# where the repeaters of the nets to u_slice3 go (with 24 um, three of
+# them found no site within reach). Logic placed beside the banks pulled
+# the channel's nets across a bank on Metal5, which overflowed global
+# routing over bank 1 (205 overflows). A partial blockage here stalled
+# the detailed placer.
+keep_out [expr {$column_x + 60.0}] $bank_y [expr {$west_x - 1.92}] $die_height
 keep_out [expr {$east_x + $bank_height + 1.92}] $bank_y $die_width $die_height
 
 # ======================================================================

@@ -224,13 +224,9 @@ top-final-check: $(TOP_STAMP_FINAL)
 
 # The kit's antenna deck made strict: a driver that only a higher metal
 # joins protects nothing. It can run for over half an hour.
-TOP_ANTENNA_DECK = $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/drc/rule_decks
 top-antenna: $(TOP_STAMP_GDS)
-	sed -e 's/area(d) > 0.16 ? 1 : 0/0/; s/{ var =>/{ "d" => diode, var =>/; s/area(#{var})/area(d) > 0.16 ? 0 : &/' \
-	    -e "s|^ *script_dir = .*|script_dir = '$(TOP_ANTENNA_DECK)'|" $(TOP_ANTENNA_DECK)/antenna.drc \
-	    > $(TOP_WORK)/antenna_strict.drc
-	klayout -b -r $(TOP_WORK)/antenna_strict.drc -rd input=$(TOP_DIR)/9_final.gds -rd topcell=dtu_top \
-	    -rd report=$(TOP_DIR)/reports/9_antenna.lyrdb > $(TOP_DIR)/logs/9_antenna.log 2>&1
+	python3 $(PROJECT_ROOT)/scripts/strict_antenna.py --gds $(TOP_DIR)/9_final.gds \
+	    --top dtu_top --out $(TOP_DIR)/antenna_strict
 
 top-image: $(TOP_STAMP_PLACE)
 	cd $(TOP_DIR) && $(top_env) IMAGE_SOURCE=5_place \

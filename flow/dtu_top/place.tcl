@@ -35,9 +35,11 @@ report_level_timing "global placement" 3
 # ======================================================================
 # Capture registers
 # ======================================================================
-# Each DOUT capture flop goes into the channel beside its own pin and
-# stays there while the rest settles. Left to the placer, bank 1's flops
+# Each DOUT capture flop goes into the channel beside its own pin and is
+# fixed there while the rest settles. Left to the placer, bank 1's flops
 # missed setup by up to 0.29 ns on the 6.6 ns clock-to-output path.
+# The channel has no partial blockage, because the detailed placer takes
+# one as a hard blockage and moved the flops 570 um west of it.
 set block      [ord::get_db_block]
 set dbu        [$block getDbUnitsPerMicron]
 set row_height [expr {round(3.78 * $dbu)}]
@@ -64,7 +66,7 @@ foreach bank [$block getInsts] {
                 set x [expr {[$box xMin] - $halo - [[$flop getMaster] getWidth]}]
             }
             $flop setLocation $x $row_y
-            $flop setPlacementStatus FIRM
+            $flop setPlacementStatus LOCKED
             lappend capture_flops $flop
         }
     }
