@@ -525,3 +525,22 @@ Channel               at most 25 um      slice pitch rounded up to rows
 West strip            30.24 um           port buffers and distribution
 East column           840.00 um          outline of about 2:1, banks upright
 ===================== ================== ====================================
+
+The outline at RTL freeze is derived below from the placed areas of the
+first full pass (slice run 14, top run 16). Utilization counts placed
+standard cells without fill, decap or taps, plus macros, over the core.
+
+======================== ==================== ==========================================
+Figure                   Value                Derivation
+======================== ==================== ==========================================
+Slice cells, placed      504,095 um2          32,479 cells at TAPS = 3
+Slice banks              300,205 um2          two 784.48 x 191.34 um macros
+Slice core               1,436,250 um2        (504,095 + 300,205) / 0.56
+Slice core, snapped      3063.36 x 468.72 um  1,435,858 um2 on the site grid, 56.0%
+Slice die                3072.96 x 483.84 um  core plus 4.8 um and 7.56 um margins
+Slice pitch              506.52 um            slice height plus a 22.68 um channel
+Top die                  3943.20 x 2003.40 um 30.24 um strip, slice, 840 um column
+======================== ==================== ==========================================
+
+After the clock tree, hold repair and routing the slice holds 537,674 um2
+of cells (58.4%).

@@ -7,7 +7,7 @@ source $::env(FLOW_COMMON)/report.tcl
 source $::env(TOP_FLOW)/summary.tcl
 
 set dir [level_env LEVEL_DIR]
-set stage [level_env FINAL_SOURCE 8_route]
+set stage [level_env FINAL_SOURCE 8_1_eco]
 read_db [file join $dir $stage.odb]
 read_level_liberty
 

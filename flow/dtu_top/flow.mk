@@ -73,7 +73,8 @@ TOP_KEY_PLACE = $(call content_key,$(TOP_FLOW)/place.tcl $(TOP_FLOW)/test_ports.
 TOP_KEY_CTS = $(call content_key,$(TOP_FLOW)/cts.tcl $(TOP_FLOW)/summary.tcl,$(TOP_KEY_PLACE))
 TOP_KEY_GRT = $(call content_key,$(TOP_FLOW)/grt.tcl,$(TOP_KEY_CTS))
 TOP_KEY_ROUTE = $(call content_key,$(TOP_FLOW)/route.tcl,$(TOP_KEY_GRT) $(TOP_ROUTE_THREADS))
-TOP_KEY_FINAL = $(call content_key,$(TOP_FLOW)/finish.tcl,$(TOP_KEY_ROUTE))
+TOP_KEY_ECO = $(call content_key,$(TOP_FLOW)/eco.tcl $(TOP_FLOW)/test_ports.tcl,$(TOP_KEY_ROUTE))
+TOP_KEY_FINAL = $(call content_key,$(TOP_FLOW)/finish.tcl,$(TOP_KEY_ECO))
 TOP_KEY_GDS = $(call content_key,$(wildcard $(SLICE_GDS)) $(TOP_PLATFORM)/sg13g2.lyt \
     $(FLOW_HOME)/util/def2stream.py,$(TOP_KEY_FINAL))
 
@@ -85,6 +86,7 @@ TOP_STAMP_PLACE     = $(TOP_STAMPS)/5_place.$(call short_key,$(TOP_KEY_PLACE))
 TOP_STAMP_CTS       = $(TOP_STAMPS)/6_cts.$(call short_key,$(TOP_KEY_CTS))
 TOP_STAMP_GRT       = $(TOP_STAMPS)/7_grt.$(call short_key,$(TOP_KEY_GRT))
 TOP_STAMP_ROUTE     = $(TOP_STAMPS)/8_route.$(call short_key,$(TOP_KEY_ROUTE))
+TOP_STAMP_ECO       = $(TOP_STAMPS)/8_1_eco.$(call short_key,$(TOP_KEY_ECO))
 TOP_STAMP_FINAL     = $(TOP_STAMPS)/9_final.$(call short_key,$(TOP_KEY_FINAL))
 TOP_STAMP_GDS       = $(TOP_STAMPS)/9_gds.$(call short_key,$(TOP_KEY_GDS))
 
@@ -92,10 +94,10 @@ TOP_STAMP_GDS       = $(TOP_STAMPS)/9_gds.$(call short_key,$(TOP_KEY_GDS))
 # old stamp never vouches for a database that a later run overwrote.
 top_clear = mkdir -p $(TOP_STAMPS) $(TOP_DIR)/logs && \
     for stage in $(1); do rm -f $(TOP_STAMPS)/$$stage.*; done
-TOP_ROUTE_STAGES = 6_cts 7_grt 8_route 9_final 9_gds
+TOP_ROUTE_STAGES = 6_cts 7_grt 8_route 8_1_eco 9_final 9_gds
 TOP_LATER_STAGES = 2_floorplan 3_pins 4_pdn 5_place $(TOP_ROUTE_STAGES)
 
-.PHONY: top-synth top-floorplan top-pins top-pdn top-place top-cts top-grt top-route top-final \
+.PHONY: top-synth top-floorplan top-pins top-pdn top-place top-cts top-grt top-route top-eco top-final \
         top-gds top-gates top-retime top-check top-final-check top-antenna top-image top-image-final
 
 # ======================================================================
@@ -143,25 +145,34 @@ $(TOP_STAMP_PLACE): $(TOP_STAMP_PDN)
 
 top-cts: $(TOP_STAMP_CTS)
 $(TOP_STAMP_CTS): $(TOP_STAMP_PLACE)
-	$(call top_clear,6_cts 7_grt 8_route 9_final 9_gds)
+	$(call top_clear,6_cts 7_grt 8_route 8_1_eco 9_final 9_gds)
 	$(call top_openroad,cts.tcl,6_cts)
 	touch $@
 
 top-grt: $(TOP_STAMP_GRT)
 $(TOP_STAMP_GRT): $(TOP_STAMP_CTS)
-	$(call top_clear,7_grt 8_route 9_final 9_gds)
+	$(call top_clear,7_grt 8_route 8_1_eco 9_final 9_gds)
 	$(call top_openroad,grt.tcl,7_grt)
 	touch $@
 
 # The router gets its own thread count, so that its runs repeat exactly.
 top-route: $(TOP_STAMP_ROUTE)
 $(TOP_STAMP_ROUTE): $(TOP_STAMP_GRT)
-	$(call top_clear,8_route 9_final 9_gds)
+	$(call top_clear,8_route 8_1_eco 9_final 9_gds)
 	$(call top_openroad_threads,route.tcl,8_route,$(TOP_ROUTE_THREADS))
 	touch $@
 
+# Hold repair on the extracted layout, extraction in a session of its own
+top-eco: $(TOP_STAMP_ECO)
+$(TOP_STAMP_ECO): $(TOP_STAMP_ROUTE)
+	$(call top_clear,8_1_eco 9_final 9_gds)
+	cd $(TOP_DIR) && $(top_env) ECO_STEP=extract openroad -no_init -no_splash -threads 4 -exit \
+	    $(TOP_FLOW)/eco.tcl 2>&1 | tee $(TOP_DIR)/logs/8_1_eco_extract.log; test $${PIPESTATUS[0]} -eq 0
+	$(call top_openroad_threads,eco.tcl,8_1_eco,$(TOP_ROUTE_THREADS))
+	touch $@
+
 top-final: $(TOP_STAMP_FINAL)
-$(TOP_STAMP_FINAL): $(TOP_STAMP_ROUTE)
+$(TOP_STAMP_FINAL): $(TOP_STAMP_ECO)
 	$(call top_clear,9_final 9_gds)
 	$(call top_openroad,finish.tcl,9_final)
 	touch $@
@@ -174,7 +185,8 @@ $(TOP_STAMP_FINAL): $(TOP_STAMP_ROUTE)
 SLICE_GDS      ?= $(PROJECT_ROOT)/build/dtu_slice/6_final.gds
 TOP_GDS_FILES   = $(TOP_PLATFORM)/gds/sg13g2_stdcell.gds \
                   $(TOP_PLATFORM)/gds/RM_IHPSG13_1P_512x64_c2_bm_bist.gds $(wildcard $(SLICE_GDS))
-TOP_GDS_EMPTY   = $(if $(wildcard $(SLICE_GDS)),,dtu_slice)
+# The SRAM LEF names bit-cell views that its GDS does not hold.
+TOP_GDS_EMPTY   = RM_IHPSG13_\dP_BITKIT_16x2_(CORNER|EDGE_TB|LE_con_corner|LE_con_edge_lr|LE_con_tap_lr|POWER_ramtap|TAP|TAP_LR)$(if $(wildcard $(SLICE_GDS)),,|dtu_slice)
 TOP_LEF_FILES   = $(TOP_PLATFORM)/lef/sg13g2_tech.lef $(TOP_PLATFORM)/lef/sg13g2_stdcell.lef \
                   $(TOP_PLATFORM)/lef/RM_IHPSG13_1P_512x64_c2_bm_bist.lef $(SLICE_LEF)
 

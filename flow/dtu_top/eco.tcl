@@ -1,0 +1,133 @@
+# ----------------------------------------------------------------------
+# eco.tcl
+# Top hold repair on extracted parasitics
+# ----------------------------------------------------------------------
+source $::env(FLOW_COMMON)/level.tcl
+source $::env(FLOW_COMMON)/report.tcl
+source $::env(TOP_FLOW)/test_ports.tcl
+source $::env(TOP_FLOW)/summary.tcl
+
+set dir     [level_env LEVEL_DIR]
+set reports [file join $dir reports]
+set ::clock_tree_built 1
+
+# ======================================================================
+# Extracted timing
+# ======================================================================
+# Run 16 routed clean but read hold -0.146 ns (slow) and -0.073 ns (fast)
+# after extraction, at the banks' inputs and in the crossings, so the
+# last hold misses are repaired on the same extraction as finish.tcl.
+# Extraction rewrites the wires that it reads, which the router then
+# cannot take up again (DRT-1010), so it runs in a session of its own
+# (ECO_STEP=extract) and the repair reads its SPEF.
+if {[level_env ECO_STEP repair] eq "extract"} {
+    read_db [file join $dir 8_route.odb]
+    read_level_liberty
+    define_process_corner -ext_model_index 0 X
+    foreach corner {slow fast} {
+        set scale $::level_rc_scale($corner)
+        extract_parasitics -ext_model_file [file join [level_env PLATFORM_DIR] rcx_patterns.rules]
+        adjust_rc -res_factor $scale -cc_factor $scale -gndc_factor $scale
+        write_spef [file join $dir 8_1_eco_$corner.spef]
+    }
+    exit
+}
+
+load_level 8_route
+constrain_test_ports
+set_level_dont_use
+set_level_routing TopMetal1
+set_thread_count [level_env TOP_ROUTE_THREADS 8]
+foreach corner {slow fast} {
+    read_spef -corner $corner [file join $dir 8_1_eco_$corner.spef]
+}
+report_top_slack "routed, extracted"
+
+# ======================================================================
+# Hold repair
+# ======================================================================
+# Only hold buffers are added, each beside its load. Setup keeps 0.05 ns.
+proc net_pins {} {
+    set pins [dict create]
+    foreach net [[ord::get_db_block] getNets] {
+        if {[$net isSpecial]} { continue }
+        set terms {}
+        foreach iterm [$net getITerms] {
+            set inst [$iterm getInst]
+            lappend terms "[$inst getName]/[[$iterm getMTerm] getName]@[join [$inst getLocation] ,]"
+        }
+        dict set pins [$net getName] [lsort $terms]
+    }
+    return $pins
+}
+
+set before [net_pins]
+remove_fillers
+
+# Clock fanout
+# The tree builder left a gated branch whose buffer drives 16 sinks,
+# over the Liberty fanout of 8 that holds on clock nets too. The loads of
+# such a buffer are split by position among new buffers of its own cell,
+# eight at most each.
+set block [ord::get_db_block]
+set dbu   [$block getDbUnitsPerMicron]
+set split 0
+foreach net [$block getNets] {
+    set driver ""
+    set loads {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} { set driver $iterm } else { lappend loads $iterm }
+    }
+    if {$driver eq "" || [llength $loads] <= 8} { continue }
+    if {![string match clkbuf_* [[$driver getInst] getName]]} { continue }
+    set cell   [[[$driver getInst] getMaster] getName]
+    set loads  [lsort -command {apply {{a b} {expr {[lindex [[$a getInst] getLocation] 0] - [lindex [[$b getInst] getLocation] 0]}}}} $loads]
+    set groups [expr {([llength $loads] + 7) / 8}]
+    set size   [expr {([llength $loads] + $groups - 1) / $groups}]
+    for {set group 0} {$group < $groups} {incr group} {
+        set members [lrange $loads [expr {$group * $size}] [expr {($group + 1) * $size - 1}]]
+        set x 0
+        set y 0
+        set pins {}
+        foreach iterm $members {
+            lassign [[$iterm getInst] getLocation] ix iy
+            set x [expr {$x + $ix}]
+            set y [expr {$y + $iy}]
+            lappend pins [sta::find_pin "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+        }
+        set location [list [expr {$x / double([llength $members]) / $dbu}] [expr {$y / double([llength $members]) / $dbu}]]
+        insert_buffer -buffer_cell $cell -load_pins $pins -location $location \
+            -buffer_name clock_split_$split -net_name clock_split_$split
+        incr split
+    }
+    puts "eco: [$net getName] ([llength $loads] loads) split in $groups"
+}
+repair_timing -hold -hold_margin 0.04 -setup_margin 0.05 -max_utilization 90
+
+# ======================================================================
+# Incremental route
+# ======================================================================
+# The new buffers are legalized next to their loads. Every net whose pins
+# changed or moved loses its wire, and the router mends only those.
+global_route -start_incremental
+detailed_placement -max_displacement {3200 130}
+set after   [net_pins]
+set touched 0
+dict for {name terms} $after {
+    if {[dict exists $before $name] && [dict get $before $name] eq $terms} { continue }
+    set wire [[[ord::get_db_block] findNet $name] getWire]
+    if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+    incr touched
+}
+global_route -end_incremental
+puts "eco: $touched nets rerouted"
+if {$touched > 0} {
+    detailed_route \
+        -output_drc [file join $reports 8_1_eco_drc.rpt] \
+        -verbose 1
+}
+filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+global_connect
+check_placement -verbose
+report_level_cells "hold repair"
+save_level 8_1_eco

@@ -1,0 +1,102 @@
+.. ----------------------------------------------------------------------
+.. dtu_top_run16.rst
+.. Top run 16: upright banks, prefix adders, route to GDS
+.. ----------------------------------------------------------------------
+
+=====================================
+Top Run 16
+=====================================
+
+1. Run
+======
+
+Run 16 rebuilt the top from synthesis with ``make top-grt``, then
+``make top-route top-final top-gds``, on the views of the signed-off
+slice (run 15). Each stage ran on 4 threads and detailed routing on 8.
+Trials of the same flow on the views of run 12, in a scratch folder,
+found the problems below one at a time; each fix went into the committed
+scripts or RTL before the next trial. The layout at global route is
+shown in ``dtu_top_grt.png``.
+
+2. Cause and Fix
+================
+
+2.1 Banks
+---------
+
+In run 9 both banks stood at the north end facing south, so bank 1's
+buses crossed bank 0, where only Metal4 gaps between its supply pins and
+TopMetal1 were free, and detailed routing stopped at 1,409 violations.
+The banks now stand upright at the north-east corner, bank 0 at R90 and
+bank 1 at R270, with their pin edges facing a 112.5 um channel that opens
+south onto the logic block:
+
+.. code-block:: text
+
+   floorplan: u_model_table.g_bank\[0\].u_sram.u_macro at (3411.36, 1217.16) R90, pins east, VDD line at 3583.40
+   floorplan: u_model_table.g_bank\[1\].u_sram.u_macro at (3715.20, 1217.16) R270, pins west, VDD line at 3734.60
+   floorplan: bank channel 112.50 um
+
+Upright, the banks' Metal4 supply pins run east-west, so the Metal5
+straps of the old macro grid were dropped and the TopMetal1 pairs join
+the pins through stacked vias. Each bank is set so that a VDD line runs
+down its 38.8 um band of short VDD! pins. ``check_power_grid`` found
+every shape of both nets connected.
+
+A first trial overflowed global routing over bank 1 (205 overflows, 173
+on Metal5), because the placer had put channel logic in the 37 um of rows
+east of bank 1. The rows beside the banks are now blocked, but for a
+60 um strip along the slices: a hard blockage right up to them left
+three repeaters of the nets to ``u_slice3`` without a site (DPL-0036),
+and a 20% partial blockage stalled the detailed placer for over ten
+minutes. A 50% partial blockage over the channel made the detailed
+placer move the 64 capture flops of bank 1 570 um west, so it was
+removed, and the capture flops are now placed beside their pins and
+locked through the incremental placement.
+
+2.2 Adders
+----------
+
+With the banks off the logic block, the first trial missed setup by
+7.3 ns at global placement on the evaluator's accumulator, a ripple
+carry of about 60 gates:
+
+.. code-block:: text
+
+   -7.315 u_model_evaluator.accumulator[1]$_DFFE_PP_ -> u_model_evaluator.accumulator[56]$_DFFE_PP_
+
+A Kogge-Stone adder written in RTL came out of ABC's area script as a
+ripple carry again, because ABC recovers area up to the delay of the
+design's longest path. With its group carries kept as nets, each prefix
+level is mapped on its own (64 bits: 1.7 ns against 3.5 ns, before
+wires, 1,144 cells against 668). Setting ABC's delay target had no
+effect, since the area script does not use it. The accumulator, the
+multiplier's final adder, the model frame incrementer and the saturation
+count now use this adder. Placement then read +0.169 ns after repair.
+
+3. Results
+==========
+
+The figures of run 16 are listed below, mode func with 5% OCV.
+
+=============================== ================ ================
+Figure                          Slow             Fast
+=============================== ================ ================
+Setup WNS, placement            +0.169 ns        --
+Setup / hold WNS, clock tree    +0.188 / +0.026  +2.672 / +0.047
+Setup / hold WNS, global route  -0.145 / +0.055  +2.950 / +0.049
+=============================== ================ ================
+
+Global routing ended with no overflow, on 27.4% of Metal2, 28.7% of
+Metal3, 10.2% of Metal4, 4.5% of Metal5 and 2.2% of TopMetal1, and a
+wire length of 2,025,252 um. Antenna repair put 490 diodes at the slice
+pins and 174 beside driven gates, then 128 jumpers and 5 diodes, and
+left none. The top's own cells at global route were 21,823 (2,917 flops,
+2,113 tie cells, 6,199 buffers, 10,559 logic gates), against 26,000 in
+the limits.
+
+The tree spreads the clk_dsp registers over 1.72 to 5.21 ns of latency
+at the slow corner. The tree builder balances the top's registers to the
+slices' insertion delay (the slice view's clock latency is about 2.4 ns),
+with chains of up to 30 delay buffers, and leaves some gated branches
+short.
