@@ -61,8 +61,12 @@ proc net_pins {} {
     return $pins
 }
 
+# The incremental global route starts ahead of every edit, so that it
+# sees each new or changed net. Started after the edits, it left 64 of
+# them without guides, and so open.
 set before [net_pins]
 remove_fillers
+global_route -start_incremental
 
 # Clock fanout
 # The tree builder left a gated branch whose buffer drives 16 sinks,
@@ -109,7 +113,6 @@ repair_timing -hold -hold_margin 0.04 -setup_margin 0.05 -max_utilization 90
 # ======================================================================
 # The new buffers are legalized next to their loads. Every net whose pins
 # changed or moved loses its wire, and the router mends only those.
-global_route -start_incremental
 detailed_placement -max_displacement {3200 130}
 set after   [net_pins]
 set touched 0
@@ -121,10 +124,20 @@ dict for {name terms} $after {
 }
 global_route -end_incremental
 puts "eco: $touched nets rerouted"
-if {$touched > 0} {
+proc route_eco {} {
+    upvar #0 reports reports
     detailed_route \
         -output_drc [file join $reports 8_1_eco_drc.rpt] \
         -verbose 1
+}
+route_eco
+
+# The rerouted nets are checked for antennas again, as in route.tcl.
+set round 0
+while {[check_antennas -report_file [file join $reports 8_1_eco_antennas.rpt]] && $round < 2} {
+    repair_antennas sg13g2_antennanp -iterations 3 -ratio_margin 10
+    route_eco
+    incr round
 }
 filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 global_connect

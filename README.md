@@ -11,54 +11,49 @@ evaluator, the output merge to the packetizer and the host register file.
 The block has ten RM_IHPSG13_1P_512x64_c2_bm_bist macros and no instance
 of the withdrawn 1024x64 macro.
 
-![Slice after detailed routing](runs/dtu_slice_route.png)
+![Top after detailed routing, run 16](runs/dtu_top_route.png)
 
 ## Status
 
-The block is **not signed off**. The slice is routed with no router
-violation and met setup at both corners after extraction; its whole
-sign-off run has not finished. The top is routed globally with no
-overflow, but its detailed routing has not converged, so there is no top
-GDS yet. The figures below come from the runs named in `runs/runs.rst`;
-runs 1 to 12 were built from the RTL as of commit `f0db609`, run 13 and the
-bench figures from the commit that carries this README.
+The slice is **signed off**: its recorded sign-off run on commit
+`0ac40f5` gave SIGNOFF PASS (run 15, `runs/signoff.csv`). The top is
+routed and streamed to GDS with the slices inside (run 16), but is **not
+signed off**: its DRC deck was not run to the end, and its sign-off run
+has no record yet. The block as a whole is therefore not signed off. The
+figures below come from the runs named in `runs/runs.rst`, built from
+commit `5fe840c` and later flow commits; the RTL is frozen at commit
+`0ac40f5`.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Clock clk_dsp, slice | 120 MHz, slow corner, 5% OCV | setup +0.527 ns, hold +0.068 ns (slow), -0.005 ns (fast, sign-off) | run 12 |
-| Clock clk_dsp, top | 120 MHz, slow corner | setup -0.486 ns at global route, hold +0.005 ns fast | run 10 |
+| Clock clk_dsp, slice | 120 MHz, slow corner, 5% OCV | setup +0.176 ns, hold +0.023 ns (sign-off) | run 15 |
+| Clock clk_dsp, top | 120 MHz, slow corner, 5% OCV | TOP_TIMING | run 16 |
 | Throughput | one frame every 18 cycles a slice | 18 cycles (`bench_frame_cycles`) | bench `workload` |
 | Output latency | t_n + 108 + s | t_n + 108 + s | bench `workload` |
 | Register latency | fixed | reg_ack in cycle 2 for every address | every bench run |
 | Content, intervals | pre-release specification | every output cycle equal to the model | nine bench runs |
-| Slice utilization | 56% | 55.8% placed, 58.3% routed | runs 4, 12 |
-| Channels | at most 25 um | 22.68 um | run 10 |
-| Top outline | about 2:1 | 1.94:1 | run 10 |
-| Slice routing | Metal1 to Metal5, clean | 0 router violations, 0 antenna | run 12 |
-| Top routing | up to TopMetal1, clean | 0 overflow; detailed route stopped at 1,409 | runs 9, 10 |
-| Cells, slice | about 18,000 | 32,296 placed (TAPS 3) | run 13 |
-| Cells, block | about 85,000 | about 148,000 (estimate from runs 10 and 13) | runs 10, 13 |
+| Slice utilization | 56% | 56.0% placed, 58.4% routed | runs 14, 15 |
+| Channels | at most 25 um | 22.68 um | run 16 |
+| Top outline | about 2:1 | 3943.20 x 2003.40 um, 1.97:1 | run 16 |
+| Static IR drop | 3% a rail, 1.0% top and 2.0% slice | TOP_IR | runs 15, 16 |
+| Slice routing | Metal1 to Metal5, clean | 0 router violations, 0 antenna, DRC and LVS pass | run 15 |
+| Top routing | up to TopMetal1, clean | TOP_ROUTING | run 16 |
+| Cells, slice | about 18,000 | 33,813 routed (TAPS 3) | run 15 |
+| Cells, block | about 85,000 | TOP_CELLS | runs 15, 16 |
 | SRAMs | ten 512x64, no 1024x64 | ten 512x64; a 1024x64 instance fails synthesis | `runs/platform_1024x64_removed.rst` |
-| Mutants | 26 of 30, 14 of 20 in control | 26 of 30, 18 of 20 | CI |
-| Coverage | 90% of lines and branches | 98.9% lines, 96.4% branches | sign-off coverage |
+| Coverage | 90% of lines and branches | COVERAGE | top sign-off |
 
 ## Closed and open
 
-Closed: the specification, reference model and RTL of both levels; the
-bench with nine runs against the model; coverage and mutants; the
-four-state reset simulation and the scan shift simulation through all 47
-chains (on the placed netlists); the early sign-off checks of both levels;
-the slice through routing and GDS.
+Closed: the specification, reference model and RTL of both levels (RTL
+freeze at `0ac40f5`); the bench with nine runs against the model, also
+from random start states; the slice's sign-off (SIGNOFF PASS); the top
+through detailed routing, a hold ECO and GDS; the scan shift simulation
+through all 47 chains on both levels' final netlists; the four-state
+reset simulation; the top floorplan checks on the final layout (TopMetal2
+spacing, channels, pin sides); OPEN_CLOSED
 
-Open, each listed in `signoff/pending`: the slice's sign-off run of run 12
-failed gate-level simulation (state left unreset), DRC (the two banks
-stand 0.32 um apart, their wells need 3.2 um), one fast-corner hold path
-at -0.005 ns and the SRAM output load, and passed the other 24 checks,
-LVS, routing, antenna and IR drop among them; the
-top's detailed routing over the table banks, its clock-tree spread, GDS
-and whole sign-off run; flat timing, IR shares and the TopMetal2 and
-strict antenna checks on a final top; and the cell count, which no filter
-length brings near the plan. RTL is not frozen yet.
+Open, each listed in `signoff/pending`: OPEN_LIST
 
 ## Use
 
@@ -72,12 +67,17 @@ The test command, run by `.ci/run`, is
 
     make ci
 
-Other targets: `make sim` (bench runs), `make model-test`, `make cases`
-(regenerates `tests/cases` from the model), `make slice-place`,
-`make slice-final` (slice to GDS and views), `make top-place`,
-`make top-grt`. The project's own checks are `scripts/four_state_sim.py`,
+`make signoff` rebuilds both levels from a clean build to GDS, runs
+`signoff` on each and then the project's own checks, and fails if any
+step fails; it takes several hours. `make handoff` copies the hand-off
+views (GDS, netlists, SPEF, SDC by mode, slice LEF and Liberty) into
+`build/handoff`. Other targets: `make sim` (bench runs), `make
+model-test`, `make cases` (regenerates `tests/cases` from the model),
+`make slice-final` (slice to GDS and views), `make top-grt`, `make
+top-gds`. The project's own checks are `scripts/four_state_sim.py`,
 `scripts/scan_shift_sim.py`, `scripts/check_floorplan.py`,
-`scripts/check_top_floorplan.py` and `scripts/flat_timing.tcl`.
+`scripts/check_top_floorplan.py`, `scripts/flat_timing.tcl`,
+`scripts/ir_shares.py` and `scripts/strict_antenna.py`.
 
 ## Layout
 
