@@ -100,3 +100,53 @@ at the slow corner. The tree builder balances the top's registers to the
 slices' insertion delay (the slice view's clock latency is about 2.4 ns),
 with chains of up to 30 delay buffers, and leaves some gated branches
 short.
+
+4. Detailed Route and ECO
+=========================
+
+Detailed routing (8 threads) converged in five iterations, and the
+antenna rounds that followed in two more passes ended clean:
+
+.. code-block:: text
+
+   [INFO DRT-0199]   Number of violations = 9782.
+   [INFO DRT-0199]   Number of violations = 3274.
+   [INFO DRT-0199]   Number of violations = 2796.
+   [INFO DRT-0199]   Number of violations = 70.
+   [INFO DRT-0199]   Number of violations = 0.
+
+After extraction the top met setup (+0.448 ns) but missed hold by
+0.146 ns at the slow corner, on the slices' ``frame_data`` into the
+merge registers, the table's write data into bank 1 and the crossings. A
+sign-off trial on a copy of this layout also found one gated clock buffer
+with a fanout of 16 (``clkbuf_0_u_model_table.result_gated_clk``) and
+passed the other checks that it ran, LVS and IR drop among them.
+
+``eco.tcl`` (stage 8_1_eco) extracts the routed database in a session of
+its own, splits clock nets of more than 8 loads by position, repairs hold
+with 0.04 ns of margin and reroutes the changed nets. Its first version
+started the incremental global route after the repair, so that 64 new
+nets got no guides and stayed open, and it did not check antennas after
+its route (5 nets over the ratio). Both were fixed, and the second ECO
+ended clean:
+
+.. code-block:: text
+
+   eco: clknet_0_u_model_table.result_gated_clk (16 loads) split in 2
+   [INFO RSZ-0032] Inserted 104 hold buffers.
+   eco: 611 nets rerouted
+   [INFO DRT-0199]   Number of violations = 0.
+   [INFO ANT-0002] Found 0 net violations.
+
+The figures of the final layout are listed below (flow's extraction,
+mode func).
+
+=============================== ================ ================
+Figure                          Before ECO       After ECO
+=============================== ================ ================
+Setup WNS, slow                 +0.448 ns        +0.411 ns
+Hold WNS, slow                  -0.146 ns        +0.032 ns
+Hold WNS, fast                  -0.073 ns        +0.030 ns
+Standard cells                  22,351           22,468
+Clock latency, slow             1.59 to 4.88 ns  --
+=============================== ================ ================
