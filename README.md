@@ -20,14 +20,17 @@ The slice is **signed off**: its recorded sign-off run on commit
 routed and streamed to GDS with the slices inside (run 16), but is **not
 signed off**: its DRC deck was not run to the end, and its sign-off run
 has no record yet. The block as a whole is therefore not signed off. The
-figures below come from the runs named in `runs/runs.rst`, built from
-commit `5fe840c` and later flow commits; the RTL is frozen at commit
-`0ac40f5`.
+figures below come from the runs named in `runs/runs.rst`: the slice's
+from commit `0ac40f5`, the top's from commit `a20fd50`, both on the RTL
+frozen at `0ac40f5`. The outline at freeze is a slice of 3072.96 x
+483.84 um and a die of 3943.20 x 2003.40 um, derived from the placed
+areas in `doc/plan.rst` (Section 8). `make signoff` was written but not
+yet run from a clean checkout; the stages it runs were run one by one.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
 | Clock clk_dsp, slice | 120 MHz, slow corner, 5% OCV | setup +0.176 ns, hold +0.023 ns (sign-off) | run 15 |
-| Clock clk_dsp, top | 120 MHz, slow corner, 5% OCV | TOP_TIMING | run 16 |
+| Clock clk_dsp, top | 120 MHz, slow corner, 5% OCV | setup +0.384 ns, hold +0.020 ns (sign-off); flat with the slices: setup -0.106 ns, hold -0.192 ns (open) | run 16 |
 | Throughput | one frame every 18 cycles a slice | 18 cycles (`bench_frame_cycles`) | bench `workload` |
 | Output latency | t_n + 108 + s | t_n + 108 + s | bench `workload` |
 | Register latency | fixed | reg_ack in cycle 2 for every address | every bench run |
@@ -35,13 +38,13 @@ commit `5fe840c` and later flow commits; the RTL is frozen at commit
 | Slice utilization | 56% | 56.0% placed, 58.4% routed | runs 14, 15 |
 | Channels | at most 25 um | 22.68 um | run 16 |
 | Top outline | about 2:1 | 3943.20 x 2003.40 um, 1.97:1 | run 16 |
-| Static IR drop | 3% a rail, 1.0% top and 2.0% slice | TOP_IR | runs 15, 16 |
+| Static IR drop | 3% a rail, 1.0% top and 2.0% slice | slice 0.024%, top 0.650% (VSS), 0.674% together | runs 15, 16 |
 | Slice routing | Metal1 to Metal5, clean | 0 router violations, 0 antenna, DRC and LVS pass | run 15 |
-| Top routing | up to TopMetal1, clean | TOP_ROUTING | run 16 |
+| Top routing | up to TopMetal1, clean | 0 router violations, 0 antenna, LVS passes; DRC not run | run 16 |
 | Cells, slice | about 18,000 | 33,813 routed (TAPS 3) | run 15 |
-| Cells, block | about 85,000 | TOP_CELLS | runs 15, 16 |
+| Cells, block | about 85,000 | 157,720 routed (4 x 33,813 + 22,468) | runs 15, 16 |
 | SRAMs | ten 512x64, no 1024x64 | ten 512x64; a 1024x64 instance fails synthesis | `runs/platform_1024x64_removed.rst` |
-| Coverage | 90% of lines and branches | COVERAGE | top sign-off |
+| Coverage | 90% of lines and branches | 98.9% lines, 96.4% branches; mutants 26 of 30, 18 of 20 in control | top sign-off |
 
 ## Closed and open
 
@@ -51,9 +54,22 @@ from random start states; the slice's sign-off (SIGNOFF PASS); the top
 through detailed routing, a hold ECO and GDS; the scan shift simulation
 through all 47 chains on both levels' final netlists; the four-state
 reset simulation; the top floorplan checks on the final layout (TopMetal2
-spacing, channels, pin sides); OPEN_CLOSED
+spacing, channels, pin sides); the IR-drop shares with the real feed points (`scripts/ir_shares.py`); and
+every check of the top's sign-off run but DRC (28 passed, SIGNOFF PARTIAL
+in run 16).
 
-Open, each listed in `signoff/pending`: OPEN_LIST
+Open, each listed in `signoff/pending`: the top's DRC, whose deck on the 7.9 mm2 top with its
+four slices needs more time than was left and was stopped unfinished,
+and so the top's recorded sign-off run; flat timing across the hierarchy,
+which misses setup by 0.106 ns on a slice-internal FFT path (the slice
+alone met it by 0.176 ns, so the slice needs margin for the top's clock
+drive) and hold by 0.192 ns on `pkt_ready` paths, whose flat input delay
+counts from a slice register's clock; the strict antenna deck on the top
+GDS, started but not finished; and the cell count, 157,720 against about
+85,000, which the smallest filter length allowed does not bring near the
+plan. The top's clock tree spreads its registers over 1.6 to 4.9 ns of
+latency, balanced to the slices' insertion delay; sign-off's port skew
+passes (0.23 ns of 0.5 ns).
 
 ## Use
 
