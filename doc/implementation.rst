@@ -52,8 +52,8 @@ The aspect follows the top, which stacks the four slices between a
 20 um. A top of about 2:1 then needs a slice about 6.5 times as wide as it
 is tall. The core is 3063.36 um by 468.72 um (124 rows), which is
 1,435,858 um2. Margins of 4.80 um (x) and 7.56 um (y) give a die of
-3072.96 um by 483.84 um. The placed slice at TAPS = 3 holds 500,642 um2
-of cells, 55.8% with the banks (run 4 of ``runs/runs.rst``).
+3072.96 um by 483.84 um. The placed slice at TAPS = 3 holds 504,095 um2
+of cells, 56.0% with the banks (run 14 of ``runs/runs.rst``).
 
 1.2 Floorplan
 -------------
@@ -63,8 +63,8 @@ The placement of the macros and keep-outs is listed below.
 ======================= ==================================================
 Item                    Placement
 ======================= ==================================================
-Bank 0 (subchannels 0-3) R0 at (752.16, 292.50) um, top edge on the core edge
-Bank 1 (subchannels 4-7) R0 at (1536.96, 292.50) um, beside bank 0
+Bank 0 (subchannels 0-3) R0 at (747.36, 284.94) um, top edge on the core edge
+Bank 1 (subchannels 4-7) R0 at (1541.76, 284.94) um, 9.92 um east of bank 0
 Row cut                 9.60 um beside and 7.56 um below the bank pair
 Pin-edge band           22.68 um under the row cut, at most 50% filled
 West part               filter bank, FFT and the sample input registers
@@ -75,7 +75,10 @@ East part               interpolator, rotator, requantizer and control
 At R0 every signal pin of the bank is on its south edge (Metal2), so the
 pins face the writer and capture logic. The read path binds (A_DOUT about
 6.6 ns after A_CLK at the slow corner), and the band under the row cut is
-kept half empty so that the capture registers can sit right at the pins.
+kept half empty, and each capture register is placed in the row under
+its own pin before the rest of the logic settles. The banks stand 9.6 um
+apart or more, because their wells and buried layers need 3.2 um of
+clearance (NBL.c, NBL.d, NW.b1).
 The banks are placed by name, so bank 0 is the west one. The logic units
 are not fenced. The placer puts them in the order above from the pins and
 the banks alone.
@@ -313,8 +316,15 @@ Metal2 slows the detailed router most. Global-route parasitics read setup
 about 0.9 ns worse than the tree's estimate, on the filter-to-FFT carry
 chains, and extraction gives most of it back, so the gate allows 0.20 ns.
 Hold moves the other way by up to 0.08 ns from the global route to
-extraction, which the 0.10 ns hold margin covers. The runs are recorded
-in ``runs/dtu_slice_route.rst``.
+extraction, which the 0.10 ns hold margin did not always cover (run 14
+read -0.054 ns at the fast corner after extraction).
+
+The hold ECO (``eco.tcl``) then extracts the routed database in a
+session of its own, because extraction rewrites the wires that the
+router would take up again, repairs hold on that SPEF with a margin of
+0.04 ns, and routes again only the nets whose pins changed or moved. The
+runs are recorded in ``runs/dtu_slice_route.rst`` and
+``runs/dtu_slice_signoff.rst``.
 
 1.11 Finishing and Views
 ------------------------
@@ -354,17 +364,15 @@ reach the slice's clock pin early by that amount.
 1.12 Results after Routing
 --------------------------
 
-The routed slice (run R2 of ``runs/dtu_slice_route.rst``) is listed below.
-Timing is the flow's final report with propagated clocks, 5% OCV and the
-extracted parasitics of each corner.
+The signed-off slice (run 15 of ``runs/dtu_slice_signoff.rst``) is listed
+below. Timing is the flow's final report with propagated clocks, 5% OCV
+and the extracted parasitics of each corner.
 
 =============================== ==================== ====================
 Figure                          Slow (1.08 V, 125 C) Fast (1.32 V, -40 C)
 =============================== ==================== ====================
-Setup WNS, TNS                  +0.527 ns, 0 ns      +2.827 ns, 0 ns
-Hold WNS, TNS                   +0.068 ns, 0 ns      +0.011 ns, 0 ns
-Flop clock latency, latest      2.699 ns             1.121 ns
-Bank clock latency              1.335 ns             0.553 ns
+Setup WNS, TNS                  +0.176 ns, 0 ns      +2.703 ns, 0 ns
+Hold WNS, TNS                   +0.145 ns, 0 ns      +0.023 ns, 0 ns
 =============================== ==================== ====================
 
 The layout figures are listed below.
@@ -372,14 +380,13 @@ The layout figures are listed below.
 =============================== ===========================================
 Figure                          Value
 =============================== ===========================================
-Cells without fillers           33,366 (8,216 buffers, 18 antenna diodes)
-Standard cell area              536,578 um2
-Utilization                     58.3%
+Cells without fillers           33,813 (8,466 buffers, 15 antenna diodes)
+Standard cell area              537,674 um2
+Utilization                     58.4%
 Global-route overflow           0
-Router violations               0 (6,719 after the first pass)
-Antenna violations              0 after one repair round (3 nets)
-Signal wire length              1,526,753 um, Metal2 394,445, Metal3 693,754, Metal4 148,368, Metal5 290,184
-Vias                            239,198
+Router violations               0
+Hold buffers of the ECO         6 (24 nets rerouted)
+Power, workload                 20.2 mW (sign-off, typical corner)
 =============================== ===========================================
 
 The views were written from this database, and the final check of
