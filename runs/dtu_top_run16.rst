@@ -195,3 +195,11 @@ The top's DRC deck and the strict antenna deck were started on the final
 GDS and stopped unfinished at the end of the session, so neither was
 checked, and no recorded sign-off run of the top exists. ``make signoff``
 was not run from a clean checkout.
+
+Two weaknesses are known. About 116 of the nets that the prefix adders
+keep have a driver and no load (RSZ-0104 in the placement log), so their
+drivers serve nothing; the adders' structure is otherwise as written.
+The slice's ECO stage still starts its incremental global route after the
+hold repair, the order that left 64 nets open at the top; its 6 buffers
+were routed and the slice's routing, LVS and parasitics checks passed, so
+it was left as signed off.
