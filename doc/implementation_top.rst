@@ -230,6 +230,12 @@ Once the tree is built, the SDC is read again with the clocks propagated,
 so that the port budgets follow the tree, and setup and hold are repaired
 at both corners (0.05 ns margins) before detailed placement.
 
+Balanced to the slices' insertion delay (about 2.4 ns at the slow
+corner in the routed slice's view), the tree puts the top's clk_dsp
+registers at 1.6 to 4.9 ns of latency, with chains of delay buffers on
+the earlier branches. Sign-off's port skew reads 0.23 ns against 0.5 ns
+in run 16, so the spread is left as it is.
+
 2.8 Routing
 -----------
 
@@ -263,6 +269,13 @@ Detailed routing runs on 8 threads from Metal2 to TopMetal1. Antennas
 left after it are repaired with diodes and routed again, for at most two
 rounds, before the filler cells (sg13g2_fill_1 to 8, no decap) go in.
 
+The ECO stage (``eco.tcl``) follows. It extracts the routed database in
+a session of its own, splits any clock net of more than 8 loads among new
+buffers of its driver's cell, repairs hold on the extracted parasitics
+with a margin of 0.04 ns and routes again only the nets that changed,
+with one more antenna round. In run 16 it added 104 hold buffers and
+split one gated clock net of 16 loads, and the route ended clean.
+
 2.9 Finishing
 -------------
 
@@ -272,7 +285,10 @@ estimates are (slow 1.11, fast 0.89). It times mode func from the SDC as
 committed, with both test ports held by case analysis. The GDS is
 streamed with KLayout from the DEF, the standard cells, the bank GDS and
 the slice GDS (``build/dtu_slice/6_final.gds``). Until the slice GDS
-exists the slice cells stay empty and the top GDS is incomplete.
+exists the slice cells stay empty and the top GDS is incomplete. In run
+16 the final layout met setup by 0.411 ns and hold by 0.032 ns (slow)
+and 0.030 ns (fast) on the flow's extraction, and sign-off read +0.384 ns
+and +0.020 ns (``runs/dtu_top_run16.rst``).
 
 2.10 Flow
 ---------
