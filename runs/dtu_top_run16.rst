@@ -174,6 +174,7 @@ Check                           Result
 Scan shift, final netlists      SCAN PASS, 47 chains
 Top floorplan (final DEF)       pass: TopMetal2 spacing, channels, pins, slices
 IR shares                       IR SHARES PASS: 0.674% of 3% on VSS
+Strict antenna deck, top GDS    STRICT ANTENNA PASS, no marker (1,461 s)
 Flat timing, func slow          setup -0.106 ns, hold -0.192 ns
 Flat timing, func fast          setup +3.220 ns, hold -0.130 ns
 Flat timing, shift slow / fast  hold -0.192 ns / -0.130 ns
@@ -191,9 +192,9 @@ counts, in the flat session, from the clock arrival at a slice register
 6. Not Checked
 ==============
 
-The top's DRC deck and the strict antenna deck were started on the final
-GDS and stopped unfinished at the end of the session, so neither was
-checked, and no recorded sign-off run of the top exists. ``make signoff``
+The top's DRC deck was started on the final GDS and stopped unfinished
+at the end of the session, so the top's DRC was not checked, and no
+recorded sign-off run of the top exists. ``make signoff``
 was not run from a clean checkout.
 
 Two weaknesses are known. About 116 of the nets that the prefix adders

@@ -54,7 +54,9 @@ from random start states; the slice's sign-off (SIGNOFF PASS); the top
 through detailed routing, a hold ECO and GDS; the scan shift simulation
 through all 47 chains on both levels' final netlists; the four-state
 reset simulation; the top floorplan checks on the final layout (TopMetal2
-spacing, channels, pin sides); the IR-drop shares with the real feed points (`scripts/ir_shares.py`); and
+spacing, channels, pin sides); the IR-drop shares with the real feed points (`scripts/ir_shares.py`);
+the strict antenna deck on the top GDS with the slices inside (no marker,
+24 min); and
 every check of the top's sign-off run but DRC (28 passed, SIGNOFF PARTIAL
 in run 16).
 
@@ -64,8 +66,7 @@ and so the top's recorded sign-off run; flat timing across the hierarchy,
 which misses setup by 0.106 ns on a slice-internal FFT path (the slice
 alone met it by 0.176 ns, so the slice needs margin for the top's clock
 drive) and hold by 0.192 ns on `pkt_ready` paths, whose flat input delay
-counts from a slice register's clock; the strict antenna deck on the top
-GDS, started but not finished; and the cell count, 157,720 against about
+counts from a slice register's clock; and the cell count, 157,720 against about
 85,000, which the smallest filter length allowed does not bring near the
 plan. The top's clock tree spreads its registers over 1.6 to 4.9 ns of
 latency, balanced to the slices' insertion delay; sign-off's port skew
