@@ -192,9 +192,21 @@ counts, in the flat session, from the clock arrival at a slice register
 6. Not Checked
 ==============
 
-The top's DRC deck was started on the final GDS and stopped unfinished
-at the end of the session, so the top's DRC was not checked, and no
-recorded sign-off run of the top exists. ``make signoff``
+The DRC group ran on its own (``--only drc``, 3 jobs, 39 min), with the
+slices and banks as black boxes. It passed the GDS checks and every rule
+but one:
+
+.. code-block:: text
+
+   fail rule/NW.b1: 208 of '5.1.NW.b1 : Min. PWell width between NWell regions (different net) is 1.8 um' at (3603.74, 1803.06) in dtu_top, (3714.25, 1803.06) in dtu_top, ...
+
+Every marker lies on the east edge of bank 0 (104) or the west edge of
+bank 1 (104), the edges that face the channel. The rows there stop only
+1.92 um from the upright banks, and the capture flops sit in the first
+site, so the PWell between a bank's NWell and the cells' NWell is under
+1.8 um. The fix is a wider row cut beside the banks, with the capture
+flops placed beyond it; it needs a rerun from the floorplan and was not
+run, so no recorded sign-off run of the top exists. ``make signoff``
 was not run from a clean checkout.
 
 Two weaknesses are known. About 116 of the nets that the prefix adders

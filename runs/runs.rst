@@ -34,7 +34,7 @@ Run   Level      Stage reached  WNS (ns) TNS (ns)   Hold (ns) Overflow   DRC    
 13    dtu_slice  placement      +0.068   0          --        --         --      502,542      packed coefficient tables, 32,296 cells, 55.9%
 14    dtu_slice  detailed route +0.176   0          -0.054    0          0       --           dtu_slice_signoff.rst, reset and floorplan fixes
 15    dtu_slice  sign-off       +0.176   0          +0.023    0          0       537,674      dtu_slice_signoff.rst, hold ECO, SIGNOFF PASS
-16    dtu_top    sign-off       +0.384   0          +0.020    0          0       377,705      dtu_top_run16.rst, upright banks, ECO, DRC not run
+16    dtu_top    sign-off       +0.384   0          +0.020    0          208     377,705      dtu_top_run16.rst, upright banks, ECO, NW.b1 at banks
 ===== ========== ============== ======== ========== ========= ========== ======= ============ ===================================
 
 Runs 11, 12, 15 and 16 report sign-off's hold at the fast corner, run 14 the

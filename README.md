@@ -18,8 +18,8 @@ of the withdrawn 1024x64 macro.
 The slice is **signed off**: its recorded sign-off run on commit
 `0ac40f5` gave SIGNOFF PASS (run 15, `runs/signoff.csv`). The top is
 routed and streamed to GDS with the slices inside (run 16), but is **not
-signed off**: its DRC deck was not run to the end, and its sign-off run
-has no record yet. The block as a whole is therefore not signed off. The
+signed off**: its DRC fails on one well rule (NW.b1) along the two bank
+edges that face the channel, and its sign-off run has no record yet. The block as a whole is therefore not signed off. The
 figures below come from the runs named in `runs/runs.rst`: the slice's
 from commit `0ac40f5`, the top's from commit `a20fd50`, both on the RTL
 frozen at `0ac40f5`. The outline at freeze is a slice of 3072.96 x
@@ -40,7 +40,7 @@ yet run from a clean checkout; the stages it runs were run one by one.
 | Top outline | about 2:1 | 3943.20 x 2003.40 um, 1.97:1 | run 16 |
 | Static IR drop | 3% a rail, 1.0% top and 2.0% slice | slice 0.024%, top 0.650% (VSS), 0.674% together | runs 15, 16 |
 | Slice routing | Metal1 to Metal5, clean | 0 router violations, 0 antenna, DRC and LVS pass | run 15 |
-| Top routing | up to TopMetal1, clean | 0 router violations, 0 antenna, LVS passes; DRC not run | run 16 |
+| Top routing | up to TopMetal1, clean | 0 router violations, 0 antenna, LVS passes; DRC: 208 NW.b1 markers at the bank edges | run 16 |
 | Cells, slice | about 18,000 | 33,813 routed (TAPS 3) | run 15 |
 | Cells, block | about 85,000 | 157,720 routed (4 x 33,813 + 22,468) | runs 15, 16 |
 | SRAMs | ten 512x64, no 1024x64 | ten 512x64; a 1024x64 instance fails synthesis | `runs/platform_1024x64_removed.rst` |
@@ -57,12 +57,14 @@ reset simulation; the top floorplan checks on the final layout (TopMetal2
 spacing, channels, pin sides); the IR-drop shares with the real feed points (`scripts/ir_shares.py`);
 the strict antenna deck on the top GDS with the slices inside (no marker,
 24 min); and
-every check of the top's sign-off run but DRC (28 passed, SIGNOFF PARTIAL
-in run 16).
+every check of the top's sign-off run but DRC (28 passed in run 16; DRC
+run separately).
 
-Open, each listed in `signoff/pending`: the top's DRC, whose deck on the 7.9 mm2 top with its
-four slices needs more time than was left and was stopped unfinished,
-and so the top's recorded sign-off run; flat timing across the hierarchy,
+Open, each listed in `signoff/pending`: the top's DRC, where NW.b1 finds
+208 places along the banks' channel edges with less than 1.8 um of PWell
+between a bank's NWell and the capture flops' (the rows stop 1.92 um from
+the upright banks; a wider row cut and a rerun from the floorplan are the
+fix), and so the top's recorded sign-off run; flat timing across the hierarchy,
 which misses setup by 0.106 ns on a slice-internal FFT path (the slice
 alone met it by 0.176 ns, so the slice needs margin for the top's clock
 drive) and hold by 0.192 ns on `pkt_ready` paths, whose flat input delay
