@@ -102,30 +102,29 @@ signoff:
 
 # Slice
 	@$(call signoff_step,slice-final,$(SIGNOFF_MAKE) slice-final)
-	@$(call signoff_step,slice-signoff,signoff run signoff/dtu_slice.toml -j 8 --out build/signoff/dtu_slice,^SIGNOFF PASS)
 
-# Top. Without the slice GDS the top GDS is streamed with empty slices,
-# so the step also needs that file.
-	@$(call signoff_step,top-final,$(SIGNOFF_MAKE) top-final top-gds && ls -l $(SLICE_GDS))
-	@$(call signoff_step,top-signoff,signoff run signoff/dtu_top.toml -j 8 --out build/signoff/dtu_top,^SIGNOFF PASS)
+# The top's flow needs only the slice views, so the slice sign-off runs
+# beside it. The top's own layout checks then run beside its sign-off.
+# Without the slice GDS the top GDS is streamed with empty slices, so
+# top-final also needs that file.
+	@( $(call signoff_step,slice-signoff,signoff run signoff/dtu_slice.toml -j 6 --record --out build/signoff/dtu_slice,^SIGNOFF PASS) ) & \
+	( $(call signoff_step,top-final,$(SIGNOFF_MAKE) top-final top-gds && ls -l $(SLICE_GDS)); \
+	  ( $(call signoff_step,top-signoff,signoff run signoff/dtu_top.toml -j 8 --record --out build/signoff/dtu_top,^SIGNOFF PASS) ) & \
+	  ( $(call signoff_step,scan-shift,python3 scripts/scan_shift_sim.py --slice $(SLICE_DIR)/6_final.v --top $(TOP_DIR)/9_final.v,^SCAN PASS); \
+	    $(call signoff_step,four-state,python3 scripts/four_state_sim.py,^FOUR-STATE PASS); \
+	    $(call signoff_step,top-floorplan,python3 scripts/check_top_floorplan.py --def $(TOP_DIR)/9_final.def \
+	        --lef $(SLICE_LEF) --lef $(TOP_PLATFORM)/lef/RM_IHPSG13_1P_512x64_c2_bm_bist.lef \
+	        --lef $(TOP_PLATFORM)/lef/sg13g2_stdcell.lef); \
+	    $(call signoff_step,strict-antenna,python3 scripts/strict_antenna.py --gds $(TOP_DIR)/9_final.gds \
+	        --top dtu_top --out $(TOP_DIR)/antenna_strict,^STRICT ANTENNA PASS) ); \
+	  wait ); \
+	wait
 
-# Simulations on the final netlists
-	@$(call signoff_step,scan-shift,python3 scripts/scan_shift_sim.py --slice $(SLICE_DIR)/6_final.v --top $(TOP_DIR)/9_final.v,^SCAN PASS)
-	@$(call signoff_step,four-state,python3 scripts/four_state_sim.py,^FOUR-STATE PASS)
-
-# Flat timing of both levels
-	@$(call signoff_step,flat-func-slow,FLAT_MODE=func FLAT_CORNER=slow sta -no_init -exit scripts/flat_timing.tcl,^FLAT PASS)
-	@$(call signoff_step,flat-func-fast,FLAT_MODE=func FLAT_CORNER=fast sta -no_init -exit scripts/flat_timing.tcl,^FLAT PASS)
-	@$(call signoff_step,flat-shift-slow,FLAT_MODE=shift FLAT_CORNER=slow sta -no_init -exit scripts/flat_timing.tcl,^FLAT PASS)
-	@$(call signoff_step,flat-shift-fast,FLAT_MODE=shift FLAT_CORNER=fast sta -no_init -exit scripts/flat_timing.tcl,^FLAT PASS)
-
-# Layout checks of the top
+# Flat timing and IR-drop shares read both sign-off runs
+	@for mode in func shift; do for corner in slow fast; do \
+	    ( $(call signoff_step,flat-$$mode-$$corner,FLAT_MODE=$$mode FLAT_CORNER=$$corner sta -no_init -exit scripts/flat_timing.tcl,^FLAT PASS) ) & \
+	done; done; wait
 	@$(call signoff_step,ir-shares,python3 scripts/ir_shares.py,^IR SHARES PASS)
-	@$(call signoff_step,top-floorplan,python3 scripts/check_top_floorplan.py --def $(TOP_DIR)/9_final.def \
-	    --lef $(SLICE_LEF) --lef $(TOP_PLATFORM)/lef/RM_IHPSG13_1P_512x64_c2_bm_bist.lef \
-	    --lef $(TOP_PLATFORM)/lef/sg13g2_stdcell.lef)
-	@$(call signoff_step,strict-antenna,python3 scripts/strict_antenna.py --gds $(TOP_DIR)/9_final.gds \
-	    --top dtu_top --out $(TOP_DIR)/antenna_strict,^STRICT ANTENNA PASS)
 
 	@echo; echo "Sign-off steps, logs in $(SIGNOFF_LOGS):"; cat $(SIGNOFF_LOGS)/summary.txt
 	@! grep -q 'FAIL$$' $(SIGNOFF_LOGS)/summary.txt

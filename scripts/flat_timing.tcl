@@ -12,8 +12,11 @@
 
 set mode   $::env(FLAT_MODE)
 set corner $::env(FLAT_CORNER)
-set kit    $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
 set signed build/signoff
+
+# The flow and the sign-off use the platform's Liberty, whose delays and
+# pin loads differ from the kit's own copy.
+set kit    $::env(FLOW_HOME)/platforms/ihp-sg13g2/lib
 
 # ======================================================================
 # Libraries
@@ -21,8 +24,8 @@ set signed build/signoff
 array set cell_corner {slow slow_1p08V_125C fast fast_1p32V_m40C}
 array set sram_corner {slow slow_1p08V_125C fast fast_1p32V_m55C}
 array set spef_corner {slow slow_1p08V_125C fast fast_1p32V_m40C}
-read_liberty $kit/sg13g2_stdcell/lib/sg13g2_stdcell_$cell_corner($corner).lib
-read_liberty $kit/sg13g2_sram/lib/RM_IHPSG13_1P_512x64_c2_bm_bist_$sram_corner($corner).lib
+read_liberty $kit/sg13g2_stdcell_$cell_corner($corner).lib
+read_liberty $kit/RM_IHPSG13_1P_512x64_c2_bm_bist_$sram_corner($corner).lib
 
 # ======================================================================
 # Netlists and parasitics
@@ -47,12 +50,66 @@ foreach slice {u_slice0 u_slice1 u_slice2 u_slice3} {
     read_spef -path $slice $signed/dtu_slice/parasitics/$spef_corner($corner).spef
 }
 
+with_output_to_variable annotation { report_parasitic_annotation -report_unannotated }
+puts $annotation
+if {![regexp {Found (\d+) unannotated drivers} $annotation -> unannotated]
+    || ![regexp {Found (\d+) partially unannotated drivers} $annotation -> partial]} {
+    puts "FLAT FAIL unreadable parasitic annotation report"
+    exit 1
+}
+if {$unannotated > 0 || $partial > 0} {
+    puts "FLAT FAIL $unannotated drivers without parasitics, $partial partly annotated"
+    exit 1
+}
+
 # ======================================================================
 # Constraints
 # ======================================================================
+# Port budgets count from the mean clock arrival at the top's own
+# registers, as in the top's sign-off, where the slices are blocks. Left
+# alone, the SDC's at_mean_arrival would average over every slice flop
+# too and move each port's reference by about 0.6 ns.
+proc flat_mean_arrival {clock} {
+    lassign [::clock_arrival::measure $clock] name pins means
+    set own {}
+    dict for {pin corners} $pins {
+        if {![string match u_slice* [sta::get_full_name $pin]]} { dict set own $pin $corners }
+    }
+    if {[dict size $own] == 0} { error "flat_mean_arrival: $name reaches no register of the top" }
+    set sums {}
+    dict for {pin corners} $own {
+        dict for {scene time} $corners {
+            set sum [expr {[dict exists $sums $scene] ? [dict get $sums $scene] : 0.0}]
+            dict set sums $scene [expr {$sum + $time}]
+        }
+    }
+    set ranked {}
+    dict for {pin corners} $own {
+        set rising [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise 1]
+        if {![dict exists $rising $name]} { continue }
+        set off 0
+        dict for {scene time} [dict get $rising $name] {
+            set mean [expr {[dict get $sums $scene] / [dict size $own]}]
+            set off [expr {max($off, abs($time - $mean))}]
+        }
+        lappend ranked [list $off [sta::get_full_name $pin] $pin]
+    }
+    lassign [lindex [lsort -real -index 0 [lsort -index 1 $ranked]] 0] off label pin
+    puts [format "FLAT reference of %s: %s" $name $label]
+    return [list -clock $name -reference_pin $pin]
+}
+
 set ::clock_tree_built 1
 set ::env(SIGNOFF_MODE) $mode
-read_sdc constraints/dtu_top/$mode.sdc
+set sdc_file  constraints/dtu_top/$mode.sdc
+set sdc_input [open $sdc_file]
+set sdc_text  [read $sdc_input]
+close $sdc_input
+if {[string first {[at_mean_arrival } $sdc_text] < 0} {
+    puts "FLAT FAIL $sdc_file sets no port reference through at_mean_arrival"
+    exit 1
+}
+uplevel #0 [string map {{[at_mean_arrival } {[flat_mean_arrival }} $sdc_text]
 set_propagated_clock [all_clocks]
 set_timing_derate -early 0.95
 set_timing_derate -late 1.05

@@ -15,6 +15,44 @@ set_level_rc
 # ======================================================================
 # ABC's buffers are dropped here, so that placement buffers by distance.
 remove_buffers
+
+# The prefix adders' kept group nets hold the tree's shape through
+# mapping, but where a sum bit goes unused their gates drive nothing
+# (116 such cells in run 16). They are removed here, output first.
+proc drives_nothing {inst} {
+    set outputs 0
+    foreach iterm [$inst getITerms] {
+        if {![$iterm isOutputSignal]} { continue }
+        incr outputs
+        set net [$iterm getNet]
+        if {$net eq "NULL"} { continue }
+        if {[llength [$net getITerms]] > 1 || [llength [$net getBTerms]] > 0} { return 0 }
+    }
+    return [expr {$outputs > 0}]
+}
+
+set unloaded_total 0
+while {1} {
+    set unloaded {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        set master [$inst getMaster]
+        if {[$master isBlock] || [$master isSequential]} { continue }
+        if {[drives_nothing $inst]} { lappend unloaded $inst }
+    }
+    if {[llength $unloaded] == 0} { break }
+    foreach inst $unloaded {
+        set nets {}
+        foreach iterm [$inst getITerms] {
+            if {[$iterm getNet] ne "NULL"} { lappend nets [$iterm getNet] }
+        }
+        odb::dbInst_destroy $inst
+        foreach net [lsort -unique $nets] {
+            if {[llength [$net getITerms]] == 0 && [llength [$net getBTerms]] == 0} { odb::dbNet_destroy $net }
+        }
+    }
+    incr unloaded_total [llength $unloaded]
+}
+puts "floorplan: removed $unloaded_total cells that drive nothing"
 report_level_cells synthesized
 
 # ======================================================================
@@ -149,10 +187,12 @@ puts [format "floorplan: bank channel %.2f um" [expr {$channel_east - $channel_w
 # ======================================================================
 # Rows and keep-outs
 # ======================================================================
-# Rows stop 1.92 um beside every macro and one row above and below it.
-# The banks' pin edges get a further band that the placer may fill to
-# half only, so the capture registers find room at the pins.
-cut_rows -halo_width_x 1.92 -halo_width_y $row_height
+# Rows stop 2.88 um beside every macro and one row above and below it.
+# The banks' NWell reaches up to 0.29 um past their pin edges, and with
+# rows at 1.92 um the PWell left to the cells was 1.46 um against the
+# kit's 1.8 um (NW.b1, run 16).
+set macro_halo 2.88
+cut_rows -halo_width_x $macro_halo -halo_width_y $row_height
 
 # The channels between slices carry only wires. create_blockage keeps
 # only the last blockage of a session here, so they are made in odb.
@@ -176,8 +216,8 @@ for {set index 0} {$index < 3} {incr index} {
 # the channel's nets across a bank on Metal5, which overflowed global
 # routing over bank 1 (205 overflows). A partial blockage here stalled
 # the detailed placer.
-keep_out [expr {$column_x + 60.0}] $bank_y [expr {$west_x - 1.92}] $die_height
-keep_out [expr {$east_x + $bank_height + 1.92}] $bank_y $die_width $die_height
+keep_out [expr {$column_x + 60.0}] $bank_y [expr {$west_x - $macro_halo}] $die_height
+keep_out [expr {$east_x + $bank_height + $macro_halo}] $bank_y $die_width $die_height
 
 # ======================================================================
 # Scan replacement

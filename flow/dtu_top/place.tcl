@@ -43,7 +43,7 @@ report_level_timing "global placement" 3
 set block      [ord::get_db_block]
 set dbu        [$block getDbUnitsPerMicron]
 set row_height [expr {round(3.78 * $dbu)}]
-set halo       [expr {round(1.92 * $dbu)}]
+set halo       [expr {round(2.88 * $dbu)}]
 set core_y     [[$block getCoreArea] yMin]
 set capture_flops {}
 foreach bank [$block getInsts] {
