@@ -49,7 +49,7 @@ sizes. Their placement is listed below.
 Instance              Orient    Placement
 ===================== ========= ======================================================
 ``u_slice0`` to 3     R0        x = 30.24 um, south to north at the slice pitch
-Table bank 1          R270      upright, 1.92 um or more from the east edge, top at the north edge
+Table bank 1          R270      upright, 1.92 um from the east edge, top at the north edge
 Bank channel          (rows)    112.50 um between the banks, open to the south
 Table bank 0          R90       upright, west of the channel, top at the north edge
 Logic block           (rows)    the column south of the banks (0 to 1217.16 um)
@@ -66,6 +66,18 @@ blocked, except for a 60 um strip along the slices for the repeaters of
 the nets to ``u_slice3``, because logic placed there pulled the channel's
 nets across a bank. The channels between slices carry wires only and are
 kept free of cells by placement blockages.
+
+Rows stop 2.88 um beside every slice and bank, and one row above and
+below. A bank's NWell reaches up to 0.29 um past its pin edge, and the
+cells' NWell starts at the row end, so 2.88 um leaves at least 2.4 um of
+PWell between them against the kit's 1.8 um (NW.b1). With rows at
+1.92 um, run 16 left 1.46 um and failed NW.b1 in 208 places along the
+two pin edges.
+
+Before placement, the floorplan script removes every gate that drives
+nothing. The prefix adders keep their group-generate nets through
+mapping so that the tree is not restructured, and where a sum bit or the
+carry-out is unused those nets have no load (224 gates at synthesis).
 
 The block specification (Section 8) places the evaluator and the output
 merge between two banks that lie across the column. That arrangement

@@ -279,3 +279,31 @@ Mutant   Change                                           Reason it survives
 100      bit 19 of FRAME_COUNT stuck at 0                 needs 2^19 frames, about 79 ms of simulation
 110      evaluator issue kind never reset                 cleared on every idle edge, reset included
 ======== ================================================ ===================================================
+
+6. Flat Timing
+==============
+
+``scripts/flat_timing.tcl`` times the whole block in one sta session for
+each mode and corner. It links the final netlists of both sign-off runs,
+reads the top's SPEF and the slice's SPEF once under each slice
+instance, and applies the top's SDC with propagated clocks and 5% OCV.
+It reads the platform Liberty that the flow and the sign-off read, which
+differs from the kit's own copy in delays and pin loads.
+
+The session fails when a driver has no parasitics. Port budgets count
+from the clock arrival at the top's own register nearest the mean of the
+top's registers, the reference that the top's sign-off uses with the
+slices as blocks. Without this change the SDC's reference would be
+averaged over every slice flop as well, which moved it 0.65 ns earlier
+and turned the ``pkt_ready`` hold checks negative. The settings of each
+session are listed below.
+
+=============== ========================================================
+Setting         Value
+=============== ========================================================
+Netlists        ``layout/final.v`` of both sign-off runs
+Parasitics      top SPEF, and the slice SPEF under ``u_slice0`` to 3
+Constraints     ``constraints/dtu_top/func.sdc`` or ``shift.sdc``
+Corners         slow (1.08 V, 125 C) and fast (1.32 V, -40 C), one a session
+Pass            no unannotated driver, setup and hold slack of 0 or more
+=============== ========================================================
