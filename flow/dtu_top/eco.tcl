@@ -106,7 +106,11 @@ foreach net [$block getNets] {
     }
     puts "eco: [$net getName] ([llength $loads] loads) split in $groups"
 }
-repair_timing -hold -hold_margin 0.04 -setup_margin 0.05 -max_utilization 90
+# Hold margin 0.08 ns: flat timing with the slices' netlists and SPEF
+# found the tree branch that feeds the slice clock pins up to 38 ps
+# earlier at the fast corner than the slice abstract shows (run 17), so
+# the top keeps 0.04 ns beyond the usual margin.
+repair_timing -hold -hold_margin 0.08 -setup_margin 0.05 -max_utilization 90
 
 # ======================================================================
 # Incremental route
