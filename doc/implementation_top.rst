@@ -284,9 +284,13 @@ rounds, before the filler cells (sg13g2_fill_1 to 8, no decap) go in.
 The ECO stage (``eco.tcl``) follows. It extracts the routed database in
 a session of its own, splits any clock net of more than 8 loads among new
 buffers of its driver's cell, repairs hold on the extracted parasitics
-with a margin of 0.04 ns and routes again only the nets that changed,
-with one more antenna round. In run 16 it added 104 hold buffers and
-split one gated clock net of 16 loads, and the route ended clean.
+with a margin of 0.08 ns and routes again only the nets that changed,
+with one more antenna round. The margin is twice the slice's, because
+flat timing with the slice netlists found the tree branch that feeds the
+slice clock pins up to 38 ps earlier at the fast corner than the slice
+abstract shows (``runs/dtu_top_run17.rst``). In run 18 the stage added
+128 hold buffers and split one gated clock net of 16 loads, and the
+route ended clean.
 
 2.9 Finishing
 -------------
@@ -298,9 +302,8 @@ committed, with both test ports held by case analysis. The GDS is
 streamed with KLayout from the DEF, the standard cells, the bank GDS and
 the slice GDS (``build/dtu_slice/6_final.gds``). Until the slice GDS
 exists the slice cells stay empty and the top GDS is incomplete. In run
-16 the final layout met setup by 0.411 ns and hold by 0.032 ns (slow)
-and 0.030 ns (fast) on the flow's extraction, and sign-off read +0.384 ns
-and +0.020 ns (``runs/dtu_top_run16.rst``).
+18 the final layout met setup by 0.345 ns and hold by 0.106 ns (slow)
+and 0.068 ns (fast) on the flow's extraction.
 
 2.10 Flow
 ---------
@@ -350,45 +353,23 @@ slice_pins      west ports level with their slice pins, other slice pins on the 
 2.12 Results
 ------------
 
-The results are listed below for the current run (on the routed slice's
-views, balanced by their insertion delay) and for the run on the placed
-slice's views that went on to detailed routing. Timing is mode func with
-5% OCV. Before the tree the clocks are ideal and parasitics are estimated
-from placement, and at global route they are estimated from the routes.
-Detailed routing was stopped before it converged (Section 2.13), so no
-final figures exist yet.
+The results of the top in run 19 (``make signoff`` on commit
+``27bbdcf``, the same layout as run 18) are listed below. Timing is the
+sign-off's, mode func with 5% OCV.
 
-=============================== ============== ============== ============== ==============
-Figure                          Placement      Clock tree     Global route   Global route,
-                                                                             placed views
-=============================== ============== ============== ============== ==============
-Standard cells                  19,093         20,658         21,320         21,454
-Standard-cell area              327,282 um2    360,596 um2    366,153 um2    367,697 um2
-Utilization (with macros)       83.2%          83.6%          83.7%          83.7%
-Setup WNS / TNS, slow (ns)      +0.130 / 0     +0.128 / 0     -0.486 / -2.89 -0.330 / -3.72
-Setup WNS, fast (ns)            ..             +2.853         +2.864         +2.887
-Hold WNS / TNS, slow (ns)       -0.447 (ideal) +0.142 / 0     +0.173 / 0     +0.181 / 0
-Hold WNS / TNS, fast (ns)       ..             +0.045 / 0     +0.005 / 0     +0.050 / 0
-Overflow                        --             --             0              0
-Antenna violations              --             --             0              0
-=============================== ============== ============== ============== ==============
+=============================== ==============================
+Figure                          Value
+=============================== ==============================
+Placed cells of the top         22,163
+Standard-cell area              374,742 um2
+Utilization (with macros)       83.8%
+Setup WNS, slow                 +0.371 ns
+Hold WNS, fast                  +0.069 ns
+Port skew                       0.18 ns
+Power, sustained workload       90.2 mW (81.5 mW in the banks)
+Static IR drop, worst rail      0.627% (VSS)
+Router violations, DRC, LVS     0, 0 markers, pass
+=============================== ==============================
 
-The current global route holds 510 antenna cells: 490 at the slice edges
-and 20 from antenna repair, which also added 120 jumpers.
-
-2.13 Open Items
----------------
-
-Detailed routing was stopped at 1,409 violations after seven iterations.
-At the sixth (1,427) all but 6 lay on Metal4, Via4, Metal5 and TopMetal1,
-the layers of the wires across bank 0 and of the grid straps over the
-banks. Where they lie was not read. No final layout, SPEF, GDS or final
-timing exists yet.
-
-The run that went on to detailed routing used the placed slice's views.
-Timed again at global route with the routed slice's views, its hold
-missed by 0.963 ns at the slow corner and 0.501 ns at the fast corner, at
-the slices' ``smp_data`` pins, because those views carry the slice tree's
-latency (1.2 to 2.4 ns at the slow corner). The current run was built on
-the routed slice's views and met hold at global route. Its clock tree
-still spreads the top's registers over 1.5 to 4.3 ns at the slow corner.
+Global routing ended with no overflow. The evolution of the top's
+floorplan and flow over runs 3 to 18 is recorded in ``runs/``.

@@ -37,9 +37,11 @@ Run   Level      Stage reached  WNS (ns) TNS (ns)   Hold (ns) Overflow   DRC    
 16    dtu_top    sign-off       +0.384   0          +0.020    0          208     377,705      dtu_top_run16.rst, upright banks, ECO, NW.b1 at banks
 17    dtu_top    sign-off       +0.360   0          +0.035    0          0       373,621      dtu_top_run17.rst, rows 2.88 um from macros, flat hold -0.003 ns
 18    dtu_top    sign-off       +0.371   0          +0.069    0          0       374,742      dtu_top_run17.rst, ECO hold margin 0.08 ns, flat timing passes
+19    both       make signoff   +0.176   0          +0.023    0          0       537,674      dtu_signoff_run19.rst, slice, clean checkout, SIGNOFF PASS
+19    both       make signoff   +0.371   0          +0.069    0          0       374,742      dtu_signoff_run19.rst, top, clean checkout, SIGNOFF PASS
 ===== ========== ============== ======== ========== ========= ========== ======= ============ ===================================
 
-Runs 11, 12 and 15 to 18 report sign-off's hold at the fast corner, run 14 the
+Runs 11, 12 and 15 to 19 report sign-off's hold at the fast corner, run 14 the
 flow's extracted figure, the others the flow's own estimate. Run 13 is the placement that CI makes after the filter
 coefficients and sine table were changed to packed vectors (the same
 values, so that Icarus reads them); runs 4 to 12 were built from the RTL

@@ -12,3 +12,17 @@ dtu_slice,setup_slack_ns,0.175625
 dtu_slice,synth_cells,35454
 dtu_slice,timed_endpoints,23714
 dtu_slice,wire_length_um,1.54113e+06
+dtu_top,bench_frame_cycles,18
+dtu_top,cell_area_um2,374743
+dtu_top,core_area_um2,7.89981e+06
+dtu_top,die_area_um2,7.89981e+06
+dtu_top,excepted_endpoints,4000
+dtu_top,exceptions,12
+dtu_top,hold_slack_ns,0.069026
+dtu_top,max_delays_ns,8.333
+dtu_top,period_ns,8.333
+dtu_top,power_mw,90.2396
+dtu_top,setup_slack_ns,0.371316
+dtu_top,synth_cells,16855
+dtu_top,timed_endpoints,15308
+dtu_top,wire_length_um,1.5711e+06

@@ -11,68 +11,70 @@ evaluator, the output merge to the packetizer and the host register file.
 The block has ten RM_IHPSG13_1P_512x64_c2_bm_bist macros and no instance
 of the withdrawn 1024x64 macro.
 
-![Top after detailed routing, run 16](runs/dtu_top_route.png)
+![Top after detailed routing and ECO, run 18](runs/dtu_top_route.png)
 
 ## Status
 
-The slice is **signed off**: its recorded sign-off run on commit
-`0ac40f5` gave SIGNOFF PASS (run 15, `runs/signoff.csv`). The top is
-routed and streamed to GDS with the slices inside (run 16), but is **not
-signed off**: its DRC fails on one well rule (NW.b1) along the two bank
-edges that face the channel, and its sign-off run has no record yet. The block as a whole is therefore not signed off. The
-figures below come from the runs named in `runs/runs.rst`: the slice's
-from commit `0ac40f5`, the top's from commit `a20fd50`, both on the RTL
-frozen at `0ac40f5`. The outline at freeze is a slice of 3072.96 x
-483.84 um and a die of 3943.20 x 2003.40 um, derived from the placed
-areas in `doc/plan.rst` (Section 8). `make signoff` was written but not
-yet run from a clean checkout; the stages it runs were run one by one.
+`make signoff` on commit `27bbdcf`, from a clean checkout, rebuilt both
+levels to GDS and gave **SIGNOFF PASS** for `dtu_slice` and for
+`dtu_top`, and every check of the project's own passed (run 19 in
+`runs/runs.rst`, figures recorded in `runs/signoff.csv`). The block is
+signed off at its targets, except the cell count, which is an estimate
+that the design does not come near (see Open). The RTL was frozen at
+`0ac40f5` and has not changed since. The outline at freeze is a slice of
+3072.96 x 483.84 um and a die of 3943.20 x 2003.40 um, derived from the
+placed areas in `doc/plan.rst` (Section 8).
+
+The figures below come from run 19 unless another run is named.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Clock clk_dsp, slice | 120 MHz, slow corner, 5% OCV | setup +0.176 ns, hold +0.023 ns (sign-off) | run 15 |
-| Clock clk_dsp, top | 120 MHz, slow corner, 5% OCV | setup +0.384 ns, hold +0.020 ns (sign-off); flat with the slices: setup -0.106 ns, hold -0.192 ns (open) | run 16 |
+| Clock clk_dsp, slice | 120 MHz, slow corner, 5% OCV | setup +0.176 ns, hold +0.023 ns (sign-off) | 19 |
+| Clock clk_dsp, top | 120 MHz, slow corner, 5% OCV | setup +0.371 ns, hold +0.069 ns (sign-off) | 19 |
+| Flat timing, both levels | no negative slack, both modes, slow and fast | setup +0.175 ns, hold +0.022 ns (fast) | 19 |
 | Throughput | one frame every 18 cycles a slice | 18 cycles (`bench_frame_cycles`) | bench `workload` |
 | Output latency | t_n + 108 + s | t_n + 108 + s | bench `workload` |
 | Register latency | fixed | reg_ack in cycle 2 for every address | every bench run |
 | Content, intervals | pre-release specification | every output cycle equal to the model | nine bench runs |
-| Slice utilization | 56% | 56.0% placed, 58.4% routed | runs 14, 15 |
-| Channels | at most 25 um | 22.68 um | run 16 |
-| Top outline | about 2:1 | 3943.20 x 2003.40 um, 1.97:1 | run 16 |
-| Static IR drop | 3% a rail, 1.0% top and 2.0% slice | slice 0.024%, top 0.650% (VSS), 0.674% together | runs 15, 16 |
-| Slice routing | Metal1 to Metal5, clean | 0 router violations, 0 antenna, DRC and LVS pass | run 15 |
-| Top routing | up to TopMetal1, clean | 0 router violations, 0 antenna, LVS passes; DRC: 208 NW.b1 markers at the bank edges | run 16 |
-| Cells, slice | about 18,000 | 33,813 routed (TAPS 3) | run 15 |
-| Cells, block | about 85,000 | 157,720 routed (4 x 33,813 + 22,468) | runs 15, 16 |
+| Slice utilization | 56% | 56.0% placed, 58.4% routed | 19 |
+| Channels | at most 25 um | 22.68 um | 19 |
+| Top outline | about 2:1 | 3943.20 x 2003.40 um, 1.97:1 | 19 |
+| Static IR drop | 3% a rail, 1.0% top and 2.0% slice | slice 0.024%, top 0.627% (VSS), 0.650% together | 19 |
+| Routing and layout | slice Metal1 to Metal5, top up to TopMetal1 | 0 router violations, 0 antenna, DRC and LVS pass at both levels | 19 |
+| Cells, slice | about 18,000 | 33,813 routed (TAPS 3) | 19 |
+| Cells, block | about 85,000 | 4 x 33,813 + 22,163 = 157,415 routed; 126,409 logic cells by sign-off's count | 19 |
 | SRAMs | ten 512x64, no 1024x64 | ten 512x64; a 1024x64 instance fails synthesis | `runs/platform_1024x64_removed.rst` |
-| Coverage | 90% of lines and branches | 98.9% lines, 96.4% branches; mutants 26 of 30, 18 of 20 in control | top sign-off |
+| Coverage | 90% of lines and branches | top 98.9% lines, 96.4% branches; slice 98.1%, 94.0%; mutants 86.7% at each level, 90% in control | 19 |
 
 ## Closed and open
 
 Closed: the specification, reference model and RTL of both levels (RTL
 freeze at `0ac40f5`); the bench with nine runs against the model, also
-from random start states; the slice's sign-off (SIGNOFF PASS); the top
-through detailed routing, a hold ECO and GDS; the scan shift simulation
-through all 47 chains on both levels' final netlists; the four-state
-reset simulation; the top floorplan checks on the final layout (TopMetal2
-spacing, channels, pin sides); the IR-drop shares with the real feed points (`scripts/ir_shares.py`);
-the strict antenna deck on the top GDS with the slices inside (no marker,
-24 min); and
-every check of the top's sign-off run but DRC (28 passed in run 16; DRC
-run separately).
+from random start states; the sign-off of both levels (SIGNOFF PASS);
+the scan shift simulation through all 47 chains on both levels' final
+netlists; the four-state reset simulation; flat timing of the whole block
+in both modes at the slow and fast corners; the top floorplan checks on
+the final layout (TopMetal2 spacing, channels, pin sides); the IR-drop
+shares with the real feed points; and the strict antenna deck on the top
+GDS with the slices inside.
 
-Open, each listed in `signoff/pending`: the top's DRC, where NW.b1 finds
-208 places along the banks' channel edges with less than 1.8 um of PWell
-between a bank's NWell and the capture flops' (the rows stop 1.92 um from
-the upright banks; a wider row cut and a rerun from the floorplan are the
-fix), and so the top's recorded sign-off run; flat timing across the hierarchy,
-which misses setup by 0.106 ns on a slice-internal FFT path (the slice
-alone met it by 0.176 ns, so the slice needs margin for the top's clock
-drive) and hold by 0.192 ns on `pkt_ready` paths, whose flat input delay
-counts from a slice register's clock; and the cell count, 157,720 against about
-85,000, which the smallest filter length allowed does not bring near the
-plan. The top's clock tree spreads its registers over 1.6 to 4.9 ns of
-latency, balanced to the slices' insertion delay; sign-off's port skew
-passes (0.23 ns of 0.5 ns).
+Open, listed in `signoff/pending`: the cell count. The slice has 33,813
+routed cells at TAPS 3 against the planned 18,000, and the block 157,415
+against about 85,000. TAPS 3 is the smallest filter length that the
+specification allows, the logic alone (21,025 gates a slice) is above the
+plan's estimate, and buffers (8,460 a slice) are the largest share beyond
+it. Two attempts (TAPS 3, ABC's speed script) were made, and no third.
+The top's clock tree is balanced to the slices' insertion delay, so its
+own registers spread over several nanoseconds of latency (1.6 to 4.9 ns
+in run 16). Sign-off's port skew passes (0.18 ns in run 19).
+
+Known weaknesses: the top's sign-off sees each slice clock pin as a
+lumped load from the slice abstract, and flat timing with the slice
+netlists puts that tree branch up to 38 ps earlier at the fast corner,
+so the top's ECO keeps a hold margin of 0.08 ns to cover it (flat hold
++0.022 ns against +0.069 ns in the top's sign-off). The slice's ECO stage
+starts its incremental global route after its hold repair, where the
+top's starts it before; the slice passed sign-off as it stands.
 
 ## Use
 
@@ -87,8 +89,10 @@ The test command, run by `.ci/run`, is
     make ci
 
 `make signoff` rebuilds both levels from a clean build to GDS, runs
-`signoff` on each and then the project's own checks, and fails if any
-step fails; it takes several hours. `make handoff` copies the hand-off
+`signoff` on each with `--record` and then the project's own checks, and
+fails if any step fails. It takes about two hours on 15 cores; the
+slice's sign-off runs beside the top's flow, and the top's layout checks
+beside the top's sign-off. `make handoff` copies the hand-off
 views (GDS, netlists, SPEF, SDC by mode, slice LEF and Liberty) into
 `build/handoff`. Other targets: `make sim` (bench runs), `make
 model-test`, `make cases` (regenerates `tests/cases` from the model),
