@@ -248,8 +248,8 @@ module fft8 (
 
   always_comb begin
     if (held_scaled) begin
-      product_re = times181(26'(held_operand_re));
-      product_im = times181(26'(held_operand_im));
+      product_re = 26'(held_operand_re) * 26'sd181;
+      product_im = 26'(held_operand_im) * 26'sd181;
     end else begin
       product_re = 26'(held_operand_re) <<< 8;
       product_im = 26'(held_operand_im) <<< 8;
@@ -323,13 +323,6 @@ module fft8 (
     logic signed [16:0] rounded;
     rounded = 17'(value) + 17'sd16;
     return 12'(rounded >>> 5);
-  endfunction
-
-  // 181 = 128 + 32 + 16 + 4 + 1. Written as shifts and adds because
-  // synthesis with Booth recoding maps a constant product as a general
-  // multiplier, which missed the clock on this path.
-  function automatic logic signed [25:0] times181(input logic signed [25:0] value);
-    return (value <<< 7) + (value <<< 5) + (value <<< 4) + (value <<< 2) + value;
   endfunction
 
   function automatic logic overflows8(input logic signed [15:0] value);
