@@ -39,9 +39,6 @@ export ADDITIONAL_GDS       = $(PLATFORM_DIR)/gds/$(SRAM).gds
 export CORNERS            = slow fast
 export LIB_FILES          = $(SLOW_LIB_FILES)
 export ABC_AREA           = 1
-# Radix-4 Booth recoding halves the partial products of the filter,
-# interpolator and rotator multipliers (1,586 fewer logic cells).
-export SYNTH_ARGS         = -booth
 export SYNTH_HIERARCHICAL = 0
 export SKIP_REPORT_METRICS = 1
 # The coefficient and sine tables are constant and map to logic.
