@@ -40,6 +40,12 @@ set to 3, the nearest (record ``runs/dtu_slice_taps3.rst``). TAPS = 5 and
 6 would also hold more than 4,096 flops, which eight chains of 512 cannot
 take.
 
+Booth recoding of the multipliers (Yosys's ``booth`` pass) takes the
+synthesized logic from 21,025 to 19,439 cells and the placed slice from
+32,479 to 30,720 cells. The FFT butterfly, which has no setup margin in
+either netlist, then missed global route by 0.316 ns, so the slice is
+synthesized without it (record ``runs/dtu_slice_booth.rst``).
+
 At TAPS = 4 the placed slice took 528,627 um2 of cells, 7.5% more than
 its scan netlist (491,583 um2). TAPS = 3 has 5.2% less synthesized area,
 so its placed cells are expected at about 501,200 um2. With the banks

@@ -39,6 +39,8 @@ Run   Level      Stage reached  WNS (ns) TNS (ns)   Hold (ns) Overflow   DRC    
 18    dtu_top    sign-off       +0.371   0          +0.069    0          0       374,742      dtu_top_run17.rst, ECO hold margin 0.08 ns, flat timing passes
 19    both       make signoff   +0.176   0          +0.023    0          0       537,674      dtu_signoff_run19.rst, slice, clean checkout, SIGNOFF PASS
 19    both       make signoff   +0.371   0          +0.069    0          0       374,742      dtu_signoff_run19.rst, top, clean checkout, SIGNOFF PASS
+20    dtu_slice  global route   -0.589   --         --        --         --      --           dtu_slice_booth.rst, Booth multipliers, stopped
+21    dtu_slice  global route   -0.316   -4.638     +0.086    0          --      525,505      dtu_slice_booth.rst, FFT constant as shifts, stopped
 ===== ========== ============== ======== ========== ========= ========== ======= ============ ===================================
 
 Runs 11, 12 and 15 to 19 report sign-off's hold at the fast corner, run 14 the

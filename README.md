@@ -63,7 +63,11 @@ routed cells at TAPS 3 against the planned 18,000, and the block 157,415
 against about 85,000. TAPS 3 is the smallest filter length that the
 specification allows, the logic alone (21,025 gates a slice) is above the
 plan's estimate, and buffers (8,460 a slice) are the largest share beyond
-it. Two attempts (TAPS 3, ABC's speed script) were made, and no third.
+it. Three attempts were made: TAPS 3, ABC's speed script, and Booth
+multipliers in the slice's synthesis (runs 20 and 21). Booth recoding
+saved 1,759 placed cells a slice (5.4%), but the FFT butterfly then
+missed global route by 0.316 ns, so it was reverted and the run 19
+netlists stand.
 The top's clock tree is balanced to the slices' insertion delay, so its
 own registers spread over several nanoseconds of latency (1.6 to 4.9 ns
 in run 16). Sign-off's port skew passes (0.18 ns in run 19).
@@ -80,8 +84,10 @@ top's starts it before; the slice passed sign-off as it stands.
 
 The project needs the machine's `signoff` command (the sign-off),
 OpenROAD and OpenROAD-flow-scripts (`$FLOW_HOME`), Yosys with read_slang,
-Verilator, Icarus Verilog, KLayout, Python 3 with numpy and pytest, and
-the IHP SG13G2 kit under `$PDK_ROOT`. `build/` may be a link to a cache
+Verilator, Icarus Verilog, KLayout, GNU make, Python 3 with numpy and
+pytest, and the IHP SG13G2 kit under `$PDK_ROOT`. `.ci/run` installs make
+from Debian's packages and numpy and pytest from PyPI where they are
+missing, and stops if any other of these tools is absent. `build/` may be a link to a cache
 folder.
 
 The test command, run by `.ci/run`, is
