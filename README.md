@@ -21,9 +21,12 @@ levels to GDS and gave **SIGNOFF PASS** for `dtu_slice` and for
 `runs/runs.rst`, figures recorded in `runs/signoff.csv`). The block is
 signed off at its targets, except the cell count, which is an estimate
 that the design does not come near (see Open). The RTL was frozen at
-`0ac40f5` and has not changed since. The outline at freeze is a slice of
-3072.96 x 483.84 um and a die of 3943.20 x 2003.40 um, derived from the
-placed areas in `doc/plan.rst` (Section 8).
+`0ac40f5`. Runs 20 and 21 tried Booth multipliers in the slice's
+synthesis, with an FFT change in run 21, and both were reverted, so the
+RTL and flow are those of `27bbdcf` and later commits change only
+documents and `.ci/run`. The outline at freeze is a slice of 3072.96 x
+483.84 um and a die of 3943.20 x 2003.40 um, derived from the placed
+areas in `doc/plan.rst` (Section 8).
 
 The figures below come from run 19 unless another run is named.
 
