@@ -79,7 +79,11 @@ Known weaknesses: the top's sign-off sees each slice clock pin as a
 lumped load from the slice abstract, and flat timing with the slice
 netlists puts that tree branch up to 38 ps earlier at the fast corner,
 so the top's ECO keeps a hold margin of 0.08 ns to cover it (flat hold
-+0.022 ns against +0.069 ns in the top's sign-off). The slice's ECO stage
++0.022 ns against +0.069 ns in the top's sign-off). The FFT butterfly
+(operand register to register file) is the slice's path with the least
+setup margin before the final extraction: it read +0.051 ns after repair
+at global route in run 19, and a smaller netlist placed it at -0.316 ns
+(run 21). The slice's ECO stage
 starts its incremental global route after its hold repair, where the
 top's starts it before; the slice passed sign-off as it stands.
 
