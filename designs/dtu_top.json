@@ -73,7 +73,8 @@
       "+test=resets",
       "+test=limits",
       "+test=registers",
-      "+test=boundaries"
+      "+test=boundaries",
+      "+test=long_run"
     ]
   },
   "spec": "doc/plan.rst",

@@ -928,6 +928,35 @@ def case_boundaries(model_class):
     case.write(words)
 
 
+def case_long_run(model_class):
+    """1,160 frames past the writer's count wrap, an odd threshold and a slice 0 tone."""
+    case = Case("long_run", model_class, 131)
+    stim = case.stim
+    stim.reset(30)
+    first = len(stim.lines)
+
+    # Noise first, so that slice 0's rotated values fall on -48 and -47
+    # around the lower threshold. Then slice 0 subchannel 7 turns at a
+    # magnitude of 120 to 123, just inside the sat8 range. The write count
+    # wraps at frame 1024 while frames about 200 old are read.
+    stim.traffic(600 * 18, epochs={150})
+    stim.start_tones({0: (30.5, ROTATING_7, 0.3)})
+    stim.traffic(560 * 18)
+    stim.start_tones({})
+    stim.idle(200)
+
+    rows = record_rows(200.4, rate=0.01, frequencies=random_frequencies(case.rng))
+    case.load_table({6: rows})
+    case.set_controls(1, 64, 6, 47)
+    case.host.start(len(stim.lines))
+
+    words, reference = case.run_model(0)
+    if len(stim.lines) - first < 1100 * 18:
+        case.notes.append("traffic ends before the write count wraps")
+    case.finish_status(reference, True)
+    case.write(words)
+
+
 CASES = {
     "workload": case_workload,
     "commit_phase": case_r1,
@@ -938,6 +967,7 @@ CASES = {
     "limits": case_limits,
     "registers": case_registers,
     "boundaries": case_boundaries,
+    "long_run": case_long_run,
 }
 
 
