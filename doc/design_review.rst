@@ -53,7 +53,8 @@ operation, and medium where it fails at a limit or costs a target.
      - medium
      - Frames-written rule: such reads return zero samples.
      - Bench run ``delay_jump`` (D = 508 after reset, ``rst_dsp_n`` alone
-       in traffic), four-state simulation
+       in traffic), bench run ``long_run`` (write count wrapping at frame
+       1024), four-state simulation
    * - R5
      - A delay jump of more than one frame leaves a wrong window.
      - medium

@@ -23,8 +23,8 @@ The top-level testbench is also run from random start states. Every
 register, SRAM row and bench variable then starts at a value drawn by
 Verilator (``--x-initial unique``, ``+verilator+rand+reset+2`` with seeds
 1 to 5, and all ones), and the resets fall 100.5 ns after the start, so
-that each asynchronous clear sees an edge. All nine runs pass from the
-seven start states (63 runs); sign-off's gate-level runs do the same on
+that each asynchronous clear sees an edge. All ten runs pass from the
+seven start states (70 runs); sign-off's gate-level runs do the same on
 the netlists.
 
 2. Four-State Reset Simulation
@@ -261,24 +261,59 @@ instead of the scan_mode mux                                    known bits after
 5. Mutants
 ==========
 
-The sign-off mutant check (run ``mut_top2``, seed 0) caught 26 of the 30
-drawn mutants and 18 of the 20 in control logic. The survivors were each
-applied by hand to a copy of the RTL and run through every bench run.
-They are listed below with the reason no short test reaches them.
+The sign-off mutant check draws 30 mutants at each level and 20 more in
+control logic. In run 22 (``make signoff`` on commit ``21bfa55``) the
+slice's check caught 27 of 30 and 19 of 20, and the top's 26 of 30 and
+18 of 20. Each survivor was studied in the RTL, and those of the first
+draw (run ``mut_top2``) were also applied by hand to a copy of the RTL
+and run through every bench run. The top's survivors are listed below
+with the reason that no short run reaches them, numbered as in run 22.
 
 ======== ================================================ ===================================================
 Mutant   Change                                           Reason it survives
 ======== ================================================ ===================================================
-5        bit 21 of the evaluator's u inverted on the      the bit flips on every gated cycle after the load,
+6        bit 21 of the evaluator's u inverted on the      the bit flips on every gated cycle after the load,
          hold path                                        and both uses see an even count of flips
-17       epoch flag of the broadcast never reset          differs only for a reset with no clk_dsp edge,
+18       epoch flag of the broadcast never reset          differs only for a reset with no clk_dsp edge,
                                                           which the 200 ns minimum length excludes
-22       reset synchronizer's scan_mode stuck at 0        differs only when scan_mode falls within two cycles
+23       reset synchronizer's scan_mode stuck at 0        differs only when scan_mode falls within two cycles
                                                           of the reset release; the bench runs no scan mode
-28       filter step counter runs on between frames       the pipeline's valid flags ignore the extra steps
+30       filter step counter runs on between frames       the pipeline's valid flags ignore the extra steps
 100      bit 19 of FRAME_COUNT stuck at 0                 needs 2^19 frames, about 79 ms of simulation
-110      evaluator issue kind never reset                 cleared on every idle edge, reset included
+109      evaluator issue kind never reset                 cleared on every idle edge, reset included
 ======== ================================================ ===================================================
+
+Run 19 left six slice mutants alive. Two of them now fail the bench run
+``long_run``, which was written for them: the requantizer's rotated value
+read with bit 0 stuck at 1 against the lower threshold (caught on a
+value of -48 with the odd threshold 47), and the frames-written flag
+never set (caught once the 10-bit write count wraps at frame 1024). Both
+were applied by hand to a copy of the RTL, fail ``long_run`` and pass the
+other nine runs, and run 22's check caught both. The four left are listed
+below, numbered as in run 22.
+
+======== ================================================ ===================================================
+Mutant   Change                                           Reason it survives
+======== ================================================ ===================================================
+5        third frame timer's done stuck at 0, so its      equivalent: the count is decoded only at 18, and
+         count runs on from 19 to 31 and then 0           the values 19 to 31 are read by nothing
+8        interpolator's lower saturation bound -512       equivalent: the cubic output of 8-bit samples
+         read as -448                                     stays within -160 to 160 (the four weights sum
+                                                          to at most 1.25 in magnitude), so neither bound
+                                                          is reached; the lines stay uncovered
+25       filter stage valid flags never reset             the chain shifts step_active, which the reset
+                                                          holds low, so four clk_dsp edges clear it; the
+                                                          200 ns minimum reset gives 24
+111      rotator lookup_active never reset                a lookup running at the reset stays on through it
+                                                          and runs 16 cycles after the release, which the
+                                                          first frame's lookup repeats before its samples
+                                                          arrive
+======== ================================================ ===================================================
+
+Mutants 5 and 8 rest on a reading of the RTL and, for mutant 8, on the
+model's farrow function evaluated over every corner input of -128 and
+127 at every seventh fraction (largest output 160 in magnitude). Mutants
+25 and 111 were not applied by hand.
 
 6. Flat Timing
 ==============

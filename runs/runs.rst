@@ -41,9 +41,11 @@ Run   Level      Stage reached  WNS (ns) TNS (ns)   Hold (ns) Overflow   DRC    
 19    both       make signoff   +0.371   0          +0.069    0          0       374,742      dtu_signoff_run19.rst, top, clean checkout, SIGNOFF PASS
 20    dtu_slice  global route   -0.589   --         --        --         --      --           dtu_slice_booth.rst, Booth multipliers, stopped
 21    dtu_slice  global route   -0.316   -4.638     +0.086    0          --      525,505      dtu_slice_booth.rst, FFT constant as shifts, stopped
+22    both       make signoff   +0.176   0          +0.023    0          0       537,674      dtu_signoff_run22.rst, slice, bench run long_run, SIGNOFF PASS
+22    both       make signoff   +0.371   0          +0.069    0          0       374,742      dtu_signoff_run22.rst, top, bench run long_run, SIGNOFF PASS
 ===== ========== ============== ======== ========== ========= ========== ======= ============ ===================================
 
-Runs 11, 12 and 15 to 19 report sign-off's hold at the fast corner, run 14 the
+Runs 11, 12, 15 to 19 and 22 report sign-off's hold at the fast corner, run 14 the
 flow's extracted figure, the others the flow's own estimate. Run 13 is the placement that CI makes after the filter
 coefficients and sine table were changed to packed vectors (the same
 values, so that Icarus reads them); runs 4 to 12 were built from the RTL

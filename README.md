@@ -15,44 +15,46 @@ of the withdrawn 1024x64 macro.
 
 ## Status
 
-`make signoff` on commit `27bbdcf`, from a clean checkout, rebuilt both
+`make signoff` on commit `21bfa55`, from a clean checkout, rebuilt both
 levels to GDS and gave **SIGNOFF PASS** for `dtu_slice` and for
-`dtu_top`, and every check of the project's own passed (run 19 in
+`dtu_top`, and every check of the project's own passed (run 22 in
 `runs/runs.rst`, figures recorded in `runs/signoff.csv`). The block is
 signed off at its targets, except the cell count, which is an estimate
 that the design does not come near (see Open). The RTL was frozen at
-`0ac40f5`. Runs 20 and 21 tried Booth multipliers in the slice's
-synthesis, with an FFT change in run 21, and both were reverted, so the
-RTL and flow are those of `27bbdcf` and later commits change only
-documents and `.ci/run`. The outline at freeze is a slice of 3072.96 x
-483.84 um and a die of 3943.20 x 2003.40 um, derived from the placed
-areas in `doc/plan.rst` (Section 8).
+`0ac40f5`. Run 22 repeated run 19 (commit `27bbdcf`) with one more bench
+run, and its netlists and recorded figures equal run 19's. Runs 20 and
+21 tried Booth multipliers in the slice's synthesis, with an FFT change
+in run 21, and both were reverted. Commits after `21bfa55` change only
+documents. The outline at freeze is a slice of 3072.96 x 483.84 um and a
+die of 3943.20 x 2003.40 um, derived from the placed areas in
+`doc/plan.rst` (Section 8).
 
-The figures below come from run 19 unless another run is named.
+The figures below come from run 22 unless another run is named. Its
+final netlists and DEF files of both levels are identical to run 19's.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Clock clk_dsp, slice | 120 MHz, slow corner, 5% OCV | setup +0.176 ns, hold +0.023 ns (sign-off) | 19 |
-| Clock clk_dsp, top | 120 MHz, slow corner, 5% OCV | setup +0.371 ns, hold +0.069 ns (sign-off) | 19 |
-| Flat timing, both levels | no negative slack, both modes, slow and fast | setup +0.175 ns, hold +0.022 ns (fast) | 19 |
+| Clock clk_dsp, slice | 120 MHz, slow corner, 5% OCV | setup +0.176 ns, hold +0.023 ns (sign-off) | 22 |
+| Clock clk_dsp, top | 120 MHz, slow corner, 5% OCV | setup +0.371 ns, hold +0.069 ns (sign-off) | 22 |
+| Flat timing, both levels | no negative slack, both modes, slow and fast | setup +0.175 ns, hold +0.022 ns (fast) | 22 |
 | Throughput | one frame every 18 cycles a slice | 18 cycles (`bench_frame_cycles`) | bench `workload` |
 | Output latency | t_n + 108 + s | t_n + 108 + s | bench `workload` |
 | Register latency | fixed | reg_ack in cycle 2 for every address | every bench run |
-| Content, intervals | pre-release specification | every output cycle equal to the model | nine bench runs |
-| Slice utilization | 56% | 56.0% placed, 58.4% routed | 19 |
-| Channels | at most 25 um | 22.68 um | 19 |
-| Top outline | about 2:1 | 3943.20 x 2003.40 um, 1.97:1 | 19 |
-| Static IR drop | 3% a rail, 1.0% top and 2.0% slice | slice 0.024%, top 0.627% (VSS), 0.650% together | 19 |
-| Routing and layout | slice Metal1 to Metal5, top up to TopMetal1 | 0 router violations, 0 antenna, DRC and LVS pass at both levels | 19 |
-| Cells, slice | about 18,000 | 33,813 routed (TAPS 3) | 19 |
-| Cells, block | about 85,000 | 4 x 33,813 + 22,163 = 157,415 routed; 126,409 logic cells by sign-off's count | 19 |
+| Content, intervals | pre-release specification | every output cycle equal to the model | ten bench runs |
+| Slice utilization | 56% | 56.0% placed, 58.4% routed | 22 |
+| Channels | at most 25 um | 22.68 um | 22 |
+| Top outline | about 2:1 | 3943.20 x 2003.40 um, 1.97:1 | 22 |
+| Static IR drop | 3% a rail, 1.0% top and 2.0% slice | slice 0.024%, top 0.627% (VSS), 0.650% together | 22 |
+| Routing and layout | slice Metal1 to Metal5, top up to TopMetal1 | 0 router violations, 0 antenna, DRC and LVS pass at both levels | 22 |
+| Cells, slice | about 18,000 | 33,813 routed (TAPS 3) | 22 |
+| Cells, block | about 85,000 | 4 x 33,813 + 22,163 = 157,415 routed; 126,409 logic cells by sign-off's count | 22 |
 | SRAMs | ten 512x64, no 1024x64 | ten 512x64; a 1024x64 instance fails synthesis | `runs/platform_1024x64_removed.rst` |
-| Coverage | 90% of lines and branches | top 98.9% lines, 96.4% branches; slice 98.1%, 94.0%; mutants 86.7% at each level, 90% in control | 19 |
+| Coverage | 90% of lines and branches | top 98.9% lines, 96.4% branches; slice 98.1%, 94.0%; mutants: slice 90.0% (95.0% in control), top 86.7% (90.0%) | 22 |
 
 ## Closed and open
 
 Closed: the specification, reference model and RTL of both levels (RTL
-freeze at `0ac40f5`); the bench with nine runs against the model, also
+freeze at `0ac40f5`); the bench with ten runs against the model, also
 from random start states; the sign-off of both levels (SIGNOFF PASS);
 the scan shift simulation through all 47 chains on both levels' final
 netlists; the four-state reset simulation; flat timing of the whole block
@@ -83,7 +85,12 @@ so the top's ECO keeps a hold margin of 0.08 ns to cover it (flat hold
 (operand register to register file) is the slice's path with the least
 setup margin before the final extraction: it read +0.051 ns after repair
 at global route in run 19, and a smaller netlist placed it at -0.316 ns
-(run 21). The slice's ECO stage
+(run 21). Ten mutants of the sign-off's draws survive the bench, four in
+the slice's and six in the top's. Each is listed in
+`doc/verification.rst` (Section 5) with the reason that no short run
+reaches it. Two of them (slice 5 and 8) are equivalent to the design,
+and the top's FRAME_COUNT bit 19 needs 2^19 frames. Two earlier slice
+survivors got the bench run `long_run` in run 22. The slice's ECO stage
 starts its incremental global route after its hold repair, where the
 top's starts it before; the slice passed sign-off as it stands.
 
