@@ -27,3 +27,8 @@ name = ["*"]
 modes = ["shift"]
 period_ns = 50.0               # scan shift at 20 MHz
 uncertainty_ns = [0.05, 0.25]
+
+# Outline, fixed at RTL freeze
+[[goal]]
+figure = "die_area_um2"        # 3072.96 x 483.84 um: 56% utilization with the two banks
+max = 1487000

@@ -79,3 +79,8 @@ load_ff = 10
 [[goal]]
 figure = "bench_frame_cycles"  # largest mean interval between one slice's output frames
 max = 18
+
+# Outline, fixed at RTL freeze
+[[goal]]
+figure = "die_area_um2"        # 3943.20 x 2003.40 um: four slices at 56%, channels, west strip, east column, about 2:1
+max = 7900000
