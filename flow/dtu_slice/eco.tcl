@@ -57,8 +57,11 @@ proc net_pins {} {
     return $pins
 }
 
+# The incremental global route starts ahead of the repair, so that it
+# sees each new or changed net, as at the top.
 set before [net_pins]
 remove_fillers
+global_route -start_incremental
 repair_timing -hold -hold_margin 0.04 -setup_margin 0.05 -max_utilization 80
 
 # ======================================================================
@@ -66,7 +69,6 @@ repair_timing -hold -hold_margin 0.04 -setup_margin 0.05 -max_utilization 80
 # ======================================================================
 # The new buffers are legalized next to their loads. Every net whose pins
 # changed or moved loses its wire, and the router mends only those.
-global_route -start_incremental
 detailed_placement
 set after   [net_pins]
 set touched 0
