@@ -14,56 +14,77 @@ set_level_dont_use
 set_level_routing TopMetal1
 
 # ======================================================================
-# Slice insertion delay
+# Clock structure
 # ======================================================================
-# A view written from a slice without its own tree has the bare clock
-# net on its clock pin (over 1 pF, against 0.11 pF with the tree, so the
-# limit is set at 0.5 pF). Its arcs then count from an ideal
-# clock, and its clock tree path is only that net's delay, so the slice
-# pins are balanced as plain sinks. A view from a slice with a tree has
-# the tree's latency in its arcs and its clock tree path alike, and the
-# top's tree then reaches the slice pins that much earlier.
-set slice_clock_load 0.0
-foreach pin [get_lib_pins */dtu_slice/clk_dsp] {
-    set slice_clock_load [expr {max($slice_clock_load, [get_property $pin capacitance])}]
-}
-set insertion {}
-if {$slice_clock_load > 0.5} {
-    set insertion -no_insertion_delay
-}
-puts [format "cts: slice clock pin %.3f pF, slice insertion delay %s" \
-    $slice_clock_load [expr {$insertion eq "" ? "from the view" : "ignored"}]]
+# clk_dsp splits at its port into two branches. The slice branch feeds
+# the four slice clock pins and no other sink, and is built first, so
+# that it reaches the pins as early as its wire allows. The top branch
+# feeds the top's own registers, clock gates and banks. It is built as
+# an ordinary balanced tree and then started later by a delay chain,
+# so that the top's registers sit at the slice registers' latency (the
+# slice pin arrival plus the slice's insertion delay from its view).
+source $::env(TOP_FLOW)/clock.tcl
 
-# The tree builder clusters sinks as if each pin were as light as a flop's,
-# and with the bare net it hung three slices (3.6 pF over 1 mm) and a few
-# flops on one sg13g2_buf_16, which put them 2.9 ns after the rest. Such
-# a slice pin gets a buffer of its own beside it, and the tree balances
-# that buffer's input as one sink among the flops. The tree builder skips
-# a net that already holds one of its own buffers (CTS-0105), so the
-# slice buffers are sg13g2_buf_16 and the tree uses the smaller ones.
-if {$slice_clock_load > 0.5} {
-    set block [ord::get_db_block]
-    set dbu   [$block getDbUnitsPerMicron]
-    foreach inst [$block getInsts] {
-        if {[[$inst getMaster] getName] ne "dtu_slice"} continue
-        set name [$inst getName]
-        set pin  [[$inst findITerm clk_dsp] getBBox]
-        set x [expr {[$pin xMax] / double($dbu) + 2.0}]
-        set y [expr {([$pin yMin] + [$pin yMax]) / 2.0 / $dbu}]
-        insert_buffer -buffer_cell sg13g2_buf_16 -load_pins [get_pins $name/clk_dsp] \
-            -location [list $x $y] -buffer_name ${name}_clock_buffer -net_name ${name}_clock
+set block [ord::get_db_block]
+set dbu   [$block getDbUnitsPerMicron]
+set port_net [[$block findBTerm clk_dsp] getNet]
+set port_box [[lindex [[$block findBTerm clk_dsp] getBPins] 0] getBBox]
+set port_x [expr {([$port_box xMin] + [$port_box xMax]) / 2.0 / $dbu}]
+
+# Slice branch
+# A binary tree of sg13g2_buf_8 along the slices' east edges, with equal
+# wire from the port to every slice pin, so the four slices are clocked
+# together. Its buffers stand at most 260 um apart. It is taken off the
+# port net while the top's tree is built, because the tree builder would
+# balance it as one more sink and so delay it.
+set slice_pins {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] eq "dtu_slice"} {
+        set pin [[$inst findITerm clk_dsp] getBBox]
+        dict set slice_pins [$inst getName] [expr {([$pin yMin] + [$pin yMax]) / 2.0 / $dbu}]
     }
 }
+set slice_pins [lsort -stride 2 -index 1 -real $slice_pins]
+lassign [dict values $slice_pins] y0 y1 y2 y3
+set trunk_x [expr {[level_env TOP_CLOCK_TRUNK_X 3118.0]}]
+set low  [expr {($y0 + $y1) / 2.0}]
+set high [expr {($y2 + $y3) / 2.0}]
+set middle [expr {($y1 + $y2) / 2.0}]
 
-# ======================================================================
-# Trees
-# ======================================================================
-# Both roots are on the south edge. The Liberty fanout limit of 8 holds
-# on clock nets too, so leaves take clusters of 8 at most. Repeaters every
-# 100 um carry clk_dsp the 1.8 mm up the column to u_slice3.
-# The trees get no non-default rule, because timing repair after the tree
-# stops on one (ODB-0445). Dummy loads are left out: the tree builder
-# stops when it looks for their masters here (CTS-0118).
+set buffers {}
+proc slice_branch_buffer {name x y load_nets} {
+    global block dbu
+    set inst [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_8] $name]
+    $inst setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
+    $inst setPlacementStatus PLACED
+    set net [odb::dbNet_create $block $name]
+    $net setSigType CLOCK
+    [$inst findITerm X] connect $net
+    foreach load $load_nets { $load connect $net }
+    return [$inst findITerm A]
+}
+set leaves {}
+foreach {name y} $slice_pins {
+    set pin [[$block findInst $name] findITerm clk_dsp]
+    $pin disconnect
+    dict set leaves $name [slice_branch_buffer ${name}_clock_leaf [expr {$trunk_x - 4.0}] $y [list $pin]]
+}
+set names [dict keys $slice_pins]
+set south [slice_branch_buffer slice_clock_south $trunk_x $low \
+    [list [dict get $leaves [lindex $names 0]] [dict get $leaves [lindex $names 1]]]]
+set north [slice_branch_buffer slice_clock_north $trunk_x $high \
+    [list [dict get $leaves [lindex $names 2]] [dict get $leaves [lindex $names 3]]]]
+set south [slice_branch_buffer slice_clock_south_repeater $trunk_x [expr {($middle + $low) / 2.0}] [list $south]]
+set north [slice_branch_buffer slice_clock_north_repeater $trunk_x [expr {($middle + $high) / 2.0}] [list $north]]
+set trunk [slice_branch_buffer slice_clock_middle $trunk_x $middle [list $south $north]]
+set repeaters [expr {int(ceil($middle / 260.0)) - 1}]
+for {set index $repeaters} {$index > 0} {incr index -1} {
+    set trunk [slice_branch_buffer slice_clock_trunk_$index $trunk_x [expr {$middle * $index / ($repeaters + 1)}] [list $trunk]]
+}
+set slice_root_input [slice_branch_buffer slice_clock_root $port_x 8.0 [list $trunk]]
+set slice_root slice_clock_root
+
+# Top branch
 clock_tree_synthesis \
     -root_buf sg13g2_buf_8 \
     -buf_list {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8} \
@@ -73,8 +94,8 @@ clock_tree_synthesis \
     -distance_between_buffers 100 \
     -repair_clock_nets \
     -apply_ndr none \
-    -dont_use_dummy_load \
-    {*}$insertion
+    -dont_use_dummy_load
+$slice_root_input connect [[$block findBTerm clk_dsp] getNet]
 
 # Tree buffers land in the rows only, as in placement.
 set displacement {3200 130}
@@ -89,6 +110,40 @@ set ::clock_tree_built 1
 read_level_sdc
 constrain_test_ports
 estimate_parasitics -placement
+
+# ======================================================================
+# Top branch delay
+# ======================================================================
+# Delay stages go between the port and the top tree's root, beside the
+# root, until the top's latest register is aligned with the slices'
+# latest register at the slow corner. The top's registers then lie
+# within the slices' own spread. Each stage is tried with the largest
+# delay cell first and kept only if it brings the two closer. The fast
+# corner follows, because both branches are mostly cell delay.
+report_clock_branches "trees built"
+trim_early_registers [level_env TOP_CLOCK_WINDOW 0.30]
+set margins [report_clock_branches "early registers delayed"]
+set stage 0
+foreach cell {sg13g2_dlygate4sd3_1 sg13g2_dlygate4sd1_1 sg13g2_buf_2} {
+    while {$stage < 16} {
+        set before [dict get $margins slow]
+        add_clock_stage top_clock_delay_$stage $cell $slice_root
+        estimate_parasitics -placement
+        set margins [report_clock_branches "stage $stage, $cell"]
+        if {abs([dict get $margins slow]) < abs($before)} {
+            incr stage
+            continue
+        }
+        remove_clock_stage top_clock_delay_$stage
+        estimate_parasitics -placement
+        set margins [report_clock_branches "stage $stage removed"]
+        break
+    }
+}
+puts "clock: $stage delay stages on the top branch"
+detailed_placement -max_displacement $displacement
+estimate_parasitics -placement
+report_clock_branches "top branch delayed"
 report_top_slack "clock tree"
 report_clock_latency -clocks [get_clocks {clk_dsp clk_reg}] -include_internal_latency -digits 3
 report_level_timing "clock tree, before repair" 3

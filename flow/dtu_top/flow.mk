@@ -70,7 +70,7 @@ TOP_KEY_PDN = $(call content_key,$(TOP_FLOW)/pdn.tcl,$(TOP_KEY_PINS))
 TOP_KEY_PLACE = $(call content_key,$(TOP_FLOW)/place.tcl $(TOP_FLOW)/test_ports.tcl \
     $(TOP_FLOW)/repair.tcl $(TOP_SDC), \
     $(TOP_KEY_PDN) $(TOP_PLACE_DENSITY) $(TOP_CHAIN_LIMIT))
-TOP_KEY_CTS = $(call content_key,$(TOP_FLOW)/cts.tcl $(TOP_FLOW)/summary.tcl,$(TOP_KEY_PLACE))
+TOP_KEY_CTS = $(call content_key,$(TOP_FLOW)/cts.tcl $(TOP_FLOW)/clock.tcl $(TOP_FLOW)/summary.tcl,$(TOP_KEY_PLACE))
 TOP_KEY_GRT = $(call content_key,$(TOP_FLOW)/grt.tcl,$(TOP_KEY_CTS))
 TOP_KEY_ROUTE = $(call content_key,$(TOP_FLOW)/route.tcl,$(TOP_KEY_GRT) $(TOP_ROUTE_THREADS))
 TOP_KEY_ECO = $(call content_key,$(TOP_FLOW)/eco.tcl $(TOP_FLOW)/test_ports.tcl,$(TOP_KEY_ROUTE))
