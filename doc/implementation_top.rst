@@ -222,31 +222,61 @@ Chain   Clock    Flops                    Limit
 2.7 Clock Tree
 --------------
 
-Both trees start at their south-edge ports and are built with a fanout of
-at most 8 at every level (the Liberty limit), sink clusters of 8 and
-60 um, repeaters every 100 um, sg13g2_buf_8 at the root and no
-non-default rule.
+The clock structure and its skew budgets are specified in the block
+specification (Section 8.2). ``cts.tcl`` builds it in the steps below.
 
-The slices' clock pins are on their east edges, facing the column. How
-the top balances them depends on the slice view. A view written from a
-slice with its own tree has a light clock pin and carries the tree's
-latency in its arcs and in its clock tree path, and the top's tree then
-reaches the slice pin that much earlier. A view written before the
-slice's tree has the bare clock net on its pin (1.05 pF slow, 1.21 pF
-fast) and arcs from an ideal clock. Such a pin gets its own sg13g2_buf_16
-beside it, and the tree balances that buffer's input as one sink among
-the flops. The flow takes the second branch when the pin is heavier than
-0.5 pF (the routed slice's view has 0.11 pF).
+1. The four slice clock pins are taken off ``clk_dsp`` and given a tree
+   of their own, built by the script from ``sg13g2_buf_8``: a root beside
+   the port, three repeaters up the column's west edge to the middle of
+   the slice stack, and a binary split with one repeater on each arm to a
+   buffer between each pair of slices and a leaf buffer beside each slice
+   pin. Every pin sees the same wire length (about 1.8 mm) and the same
+   eight buffers. The root is left off the port net while the top's tree
+   is built.
+2. The top's tree is built by the tree builder on the remaining sinks,
+   with a fanout of at most 8 at every level (the Liberty limit), sink
+   clusters of 8 and 60 um, repeaters every 100 um, ``sg13g2_buf_8`` at
+   the root and no non-default rule. The slice root is then joined to the
+   port net. A second call of the tree builder in one session stopped
+   with CTS-0065, which is why the slice branch is built by script.
+3. Registers that the builder hung on a branch net, or under a short
+   branch, arrive early. Each group of them with a latency more than
+   0.30 ns before the top's latest register gets a delay cell of its own
+   in front of its clock pins, tried from ``sg13g2_dlygate4sd3_1`` down
+   to ``sg13g2_buf_2`` and kept at the first that does not pass the
+   latest register.
+4. Delay stages go between the port and the top tree's root, beside the
+   root, until the top's latest register lines up with the slices'
+   latest register at the slow corner (the slice pin arrival plus the
+   view's latest clock tree path). Each stage is tried with
+   ``sg13g2_dlygate4sd3_1``, then ``sg13g2_dlygate4sd1_1``, then
+   ``sg13g2_buf_2``, and kept only if it brings the two closer.
+
+The figures of the build, with parasitics estimated from placement, are
+listed below for run 23.
+
+================================== ======================= =======================
+Figure                             Slow                    Fast
+================================== ======================= =======================
+Top registers, tree built          2.380 to 2.836 ns       1.026 to 1.233 ns
+Early groups given a delay cell    39
+Top registers, final               4.043 to 4.379 ns       1.713 to 1.875 ns
+Top register spread, final         0.336 ns                0.161 ns
+Delay stages at the root           3 (sd3, sd3, sd1)
+Slice pin arrival                  1.555 ns                0.637 ns
+Slice view, latest path            2.722 ns                1.219 ns
+Latest slice minus latest top      -0.102 ns               -0.019 ns
+================================== ======================= =======================
 
 Once the tree is built, the SDC is read again with the clocks propagated,
 so that the port budgets follow the tree, and setup and hold are repaired
 at both corners (0.05 ns margins) before detailed placement.
 
-Balanced to the slices' insertion delay (about 2.4 ns at the slow
-corner in the routed slice's view), the tree puts the top's clk_dsp
-registers at 1.6 to 4.9 ns of latency, with chains of delay buffers on
-the earlier branches. Sign-off's port skew reads 0.23 ns against 0.5 ns
-in run 16, so the spread is left as it is.
+Until run 22 the slice pins were sinks of the top's tree, which the
+builder balanced to the slices' insertion delay. The top's own registers
+then spread over 0.506 ns at the slow corner on the final layout, and the
+slices' means lay 0.30 to 0.73 ns before the top's
+(``runs/dtu_top_clock.rst``).
 
 2.8 Routing
 -----------
@@ -373,3 +403,130 @@ Router violations, DRC, LVS     0, 0 markers, pass
 
 Global routing ended with no overflow. The evolution of the top's
 floorplan and flow over runs 3 to 18 is recorded in ``runs/``.
+
+2.13 Hand-off Views
+-------------------
+
+``make handoff HANDOFF_RUN=N`` collects the views of both levels from
+the final databases of run *N* into ``build/handoff``, writes the views
+that the flow does not, and then times the folder as an integrator
+would. ``HANDOFF_TOP_DIR`` and ``HANDOFF_SLICE_DIR`` can point at a copy
+of that run's databases. Every view is listed below.
+
+============================ ============================== ==============================
+File                         Source                         Corner
+============================ ============================== ==============================
+``gds/dtu_top.gds``          top GDS with the slices inside none
+``netlist/dtu_top.v``        ``9_final.v``                  none
+``netlist/dtu_slice.v``      ``6_final.v``                  none
+``spef/dtu_top_slow.spef``   top extraction                 slow
+``spef/dtu_top_fast.spef``   top extraction                 fast
+``spef/dtu_slice_slow.spef`` slice extraction               slow
+``spef/dtu_slice_typ.spef``  slice extraction               typical
+``spef/dtu_slice_fast.spef`` slice extraction               fast
+``lef/dtu_top.lef``          ``9_final.odb``, hand-off      none
+``lef/dtu_slice.lef``        slice views stage              none
+``lib/dtu_top_slow.lib``     ``9_final.odb``, hand-off      slow
+``lib/dtu_top_fast.lib``     ``9_final.odb``, hand-off      fast
+``lib/dtu_slice_slow.lib``   slice views stage              slow
+``lib/dtu_slice_typ.lib``    slice views stage              typical
+``lib/dtu_slice_fast.lib``   slice views stage              fast
+``sdc/dtu_top_func.sdc``     ``constraints/dtu_top``        slow and fast
+``sdc/dtu_top_shift.sdc``    ``constraints/dtu_top``        slow and fast
+``sdc/dtu_slice_func.sdc``   ``constraints/dtu_slice``      slow, typical and fast
+``sdc/dtu_slice_shift.sdc``  ``constraints/dtu_slice``      slow, typical and fast
+``MANIFEST.json``            every view's source and run    none
+``SHA256SUMS``               every other file               none
+============================ ============================== ==============================
+
+The top is timed at the slow and fast corners only, so it has no typical
+SPEF or timing model. The manifest names the commit of the hand-off, the
+run that made the databases, the stage stamp behind every source and
+any files changed in the checkout at that time.
+
+The top's abstract and models are written by ``flow/dtu_top/views.tcl``
+from ``9_final.odb`` in the same way as the slice's, with one session a
+corner, that corner's SPEF, mode func and an SDC without
+``set_driving_cell``. The abstract has the signal pins on their edges,
+obstructions over the whole die on Metal1 to TopMetal2, and VDD and VSS
+as the 13 and 14 TopMetal2 straps with their end tabs. The database also
+marks the Metal1 rail ends on the west and east edges as supply pins.
+They are left out of the abstract, because the block is fed only at the
+strap ends. The rails along the south and north edges are centered on the
+die edge, so the obstructions reach 0.63 um beyond it. In the models
+``scan_en`` and ``scan_mode`` have no arcs, because mode func holds them
+by case analysis, and VDD and VSS are inputs without arcs.
+
+The hand-off SDC is written by ``scripts/handoff_sdc.tcl``. It reads the
+committed SDC of the mode with the sign-off's port helper, the slow and
+fast corners and their SPEF loaded, and propagated clocks, and then
+writes it out with ``write_sdc``. Every port budget then counts from the
+clock pin of one named register, the one nearest the mean clock arrival
+at both corners, and the file needs no helper. The first line names the
+source file, the commit and the run. The references in run 22 and their
+distance from the mean arrival are listed below.
+
+========= ========= ============================================ ======== ========
+Level     Clock     Reference register                           Slow     Fast
+========= ========= ============================================ ======== ========
+dtu_top   clk_dsp   ``u_model_table.g_bank[0].captured[48]``     +4 ps    -6 ps
+dtu_top   clk_reg   ``u_status_crossing.target_data[95]``        +2 ps    -2 ps
+dtu_slice clk_dsp   ``u_buffer.g_bank[1].captured[41]``          0 ps     -1 ps
+========= ========= ============================================ ======== ========
+
+``scripts/handoff_check.py`` times the hand-off folder in plain OpenSTA
+(``sta``) without the sign-off's helper, one session a level, mode and
+corner (``scripts/handoff_check.tcl``). A session reads only the folder
+and the standard-cell and bank Liberty of the run-time platform copy
+(``build/platform/ihp-sg13g2/lib``), which are the files that the flow
+and the sign-off time against. The kit's own standard-cell Liberty is a
+later revision with other delays and pin loads, while the bank Liberty
+is the same in both. The top is timed from its netlist and SPEF with the
+slice as its Liberty model, and the slice from its own netlist and SPEF.
+The check fails, with a FAIL line and a non-zero exit, on any of the
+faults below, and prints HANDOFF PASS only when there is none.
+
+=================================== ==================================================
+Fault                               Found by
+=================================== ==================================================
+missing or empty view               fixed list of views and the manifest's
+changed file                        SHA256SUMS
+SDC without its title line          first line of each SDC
+name in an SDC that matches nothing any warning or error while the SDC is read
+unannotated net                     ``report_parasitic_annotation``
+top model or abstract pin mismatch  pins of ``dtu_top`` against the netlist's ports
+negative slack                      setup or hold, in any session
+=================================== ==================================================
+
+A driver whose net has no load has no wire and so no SPEF entry. The 27
+status outputs of slices 1 to 3 (``frame_valid``, ``sts_*``) drive
+nothing at the top, so they are counted and listed in the log but do not
+fail. ``make handoff-self-test`` breaks linked copies of the folder, one
+fault each (a SPEF removed, a port renamed in an SDC, a loaded net
+dropped from a SPEF, the clock period cut to 4 ns, a pin renamed in the
+top abstract, a file changed after its checksum), and passes only when
+each copy gives its FAIL line and an unbroken copy passes.
+
+The hand-off of run 22's databases, made at commit ``6e92358``, gave the
+slacks below. The figures come from the flow's SPEF, where the sign-off
+extracts again, so the top's differ slightly from its sign-off figures
+in run 22 (+0.371 ns setup, +0.069 ns hold). The slice's equal its
+sign-off figures.
+
+========= ===== ======= ========== =========
+Level     Mode  Corner  Setup      Hold
+========= ===== ======= ========== =========
+dtu_top   func  slow    +0.380 ns  +0.106 ns
+dtu_top   func  fast    +3.156 ns  +0.067 ns
+dtu_top   shift slow    +2.389 ns  +0.106 ns
+dtu_top   shift fast    +6.170 ns  +0.067 ns
+dtu_slice func  slow    +0.176 ns  +0.145 ns
+dtu_slice func  typical +2.238 ns  +0.099 ns
+dtu_slice func  fast    +2.698 ns  +0.023 ns
+dtu_slice shift slow    +34.148 ns +0.146 ns
+dtu_slice shift typical +35.937 ns +0.099 ns
+dtu_slice shift fast    +36.729 ns +0.023 ns
+========= ===== ======= ========== =========
+
+``make handoff`` took 3 min 32 s on 4 threads, of which the ten timing
+sessions took 30 s, and ``make handoff-self-test`` took 80 s.

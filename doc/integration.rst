@@ -1,80 +1,520 @@
 .. ----------------------------------------------------------------------
 .. integration.rst
-.. Notes for integrating dtu_top in the chip
+.. Integration datasheet of dtu_top
 .. ----------------------------------------------------------------------
 
 =====================================
-Meiktila-DTU Integration Notes
+Meiktila-DTU Integration
 =====================================
 
-1. Views
+``dtu_top`` is a hard macro for IHP SG13G2, closed at 120 MHz at the slow
+corner (1.08 V, 125 C). It contains four hardened ``dtu_slice``
+partitions (``u_slice0`` to ``u_slice3``), each with two
+RM_IHPSG13_1P_512x64_c2_bm_bist banks, and two banks of its own that hold
+the delay-model table. The chip connects its ports, feeds its supply at
+the ends of its TopMetal2 straps and clocks it with two asynchronous
+clocks. The register map and the port protocols are given in the
+Meiktila-DTU Interface.
+
+Every figure names the run that made it. Run 22 is ``make signoff`` on
+commit ``21bfa55``, which gave SIGNOFF PASS at both levels, and its
+netlists and layout equal those of run 19.
+
+1. Outline and Pins
+===================
+
+1.1 Outline
+-----------
+
+The outline is listed below. The figures are read from the final DEF of
+run 22.
+
+.. table:: Outline, run 22
+
+   ===================== =====================================================
+   Item                  Value
+   ===================== =====================================================
+   Die                   3943.20 x 2003.40 um (7.90 mm2), aspect 1.97 : 1
+   Origin                (0, 0) at the lower left corner, core equal to die
+   Site grid             0.48 x 3.78 um, every edge on it
+   Orientation           R0 in every hand-off view
+   Signal routing        Metal1 to TopMetal1
+   Supply grid           TopMetal1 and TopMetal2, straps horizontal on TopMetal2
+   Obstruction           Metal1 to TopMetal2 over the whole outline
+   ===================== =====================================================
+
+The block is signed off at R0. Placed at R0, MX, MY or R180, it keeps
+its TopMetal2 straps horizontal with their ends on the west and east
+edges, where the feed points must be. A rotation by 90 degrees would put
+the strap ends on the south and north edges. The abstract obstructs
+every layer up to TopMetal2, so no chip wire crosses the block. The
+obstruction reaches 0.63 um beyond the south and north edges, where the
+Metal1 rails are centred on the die edge.
+
+1.2 Pin map
+-----------
+
+Signal pins lie on the west, east and south edges, and the north edge has
+none. The pins are listed below by edge, south to north on the west and
+east edges and west to east on the south edge. Positions are pin
+centres. Every pin is 0.30 um wide and reaches 1.00 um into the die.
+
+.. table:: Signal pins by edge, run 22
+
+   ======= ======= ======================================== =============================== ======================================
+   Edge    Layer   Ports                                    Position (um)                   Placement
+   ======= ======= ======================================== =============================== ======================================
+   west    Metal3  ``scan_in``, ``scan_out`` 0 to 7         y = 59.64 to 425.04             level with the pins of ``u_slice0``
+   west    Metal3  ``smp_data[15:0]``                       y = 240.24 (bit 0) to 227.64    level with the pins of ``u_slice0``
+   west    Metal3  ``scan_in``, ``scan_out`` 32, 37, 38     y = 490.98 to 499.38            channel between slices 0 and 1
+   west    Metal3  ``scan_in``, ``scan_out`` 8 to 15        y = 566.16 to 931.56            level with the pins of ``u_slice1``
+   west    Metal3  ``smp_data[31:16]``                      y = 746.76 (bit 16) to 734.16   level with the pins of ``u_slice1``
+   west    Metal3  ``smp_valid``, ``scan_en``,              y = 996.66, 998.34, 1000.02     channel between slices 1 and 2
+                   ``scan_mode``
+   west    Metal3  ``scan_in``, ``scan_out`` 33, 34         y = 1001.70 to 1006.74          channel between slices 1 and 2
+   west    Metal3  ``scan_in``, ``scan_out`` 16 to 23       y = 1072.68 to 1438.08          level with the pins of ``u_slice2``
+   west    Metal3  ``smp_data[47:32]``                      y = 1253.28 (bit 32) to 1240.68 level with the pins of ``u_slice2``
+   west    Metal3  ``scan_in``, ``scan_out`` 35, 36         y = 1505.70 to 1510.74          channel between slices 2 and 3
+   west    Metal3  ``scan_in``, ``scan_out`` 24 to 31       y = 1579.20 to 1944.60          level with the pins of ``u_slice3``
+   west    Metal3  ``smp_data[63:48]``                      y = 1759.80 (bit 48) to 1747.20 level with the pins of ``u_slice3``
+   east    Metal3  ``pkt_ready``, ``pkt_valid``             y = 564.48, 567.00              logic block of the column
+   east    Metal3  ``pkt_slice[1:0]``                       y = 569.52 (bit 0), 572.04
+   east    Metal3  ``pkt_data[31:0]``                       y = 574.56 (bit 0) to 652.68    2.52 um pitch
+   south   Metal2  ``epoch_strobe``, ``rst_dsp_n``          x = 3163.20, 3165.60            under the column
+   south   Metal2  ``clk_dsp``, ``clk_reg``                 x = 3175.20, 3184.80            9.6 um to each neighbour
+   south   Metal2  ``rst_reg_n``, ``reg_req``,              x = 3194.40, 3199.20, 3201.60
+                   ``reg_write``
+   south   Metal2  ``reg_addr[11:0]``                       x = 3204.00 (bit 0) to 3230.40  2.40 um pitch
+   south   Metal2  ``reg_wdata[31:0]``                      x = 3232.80 (bit 0) to 3307.20  2.40 um pitch
+   south   Metal2  ``reg_ack``                              x = 3309.60
+   south   Metal2  ``reg_rdata[31:0]``                      x = 3312.00 (bit 0) to 3386.40  2.40 um pitch
+   ======= ======= ======================================== =============================== ======================================
+
+The pins of ``u_slice`` *s* repeat those of ``u_slice0`` 506.52 *s* um
+higher, which is the slice pitch. ``smp_data`` runs at a pitch of
+0.84 um with bit 0 at the top of each group. The scan pins of slice 0
+are listed below. Each ``scan_out`` lies 0.84 um above its ``scan_in``.
+
+.. table:: Scan pins of slice 0, run 22
+
+   ======= =========================== ======= ===========================
+   Chain   ``scan_in`` y (um)          Chain   ``scan_in`` y (um)
+   ======= =========================== ======= ===========================
+   0       59.64                       4       283.08
+   1       120.12                      5       303.24
+   2       180.60                      6       363.72
+   3       241.08                      7       424.20
+   ======= =========================== ======= ===========================
+
+2. Power
 ========
 
-``make handoff`` builds the views below into ``build/handoff/``. None of
-them is committed.
+2.1 Feed points
+---------------
 
-=============== ==================================================
-View            Contents
-=============== ==================================================
-GDS             top GDS with the slices and SRAMs merged
-LEF             abstract of ``dtu_top`` and of ``dtu_slice``
-Liberty         timing views of both levels, one per corner
-Netlist         final Verilog of both levels
-SPEF            parasitics of both levels, one per corner
-SDC             ``func`` and ``shift`` constraints of both levels
-=============== ==================================================
+The block has no ring of its own. It is fed from the chip's core ring at
+the west and east ends of its horizontal TopMetal2 straps, which run from
+die edge to die edge. The straps are listed below, as they stand in the
+final DEF of run 22 and in the sign-off's feed points.
 
-2. Clocks and Resets
-====================
+.. table:: Supply straps on TopMetal2, run 22
 
-``clk_dsp`` runs at 120 MHz and ``clk_reg`` at 20 MHz, asynchronous to
-each other. Both must run while either reset is low. Each reset is active
-low, asserted asynchronously and at least 200 ns long. The first sample
-after ``rst_dsp_n`` rises is accepted at the fourth ``clk_dsp`` edge after
-the release and is sample 0 of frame 0. The register port sees no request
-while ``clk_dsp`` is in reset and until the control registers have been
-sent to ``clk_dsp`` again, so a host must wait for ``reg_ack``, which
-comes two ``clk_reg`` cycles after the request is seen.
+   ====== ======= ======== ============================== ======== ===========
+   Rail   Straps  Width    Centres (y)                    Pitch    Feed points
+   ====== ======= ======== ============================== ======== ===========
+   VDD    13      12.0 um  115.0 to 1915.0 um             150 um   26
+   VSS    14      12.0 um  40.0 to 1990.0 um              150 um   28
+   ====== ======= ======== ============================== ======== ===========
 
-3. Timing Budgets
-=================
+Each strap end is a supply pin 2.0 um deep (x = 0 to 2.0 um and
+3941.2 to 3943.2 um). The chip must join every one of the 54 strap ends
+to its core ring on TopMetal2, or carry the straps on to the ring. The
+Metal1 rail ends on the west and east edges are not feed points, and the
+abstract leaves them under its obstruction.
 
-The block is constrained with the budgets below, counted from the mean
-clock arrival at its registers, with a ``sg13g2_buf_4`` driver and 10 fF
-on every port.
+The sign-off's power analysis of run 22 gives 90.2 mW for the block at
+the sustained workload and the typical corner, of which each slice takes
+20.2 mW. This is about 75 mA a rail at 1.2 V, and the straps are sized
+for 160 mA a rail. TopMetal2 covers 16.2% of the block's area (27 straps
+of 12 um over a height of 2003.40 um), so the chip's fill must bring the
+layer to its 25% minimum.
 
-=================== ============ ============ =========
-Ports               Input (ns)   Output (ns)  Clock
-=================== ============ ============ =========
-smp_*               3.0                       clk_dsp
-epoch_strobe        3.3                       clk_dsp
-pkt_*               3.3          3.3          clk_dsp
-reg_*               20.0         20.0         clk_reg
-scan_* (func)       3.3          3.3          own chain
-every port (shift)  10.0         10.0         50 ns
-=================== ============ ============ =========
+2.2 Static IR drop
+------------------
 
-4. Host Sequence
-================
+The specification's limit is 3% a rail, shared as 1.0% for the top's
+grid and 2.0% inside a slice, because the two drops add. The top's share
+is counted from ideal supplies at the 54 feed points, and each slice's
+from ideal supplies at its own TopMetal1 supply pins. The figures of
+run 22 are listed below as shares of the 1.2 V supply.
 
-A model run is set up as follows: write each record row through
-TABLE_ADDR, TABLE_WDATA_LO, TABLE_WDATA_HI and TABLE_CMD, waiting for
-TABLE_DONE_TAG after each; publish the record with ACTIVE_RECORD; set
-INTERVAL_FRAMES and THRESHOLD; set CTRL.MODEL_ENABLE; then raise
-``epoch_strobe`` for one ``clk_dsp`` cycle. A new record is written into
-an unpublished record and published while the old one runs; it is taken
-at the next evaluation start.
+.. table:: Static IR drop, run 22
 
-5. Test
+   ====== ============ ============ ============
+   Rail   Slice        Top          Together
+   ====== ============ ============ ============
+   Limit  2.0%         1.0%         3.0%
+   VDD    0.022%       0.115%       0.137%
+   VSS    0.024%       0.627%       0.650%
+   ====== ============ ============ ============
+
+The 3% is the block's own limit, and its two shares cover the whole
+path from the feed points to the cells. No part of it is left to the
+chip.
+The chip must therefore deliver the supply at every feed point, with the
+drop of its own ring and grid counted in its own budget. The 2.35% that
+run 22 leaves unused on VSS is the block's margin and is not an
+allowance for the chip.
+
+3. Clocks
+=========
+
+3.1 Clock ports
+---------------
+
+The two clocks are listed below. They have no phase relation, and every
+path between them ends in a synchronizer or a held register of a
+crossing inside the block.
+
+.. table:: Clocks
+
+   =========== ======== ============== ============== ========================================
+   Clock       Port     Mode func      Mode shift     Use
+   =========== ======== ============== ============== ========================================
+   ``clk_dsp`` south    8.333 ns       50 ns          slices, model evaluator, output merge
+               edge     (120 MHz)      (20 MHz)
+   ``clk_reg`` south    50 ns          50 ns          host register port, crossings
+               edge     (20 MHz)       (20 MHz)
+   =========== ======== ============== ============== ========================================
+
+The block is timed with 0.25 ns setup and 0.05 ns hold uncertainty on
+both clocks and 5% early and late derates on cells and nets. Both clocks
+must run while either reset is low (Section 4).
+
+3.2 Clock structure
+-------------------
+
+``clk_dsp`` splits at its port into two branches. The slice branch feeds
+only the four slice clock pins, with the same wire and buffers to each,
+so the slices are clocked together and as early as the wire allows. The
+top branch feeds the top's own registers and banks through a balanced
+tree, and a chain of delay cells at its root starts it later, so that the
+top's latest register lines up with the slices' latest register at the
+slow corner. ``clk_reg`` has one tree of its own. This is the structure
+of the Meiktila-DTU Block Specification (Section 8.2).
+
+3.3 Insertion delay and skew
+----------------------------
+
+The clock latencies from the ports to the registers are listed below,
+with the budgets of the specification for their spread. They count flops
+only and leave out clock gates and banks. The figures come from the flat
+netlists of both levels with the sign-off's extraction and no derate. In
+run 22 the slice pins were still sinks of the top's tree, which balanced
+them to the slices' insertion delay.
+
+.. table:: Clock latency from the port, run 22 (tree before the structure of Section 3.2)
+
+   ===================== ======= ========= ================= ========= ================= ===========
+   Registers             Flops   Slow mean Slow range        Fast mean Fast range        Spread
+                                                                                         budget
+   ===================== ======= ========= ================= ========= ================= ===========
+   Top, ``clk_dsp``      2,344   4.069 ns  3.801 to 4.307    1.742 ns  1.570 to 1.863    0.42 ns
+   ``u_slice0``          3,881   3.760 ns  3.517 to 4.081    1.657 ns  1.558 to 1.815    0.60 ns
+   ``u_slice1``          3,881   3.573 ns  3.329 to 3.894    1.528 ns  1.429 to 1.687    0.60 ns
+   ``u_slice2``          3,881   3.773 ns  3.530 to 4.094    1.573 ns  1.474 to 1.731    0.60 ns
+   ``u_slice3``          3,881   3.339 ns  3.096 to 3.661    1.478 ns  1.379 to 1.637    0.60 ns
+   All ``clk_dsp``       17,868  3.671 ns  3.096 to 4.307    1.583 ns  1.379 to 1.863    0.81 ns
+   Top, ``clk_reg``      573     1.248 ns  1.149 to 1.352    0.532 ns  0.488 to 0.592    2.50 ns
+   ===================== ======= ========= ================= ========= ================= ===========
+
+In run 22 the top's own registers spread over 0.506 ns and all
+``clk_dsp`` registers over 1.211 ns at the slow corner, so both budgets
+are missed there (Section 8). The fast corner meets every budget.
+
+The chip's tree should deliver ``clk_dsp`` and ``clk_reg`` to the
+registers that talk to the block at about the block's mean latency,
+because the port budgets of Section 5 count from it.
+
+4. Resets
+=========
+
+4.1 Rule of use
+---------------
+
+Both resets are active low, asserted asynchronously and released through
+a two-flop reset synchronizer on their own clock. The rule of use is
+listed below (Meiktila-DTU Block Specification, Section 2.2).
+
+.. table:: Reset rule of use
+
+   ======================= =============================================================
+   Item                    Rule
+   ======================= =============================================================
+   Minimum low time        200 ns for each of ``rst_dsp_n`` and ``rst_reg_n``, alone or
+                           together (four ``clk_reg`` periods, 24 ``clk_dsp`` periods)
+   Clocks                  both running while either reset is low
+   Order                   none, each reset can be asserted and released on its own
+   Outside the rule        a shorter reset, or one during which a clock stops
+   ======================= =============================================================
+
+The 200 ns covers the reset synchronizers, the two-stage reset
+distribution to the slices and the two-flop synchronizer that tells the
+``clk_reg`` side that ``clk_dsp`` is in reset.
+
+4.2 Reset of one domain
+-----------------------
+
+A reset of one domain alone acts as listed below.
+
+.. table:: Reset of one domain alone
+
+   ============= ========================================== ==========================================
+   Reset         Cleared                                    Kept
+   ============= ========================================== ==========================================
+   ``rst_dsp_n`` every ``clk_dsp`` register: slices, frame  the host's control registers on
+                 buffer state, model evaluator, output      ``clk_reg``, and the contents of every
+                 merge and FIFO, status counters and the    bank, so the table keeps its rows (the
+                 ``clk_dsp`` copy of the control registers  frame buffer is never read as valid)
+   ``rst_reg_n`` every ``clk_reg`` register: the control    all ``clk_dsp`` logic, which keeps
+                 registers return to their reset values,    running and processing samples
+                 and an access in progress is dropped
+                 without ``reg_ack``
+   ============= ========================================== ==========================================
+
+While ``rst_dsp_n`` is low, ``pkt_valid`` is low, samples and epoch
+strobes are ignored, and the register port sees no request. After
+``rst_reg_n`` alone the reset values of the control registers reach
+``clk_dsp`` in the first transfer after the release. Note that this
+clears MODEL_ENABLE and returns THRESHOLD to 64 in the running sample
+path, so the host must write them again.
+
+4.3 First transfer after release
+--------------------------------
+
+Let *r* be the first ``clk_dsp`` edge after ``rst_dsp_n`` rises and *r'*
+the first ``clk_reg`` edge after ``rst_reg_n`` rises. The first transfer
+that each port accepts is listed below.
+
+.. table:: First transfer after a reset release
+
+   ================================== =============================================== ===================================
+   Ports                              After ``rst_dsp_n``                             After ``rst_reg_n``
+   ================================== =============================================== ===================================
+   ``smp_valid``, ``smp_data``        first sample accepted at edge *r* + 4, as       unaffected
+                                      sample 0 of input frame 0, in all four slices
+                                      on the same edge
+   ``epoch_strobe``                   sampled from edge *r* + 4, because the top's    unaffected
+                                      ``clk_dsp`` registers leave reset with the
+                                      slices
+   ``pkt_*``                          first word of output frame 0 in cycle           unaffected
+                                      *t_0* + 108, at the earliest *r* + 127, with
+                                      ``pkt_ready`` high and the FIFO empty
+   ``reg_*``                          no request seen until the control register set  request seen no earlier than edge
+                                      has been sent to ``clk_dsp`` again              *r'* + 2, and only once the control
+                                                                                      register set has been sent to
+                                                                                      ``clk_dsp``
+   ================================== =============================================== ===================================
+
+Here *t_0* is the edge that accepts the sixth sample of input frame 0,
+at the earliest *r* + 19 with one sample every third edge. A host keeps
+``reg_req`` high until it samples ``reg_ack``, so it needs no count of
+its own for the port to become ready.
+
+With ``scan_mode`` high every internal reset follows its port directly,
+and a release of ``rst_dsp_n`` lets the first sample in at edge *r*. If
+``scan_mode`` falls before edge *r* + 1, the synchronizers assert the
+internal reset again and the first sample is accepted at edge *r* + 4.
+
+4.4 Bring-up
+------------
+
+The first register accesses after both resets are listed below. Each
+access is a level request, held until ``reg_ack``, which comes in cycle 2
+after the request is seen.
+
+.. table:: First register accesses
+
+   ===== ============================================ ===============================================
+   Step  Access                                       Purpose
+   ===== ============================================ ===============================================
+   1     read ID (0x100)                              expect 0x44540001
+   2     write TABLE_ADDR, TABLE_WDATA_LO,            one row of the record, for rows 0 to 2 and 8
+         TABLE_WDATA_HI, then TABLE_CMD with WRITE    to 23, since the table is not defined at
+         set and TAG changed                          power-up
+   3     read STATUS (0x101) until TABLE_DONE_TAG     before the next row's command
+         equals TAG
+   4     write ACTIVE_RECORD                          publish the record
+   5     write INTERVAL_FRAMES and THRESHOLD          interval length and requantizer threshold
+   6     write CTRL with MODEL_ENABLE set             allow evaluations
+   7     ``epoch_strobe`` high for one ``clk_dsp``    start the model time line
+         cycle
+   ===== ============================================ ===============================================
+
+``smp_valid`` must keep at least three ``clk_dsp`` edges between
+accepted strobes, and an earlier strobe is ignored. The register map and
+the record layout are given in the Meiktila-DTU Interface and the
+Meiktila-DTU Block Specification (Section 4.3).
+
+5. Port Budgets
+===============
+
+Every input is driven by ``sg13g2_buf_4`` and every port is loaded with
+10 fF. Each budget counts from the mean clock arrival at the top's own
+registers of its clock, which leaves out the slices, the banks and the
+clock gates. The minimum delay of every port is 0 ns, so hold is taken at
+the reference. The budgets are listed below by mode.
+
+.. table:: Port budgets, modes func and shift
+
+   ========= ============================================= ============ ============ ============ ============
+   Clock     Ports                                         func in      func out     shift in     shift out
+   ========= ============================================= ============ ============ ============ ============
+   clk_dsp   ``smp_valid``, ``smp_data``                   3.0 ns                    10.0 ns
+   clk_dsp   ``epoch_strobe``                              3.3 ns                    10.0 ns
+   clk_dsp   ``pkt_ready``                                 3.3 ns                    10.0 ns
+   clk_dsp   ``pkt_valid``, ``pkt_data``, ``pkt_slice``                 3.3 ns                    10.0 ns
+   clk_dsp   ``scan_en``, ``scan_mode``                    3.3 ns                    10.0 ns
+   clk_dsp   ``scan_in``, ``scan_out`` 0 to 36             3.3 ns       3.3 ns       10.0 ns      10.0 ns
+   clk_reg   ``scan_in``, ``scan_out`` 37, 38              3.3 ns       3.3 ns       10.0 ns      10.0 ns
+   clk_reg   ``reg_req``, ``reg_write``, ``reg_addr``,     20.0 ns                   10.0 ns
+             ``reg_wdata``
+   clk_reg   ``reg_ack``, ``reg_rdata``                                 20.0 ns                   10.0 ns
+   ========= ============================================= ============ ============ ============ ============
+
+``rst_dsp_n`` and ``rst_reg_n`` are asynchronous. Inside the block their
+paths are bounded to 8.333 ns and have no hold check, because the
+release is timed by the synchronizers. In mode func ``scan_en`` and
+``scan_mode`` are held at 0, and in mode shift at 1.
+
+In run 22 the references are the means of the rows "Top, ``clk_dsp``"
+and "Top, ``clk_reg``" in Section 3.3. The hand-off SDC names one
+register for each clock, the one nearest that mean at both corners, as
+listed below.
+
+.. table:: Reference registers of the hand-off SDC, run 22
+
+   =========== ============================================ =============== ===============
+   Clock       Reference register                           Offset, slow    Offset, fast
+   =========== ============================================ =============== ===============
+   ``clk_dsp`` ``u_model_table.g_bank[0].captured[48]``     +4 ps           -6 ps
+   ``clk_reg`` ``u_status_crossing.target_data[95]``        +2 ps           -2 ps
+   =========== ============================================ =============== ===============
+
+6. Scan
 =======
 
-Scan chains are listed in the interface document. In ``scan_mode`` the
-internal resets come straight from the reset ports and the clock gates
-are open while ``scan_en`` is high.
+Every flop of the block is a scan flop on one of 39 chains, and no chain
+mixes the clocks. The chains are listed below, with their lengths traced
+through the final netlists of run 22.
 
-6. Power
-========
+.. table:: Scan chains, run 22
 
-The block is fed from the chip's core ring at the west and east ends of
-its horizontal TopMetal2 straps. The static drop is shared as 1.0% for the
-top's grid and 2.0% inside each slice.
+   ============== ================= ========== ============== ====================
+   Chains         Location          Clock      Flops          Ports
+   ============== ================= ========== ============== ====================
+   8s to 8s + 6   ``u_slice`` *s*   clk_dsp    485 each       west, level with
+                                                              slice *s*
+   8s + 7         ``u_slice`` *s*   clk_dsp    486            west, level with
+                                                              slice *s*
+   32             top               clk_dsp    468            west, channel 0-1
+   33 to 36       top               clk_dsp    469 each       west, channels 1-2
+                                                              and 2-3
+   37             top               clk_reg    286            west, channel 0-1
+   38             top               clk_reg    287            west, channel 0-1
+   ============== ================= ========== ============== ====================
+
+The block holds 18,441 scan flops, which are 3,881 in each slice and
+2,917 at the top. The longest chain has 486 flops, so one load takes
+486 shift cycles (24.3 us at 20 MHz).
+
+Shifting runs with ``scan_mode`` and ``scan_en`` high and both clocks at
+20 MHz. ``scan_en`` makes every scan flop load from the chain and opens
+every clock gate through its test enable. ``scan_mode`` drives every
+internal reset straight from its port and bypasses the synchronizers and
+the reset distribution, so ``rst_dsp_n`` and ``rst_reg_n`` must be held
+high during the shift. Capture with ``scan_mode`` high and ``scan_en``
+low is timed by neither mode and has not been simulated.
+
+7. Hand-off Views
+=================
+
+``make handoff HANDOFF_RUN=N`` builds the views of both levels from the
+final databases of run *N* into ``build/handoff`` and times them in plain
+OpenSTA. The views that serve each integration step are listed below.
+
+.. table:: Hand-off views by integration step
+
+   ========================= ================================================ =======================
+   Step                      Files                                            Corners
+   ========================= ================================================ =======================
+   Floorplan and routing     ``lef/dtu_top.lef``                              none
+   Timing, func only         ``lib/dtu_top_slow.lib``,                        slow, fast
+                             ``lib/dtu_top_fast.lib``
+   Timing, func and shift    ``netlist/dtu_top.v``, ``netlist/dtu_slice.v``,  slow, fast
+                             ``spef/dtu_top_*.spef``,
+                             ``spef/dtu_slice_*.spef``,
+                             ``lib/dtu_slice_*.lib``,
+                             ``sdc/dtu_top_func.sdc``,
+                             ``sdc/dtu_top_shift.sdc``
+   Physical verification     ``gds/dtu_top.gds``, slices and banks inside     none
+   LVS and equivalence       ``netlist/dtu_top.v``, ``netlist/dtu_slice.v``   none
+   Provenance                ``MANIFEST.json``, ``SHA256SUMS``                none
+   ========================= ================================================ =======================
+
+The top has no typical corner, so it has no typical SPEF or timing model.
+The timing models are written in mode func, where ``scan_en`` and
+``scan_mode`` are held, so they have no arcs on those pins. Shift timing
+at the chip needs the netlists, the SPEF and ``sdc/dtu_top_shift.sdc``.
+The first line of each SDC names its source file, the commit and the
+run, and the manifest names the run and the stage behind every view.
+``lef/dtu_slice.lef`` and the slice's SDC serve the slice alone.
+Neither abstract carries antenna data. The views of the standard cells
+and of RM_IHPSG13_1P_512x64_c2_bm_bist come from the kit and are not in
+the hand-off.
+
+The hand-off of run 22 times as listed below (OpenSTA with the flow's
+extraction).
+
+.. table:: Timing of the hand-off views of dtu_top, run 22
+
+   ======= ======= ============ ============
+   Mode    Corner  Setup        Hold
+   ======= ======= ============ ============
+   func    slow    +0.380 ns    +0.106 ns
+   func    fast    +3.156 ns    +0.067 ns
+   shift   slow    +2.389 ns    +0.106 ns
+   shift   fast    +6.170 ns    +0.067 ns
+   ======= ======= ============ ============
+
+8. Known Weaknesses
+===================
+
+The weaknesses known at sign-off are listed below.
+
+.. table:: Known weaknesses
+
+   ============================== ==================================================== ==========
+   Weakness                       Figure                                               Run
+   ============================== ==================================================== ==========
+   Top's clock spread             top 0.506 ns against 0.42 ns, every ``clk_dsp``      22
+                                  register 1.211 ns against 0.81 ns, slow corner
+   Slice's skew budget            0.60 ns, above 5% of the period (0.42 ns), with      22
+                                  0.564 ns measured
+   Slice pins in top sign-off     seen as lumped loads, while flat timing puts the     17, 22
+                                  branch up to 38 ps earlier at the fast corner, so
+                                  the top keeps a 0.08 ns hold margin (flat hold
+                                  +0.022 ns against +0.069 ns)
+   FFT butterfly of the slice     least setup margin before final extraction,          19, 21
+                                  +0.051 ns at global route, -0.316 ns with a
+                                  smaller netlist that was reverted
+   Surviving mutants              four in the slice's draw and six in the top's, one   22
+                                  of which (FRAME_COUNT bit 19) needs 2^19 frames
+   ECO order of the slice         incremental global route after hold repair, where    22
+                                  the top's comes before it, slice sign-off passed
+   ============================== ==================================================== ==========
+
+One item is open at sign-off. The block has 157,415 routed cells
+(4 x 33,813 + 22,163) against the estimate of 85,000, of which 41,185
+are logic of synthesis above the estimate (run 22). The outline, power
+and timing above are those of the design at this count.

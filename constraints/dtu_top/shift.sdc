@@ -43,7 +43,7 @@ set reg_outside [at_mean_arrival clk_reg]
 # ======================================================================
 # clk_dsp ports
 # ======================================================================
-# Tester budget of 10 ns on every port. Chains 0 to 34 and every port
+# Tester budget of 10 ns on every port. Chains 0 to 36 and every port
 # outside the host port shift or are sampled on clk_dsp.
 set dsp_inputs [get_ports {smp_valid smp_data[*] epoch_strobe pkt_ready scan_en scan_mode}]
 set dsp_outputs [get_ports {pkt_valid pkt_data[*] pkt_slice[*]}]
