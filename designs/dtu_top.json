@@ -74,7 +74,9 @@
       "+test=limits",
       "+test=registers",
       "+test=boundaries",
-      "+test=long_run"
+      "+test=long_run",
+      "+test=scan_exit",
+      "+test=min_reset +reset_ns=200"
     ]
   },
   "spec": "doc/plan.rst",

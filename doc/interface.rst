@@ -40,6 +40,8 @@ scan_out           out   39    both        west    As scan_in
 ================== ===== ===== =========== ======= ===============================================
 
 The top's chains 32 to 36 are on ``clk_dsp`` and 37 and 38 on ``clk_reg``.
+The minimum length of ``rst_dsp_n`` and ``rst_reg_n`` and the behaviour at
+their release are rules of the block specification (Section 2.2).
 
 2. Slice Ports
 ==============

@@ -23,9 +23,10 @@ The top-level testbench is also run from random start states. Every
 register, SRAM row and bench variable then starts at a value drawn by
 Verilator (``--x-initial unique``, ``+verilator+rand+reset+2`` with seeds
 1 to 5, and all ones), and the resets fall 100.5 ns after the start, so
-that each asynchronous clear sees an edge. All ten runs pass from the
-seven start states (70 runs); sign-off's gate-level runs do the same on
-the netlists.
+that each asynchronous clear sees an edge. The twelve runs of the
+sign-off's list and the runs ``short_reset`` and ``scan_reset`` pass from
+zeros and from these six start states (98 runs). Sign-off's gate-level
+runs do the same on the netlists.
 
 2. Four-State Reset Simulation
 ==============================
@@ -261,59 +262,197 @@ instead of the scan_mode mux                                    known bits after
 5. Mutants
 ==========
 
+5.1 Survivors
+-------------
+
 The sign-off mutant check draws 30 mutants at each level and 20 more in
 control logic. In run 22 (``make signoff`` on commit ``21bfa55``) the
 slice's check caught 27 of 30 and 19 of 20, and the top's 26 of 30 and
-18 of 20. Each survivor was studied in the RTL, and those of the first
-draw (run ``mut_top2``) were also applied by hand to a copy of the RTL
-and run through every bench run. The top's survivors are listed below
-with the reason that no short run reaches them, numbered as in run 22.
+18 of 20. The six survivors that a run can reach were applied by hand to
+copies of the RTL as the check applies them. A stuck bit is written into
+the source, and a lost reset moves the register to a process without
+reset that keeps its clock and its next-state logic. Slice 5, top 6 and
+top 30 were applied in the copies that the proofs of Section 5.4 build,
+and slice 8 was not applied. The answers are listed below, numbered as in
+run 22.
 
-======== ================================================ ===================================================
-Mutant   Change                                           Reason it survives
-======== ================================================ ===================================================
-6        bit 21 of the evaluator's u inverted on the      the bit flips on every gated cycle after the load,
-         hold path                                        and both uses see an even count of flips
-18       epoch flag of the broadcast never reset          differs only for a reset with no clk_dsp edge,
-                                                          which the 200 ns minimum length excludes
-23       reset synchronizer's scan_mode stuck at 0        differs only when scan_mode falls within two cycles
-                                                          of the reset release; the bench runs no scan mode
-30       filter step counter runs on between frames       the pipeline's valid flags ignore the extra steps
-100      bit 19 of FRAME_COUNT stuck at 0                 needs 2^19 frames, about 79 ms of simulation
-109      evaluator issue kind never reset                 cleared on every idle edge, reset included
-======== ================================================ ===================================================
+=========== ================================================ =============================================
+Mutant      Change                                           Answer
+=========== ================================================ =============================================
+Top 23      reset synchronizer's scan_mode stuck at 0        caught by the bench run ``scan_exit``
+Top 100     bit 19 of FRAME_COUNT stuck at 0                 caught by the long run ``frame_count``
+                                                             (``make long-frame-count``)
+Top 18      epoch flag of the broadcast never reset          unreachable under the minimum reset length;
+                                                             passes ``min_reset`` (Section 5.2)
+Top 109     evaluator issue kind never reset                 as top 18
+Slice 25    filter stage valid flags never reset             as top 18; caught below the minimum in test
+                                                             mode by ``scan_reset``
+Slice 111   rotator lookup_active never reset                as top 18
+Top 6       bit 21 of the evaluator's u inverted on the      equivalent, proved by SBY (Section 5.4)
+            hold path
+Slice 5     third frame timer's done stuck at 0              equivalent, proved by SBY (Section 5.4)
+Top 30      filter step counter runs on between frames       equivalent by a written argument, not a
+                                                             machine proof (Section 5.5)
+Slice 8     interpolator's lower saturation bound -512       equivalent by a written argument, not a
+            read as -448                                     machine proof (Section 5.5)
+=========== ================================================ =============================================
 
-Run 19 left six slice mutants alive. Two of them now fail the bench run
-``long_run``, which was written for them: the requantizer's rotated value
-read with bit 0 stuck at 1 against the lower threshold (caught on a
-value of -48 with the odd threshold 47), and the frames-written flag
-never set (caught once the 10-bit write count wraps at frame 1024). Both
-were applied by hand to a copy of the RTL, fail ``long_run`` and pass the
-other nine runs, and run 22's check caught both. The four left are listed
-below, numbered as in run 22.
+Each of the six copies passes the ten earlier runs. Top 23 fails only
+``scan_exit`` and top 100 only ``frame_count``. The RTL passes every run
+named here.
 
-======== ================================================ ===================================================
-Mutant   Change                                           Reason it survives
-======== ================================================ ===================================================
-5        third frame timer's done stuck at 0, so its      equivalent: the count is decoded only at 18, and
-         count runs on from 19 to 31 and then 0           the values 19 to 31 are read by nothing
-8        interpolator's lower saturation bound -512       equivalent: the cubic output of 8-bit samples
-         read as -448                                     stays within -160 to 160 (the four weights sum
-                                                          to at most 1.25 in magnitude), so neither bound
-                                                          is reached; the lines stay uncovered
-25       filter stage valid flags never reset             the chain shifts step_active, which the reset
-                                                          holds low, so four clk_dsp edges clear it; the
-                                                          200 ns minimum reset gives 24
-111      rotator lookup_active never reset                a lookup running at the reset stays on through it
-                                                          and runs 16 cycles after the release, which the
-                                                          first frame's lookup repeats before its samples
-                                                          arrive
-======== ================================================ ===================================================
+5.2 Test Mode and Minimum Reset Length
+--------------------------------------
 
-Mutants 5 and 8 rest on a reading of the RTL and, for mutant 8, on the
-model's farrow function evaluated over every corner input of -128 and
-127 at every seventh fraction (largest output 160 in magnitude). Mutants
-25 and 111 were not applied by hand.
+In ``scan_exit`` the run leaves test mode around seven clk_dsp releases,
+with strobes from the release on. Top 23 drops the synchronizer's bypass,
+so a release in test mode followed by ``scan_mode`` falling one or two
+edges later asserts the slices' reset again, and the samples accepted in
+test mode are lost. The copy fails at line 2403, in the segment where
+``scan_mode`` falls after edge *r + 1*, with no output word where the
+model expects frame words.
+
+Top 18 and 109 and slice 25 and 111 lose a reset that a few clk_dsp edges
+under reset clear through their next-state logic. The rule of use of the
+block specification (Section 2.2) asks for 200 ns, or 24 clk_dsp edges.
+The reset distribution also holds the slices and the top in reset for
+four edges after the release whatever the port pulse, so in functional
+mode even a reset of one clk_dsp line gives them the edges they need. The
+runs and their results with each copy are listed below. Each run was made from zeros and from six random start
+states (``--x-initial unique``, ``+verilator+rand+reset+2`` with seeds 1
+to 5, and all ones).
+
+=================================== ======== ======== ======== ========= ========
+Run                                 RTL      Top 18   Top 109  Slice 25  Slice 111
+=================================== ======== ======== ======== ========= ========
+``min_reset +reset_ns=200``         pass     pass     pass     pass      pass
+``short_reset +reset_ns=5``         pass     pass     pass     pass      pass
+``scan_reset``                      pass     pass     pass     fail      pass
+=================================== ======== ======== ======== ========= ========
+
+``min_reset`` holds the first reset and every later one for exactly
+200 ns: rst_dsp_n alone in traffic, rst_reg_n alone 20 cycles after a
+commit, and both together. ``short_reset`` repeats it with resets of one
+clk_dsp line (8.3 ns) and a first reset of 5 ns. ``scan_reset`` applies
+clk_dsp pulses of five down to one edge in traffic with ``scan_mode``
+high, where the slices' reset lasts only as long as the pulse. Slice 25
+passes the five- and four-edge pulses and fails at line 5091, in the
+three-edge segment, so the run reaches the edge of four clk_dsp edges
+that the mutant needs. No run below the minimum was found that exposes
+top 18, top 109 or slice 111. A reset with no clk_dsp edge, where their
+registers would keep a value through the reset, was not simulated,
+because the stimulus lowers a reset for whole clk_dsp lines. These four
+mutants stay survivors of the sign-off's check, which knows no rule of
+use.
+
+5.3 FRAME_COUNT
+---------------
+
+Bit 19 of FRAME_COUNT is reached after 2^19 slice 0 frames, about
+9.4 million clk_dsp cycles. The sign-off's bench allows 40 s for all its
+runs together, and the twelve runs take about 3 s on the RTL, while the
+Verilator bench needs 108 s for this run alone (728 us of simulated time
+a second). The run ``frame_count`` is therefore outside the sign-off's
+list and has its own target, ``make long-frame-count``, which prints
+``LONG FRAME COUNT PASS`` or ``LONG FRAME COUNT FAIL``. Every input frame
+carries the same six samples with a constant delay and phase, so after
+200 frames the output repeats every four frames. The case holds those
+four frames once as a loop of 131,032 copies, and the generator steps the
+model through all 9,438,638 lines and fails if any copy differs from the
+first. That check was seen to fail: with a loop of one frame the
+generator stopped at the second copy, because the filter's branch order
+repeats only every four frames. Every output word is compared, and
+FRAME_COUNT is read over the register port after the last frame.
+
+================== ============================== ===================== =========
+Copy               Result                         FRAME_COUNT           Run time
+================== ============================== ===================== =========
+RTL                ``LONG FRAME COUNT PASS``      0x00080043 (524,355)  114 s
+Top 100            ``LONG FRAME COUNT FAIL``      0x00000043 read       106 s
+================== ============================== ===================== =========
+
+5.4 Equivalence Proofs
+----------------------
+
+``make formal`` runs ``formal/run_formal.py``, which proves two
+survivors equal to the RTL with SBY and the ABC PDR engine (unbounded).
+Each proof builds a miter of the RTL module and a copy with the mutant's
+change, with the reset applied in the first cycle and every other input
+free. Each is run a second time with a change that alters an output, and
+must then fail. The script prints ``FORMAL PASS`` only when every proof
+passes and every bad change fails. The results of the run listed below
+were made with Yosys 0.69 and read_slang.
+
+================== ============================================ ============================================ ========== ==========
+Proof              Miter compares                               Bad change                                   Mutant     Bad change
+================== ============================================ ============================================ ========== ==========
+slice_timer_done   count == 18 and the tag of the third frame   done at count 17                             pass, 1 s  fail, 1 s
+                   timer, its only reads in the slice
+top_evaluator_u21  issue kind, and u in the issue steps P1 and  bit 21 of u inverted on the load path        pass, 61 s fail, 17 s
+                   QU, the only reads of u
+================== ============================================ ============================================ ========== ==========
+
+The evaluator's copies differ only in u, and u is read only by the
+operand select in the issue steps P1 and QU, so equal issue kinds and
+equal u in those steps give equal outputs. This step from the miter to
+the outputs is an argument from the RTL. The clock gates are modelled by
+the bench's model of ``sg13g2_slgcp_1`` with SBY's multiclock mode.
+
+5.5 Written Arguments
+---------------------
+
+Top 30 changes only the next-state logic of the filter's step counter,
+which then runs on between frames while ``step_active`` stays low. The
+valid flags of the multiply and accumulate pipeline start from
+``step_active`` and are unchanged. ``step`` is read by the operand
+select and by the index that travels with the pipeline. Each frame's
+``frame_accept`` loads it with 0 in both designs, so every valid step
+sees the same step and loads the same operands. Operands loaded in the
+drain cycles after a frame's last step are stale in the RTL as well and
+move down the pipeline with a low valid flag. The FFT reads the
+filter's index, values and saturation flag only together with
+``branch_valid``. Three SBY attempts did not settle it. PDR on the
+filter's outputs, compared while ``branch_valid`` is high, timed out
+after 600 s. With equalities on every pipeline stage added, k-induction
+with Z3 was not inductive at depth 8, and PDR proved 27 of the 58
+properties in 900 s before its time-out. Top 30 therefore rests on this
+argument.
+
+Slice 8 reads the lower saturation bound of the interpolator as -448,
+so it differs only for a scaled value from -512 to -449. The Horner
+steps compute, before their floor divisions, a linear function of the
+four 8-bit frame values for each fraction m. Its minimum over the box of
+frame values is at a corner, and over the 16 corners and all 4096
+fractions it lies from -959.25 to 953.25 (h0, at m = 2048). The three
+floor divisions lower h0 by less than 3, so h0 stays above -963 and the
+scaled value within -160 to 160. No intermediate value comes near its
+register width. The figures come from an exact rational sweep, so this is
+an argument and not a machine proof. A bounded SBY check of the module
+was tried and did not reach one frame (ABC bmc3 reached step 21 of 64 in
+4 minutes).
+
+5.6 Sign-off Check
+------------------
+
+The sign-off's bench and mutant groups were run on both levels with the
+twelve runs of the sign-off's list (``signoff run signoff/dtu_slice.toml
+--only bench,mutants`` and the same for ``dtu_top``, output folders
+``build/signoff/h_verif_slice`` and ``h_verif_top``). The draw is that of
+run 22. The results are listed below against run 22.
+
+========= ================ ================ ================ ================ ==================================
+Level     All, run 22      All, now         Control, run 22  Control, now     Survivors now
+========= ================ ================ ================ ================ ==================================
+Slice     27 of 30         27 of 30 (90.0%) 19 of 20         19 of 20 (95.0%) 5, 8, 25, 111
+Top       26 of 30         27 of 30 (90.0%) 18 of 20         18 of 20 (90.0%) 6, 18, 30, 100, 109
+========= ================ ================ ================ ================ ==================================
+
+Top 23 is caught by ``scan_exit``. Top 100 survives the sign-off's check
+because ``frame_count`` is outside its list, and the others for the
+reasons above. Both bench groups passed, with 2.9 s and 2.3 s of RTL
+simulation for the twelve runs. The gate-level group (``--only
+gatesim``) also passed at both levels with the twelve runs, 24 of 24
+items at each level.
 
 6. Flat Timing
 ==============

@@ -206,6 +206,7 @@ class DtuModel:
         self.table_read_data = 0
         self.edge = -1
         self.log = []
+        self.reset_stages = [0] * RESET_HOLD_OFF
         self._reset()
 
     # ------------------------------------------------------------------
@@ -285,7 +286,7 @@ class DtuModel:
     # Clock edge
     # ------------------------------------------------------------------
 
-    def step(self, rst_dsp_n, smp_valid, smp_data, epoch_strobe, pkt_ready):
+    def step(self, rst_dsp_n, smp_valid, smp_data, epoch_strobe, pkt_ready, scan_mode=0):
         """Samples the inputs at the next clk_dsp edge and returns that cycle's outputs.
 
         Besides pkt_valid, pkt_data and pkt_slice the result holds the edge
@@ -300,6 +301,9 @@ class DtuModel:
                    zero_frame=0, saturation=0, drop=0)
 
         if not rst_dsp_n:
+            self.reset_stages = [0] * RESET_HOLD_OFF
+
+        if not rst_dsp_n or self._reset_held(scan_mode):
             if not self.in_reset:
                 self._event("reset")
             self._reset()
@@ -307,7 +311,7 @@ class DtuModel:
 
         if self.in_reset:
             self.in_reset = False
-            self.ready_edge = edge + RESET_HOLD_OFF
+            self.ready_edge = edge
             self._event("release", ready_edge=self.ready_edge)
 
         if not self.control[CTRL] & 1:
@@ -330,6 +334,20 @@ class DtuModel:
             out["pkt_valid"] = 1
             out["pkt_slice"], out["pkt_data"] = self.fifo[0]
         return out
+
+    def _reset_held(self, scan_mode):
+        """Internal clk_dsp reset at this edge, after a high rst_dsp_n.
+
+        The two synchronizer stages and the two distribution stages hold
+        the reset for RESET_HOLD_OFF edges after the release. In scan_mode
+        both are bypassed, and scan_mode falling while the stages are still
+        low asserts the internal reset again.
+        """
+        sync_first, sync_last, branch_first, branch_last = self.reset_stages
+        held = not scan_mode and not branch_last
+        synced = 1 if scan_mode else sync_last
+        self.reset_stages = [1, sync_first, synced, branch_first]
+        return held
 
     def run(self, inputs):
         """Steps through (rst_dsp_n, smp_valid, smp_data, epoch_strobe, pkt_ready) tuples."""

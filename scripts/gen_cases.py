@@ -61,8 +61,11 @@ OP_WAIT_REG = 0x07
 OP_RESET = 0x08
 OP_RESET_WRITE = 0x09
 OP_HOLD_READ = 0x0A
+OP_RESET_READ = 0x0B
+OP_LOOP = 0x0C
 
 RELAXED = 0x8000
+TIMED = 0x4000
 RESET_DSP = 0x1000
 RESET_REG = 0x2000
 
@@ -117,7 +120,7 @@ class Reference:
         self.model.write_table_row(row, value)
 
     def step(self, line):
-        result = self.model.step(line.rst, line.valid, line.data, line.epoch, line.ready)
+        result = self.model.step(line.rst, line.valid, line.data, line.epoch, line.ready, scan_mode=line.scan)
         if isinstance(result, dict):
             return int(result["pkt_valid"]), int(result["pkt_slice"]), int(result["pkt_data"])
         if isinstance(result, (tuple, list)):
@@ -136,18 +139,21 @@ class Reference:
 # ======================================================================
 
 class Line:
-    __slots__ = ("rst", "valid", "epoch", "ready", "data")
+    __slots__ = ("rst", "valid", "epoch", "ready", "data", "scan", "reg_rst")
 
-    def __init__(self, rst, valid, epoch, ready, data):
+    def __init__(self, rst, valid, epoch, ready, data, scan=0, reg_rst=1):
         self.rst = rst
         self.valid = valid
         self.epoch = epoch
         self.ready = ready
         self.data = data
+        self.scan = scan
+        self.reg_rst = reg_rst
 
     def hex(self):
+        test = ((1 - self.reg_rst) << 1) | self.scan
         flags = (self.rst << 3) | (self.valid << 2) | (self.epoch << 1) | self.ready
-        return f"{flags:x}{self.data:016x}"
+        return f"{test:x}{flags:x}{self.data:016x}"
 
 
 class Stimulus:
@@ -184,11 +190,11 @@ class Stimulus:
         self.tones = tones
         self.strobes = sum(1 for take in self.accepted() if take)
 
-    def add(self, rst=1, valid=0, epoch=0, ready=1):
+    def add(self, rst=1, valid=0, epoch=0, ready=1, scan=0, reg_rst=1):
         word = self.sample_word()
         if valid and self.tones:
             word = self.tone_word(word)
-        self.lines.append(Line(rst, valid, epoch, ready, word))
+        self.lines.append(Line(rst, valid, epoch, ready, word, scan, reg_rst))
         return len(self.lines) - 1
 
     def reset(self, cycles=30):
@@ -290,8 +296,8 @@ class Host:
     def read(self, addr, data, mask=0xFFFFFFFF, relaxed=False):
         self.op(OP_READ, addr | (RELAXED if relaxed else 0), mask, data & mask)
 
-    def poll(self, addr, data, mask):
-        self.op(OP_POLL, addr, mask, data & mask)
+    def poll(self, addr, data, mask, timed=False):
+        self.op(OP_POLL, addr | (TIMED if timed else 0), mask, data & mask)
 
     def wait_dsp(self, line):
         self.op(OP_WAIT_DSP, 0, 0, line)
@@ -314,6 +320,12 @@ class Host:
 
     def hold_read(self, addr, data):
         self.op(OP_HOLD_READ, addr, 0xFFFFFFFF, data)
+
+    def reset_read(self, dsp, reg, addr, raise_ps, length_ns):
+        self.op(OP_RESET_READ, addr | (RESET_DSP if dsp else 0) | (RESET_REG if reg else 0), raise_ps, length_ns)
+
+    def loop(self, first, length, repeats):
+        self.op(OP_LOOP, 0, (length << 16) | first, repeats)
 
     def post(self, write):
         self.tag ^= 1
@@ -430,6 +442,23 @@ class Case:
             words.append((valid << 34) | (slice_number << 32) | data)
         return words, reference
 
+    def variant(self, constants=None, lines=None):
+        """Model words with some schedule constants or stimulus lines changed."""
+        namespace = self.model_class.step.__globals__
+        saved = {name: namespace[name] for name in (constants or {})}
+        kept = self.stim.lines
+        try:
+            namespace.update(constants or {})
+            if lines:
+                self.stim.lines = list(kept)
+                for index, line in lines.items():
+                    self.stim.lines[index] = line
+            words, _ = self.run_model(0)
+        finally:
+            self.stim.lines = kept
+            namespace.update(saved)
+        return words
+
     def finish_status(self, reference, enabled):
         """Read every status register after the pipeline has drained."""
         self.host.wait_end()
@@ -489,28 +518,78 @@ def case_workload(model_class):
                          frequencies=random_frequencies(case.rng))
     falling = record_rows(56.6, rate=-0.052, acceleration=-0x40000000, reference=300,
                           frequencies=random_frequencies(case.rng))
+
+    # Reads held through a reset of each domain, timed from the release.
+    # The clk_dsp read is raised three clk_reg cycles into the reset, once
+    # the port has stopped taking requests.
+    case.host.reset_read(True, False, ID, 150000, 200)
+    case.host.reset_read(False, True, ID, 50000, 200)
+
     case.load_table({3: rising, 17: falling})
     case.set_controls(1, 16, 3, 48)
 
+    # Strobes at r + 3 and r + 4 pin the release hold-off: the first must
+    # be refused and the second taken. Short pkt_ready stalls each hold a
+    # word of a frame, and the FIFO drains before the next frame.
     stim = case.stim
     stim.reset(30)
-    first = stim.traffic(620 * 18 + 200, epochs={150})
+    first = len(stim.lines)
+    stalls = [(first + 128 + 18 * frame + (index % 4), index + 1)
+              for index, frame in enumerate((150, 210, 270, 330, 390, 450))]
+
+    def ready(line):
+        return not any(start <= line < start + length for start, length in stalls)
+
+    stim.traffic(620 * 18 + 200, phase=4, early={3}, epochs={150}, ready=ready)
     stim.idle(160)
 
     # The record is switched half-way, well clear of any evaluation.
     ends = stim.frame_ends()
-    frame_zero, _ = stim.epoch_frames(first + 150)
+    frame_zero, offset = stim.epoch_frames(first + 150)
     zero_index = next(index for index, end in enumerate(ends) if end > frame_zero)
     switch_frame = zero_index + 19 * 16
     switch_line = ends[switch_frame] + 67 + 120
     case.host.start(len(stim.lines), measure=True)
+    case.host.wait_dsp(first + 150)
+    case.host.poll(EPOCH_OFFSET, offset, 0x7, timed=True)
     case.host.wait_dsp(switch_line - 60)
     case.host.write(ACTIVE_RECORD, 17)
     case.at(switch_line, lambda reference: reference.set_control(active_record=17))
 
     words, reference = case.run_model(0)
     case.finish_status(reference, True)
+
+    # Status and unmapped accesses complete the address classes.
+    case.host.write(ID, 0xFFFFFFFF)
+    case.host.read(ID, BLOCK_ID)
+    case.host.write(0x200, 0xFFFFFFFF)
+    case.host.read(0x200, 0)
     case.write(words)
+    check_timing(case, words, reference, first)
+
+
+def check_timing(case, words, reference, release):
+    """Confirms that the port content pins the latencies that the bench takes from the model."""
+    def same(other, lines):
+        return all(words[line] == other[line] for line in lines)
+
+    late = case.variant(constants={"LOAD": 71})
+    commits = [entry["edge"] for entry in reference.model.events_of("commit")]
+    moved = [edge for edge in commits if not same(late, range(edge + 41, edge + 59))]
+    print(f"{case.name:12s} commits whose frame changes with a load one frame late: {len(moved)} of {len(commits)}")
+    if not moved or commits[0] not in moved:
+        case.notes.append("a load one frame late leaves the first commit's frame unchanged")
+
+    lines = case.stim.lines
+    refused, taken = lines[release + 3], lines[release + 4]
+    early = Line(taken.rst, taken.valid, taken.epoch, taken.ready, refused.data, taken.scan, taken.reg_rst)
+    missed = Line(taken.rst, 0, taken.epoch, taken.ready, taken.data, taken.scan, taken.reg_rst)
+    for name, line in (("3", early), ("5", missed)):
+        other = case.variant(lines={release + 4: line})
+        changed = sum(1 for word, word_other in zip(words, other) if word != word_other)
+        print(f"{case.name:12s} words changed by a release hold-off of {name}: {changed}")
+        if not changed:
+            case.notes.append(f"a release hold-off of {name} changes no word")
 
 
 def case_r1(model_class):
@@ -957,6 +1036,200 @@ def case_long_run(model_class):
     case.write(words)
 
 
+def case_scan_exit(model_class):
+    """Test mode left around a clk_dsp reset release, as at the end of a tester pattern."""
+    case = Case("scan_exit", model_class, 141)
+    rows = record_rows(5.4, rate=0.03, reference=0, frequencies=random_frequencies(case.rng))
+    case.load_table({7: rows})
+    case.set_controls(1, 8, 7, 52)
+
+    # scan_mode rises two lines into the reset and falls after the line
+    # release + offset, so 0 is the edge r itself. Strobes run from r on,
+    # and in test mode the first of them is accepted.
+    stim = case.stim
+    for offset in (-3, -1, 0, 1, 2, 3, 5):
+        start = len(stim.lines)
+        stim.reset(30)
+        release = stim.traffic(40 * 18, epochs={200})
+        for index in range(start + 2, release + offset + 1):
+            stim.lines[index].scan = 1
+    stim.idle(160)
+    case.host.start(len(stim.lines))
+
+    words, reference = case.run_model(0)
+    case.finish_status(reference, True)
+    case.write(words)
+
+
+def case_min_reset(model_class, name="min_reset", length=24):
+    """Resets of the minimum length in traffic: rst_dsp_n, rst_reg_n, then both."""
+    case = Case(name, model_class, 151)
+    rows = record_rows(9.3, rate=0.02, reference=0, frequencies=random_frequencies(case.rng))
+    case.load_table({0: rows})
+    case.set_controls(1, 16, 0, 64)
+
+    # A clk_reg reset returns every control register to its reset value,
+    # which this case uses apart from MODEL_ENABLE. TABLE_CMD returns to 0,
+    # so the tag is left at 0 to avoid posting a command by the reset.
+    if case.host.tag:
+        case.host.table_read(0, rows[0])
+
+    stim = case.stim
+    host = case.host
+    stim.reset(length)
+    first = stim.traffic(60 * 18, epochs={150})
+
+    # rst_dsp_n alone, while frames are in the pipeline and the FIFO
+    stim.reset(length)
+    second = stim.traffic(60 * 18, epochs={200})
+
+    # rst_reg_n alone, 20 cycles after a commit. MODEL_ENABLE clears at the
+    # first transfer after the release and drops the pending interval, and
+    # an epoch after the host has set it again restarts the model.
+    ends = stim.frame_ends()
+    frame_zero, _ = stim.epoch_frames(second + 200)
+    zero_index = next(index for index, end in enumerate(ends) if end > frame_zero)
+    reg_reset = ends[zero_index + 32] + 67 + 20
+    third = len(stim.lines)
+    stim.traffic(50 * 18, epochs={reg_reset + 600 - third})
+    for index in range(reg_reset, reg_reset + length):
+        stim.lines[index].reg_rst = 0
+
+    # Both resets on the same lines
+    both = len(stim.lines)
+    stim.reset(length)
+    for index in range(both, both + length):
+        stim.lines[index].reg_rst = 0
+    fourth = stim.traffic(60 * 18, epochs={600})
+    stim.idle(160)
+
+    host.start(len(stim.lines))
+    for line in (reg_reset, both):
+        case.at(line, lambda reference: reference.set_control(model_enable=0))
+        host.wait_dsp(line + length + 2)
+        host.write(CTRL, 1, relaxed=True)
+        host.read(CTRL, 1)
+        case.at(line + 400, lambda reference: reference.set_control(model_enable=1))
+
+    words, reference = case.run_model(0)
+    commits = [entry["edge"] for entry in reference.model.events_of("commit")]
+    if any(reg_reset <= edge < reg_reset + 600 for edge in commits):
+        case.notes.append("a commit falls between the clk_reg reset and the next epoch")
+    if not any(first <= edge < both for edge in commits) or not any(edge > fourth for edge in commits):
+        case.notes.append("the model commits before and after the resets are missing")
+    case.finish_status(reference, True)
+    case.write(words)
+
+
+def case_short_reset(model_class):
+    """As min_reset with resets of one clk_dsp line, below the minimum length."""
+    case_min_reset(model_class, "short_reset", 1)
+
+
+def case_scan_reset(model_class):
+    """clk_dsp resets of five down to one edge in traffic with scan_mode high."""
+    case = Case("scan_reset", model_class, 171)
+    rows = record_rows(9.3, rate=0.02, reference=0, frequencies=random_frequencies(case.rng))
+    case.load_table({0: rows})
+    case.set_controls(1, 16, 0, 64)
+
+    # In test mode the internal resets follow the port, so each pulse
+    # reaches the slices with its own length. Each length falls at three
+    # phases of the frame, with scan_mode high from 100 lines before the
+    # pulse to 60 lines after it.
+    stim = case.stim
+    stim.reset(30)
+    stim.traffic(60 * 18, epochs={150})
+    segments = []
+    for length in (5, 4, 3, 2, 1):
+        segments.append((length, len(stim.lines)))
+        for gap in (0, 7, 13):
+            start = len(stim.lines)
+            stim.traffic(100)
+            pulse = len(stim.lines) + gap
+            stim.traffic(gap + length + 60)
+            for index in range(pulse, pulse + length):
+                stim.lines[index].rst = 0
+            for index in range(start, len(stim.lines)):
+                stim.lines[index].scan = 1
+            stim.traffic(20 * 18, epochs={200})
+    stim.idle(160)
+    print(f"{case.name:12s} segments (edges, first line): {segments}")
+    case.host.start(len(stim.lines))
+
+    words, reference = case.run_model(0)
+    case.finish_status(reference, True)
+    case.write(words)
+
+
+def case_frame_count(model_class):
+    """524,355 slice 0 frames (2^19 + 67) of one repeated input frame, for FRAME_COUNT bit 19."""
+    case = Case("frame_count", model_class, 161)
+    rows = record_rows(12.5, reference=0, frequencies=random_frequencies(case.rng))
+    case.load_table({2: rows})
+    case.set_controls(1, 64, 2, 40)
+
+    # Every input frame carries the same six samples and the delay and
+    # phases hold still. The filter's branch order repeats every four
+    # frames (a hop of 6 on 8 branches), so once the window is full the
+    # output repeats every four frames and four frames of lines stand for
+    # all later ones.
+    stim = case.stim
+    samples = [stim.sample_word() for _ in range(6)]
+
+    def frame_lines(epoch=False):
+        lines = []
+        for index in range(18):
+            valid = int(index % 3 == 0)
+            data = samples[index // 3] if valid else 0
+            lines.append(Line(1, valid, int(epoch and index == 1), 1, data))
+        return lines
+
+    stim.reset(30)
+    stim.lines.extend(frame_lines() * 8 + frame_lines(epoch=True) + frame_lines() * 191)
+    body = len(stim.lines)
+    stim.lines.extend(frame_lines() * 4)
+    tail = len(stim.lines)
+    stim.idle(200)
+    repeats = ((1 << 19) + 64 - 200) // 4 + 1
+    length = body + (tail - body) * repeats + (len(stim.lines) - tail)
+
+    # The whole stream goes through the model, which checks that every
+    # copy of the loop gives the words of the first.
+    reference = Reference(model_class)
+    for row, value in case.table.items():
+        reference.write_row(row, value)
+    reference.set_control(**case.control)
+    words = []
+    for index in range(body):
+        valid, slice_number, data = reference.step(stim.lines[index])
+        words.append((valid << 34) | (slice_number << 32) | data)
+    # The model's event log is dropped after each copy to bound memory.
+    loop_words = []
+    for copy in range(repeats):
+        reference.model.log.clear()
+        for index in range(body, tail):
+            valid, slice_number, data = reference.step(stim.lines[index])
+            word = (valid << 34) | (slice_number << 32) | data
+            if copy == 0:
+                loop_words.append(word)
+            elif word != loop_words[index - body]:
+                raise SystemExit(f"gen_cases: frame_count copy {copy} line {index - body} differs from the first")
+    words.extend(loop_words)
+    for index in range(tail, len(stim.lines)):
+        valid, slice_number, data = reference.step(stim.lines[index])
+        words.append((valid << 34) | (slice_number << 32) | data)
+
+    case.host.loop(body, tail - body, repeats)
+    case.host.start(length)
+    case.finish_status(reference, True)
+    status = reference.status()
+    print(f"{case.name:12s} {length} stimulus lines, model FRAME_COUNT {status['frame_count']}")
+    if not status["frame_count"] >> 19 & 1:
+        case.notes.append("FRAME_COUNT bit 19 is clear at the end")
+    case.write(words)
+
+
 CASES = {
     "workload": case_workload,
     "commit_phase": case_r1,
@@ -968,6 +1241,11 @@ CASES = {
     "registers": case_registers,
     "boundaries": case_boundaries,
     "long_run": case_long_run,
+    "scan_exit": case_scan_exit,
+    "min_reset": case_min_reset,
+    "short_reset": case_short_reset,
+    "scan_reset": case_scan_reset,
+    "frame_count": case_frame_count,
 }
 
 

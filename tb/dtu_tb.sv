@@ -27,6 +27,14 @@ module dtu_tb;
   localparam logic [7:0] OP_RESET      = 8'h08;
   localparam logic [7:0] OP_RESET_WRITE = 8'h09;
   localparam logic [7:0] OP_HOLD_READ  = 8'h0A;
+  localparam logic [7:0] OP_RESET_READ = 8'h0B;
+  localparam logic [7:0] OP_LOOP       = 8'h0C;
+
+  // Port latencies of the specification, in cycles of the port's clock
+  localparam int OUTPUT_LATENCY   = 108;
+  localparam int ACCESS_LATENCY   = 2;
+  localparam int RELEASE_HOLD_OFF = 4;
+  localparam int REG_RELEASE_SEEN = 2;
 
   // ====================================================================
   // Design under test
@@ -87,7 +95,7 @@ module dtu_tb;
   real         dsp_period;
   real         reg_period;
   logic [87:0] host_mem   [HOST_DEPTH];
-  logic [67:0] stim_mem   [STIM_DEPTH];
+  logic [71:0] stim_mem   [STIM_DEPTH];
   logic [35:0] expect_mem [STIM_DEPTH];
   logic [35:0] other_mem  [STIM_DEPTH];
 
@@ -140,13 +148,41 @@ module dtu_tb;
   // ====================================================================
 
   // The stimulus file and the host programme each hold a reset term.
+  // With +reset_ns a reset that the stimulus lowers is held for exactly
+  // that long, because whole clk_dsp lines fall a few ps short of it.
   logic stim_rst_dsp_n;
+  logic stim_rst_reg_n;
   logic host_rst_dsp_n;
   logic host_rst_reg_n;
+  logic exact_rst_dsp_n;
+  logic exact_rst_reg_n;
   logic judging;
+  real  reset_ns;
 
-  assign rst_dsp_n = stim_rst_dsp_n & host_rst_dsp_n;
-  assign rst_reg_n = host_rst_reg_n;
+  assign rst_dsp_n = stim_rst_dsp_n & host_rst_dsp_n & exact_rst_dsp_n;
+  assign rst_reg_n = stim_rst_reg_n & host_rst_reg_n & exact_rst_reg_n;
+
+  initial begin
+    exact_rst_dsp_n = 1'b1;
+    exact_rst_reg_n = 1'b1;
+    reset_ns        = 0.0;
+    if ($value$plusargs("reset_ns=%f", reset_ns)) begin
+    end
+  end
+
+  always @(negedge stim_rst_dsp_n)
+    if (reset_ns > 0.0) begin
+      exact_rst_dsp_n = 1'b0;
+      #(reset_ns);
+      exact_rst_dsp_n = 1'b1;
+    end
+
+  always @(negedge stim_rst_reg_n)
+    if (reset_ns > 0.0) begin
+      exact_rst_reg_n = 1'b0;
+      #(reset_ns);
+      exact_rst_reg_n = 1'b1;
+    end
 
   // ====================================================================
   // Stimulus and expected output
@@ -161,25 +197,48 @@ module dtu_tb;
   bit          measure;
   bit [1:0]    alive;
   int          compared_words;
+  logic [33:0] held_word;
+  bit          hold_due;
+  bit          backlog;
+  int          hold_count;
 
   always @(posedge clk_dsp)
     edge_count <= edge_count + 1;
 
   task automatic drive_idle();
     stim_rst_dsp_n = 1'b1;
+    stim_rst_reg_n = 1'b1;
+    scan_mode      = 1'b0;
     smp_valid      = 1'b0;
     epoch_strobe   = 1'b0;
     pkt_ready      = 1'b1;
     smp_data       = 64'd0;
   endtask
 
-  task automatic drive_line(input logic [67:0] line);
+  task automatic drive_line(input logic [71:0] line);
+    stim_rst_reg_n = !line[69];
+    scan_mode      = line[68];
     stim_rst_dsp_n = line[67];
     smp_valid      = line[66];
     epoch_strobe   = line[65];
     pkt_ready      = line[64];
     smp_data       = line[63:0];
   endtask
+
+  // Repeated stimulus
+  // Lines loop_first to loop_first + loop_length - 1 of the files stand
+  // for loop_repeats copies of themselves, with their expected words.
+  int loop_first;
+  int loop_length;
+  int loop_repeats;
+
+  function automatic int file_line(input int line);
+    if (loop_repeats <= 1 || line < loop_first)
+      return line;
+    if (line < loop_first + loop_length * loop_repeats)
+      return loop_first + (line - loop_first) % loop_length;
+    return line - loop_length * (loop_repeats - 1);
+  endfunction
 
   function automatic string word_text(input logic [35:0] word);
     return $sformatf("valid %0d slice %0d data %08h", word[34], word[33:32], word[31:0]);
@@ -195,8 +254,8 @@ module dtu_tb;
     bit [1:0]    match;
     actual = {1'b0, pkt_valid, pkt_slice, pkt_data};
     if (stim_running && stim_index > 0) begin
-      first  = expect_mem[stim_index - 1];
-      second = stim_other ? other_mem[stim_index - 1] : first;
+      first  = expect_mem[file_line(stim_index - 1)];
+      second = stim_other ? other_mem[file_line(stim_index - 1)] : first;
       if (first[35] || second[35])
         alive = stim_other ? 2'b11 : 2'b01;
       match[0] = alive[0] && (actual[34:0] === first[34:0]);
@@ -217,15 +276,25 @@ module dtu_tb;
     end else if (judging && pkt_valid) begin
       fail($sformatf("pkt_valid outside the stimulus, %s", word_text(actual)));
     end
+    if (measure && stim_running)
+      measure_output();
     if (stim_running) begin
       if (stim_index < stim_length) begin
-        drive_line(stim_mem[stim_index]);
+        drive_line(stim_mem[file_line(stim_index)]);
         stim_index = stim_index + 1;
       end else begin
         drive_idle();
         stim_running = 1'b0;
         stim_done    = 1'b1;
       end
+    end
+
+    // A word offered while pkt_ready is low must stay, so later words of
+    // the backlog leave after t_n + 108 + s and are not timed.
+    if (measure && stim_running && pkt_valid && !pkt_ready) begin
+      held_word = {pkt_slice, pkt_data};
+      hold_due  = 1'b1;
+      backlog   = 1'b1;
     end
   end
 
@@ -294,8 +363,12 @@ module dtu_tb;
   int output_first [4];
   int output_last [4];
   int output_count [4];
-  int latency_min;
-  int latency_max;
+  int latency_min [4];
+  int latency_max [4];
+  int timed_count [4];
+  bit [1:0] release_strobes;
+  int last_epoch_edge;
+  int epoch_read_cycles;
 
   always @(posedge clk_dsp) begin
     int edge_number;
@@ -307,9 +380,17 @@ module dtu_tb;
       for (int slice = 0; slice < 4; slice++)
         frame_edges[slice].delete();
     end else begin
-      if (release_edge < 0)
-        release_edge = edge_number;
-      if (smp_valid && edge_number >= release_edge + 4 && edge_number - last_accept >= 3) begin
+      if (release_edge < 0) begin
+        release_edge    = edge_number;
+        release_strobes = 2'b00;
+      end
+      if (smp_valid && edge_number == release_edge + RELEASE_HOLD_OFF - 1)
+        release_strobes[0] = 1'b1;
+      if (smp_valid && edge_number == release_edge + RELEASE_HOLD_OFF)
+        release_strobes[1] = 1'b1;
+      if (epoch_strobe && edge_number >= release_edge + RELEASE_HOLD_OFF)
+        last_epoch_edge = edge_number;
+      if (smp_valid && edge_number >= release_edge + RELEASE_HOLD_OFF && edge_number - last_accept >= 3) begin
         last_accept  = edge_number;
         sample_count = sample_count + 1;
         if (sample_count % 6 == 0)
@@ -319,26 +400,40 @@ module dtu_tb;
     end
   end
 
-  always @(negedge clk_dsp) begin
+  // Output timing, called at each falling edge of a measured stimulus
+  task automatic measure_output();
     int slice;
     int latency;
-    if (measure && stim_running && pkt_valid) begin
+    bit repeated;
+    repeated = hold_due;
+    if (hold_due) begin
+      if (!pkt_valid || {pkt_slice, pkt_data} != held_word)
+        fail($sformatf("word %09h not held while pkt_ready was low", held_word));
+      hold_count = hold_count + 1;
+      hold_due   = 1'b0;
+    end
+    if (!pkt_valid)
+      backlog = 1'b0;
+    if (pkt_valid && !repeated) begin
       slice = int'(pkt_slice);
       if (frame_edges[slice].size() == 0) begin
         fail($sformatf("slice %0d word with no input frame", slice));
       end else begin
-        latency = edge_count - frame_edges[slice].pop_front() - slice;
-        if (latency < latency_min)
-          latency_min = latency;
-        if (latency > latency_max)
-          latency_max = latency;
+        latency = edge_count - frame_edges[slice].pop_front();
+        if (!backlog) begin
+          if (latency < latency_min[slice])
+            latency_min[slice] = latency;
+          if (latency > latency_max[slice])
+            latency_max[slice] = latency;
+          timed_count[slice] = timed_count[slice] + 1;
+        end
         if (output_count[slice] == 0)
           output_first[slice] = edge_count;
         output_last[slice]  = edge_count;
         output_count[slice] = output_count[slice] + 1;
       end
     end
-  end
+  endtask
 
   // ====================================================================
   // Host port
@@ -348,12 +443,37 @@ module dtu_tb;
   int access_max;
   int access_count;
 
+  // Address classes: control, status and unmapped, each read and write
+  localparam int CLASSES = 6;
+  string class_names [CLASSES] = '{"control_read", "control_write", "status_read", "status_write",
+                                   "unmapped_read", "unmapped_write"};
+  int class_max [CLASSES];
+  int class_count [CLASSES];
+
+  function automatic int address_class(input bit write, input logic [11:0] addr);
+    int kind;
+    if (addr <= 12'h007)
+      kind = 0;
+    else if (addr >= 12'h100 && addr <= 12'h10A)
+      kind = 1;
+    else
+      kind = 2;
+    return 2 * kind + int'(write);
+  endfunction
+
+  // clk_reg edges, to time a request from a reset release
+  int reg_edges;
+
+  always @(posedge clk_reg)
+    reg_edges <= reg_edges + 1;
+
   // An access returns the clk_reg cycle of reg_ack counted from the edge
   // that first samples the request, or -1 when no acknowledge came.
   task automatic access(input bit write, input logic [11:0] addr, input logic [31:0] wdata, input bit strict,
                         output logic [31:0] rdata, output int cycle);
     int edges;
     int limit;
+    int kind;
     limit = strict ? 3 : RELAXED_WAIT;
     @(negedge clk_reg);
     reg_req      = 1'b1;
@@ -379,13 +499,17 @@ module dtu_tb;
     if (cycle < 0)
       fail($sformatf("no reg_ack for %0s of %03h within %0d cycles", write ? "write" : "read", addr, limit));
     if (strict && cycle >= 0) begin
-      if (cycle != 2)
+      if (cycle != ACCESS_LATENCY)
         fail($sformatf("reg_ack in cycle %0d for %03h", cycle, addr));
       if (cycle < access_min)
         access_min = cycle;
       if (cycle > access_max)
         access_max = cycle;
       access_count = access_count + 1;
+      kind = address_class(write, addr);
+      if (cycle > class_max[kind])
+        class_max[kind] = cycle;
+      class_count[kind] = class_count[kind] + 1;
     end
   endtask
 
@@ -506,6 +630,70 @@ module dtu_tb;
       fail($sformatf("held read of %03h gave %0d acknowledges", addr, acks));
   endtask
 
+  // Request held through a reset
+  // The selected resets fall at a clk_reg fall and stay low for length_ns,
+  // and a read of addr is raised raise_ps after the fall. The result is
+  // the clk_reg edge that sees the request, counted from the first edge
+  // after the release.
+  int dsp_release_seen;
+  int reg_release_seen;
+
+  task automatic reset_read(input logic [1:0] which, input logic [11:0] addr, input int raise_ps,
+                            input int length_ns);
+    int edges;
+    int release_mark;
+    int seen;
+    bit acked;
+    bit released;
+    @(negedge clk_reg);
+    if (which[0])
+      host_rst_dsp_n = 1'b0;
+    if (which[1])
+      host_rst_reg_n = 1'b0;
+    acked    = 1'b0;
+    released = 1'b0;
+    fork
+      begin
+        #(length_ns * 1.0);
+        host_rst_dsp_n = 1'b1;
+        host_rst_reg_n = 1'b1;
+        release_mark   = reg_edges;
+        released       = 1'b1;
+      end
+      begin
+        #(raise_ps / 1000.0);
+        reg_req   = 1'b1;
+        reg_write = 1'b0;
+        reg_addr  = addr;
+        edges     = 0;
+        while (!acked && edges < RELAXED_WAIT) begin
+          @(negedge clk_reg);
+          edges = edges + 1;
+          if (reg_ack) begin
+            acks_taken = acks_taken + 1;
+            acked      = 1'b1;
+            seen       = reg_edges - 2;
+          end
+        end
+        reg_req  = 1'b0;
+        reg_addr = 12'd0;
+      end
+    join
+    if (!acked) begin
+      fail($sformatf("no reg_ack for a read of %03h held through a reset", addr));
+    end else if (!released || seen <= release_mark) begin
+      fail($sformatf("read of %03h held through a reset was seen before the release", addr));
+    end else begin
+      seen = seen - release_mark - 1;
+      if (which[1])
+        reg_release_seen = seen;
+      else
+        dsp_release_seen = seen;
+      if (which[1] && seen < REG_RELEASE_SEEN)
+        fail($sformatf("request seen at edge r' + %0d after a clk_reg reset", seen));
+    end
+  endtask
+
   // ====================================================================
   // Host programme
   // ====================================================================
@@ -550,6 +738,8 @@ module dtu_tb;
           end while ((rdata & mask) != data && tries < POLL_LIMIT && errors < error_limit);
           if ((rdata & mask) != data)
             fail($sformatf("register %03h never reached %08h under mask %08h", field[11:0], data, mask));
+          else if (field[14])
+            epoch_read_cycles = edge_count - last_epoch_edge;
         end
         OP_WAIT_DSP:
           while (!stim_done && stim_index < int'(data))
@@ -588,6 +778,13 @@ module dtu_tb;
           reset_write(field[13:12], field[11:0], data, int'(mask[15:0]), int'(mask[31:16]));
         OP_HOLD_READ:
           hold_read(field[11:0], data);
+        OP_RESET_READ:
+          reset_read(field[13:12], field[11:0], int'(mask), int'(data));
+        OP_LOOP: begin
+          loop_first   = int'(mask[15:0]);
+          loop_length  = int'(mask[31:16]);
+          loop_repeats = int'(data);
+        end
         default:
           fail($sformatf("host programme entry %0d has unknown operation %02h", index, op));
       endcase
@@ -606,11 +803,53 @@ module dtu_tb;
       $display("LATENCY register_access %0d", access_max);
     if (!measure)
       return;
-    if (latency_min != latency_max || latency_min != 108)
-      fail($sformatf("output frame latency from %0d to %0d cycles, expected t_n + 108 + s", latency_min, latency_max));
-    $display("LATENCY output_frame %0d", latency_max);
-    if (errors == 0)
+
+    // Output frames with the FIFO empty, each slice on its own
+    for (int slice = 0; slice < 4; slice++) begin
+      if (timed_count[slice] == 0)
+        fail($sformatf("no slice %0d frame was timed", slice));
+      else if (latency_min[slice] != latency_max[slice] || latency_max[slice] != OUTPUT_LATENCY + slice)
+        fail($sformatf("slice %0d output frame latency from %0d to %0d cycles, expected t_n + %0d",
+                       slice, latency_min[slice], latency_max[slice], OUTPUT_LATENCY + slice));
+      else
+        $display("LATENCY output_frame_slice%0d %0d", slice, latency_max[slice]);
+    end
+
+    // Commit timing is seen only through the content, which the model
+    // gives for a commit in force from frame i K and from frame 0 of an
+    // epoch. The release hold-off is pinned by strobes at r + 3 and r + 4.
+    if (errors == 0) begin
       $display("LATENCY interval_first_frame 0");
+      $display("LATENCY epoch_first_commit_frame 0");
+    end
+    if (release_strobes != 2'b11)
+      fail("the stimulus has no strobes at r + 3 and r + 4 after the release");
+    else if (errors == 0)
+      $display("LATENCY dsp_release_first_sample %0d", RELEASE_HOLD_OFF);
+    if (epoch_read_cycles < 0)
+      fail("EPOCH_OFFSET was not timed from the epoch");
+    else
+      $display("LATENCY epoch_to_epoch_offset_read %0d", epoch_read_cycles);
+
+    // Register port, by address class
+    for (int kind = 0; kind < CLASSES; kind++) begin
+      if (class_count[kind] == 0)
+        fail($sformatf("no strict %s access", class_names[kind]));
+      else
+        $display("LATENCY register_%s %0d", class_names[kind], class_max[kind]);
+    end
+
+    if (hold_count == 0)
+      fail("no word was held by pkt_ready");
+    else
+      $display("LATENCY ready_low_hold 0");
+    if (dsp_release_seen < 0 || reg_release_seen < 0)
+      fail("no request was held through each reset");
+    else begin
+      $display("LATENCY dsp_release_to_request %0d", dsp_release_seen);
+      $display("LATENCY reg_release_to_request %0d", reg_release_seen);
+    end
+
     worst = 0.0;
     for (int slice = 0; slice < 4; slice++) begin
       if (output_count[slice] < 2) begin
@@ -654,8 +893,6 @@ module dtu_tb;
     release_edge   = -1;
     last_accept    = -100;
     sample_count   = 0;
-    latency_min    = 1 << 30;
-    latency_max    = -1;
     access_min     = 1 << 30;
     access_max     = -1;
     access_count   = 0;
@@ -663,7 +900,27 @@ module dtu_tb;
       output_first[slice] = 0;
       output_last[slice]  = 0;
       output_count[slice] = 0;
+      latency_min[slice]  = 1 << 30;
+      latency_max[slice]  = -1;
+      timed_count[slice]  = 0;
     end
+    for (int kind = 0; kind < CLASSES; kind++) begin
+      class_max[kind]   = -1;
+      class_count[kind] = 0;
+    end
+    held_word         = '0;
+    hold_due          = 1'b0;
+    backlog           = 1'b0;
+    hold_count        = 0;
+    release_strobes   = 2'b00;
+    last_epoch_edge   = 0;
+    epoch_read_cycles = -1;
+    dsp_release_seen  = -1;
+    reg_release_seen  = -1;
+    reg_edges         = 0;
+    loop_first        = 0;
+    loop_length       = 0;
+    loop_repeats      = 0;
     // The resets start inactive for two clk_reg cycles, so that every
     // internal reset net has risen and then falls with the first reset.
     // A reset net that starts low in a simulation gives the asynchronous
@@ -694,14 +951,21 @@ module dtu_tb;
     #0.5;
     $asserton;
 
-    // Initial reset, longer than the 200 ns minimum
-    // The port takes no request until the control set has crossed after
-    // the release, so the programme starts some cycles later.
-    #260;
-    @(negedge clk_reg);
-    host_rst_reg_n = 1'b1;
-    @(negedge clk_dsp);
-    host_rst_dsp_n = 1'b1;
+    // Initial reset, longer than the 200 ns minimum unless +reset_ns sets
+    // its exact length. The port takes no request until the control set
+    // has crossed after the release, so the programme starts some cycles
+    // later.
+    if (reset_ns > 0.0) begin
+      #(reset_ns);
+      host_rst_reg_n = 1'b1;
+      host_rst_dsp_n = 1'b1;
+    end else begin
+      #260;
+      @(negedge clk_reg);
+      host_rst_reg_n = 1'b1;
+      @(negedge clk_dsp);
+      host_rst_dsp_n = 1'b1;
+    end
     judging = 1'b1;
     repeat (20) @(negedge clk_reg);
 
