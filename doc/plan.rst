@@ -81,15 +81,21 @@ rises is *r'*. A request can be seen no earlier than edge *r' + 2*, and only
 once the control register set has been sent to ``clk_dsp`` after the
 release.
 
-The minimum length of each reset is 200 ns (four ``clk_reg`` periods,
-24 ``clk_dsp`` periods). This covers the reset synchronizers, the two-stage
-reset distribution to the slices, and the two-flop synchronizer that tells
-the ``clk_reg`` side that ``clk_dsp`` is in reset. Both clocks must run
-during a reset.
+As a rule of use, ``rst_dsp_n`` and ``rst_reg_n`` must each be held low
+for at least 200 ns (four ``clk_reg`` periods, 24 ``clk_dsp`` periods),
+alone or together, and both clocks must run while either is low. This
+covers the reset synchronizers, the two-stage reset distribution to the
+slices, and the two-flop synchronizer that tells the ``clk_reg`` side that
+``clk_dsp`` is in reset. A shorter reset, or one during which a clock
+stops, is outside this specification.
 
 In ``scan_mode`` every internal reset is driven from its reset port and the
 synchronizers and the distribution pipeline are bypassed, so shifting never
-resets a slice.
+resets a slice. A release of ``rst_dsp_n`` with ``scan_mode`` high
+therefore takes effect at once, and the first sample can be accepted at
+edge *r*. If ``scan_mode`` falls before edge *r + 1*, the synchronizers
+assert the internal reset again and the first sample is accepted at edge
+*r + 4*, as after a release in functional mode.
 
 3. Slice
 ========
@@ -241,6 +247,14 @@ b = hi - 2, c = hi - 1, d = hi (8-bit values, zero for an invalid read)::
 
 This is the cubic Lagrange interpolator through the four frames evaluated
 at frame c - mu, in Horner form, scaled by 6 and brought back by 683/4096.
+
+The two saturation branches of sat10 (``saturate10`` in
+``farrow_interpolator``, for y above 511 and below -512) are logic that
+no input reaches. The magnitudes of the four weights sum to at most
+1.25, so 8-bit frame values keep y within -160 to 160. Both branches
+stay in the RTL, which is frozen, and they match the model, which
+applies the same clamp. No bench run covers them (Meiktila-DTU
+Simulation Checks, Section 5).
 
 3.8 Phase rotation and requantization
 -------------------------------------
@@ -544,3 +558,185 @@ Top die                  3943.20 x 2003.40 um 30.24 um strip, slice, 840 um colu
 
 After the clock tree, hold repair and routing the slice holds 537,674 um2
 of cells (58.4%).
+
+8.1 Cell Count
+--------------
+
+The cell count of a level is its number of placed standard cells without
+fill, decap or tap cells. Macros are not counted. The original estimate
+was 18,000 cells a slice, about 13,000 of the top's own cells and 85,000
+for the block of four slices and the top. It was one figure a level,
+without a breakdown by unit, and it did not count the cells that the
+physical flow adds.
+
+The corrected plan is counted from the final databases of run 22
+(``make signoff`` on commit ``21bfa55``, TAPS = 3) by
+``scripts/cell_kinds.tcl``. The script gives every cell exactly one kind,
+from its master and from the instance name that Yosys, OpenROAD or a flow
+script gives it, and it fails on a cell that fits no kind or on a total
+that differs from the database's own count of placed cells. The cells of
+both levels in run 22 are listed below by kind. The 57,719 fill cells of
+the slice and the 69,863 of the top are not counted, and neither level
+has decap or tap cells.
+
+================================== ======================================= ======= =======
+Kind                               Made by                                 Slice   Top
+================================== ======================================= ======= =======
+Scan flops                         synthesis and scan replacement          3,881   2,917
+Clock gates                        RTL (``sg13g2_slgcp_1``)                12      35
+Logic gates                        synthesis                               21,025  10,411
+Inverters                          synthesis                               2,874   1,654
+Tie cells at SRAM pins             ``repair_tie_fanout``                   414     414
+Tie cells at resets of flops       ``repair_tie_fanout``                   0       1,696
+Tie cells at other pins            ``repair_tie_fanout``                   0       3
+Buffer trees of placement          timing-driven placement (``place*``)    2,817   2,006
+Fanout repair                      ``repair_design`` (``fanout*``)         1,431   15
+Repeaters on long wires            design and clock net repair (``wire*``) 12      115
+Slew and capacitance repair        ``repair_design`` (``load_slew*``)      17      1
+Timing repair                      ``repair_timing`` (``rebuffer*``)       73      1
+Clock tree buffers                 clock tree synthesis (``clkbuf_*``)     989     827
+Clock latency balancing            clock tree synthesis (``delaybuf_*``)   18      171
+Clock buffers of the flow scripts  bank and sink buffers, clock split      4       2
+Hold buffers                       hold repair (``hold*``)                 181     1,046
+Port buffers                       port buffering and scan chain ends      50      255
+Antenna diodes of repair           ``repair_antennas`` (``ANTENNA_*``)     15      104
+Antenna diodes at slice pins       top's global-route stage                0       490
+Total                                                                      33,813  22,163
+================================== ======================================= ======= =======
+
+The scan flops, clock gates, logic gates and inverters are the logic of
+synthesis, 27,792 cells a slice and 15,017 at the top. Every other kind
+is added by the flow, 6,021 cells a slice and 7,146 at the top. All
+inverters come from synthesis, and no repair step inserted one. The
+flow's own cell report counts them with the buffers (8,466 a slice).
+
+The corrected planned size is listed below beside the original estimate.
+
+=============== ================== =============== ==================================================
+Level           Original estimate  Corrected plan  Basis, run 22
+=============== ================== =============== ==================================================
+Slice           18,000             33,813          27,792 logic of synthesis, 6,021 added by the flow
+Top, own cells  about 13,000       22,163          15,017 logic of synthesis, 7,146 added by the flow
+Block           85,000             157,415         4 x 33,813 + 22,163
+=============== ================== =============== ==================================================
+
+The top's clock tree will be built again, and its clock, hold and repair
+kinds follow the tree. The top's figures, and the block's with them, are
+then counted again by the script from the new final database.
+
+The difference from the original estimate is split below.
+
+================================================ ======== ======= ========
+Part                                             Slice    Top     Block
+================================================ ======== ======= ========
+Buffers of placement and repair                  4,350    2,138   19,538
+Clock trees                                      1,011    1,000   5,044
+Hold buffers                                     181      1,046   1,770
+Tie cells                                        414      2,113   3,769
+Port buffers                                     50       255     455
+Antenna diodes                                   15       594     654
+Cells added by the flow                          6,021    7,146   31,230
+Logic of synthesis above the original estimate   9,792    2,017   41,185
+Difference                                       15,813   9,163   72,415
+================================================ ======== ======= ========
+
+The cells that the flow adds are understood. The kit's Liberty sets a
+fanout limit of 8 on every output, so a net with S sinks needs at least
+(S - 8) / 7 buffers, rounded up. In the slice 403 nets have more than 8
+sinks and need at least 2,844 buffers, 554 each for ``rst_dsp_n`` and
+``scan_en``, which reach every flop. At the top 295 nets need at least
+1,401, of which 422 are on ``scan_en``. The other placement and repair
+buffers (1,506 a slice, 737 at the top) come from timing-driven
+placement, which rebuilds the buffer tree of every net for timing and
+slew as well as for fanout. Their number is the placer's choice and is
+not derived here. The clock trees keep to the same limit. The top's tree
+builder adds 171 delay buffers to balance latency, 147 on ``clk_dsp``,
+whose registers are balanced to the slices' insertion delay, and 24 on
+``clk_reg``. The slice's 414 tie cells all hold static pins of its two
+SRAMs (207 a bank). Every slice flop has a reset, so no tie cell holds
+one. The top's tie cells hold the same SRAM pins, the resets of its
+1,696 flops without reset and the constant data inputs of three flops in
+the reset synchronizers and distribution. The top's hold buffers were added at the clock
+tree (691), global route (227) and ECO (128) stages.
+
+The part that remains unexplained is the logic of synthesis above the
+original estimate, 9,792 cells a slice and 2,017 at the top, or 41,185
+for the block. TAPS = 3 is the smallest filter length that Section 3.2
+allows, and at it the logic alone is above the whole estimate. The logic
+of run 22 is listed below by unit. Flops and clock gates count in their
+own unit, and each gate counts in the unit of the nearest register that
+its output reaches. The original estimate gives no figure by unit, so no
+unit can be held against a share of it, and it is not known whether the
+estimate left parts of the design out or rated them low.
+
+======= ====================== ========================================= ======== =======
+Level   Unit                   Function                                  Section  Cells
+======= ====================== ========================================= ======== =======
+Slice   ``u_interpolator``     fractional delay                          3.7      6,995
+Slice   ``u_filter``           polyphase filter bank                     3.2      5,905
+Slice   ``u_control``          strobes, frame timing, delay and phase    3.1, 3.5 5,904
+Slice   ``u_fft``              FFT                                       3.3      4,469
+Slice   ``u_rotator``          phase rotation                            3.8      2,732
+Slice   ``u_buffer``           frame buffer banks and pin registers      3.4      1,288
+Slice   ``u_requantizer``      requantization                            3.8      302
+Slice   ``u_writer``           frame writer                              3.4      129
+Slice   slice level            port registers, one test gate             5.2      68
+Top     ``u_model_evaluator``  model evaluation                          4.4      10,020
+Top     ``u_output_merge``     output merge                              4.5      1,798
+Top     ``u_model_broadcast``  epoch, frame count, commits               4.4      779
+Top     ``u_register_file``    register file                             4.1      628
+Top     ``u_status_crossing``  status crossing                           4.2      535
+Top     ``u_model_table``      table access                              4.3      521
+Top     ``u_status_counters``  status counters                           4.6      489
+Top     ``u_control_crossing`` control crossing                          4.2      234
+Top     reset units, top level reset synchronizers, port logic           2.2      13
+======= ====================== ========================================= ======== =======
+
+8.2 Clock Structure and Skew Budget
+-----------------------------------
+
+``clk_dsp`` enters on the south edge under the column and splits at the
+port into two branches. The slice branch feeds only the four slice clock
+pins. It is a binary tree of ``sg13g2_buf_8`` along the slices' east
+edges with equal wire from the port to every pin, so the four slices are
+clocked together and as early as the wire allows. The top branch feeds
+the top's own registers, clock gates and banks through a balanced tree,
+and a chain of delay cells at its root starts it later. The chain is
+sized at the slow corner so that the top's latest register lines up with
+the slices' latest register, which is the slice pin arrival plus the
+latest clock tree path of the slice view. The top's registers then lie
+within the slices' own spread, and the fast corner follows because both
+branches are mostly cell delay.
+
+The planned offset of a slice's mean register latency from the top's
+mean is the slice's mean internal latency less its latest path, plus
+half the top's spread. With run 22's slice view (mean 2.40 ns, latest
+2.72 ns at the slow corner) and a top spread of 0.32 ns this is about
+-0.16 ns, so the slice registers are clocked that much before the top's
+on average. The ``mdl_`` paths from the top's registers to the slice
+port registers gain the offset in hold and lose it in setup, and the
+``frame_`` and ``sts_`` paths from the slices to the top the reverse. The
+top's sign-off times these paths with the slice views, and the flat
+timing of both levels (Simulation Checks, Section 6) with both netlists.
+
+The budgets for the spread of register clock latency are listed below.
+They count flops only. Clock gates are left out, and so are the banks,
+which are clocked early on purpose to give their read path time.
+
+================================= ============ ===============================================
+Registers                         Spread       Basis
+================================= ============ ===============================================
+Top's own ``clk_dsp`` registers   0.42 ns      5% of the ``clk_dsp`` period
+Each slice's registers            0.60 ns      the slice tree as signed off (0.56 ns in run 22)
+Every ``clk_dsp`` register        0.81 ns      slice budget plus half the top's, because the
+                                               top's registers are planned within the slices'
+                                               spread
+``clk_reg`` registers             2.50 ns      5% of the ``clk_reg`` period
+================================= ============ ===============================================
+
+The slice's budget is above 5% of the period. Its tree balances gated
+against free branches coarsely, and its setup and hold close with that
+spread at its own sign-off. The budgets hold at both corners and are
+checked on the final layout by ``scripts/clock_latency.tcl``, which
+``make signoff`` runs at the slow and the fast corner with both
+netlists and their SPEF.
