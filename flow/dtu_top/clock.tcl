@@ -98,7 +98,7 @@ proc add_clock_stage {name cell keep} {
     set inst [odb::dbInst_create $block [[ord::get_db] findMaster $cell] $name]
     $inst setLocation [expr {round($x / [llength $loads])}] [expr {round($y / [llength $loads])}]
     $inst setPlacementStatus PLACED
-    set net [odb::dbNet_create $block $name]
+    set net [odb::dbNet_create $block ${name}_out]
     $net setSigType CLOCK
     foreach iterm $loads {
         $iterm disconnect
@@ -158,7 +158,7 @@ proc trim_early_registers {window} {
         }
         set location [list [expr {$x / [llength $early] / $dbu}] [expr {$y / [llength $early] / $dbu}]]
         insert_buffer -buffer_cell [lindex $cells 0] -load_pins $early -location $location \
-            -buffer_name clock_trim_$added -net_name clock_trim_$added
+            -buffer_name clock_trim_$added -net_name clock_trim_out_$added
         set trim ""
         foreach iterm [[[sta::sta_to_db_pin [lindex $early 0]] getNet] getITerms] {
             if {[$iterm isOutputSignal]} { set trim [$iterm getInst] }

@@ -51,13 +51,15 @@ set low  [expr {($y0 + $y1) / 2.0}]
 set high [expr {($y2 + $y3) / 2.0}]
 set middle [expr {($y1 + $y2) / 2.0}]
 
-set buffers {}
+# A net never takes the name of an instance. SPEF names a net's inner
+# nodes NET:N, and a reader takes those for pins of the instance of that
+# name and drops them (STA-1652).
 proc slice_branch_buffer {name x y load_nets} {
     global block dbu
     set inst [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_8] $name]
     $inst setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
     $inst setPlacementStatus PLACED
-    set net [odb::dbNet_create $block $name]
+    set net [odb::dbNet_create $block ${name}_out]
     $net setSigType CLOCK
     [$inst findITerm X] connect $net
     foreach load $load_nets { $load connect $net }
