@@ -165,7 +165,7 @@ listed below.
 ======= ======== ========== ===========================================
 Chain   Clock    Flops      Limit
 ======= ======== ========== ===========================================
-0 to 7  clk_dsp  508 or 509 512 flops, one clock, no synchronizer at the end
+0 to 7  clk_dsp  485 or 486 512 flops, one clock, no synchronizer at the end
 ======= ======== ========== ===========================================
 
 The flow times the functional SDC with ``scan_en`` and ``scan_mode`` free,

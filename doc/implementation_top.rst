@@ -396,7 +396,7 @@ Utilization (with macros)       83.8%
 Setup WNS, slow                 +0.371 ns
 Hold WNS, fast                  +0.069 ns
 Port skew                       0.18 ns
-Power, sustained workload       90.2 mW (81.5 mW in the banks)
+Power, sustained workload       90.2 mW (81.5 mW in the slices and banks)
 Static IR drop, worst rail      0.627% (VSS)
 Router violations, DRC, LVS     0, 0 markers, pass
 =============================== ==============================
