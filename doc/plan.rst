@@ -620,9 +620,23 @@ Top, own cells  about 13,000       22,163          15,017 logic of synthesis, 7,
 Block           85,000             157,415         4 x 33,813 + 22,163
 =============== ================== =============== ==================================================
 
-The top's clock tree will be built again, and its clock, hold and repair
-kinds follow the tree. The top's figures, and the block's with them, are
-then counted again by the script from the new final database.
+The top's clock tree was built again for Section 8.2, and its clock,
+hold and diode kinds follow the tree. The kinds of the top that changed
+in run 25 (``make signoff`` on commit ``29245c6``) are listed below. The
+slice is unchanged, so the block holds 4 x 33,813 + 21,538 = 156,790
+cells in run 25.
+
+================================== ======= =======
+Kind of the top                    Run 22  Run 25
+================================== ======= =======
+Clock tree buffers                 827     826
+Clock latency balancing            171     62
+Clock buffers of the flow scripts  2       2
+Clock branch and trim cells        0       55
+Hold buffers                       1,046   484
+Antenna diodes of repair           104     95
+Total                              22,163  21,538
+================================== ======= =======
 
 The difference from the original estimate is split below.
 
@@ -713,7 +727,10 @@ mean is the slice's mean internal latency less its latest path, plus
 half the top's spread. With run 22's slice view (mean 2.40 ns, latest
 2.72 ns at the slow corner) and a top spread of 0.32 ns this is about
 -0.16 ns, so the slice registers are clocked that much before the top's
-on average. The ``mdl_`` paths from the top's registers to the slice
+on average. On the sign-off layout of run 25 the offset came out at
++0.18 to +0.24 ns at the slow corner and +0.08 to +0.10 ns at the fast
+corner, because the routed top tree is faster than its estimate at the
+clock tree. The ``mdl_`` paths from the top's registers to the slice
 port registers gain the offset in hold and lose it in setup, and the
 ``frame_`` and ``sts_`` paths from the slices to the top the reverse. The
 top's sign-off times these paths with the slice views, and the flat
@@ -739,4 +756,6 @@ against free branches coarsely, and its setup and hold close with that
 spread at its own sign-off. The budgets hold at both corners and are
 checked on the final layout by ``scripts/clock_latency.tcl``, which
 ``make signoff`` runs at the slow and the fast corner with both
-netlists and their SPEF.
+netlists and their SPEF. In run 25 the top's own registers
+spread over 0.566 ns at the slow corner, which misses its budget, and
+every other budget is met.

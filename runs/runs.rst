@@ -43,10 +43,19 @@ Run   Level      Stage reached  WNS (ns) TNS (ns)   Hold (ns) Overflow   DRC    
 21    dtu_slice  global route   -0.316   -4.638     +0.086    0          --      525,505      dtu_slice_booth.rst, FFT constant as shifts, stopped
 22    both       make signoff   +0.176   0          +0.023    0          0       537,674      dtu_signoff_run22.rst, slice, bench run long_run, SIGNOFF PASS
 22    both       make signoff   +0.371   0          +0.069    0          0       374,742      dtu_signoff_run22.rst, top, bench run long_run, SIGNOFF PASS
+23    dtu_top    ECO            +0.356   0          -0.005    0          0       --           dtu_top_clock.rst, slice branch and trimmed tree, SPEF nodes dropped
+24    dtu_top    sign-off       --       --         --        0          0       --           dtu_top_clock.rst, nets renamed, timing passes, top spread 0.566 ns
+25    both       make signoff   +0.176   0          +0.023    0          0       537,674      dtu_release_run25.rst, slice, clean checkout, SIGNOFF PASS
+25    both       make signoff   +0.294   0          +0.019    0          0       363,770      dtu_release_run25.rst, top, SIGNOFF PASS, clock-slow fails
+26    dtu_top    sign-off       +0.135   0          -0.070    0          0       366,230      dtu_top_clock.rst, trim again in the ECO, hold and clock slew fail
 ===== ========== ============== ======== ========== ========= ========== ======= ============ ===================================
 
-Runs 11, 12, 15 to 19 and 22 report sign-off's hold at the fast corner, run 14 the
-flow's extracted figure, the others the flow's own estimate. Run 13 is the placement that CI makes after the filter
+Runs 11, 12, 15 to 19, 22 and 25 report sign-off's hold at the fast corner,
+run 26 sign-off's worst hold (typical corner), runs 14 and 23 the flow's
+extracted figure, the others the flow's own estimate. Run 24 ran the
+sign-off's timing groups in the working build, which passed, and its
+figures were not kept. Run 26 ran only the timing, clock and layout
+groups. Run 13 is the placement that CI makes after the filter
 coefficients and sine table were changed to packed vectors (the same
 values, so that Icarus reads them); runs 4 to 12 were built from the RTL
 before that change.
