@@ -5,24 +5,24 @@ dtu_slice,core_area_um2,1.43586e+06
 dtu_slice,die_area_um2,1.48682e+06
 dtu_slice,excepted_endpoints,0
 dtu_slice,exceptions,4
-dtu_slice,hold_slack_ns,0.02251
+dtu_slice,hold_slack_ns,0.022602
 dtu_slice,period_ns,8.333
-dtu_slice,power_mw,20.1931
-dtu_slice,setup_slack_ns,0.175625
+dtu_slice,power_mw,19.962
+dtu_slice,setup_slack_ns,0.175626
 dtu_slice,synth_cells,35454
 dtu_slice,timed_endpoints,23714
 dtu_slice,wire_length_um,1.54113e+06
 dtu_top,bench_frame_cycles,18
-dtu_top,cell_area_um2,374743
+dtu_top,cell_area_um2,363774
 dtu_top,core_area_um2,7.89981e+06
 dtu_top,die_area_um2,7.89981e+06
 dtu_top,excepted_endpoints,4000
 dtu_top,exceptions,12
-dtu_top,hold_slack_ns,0.069026
+dtu_top,hold_slack_ns,0.019449
 dtu_top,max_delays_ns,8.333
 dtu_top,period_ns,8.333
-dtu_top,power_mw,90.2396
-dtu_top,setup_slack_ns,0.371316
+dtu_top,power_mw,88.3711
+dtu_top,setup_slack_ns,0.294051
 dtu_top,synth_cells,16855
 dtu_top,timed_endpoints,15308
-dtu_top,wire_length_um,1.5711e+06
+dtu_top,wire_length_um,1.5393e+06
