@@ -217,6 +217,12 @@ HANDOFF_TOP_DIR   ?= $(TOP_DIR)
 HANDOFF_SLICE_DIR ?= $(SLICE_DIR)
 handoff_top        = $(abspath $(HANDOFF_TOP_DIR))
 handoff_slice      = $(abspath $(HANDOFF_SLICE_DIR))
+# The SPEF is the sign-off's own extraction, the parasitics that were
+# signed off. The flow's final extraction read the top's hold 0.026 ns
+# lower at the fast corner in run 25 (-0.007 ns at a bank input).
+HANDOFF_SIGNED_DIR ?= build/signoff
+handoff_top_signed   = $(abspath $(HANDOFF_SIGNED_DIR))/dtu_top/parasitics
+handoff_slice_signed = $(abspath $(HANDOFF_SIGNED_DIR))/dtu_slice/parasitics
 # The check reads the platform copy's Liberty, as the flow and the
 # sign-off do. The kit's standard-cell Liberty is a later revision.
 HANDOFF_LIBERTY   := $(TOP_PLATFORM)/lib
@@ -224,11 +230,11 @@ HANDOFF_VIEWS     := \
     $(handoff_top)/9_final.gds:gds/dtu_top.gds \
     $(handoff_top)/9_final.v:netlist/dtu_top.v \
     $(handoff_slice)/6_final.v:netlist/dtu_slice.v \
-    $(handoff_top)/9_final_slow.spef:spef/dtu_top_slow.spef \
-    $(handoff_top)/9_final_fast.spef:spef/dtu_top_fast.spef \
-    $(handoff_slice)/6_final_slow.spef:spef/dtu_slice_slow.spef \
-    $(handoff_slice)/6_final_typ.spef:spef/dtu_slice_typ.spef \
-    $(handoff_slice)/6_final_fast.spef:spef/dtu_slice_fast.spef \
+    $(handoff_top_signed)/slow_1p08V_125C.spef:spef/dtu_top_slow.spef \
+    $(handoff_top_signed)/fast_1p32V_m40C.spef:spef/dtu_top_fast.spef \
+    $(handoff_slice_signed)/slow_1p08V_125C.spef:spef/dtu_slice_slow.spef \
+    $(handoff_slice_signed)/typ_1p20V_25C.spef:spef/dtu_slice_typ.spef \
+    $(handoff_slice_signed)/fast_1p32V_m40C.spef:spef/dtu_slice_fast.spef \
     $(handoff_slice)/dtu_slice.lef:lef/dtu_slice.lef \
     $(handoff_slice)/dtu_slice_slow.lib:lib/dtu_slice_slow.lib \
     $(handoff_slice)/dtu_slice_typ.lib:lib/dtu_slice_typ.lib \
