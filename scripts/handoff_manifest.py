@@ -36,6 +36,13 @@ def project_path(path):
 # The stamp names the stage key, and a missing stamp means that a rerun
 # of the stage has started or failed since the file was written.
 def stage_of(source):
+    signed = re.search(r"signoff/(dtu_top|dtu_slice)/parasitics/\w+\.spef$", source)
+    if signed:
+        report = ROOT / Path(source).parent.parent / "report.json"
+        if not report.is_file():
+            sys.exit(f"handoff_manifest: no sign-off report beside {source}")
+        verdict = json.loads(report.read_text())["verdict"]
+        return f"sign-off of {signed.group(1)}, verdict {verdict}"
     for pattern, stage in STAGES:
         if re.search(pattern, source):
             folder = Path(source).parent
