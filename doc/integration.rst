@@ -16,9 +16,12 @@ the ends of its TopMetal2 straps and clocks it with two asynchronous
 clocks. The register map and the port protocols are given in the
 Meiktila-DTU Interface.
 
-Every figure names the run that made it. Run 22 is ``make signoff`` on
-commit ``21bfa55``, which gave SIGNOFF PASS at both levels, and its
-netlists and layout equal those of run 19.
+Every figure names the run that made it. Run 25 is the release run,
+``make signoff`` on commit ``29245c6`` from a clean checkout. Both levels
+gave SIGNOFF PASS. The clock latency check of the same run failed at the
+slow corner, where the top's own ``clk_dsp`` registers miss their spread
+budget (Section 3.3), and the hand-off of run 25 failed its own timing
+check on hold at the fast corner (Section 7).
 
 1. Outline and Pins
 ===================
@@ -27,9 +30,9 @@ netlists and layout equal those of run 19.
 -----------
 
 The outline is listed below. The figures are read from the final DEF of
-run 22.
+run 25.
 
-.. table:: Outline, run 22
+.. table:: Outline, run 25
 
    ===================== =====================================================
    Item                  Value
@@ -59,7 +62,7 @@ none. The pins are listed below by edge, south to north on the west and
 east edges and west to east on the south edge. Positions are pin
 centres. Every pin is 0.30 um wide and reaches 1.00 um into the die.
 
-.. table:: Signal pins by edge, run 22
+.. table:: Signal pins by edge, run 25
 
    ======= ======= ======================================== =============================== ======================================
    Edge    Layer   Ports                                    Position (um)                   Placement
@@ -95,7 +98,7 @@ higher, which is the slice pitch. ``smp_data`` runs at a pitch of
 0.84 um with bit 0 at the top of each group. The scan pins of slice 0
 are listed below. Each ``scan_out`` lies 0.84 um above its ``scan_in``.
 
-.. table:: Scan pins of slice 0, run 22
+.. table:: Scan pins of slice 0, run 25
 
    ======= =========================== ======= ===========================
    Chain   ``scan_in`` y (um)          Chain   ``scan_in`` y (um)
@@ -115,9 +118,9 @@ are listed below. Each ``scan_out`` lies 0.84 um above its ``scan_in``.
 The block has no ring of its own. It is fed from the chip's core ring at
 the west and east ends of its horizontal TopMetal2 straps, which run from
 die edge to die edge. The straps are listed below, as they stand in the
-final DEF of run 22 and in the sign-off's feed points.
+final DEF of run 25 and in the sign-off's feed points.
 
-.. table:: Supply straps on TopMetal2, run 22
+.. table:: Supply straps on TopMetal2, run 25
 
    ====== ======= ======== ============================== ======== ===========
    Rail   Straps  Width    Centres (y)                    Pitch    Feed points
@@ -132,9 +135,9 @@ to its core ring on TopMetal2, or carry the straps on to the ring. The
 Metal1 rail ends on the west and east edges are not feed points, and the
 abstract leaves them under its obstruction.
 
-The sign-off's power analysis of run 22 gives 90.2 mW for the block at
+The sign-off's power analysis of run 25 gives 88.4 mW for the block at
 the sustained workload and the typical corner, of which each slice takes
-20.2 mW. This is about 75 mA a rail at 1.2 V, and the straps are sized
+20.0 mW. This is about 74 mA a rail at 1.2 V, and the straps are sized
 for 160 mA a rail. TopMetal2 covers 16.2% of the block's area (27 straps
 of 12 um over a height of 2003.40 um), so the chip's fill must bring the
 layer to its 25% minimum.
@@ -146,24 +149,24 @@ The specification's limit is 3% a rail, shared as 1.0% for the top's
 grid and 2.0% inside a slice, because the two drops add. The top's share
 is counted from ideal supplies at the 54 feed points, and each slice's
 from ideal supplies at its own TopMetal1 supply pins. The figures of
-run 22 are listed below as shares of the 1.2 V supply.
+run 25 are listed below as shares of the 1.2 V supply.
 
-.. table:: Static IR drop, run 22
+.. table:: Static IR drop, run 25
 
    ====== ============ ============ ============
    Rail   Slice        Top          Together
    ====== ============ ============ ============
    Limit  2.0%         1.0%         3.0%
-   VDD    0.022%       0.115%       0.137%
-   VSS    0.024%       0.627%       0.650%
+   VDD    0.022%       0.112%       0.134%
+   VSS    0.024%       0.614%       0.637%
    ====== ============ ============ ============
 
 The 3% is the block's own limit, and its two shares cover the whole
 path from the feed points to the cells. No part of it is left to the
 chip.
 The chip must therefore deliver the supply at every feed point, with the
-drop of its own ring and grid counted in its own budget. The 2.35% that
-run 22 leaves unused on VSS is the block's margin and is not an
+drop of its own ring and grid counted in its own budget. The 2.36% that
+run 25 leaves unused on VSS is the block's margin and is not an
 allowance for the chip.
 
 3. Clocks
@@ -198,10 +201,20 @@ must run while either reset is low (Section 4).
 only the four slice clock pins, with the same wire and buffers to each,
 so the slices are clocked together and as early as the wire allows. The
 top branch feeds the top's own registers and banks through a balanced
-tree, and a chain of delay cells at its root starts it later, so that the
-top's latest register lines up with the slices' latest register at the
-slow corner. ``clk_reg`` has one tree of its own. This is the structure
-of the Meiktila-DTU Block Specification (Section 8.2).
+tree, and a chain of delay cells at its root starts it later. The chain
+is sized at clock tree synthesis, with parasitics estimated from
+placement, so that the top's latest register lines up with the slices'
+latest register at the slow corner. ``clk_reg`` has one tree of its own.
+This is the structure of the Meiktila-DTU Block Specification
+(Section 8.2).
+
+In run 25 a delay cell on each of 39 early register groups and three
+delay stages at the root (two ``sg13g2_dlygate4sd3_1`` and one
+``sg13g2_dlygate4sd1_1``) put the top's registers at 4.043 to 4.379 ns
+at the slow corner, a spread of 0.336 ns, with the top's latest register
+0.102 ns after the slices' latest. The routed top tree is faster than
+this estimate, so on the sign-off layout the top's registers are clocked
+before the slices' and spread further (Section 3.3).
 
 3.3 Insertion delay and skew
 ----------------------------
@@ -209,32 +222,34 @@ of the Meiktila-DTU Block Specification (Section 8.2).
 The clock latencies from the ports to the registers are listed below,
 with the budgets of the specification for their spread. They count flops
 only and leave out clock gates and banks. The figures come from the flat
-netlists of both levels with the sign-off's extraction and no derate. In
-run 22 the slice pins were still sinks of the top's tree, which balanced
-them to the slices' insertion delay.
+netlists of both levels with the sign-off's extraction and no derate.
 
-.. table:: Clock latency from the port, run 22 (tree before the structure of Section 3.2)
+.. table:: Clock latency from the port, run 25
 
    ===================== ======= ========= ================= ========= ================= ===========
    Registers             Flops   Slow mean Slow range        Fast mean Fast range        Spread
                                                                                          budget
    ===================== ======= ========= ================= ========= ================= ===========
-   Top, ``clk_dsp``      2,344   4.069 ns  3.801 to 4.307    1.742 ns  1.570 to 1.863    0.42 ns
-   ``u_slice0``          3,881   3.760 ns  3.517 to 4.081    1.657 ns  1.558 to 1.815    0.60 ns
-   ``u_slice1``          3,881   3.573 ns  3.329 to 3.894    1.528 ns  1.429 to 1.687    0.60 ns
-   ``u_slice2``          3,881   3.773 ns  3.530 to 4.094    1.573 ns  1.474 to 1.731    0.60 ns
-   ``u_slice3``          3,881   3.339 ns  3.096 to 3.661    1.478 ns  1.379 to 1.637    0.60 ns
-   All ``clk_dsp``       17,868  3.671 ns  3.096 to 4.307    1.583 ns  1.379 to 1.863    0.81 ns
-   Top, ``clk_reg``      573     1.248 ns  1.149 to 1.352    0.532 ns  0.488 to 0.592    2.50 ns
+   Top, ``clk_dsp``      2,344   3.569 ns  3.369 to 3.936    1.504 ns  1.425 to 1.653    0.42 ns
+   ``u_slice0``          3,881   3.807 ns  3.563 to 4.127    1.607 ns  1.508 to 1.766    0.60 ns
+   ``u_slice1``          3,881   3.806 ns  3.563 to 4.127    1.607 ns  1.508 to 1.765    0.60 ns
+   ``u_slice2``          3,881   3.750 ns  3.507 to 4.071    1.584 ns  1.485 to 1.743    0.60 ns
+   ``u_slice3``          3,881   3.748 ns  3.505 to 4.069    1.583 ns  1.484 to 1.741    0.60 ns
+   All ``clk_dsp``       17,868  3.751 ns  3.369 to 4.127    1.583 ns  1.425 to 1.766    0.81 ns
+   Top, ``clk_reg``      573     1.257 ns  1.168 to 1.352    0.534 ns  0.493 to 0.591    2.50 ns
    ===================== ======= ========= ================= ========= ================= ===========
 
-In run 22 the top's own registers spread over 0.506 ns and all
-``clk_dsp`` registers over 1.211 ns at the slow corner, so both budgets
-are missed there (Section 8). The fast corner meets every budget.
+In run 25 the top's own ``clk_dsp`` registers spread over 0.566 ns at
+the slow corner and miss their budget of 0.42 ns (Section 8). Each slice
+spreads over 0.564 ns, every ``clk_dsp`` register over 0.758 ns and the
+``clk_reg`` registers over 0.184 ns, within their budgets. The fast
+corner meets every budget, with 0.228 ns for the top's own registers.
+The slices' mean latency lies 0.18 to 0.24 ns after the top's at the
+slow corner and 0.08 to 0.10 ns after it at the fast corner.
 
 The chip's tree should deliver ``clk_dsp`` and ``clk_reg`` to the
-registers that talk to the block at about the block's mean latency,
-because the port budgets of Section 5 count from it.
+registers that talk to the block at about the mean latency of the top's
+own registers, because the port budgets of Section 5 count from it.
 
 4. Resets
 =========
@@ -387,18 +402,18 @@ paths are bounded to 8.333 ns and have no hold check, because the
 release is timed by the synchronizers. In mode func ``scan_en`` and
 ``scan_mode`` are held at 0, and in mode shift at 1.
 
-In run 22 the references are the means of the rows "Top, ``clk_dsp``"
+In run 25 the references are the means of the rows "Top, ``clk_dsp``"
 and "Top, ``clk_reg``" in Section 3.3. The hand-off SDC names one
 register for each clock, the one nearest that mean at both corners, as
 listed below.
 
-.. table:: Reference registers of the hand-off SDC, run 22
+.. table:: Reference registers of the hand-off SDC, run 25
 
    =========== ============================================ =============== ===============
    Clock       Reference register                           Offset, slow    Offset, fast
    =========== ============================================ =============== ===============
-   ``clk_dsp`` ``u_model_table.g_bank[0].captured[48]``     +4 ps           -6 ps
-   ``clk_reg`` ``u_status_crossing.target_data[95]``        +2 ps           -2 ps
+   ``clk_dsp`` ``u_model_evaluator.c1_value[22]``           +6 ps           -1 ps
+   ``clk_reg`` ``u_status_crossing.target_data[246]``       0 ps            -1 ps
    =========== ============================================ =============== ===============
 
 6. Scan
@@ -406,9 +421,9 @@ listed below.
 
 Every flop of the block is a scan flop on one of 39 chains, and no chain
 mixes the clocks. The chains are listed below, with their lengths traced
-through the final netlists of run 22.
+through the final netlists of run 25.
 
-.. table:: Scan chains, run 22
+.. table:: Scan chains, run 25
 
    ============== ================= ========== ============== ====================
    Chains         Location          Clock      Flops          Ports
@@ -473,19 +488,34 @@ Neither abstract carries antenna data. The views of the standard cells
 and of RM_IHPSG13_1P_512x64_c2_bm_bist come from the kit and are not in
 the hand-off.
 
-The hand-off of run 22 times as listed below (OpenSTA with the flow's
+The hand-off of run 25 times as listed below (OpenSTA with the flow's
 extraction).
 
-.. table:: Timing of the hand-off views of dtu_top, run 22
+.. table:: Timing of the hand-off views of dtu_top, run 25
 
    ======= ======= ============ ============
    Mode    Corner  Setup        Hold
    ======= ======= ============ ============
-   func    slow    +0.380 ns    +0.106 ns
-   func    fast    +3.156 ns    +0.067 ns
-   shift   slow    +2.389 ns    +0.106 ns
-   shift   fast    +6.170 ns    +0.067 ns
+   func    slow    +0.298 ns    +0.226 ns
+   func    fast    +3.114 ns    -0.007 ns
+   shift   slow    +2.486 ns    +0.226 ns
+   shift   fast    +6.201 ns    -0.007 ns
    ======= ======= ============ ============
+
+The hand-off of run 25 failed. Its check ends with these lines:
+
+.. code-block:: text
+
+   FAIL dtu_top func fast: negative slack
+   FAIL dtu_top shift fast: negative slack
+   HANDOFF FAIL
+
+In both modes the hold miss is at
+``u_model_table.g_bank[0].u_sram.u_macro/A_DIN[19]``, a data pin of a
+table bank, which is also the top's worst hold endpoint at sign-off
+(+0.019 ns at the fast corner, Section 8). The views of ``dtu_slice``
+pass in both modes at all three corners, with hold of at least
++0.023 ns.
 
 8. Known Weaknesses
 ===================
@@ -497,24 +527,32 @@ The weaknesses known at sign-off are listed below.
    ============================== ==================================================== ==========
    Weakness                       Figure                                               Run
    ============================== ==================================================== ==========
-   Top's clock spread             top 0.506 ns against 0.42 ns, every ``clk_dsp``      22
-                                  register 1.211 ns against 0.81 ns, slow corner
-   Slice's skew budget            0.60 ns, above 5% of the period (0.42 ns), with      22
+   Top's clock spread             0.566 ns against 0.42 ns at the slow corner (fast    25
+                                  corner 0.228 ns), an open item
+   Slice's skew budget            0.60 ns, above 5% of the period (0.42 ns), with      25
                                   0.564 ns measured
-   Slice pins in top sign-off     seen as lumped loads, while flat timing puts the     17, 22
-                                  branch up to 38 ps earlier at the fast corner, so
-                                  the top keeps a 0.08 ns hold margin (flat hold
-                                  +0.022 ns against +0.069 ns)
+   Top's clock pin slew           149.36 ps against 150 ps at the typical corner, at   25
+                                  a register clocked through a trim delay cell of
+                                  the top's tree
+   Hold at the fast corner        +0.019 ns in the top's sign-off and in the flat      25
+                                  timing alike, so the lumped slice clock pin no
+                                  longer hides hold and the ECO keeps its 0.08 ns
+                                  margin, while the hand-off reads -0.007 ns
+                                  (Section 7)
    FFT butterfly of the slice     least setup margin before final extraction,          19, 21
                                   +0.051 ns at global route, -0.316 ns with a
                                   smaller netlist that was reverted
-   Surviving mutants              four in the slice's draw and six in the top's, one   22
-                                  of which (FRAME_COUNT bit 19) needs 2^19 frames
-   ECO order of the slice         incremental global route after hold repair, where    22
-                                  the top's comes before it, slice sign-off passed
+   Surviving mutants              four in the slice's draw and five in the top's,      25
+                                  answered in the Meiktila-DTU Simulation Checks
+                                  (Section 5), one of which (FRAME_COUNT bit 19)
+                                  needs 2^19 frames
    ============================== ==================================================== ==========
 
-One item is open at sign-off. The block has 157,415 routed cells
-(4 x 33,813 + 22,163) against the estimate of 85,000, of which 41,185
-are logic of synthesis above the estimate (run 22). The outline, power
+Two items are open at sign-off. The top's own ``clk_dsp`` registers
+spread over 0.566 ns at the slow corner against their budget of 0.42 ns
+(run 25). A second trim on the extracted layout reached 0.549 ns, but
+failed hold by 0.070 ns and drove its groups at 285 ps of clock slew, and
+was not kept (run 26). The block has 156,790 routed cells
+(4 x 33,813 + 21,538) against the estimate of 85,000, of which 41,185
+are logic of synthesis above the estimate (run 25). The outline, power
 and timing above are those of the design at this count.
