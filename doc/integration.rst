@@ -20,8 +20,9 @@ Every figure names the run that made it. Run 25 is the release run,
 ``make signoff`` on commit ``29245c6`` from a clean checkout. Both levels
 gave SIGNOFF PASS. The clock latency check of the same run failed at the
 slow corner, where the top's own ``clk_dsp`` registers miss their spread
-budget (Section 3.3), and the hand-off of run 25 failed its own timing
-check on hold at the fast corner (Section 7).
+budget (Section 3.3). The hand-off views of run 25 were made at commit
+``2fde3ef``, which ships the sign-off's own SPEF, and pass their timing
+check (Section 7).
 
 1. Outline and Pins
 ===================
@@ -488,34 +489,27 @@ Neither abstract carries antenna data. The views of the standard cells
 and of RM_IHPSG13_1P_512x64_c2_bm_bist come from the kit and are not in
 the hand-off.
 
-The hand-off of run 25 times as listed below (OpenSTA with the flow's
-extraction).
+The hand-off of run 25 (``make handoff HANDOFF_RUN=25`` at commit
+``2fde3ef``) times as listed below in OpenSTA with the sign-off's SPEF,
+and its check ends with HANDOFF PASS.
 
 .. table:: Timing of the hand-off views of dtu_top, run 25
 
    ======= ======= ============ ============
    Mode    Corner  Setup        Hold
    ======= ======= ============ ============
-   func    slow    +0.298 ns    +0.226 ns
-   func    fast    +3.114 ns    -0.007 ns
-   shift   slow    +2.486 ns    +0.226 ns
-   shift   fast    +6.201 ns    -0.007 ns
+   func    slow    +0.290 ns    +0.226 ns
+   func    fast    +3.064 ns    +0.019 ns
+   shift   slow    +2.471 ns    +0.226 ns
+   shift   fast    +6.132 ns    +0.019 ns
    ======= ======= ============ ============
 
-The hand-off of run 25 failed. Its check ends with these lines:
-
-.. code-block:: text
-
-   FAIL dtu_top func fast: negative slack
-   FAIL dtu_top shift fast: negative slack
-   HANDOFF FAIL
-
-In both modes the hold miss is at
-``u_model_table.g_bank[0].u_sram.u_macro/A_DIN[19]``, a data pin of a
-table bank, which is also the top's worst hold endpoint at sign-off
-(+0.019 ns at the fast corner, Section 8). The views of ``dtu_slice``
-pass in both modes at all three corners, with hold of at least
-+0.023 ns.
+A first hand-off at commit ``29245c6`` shipped the flow's own final
+extraction and failed its check, with hold of -0.007 ns at the fast
+corner at ``u_model_table.g_bank[0].u_sram.u_macro/A_DIN[19]``, the
+top's worst hold endpoint, which sign-off reads at +0.019 ns. The views
+of ``dtu_slice`` pass in both modes at all three corners, with hold of at
+least +0.023 ns.
 
 8. Known Weaknesses
 ===================
@@ -537,8 +531,8 @@ The weaknesses known at sign-off are listed below.
    Hold at the fast corner        +0.019 ns in the top's sign-off and in the flat      25
                                   timing alike, so the lumped slice clock pin no
                                   longer hides hold and the ECO keeps its 0.08 ns
-                                  margin, while the hand-off reads -0.007 ns
-                                  (Section 7)
+                                  margin, while the flow's own extraction reads
+                                  -0.007 ns (Section 7)
    FFT butterfly of the slice     least setup margin before final extraction,          19, 21
                                   +0.051 ns at global route, -0.316 ns with a
                                   smaller netlist that was reverted
