@@ -253,7 +253,7 @@ specification (Section 8.2). ``cts.tcl`` builds it in the steps below.
    ``sg13g2_buf_2``, and kept only if it brings the two closer.
 
 The figures of the build, with parasitics estimated from placement, are
-listed below for run 23.
+listed below for run 25 (the same in runs 23 and 24).
 
 ================================== ======================= =======================
 Figure                             Slow                    Fast
@@ -419,11 +419,11 @@ File                         Source                         Corner
 ``gds/dtu_top.gds``          top GDS with the slices inside none
 ``netlist/dtu_top.v``        ``9_final.v``                  none
 ``netlist/dtu_slice.v``      ``6_final.v``                  none
-``spef/dtu_top_slow.spef``   top extraction                 slow
-``spef/dtu_top_fast.spef``   top extraction                 fast
-``spef/dtu_slice_slow.spef`` slice extraction               slow
-``spef/dtu_slice_typ.spef``  slice extraction               typical
-``spef/dtu_slice_fast.spef`` slice extraction               fast
+``spef/dtu_top_slow.spef``   sign-off of the top            slow
+``spef/dtu_top_fast.spef``   sign-off of the top            fast
+``spef/dtu_slice_slow.spef`` sign-off of the slice          slow
+``spef/dtu_slice_typ.spef``  sign-off of the slice          typical
+``spef/dtu_slice_fast.spef`` sign-off of the slice          fast
 ``lef/dtu_top.lef``          ``9_final.odb``, hand-off      none
 ``lef/dtu_slice.lef``        slice views stage              none
 ``lib/dtu_top_slow.lib``     ``9_final.odb``, hand-off      slow
@@ -463,14 +463,14 @@ fast corners and their SPEF loaded, and propagated clocks, and then
 writes it out with ``write_sdc``. Every port budget then counts from the
 clock pin of one named register, the one nearest the mean clock arrival
 at both corners, and the file needs no helper. The first line names the
-source file, the commit and the run. The references in run 22 and their
+source file, the commit and the run. The references in run 25 and their
 distance from the mean arrival are listed below.
 
 ========= ========= ============================================ ======== ========
 Level     Clock     Reference register                           Slow     Fast
 ========= ========= ============================================ ======== ========
-dtu_top   clk_dsp   ``u_model_table.g_bank[0].captured[48]``     +4 ps    -6 ps
-dtu_top   clk_reg   ``u_status_crossing.target_data[95]``        +2 ps    -2 ps
+dtu_top   clk_dsp   ``u_model_evaluator.c1_value[22]``           +6 ps    -1 ps
+dtu_top   clk_reg   ``u_status_crossing.target_data[246]``       0 ps     -1 ps
 dtu_slice clk_dsp   ``u_buffer.g_bank[1].captured[41]``          0 ps     -1 ps
 ========= ========= ============================================ ======== ========
 
@@ -507,24 +507,24 @@ dropped from a SPEF, the clock period cut to 4 ns, a pin renamed in the
 top abstract, a file changed after its checksum), and passes only when
 each copy gives its FAIL line and an unbroken copy passes.
 
-The hand-off of run 22's databases, made at commit ``6e92358``, gave the
-slacks below. The figures come from the flow's SPEF, where the sign-off
-extracts again, so the top's differ slightly from its sign-off figures
-in run 22 (+0.371 ns setup, +0.069 ns hold). The slice's equal its
-sign-off figures.
+The SPEF of the hand-off is the sign-off's own extraction. With the
+flow's final extraction the first hand-off of run 25 failed its check,
+with the top's hold at -0.007 ns at the fast corner where sign-off reads
++0.019 ns. The hand-off of run 25's databases made at commit ``2fde3ef``
+gave the slacks below and HANDOFF PASS.
 
 ========= ===== ======= ========== =========
 Level     Mode  Corner  Setup      Hold
 ========= ===== ======= ========== =========
-dtu_top   func  slow    +0.380 ns  +0.106 ns
-dtu_top   func  fast    +3.156 ns  +0.067 ns
-dtu_top   shift slow    +2.389 ns  +0.106 ns
-dtu_top   shift fast    +6.170 ns  +0.067 ns
+dtu_top   func  slow    +0.290 ns  +0.226 ns
+dtu_top   func  fast    +3.064 ns  +0.019 ns
+dtu_top   shift slow    +2.471 ns  +0.226 ns
+dtu_top   shift fast    +6.132 ns  +0.019 ns
 dtu_slice func  slow    +0.176 ns  +0.145 ns
-dtu_slice func  typical +2.238 ns  +0.099 ns
+dtu_slice func  typical +2.165 ns  +0.087 ns
 dtu_slice func  fast    +2.698 ns  +0.023 ns
 dtu_slice shift slow    +34.148 ns +0.146 ns
-dtu_slice shift typical +35.937 ns +0.099 ns
+dtu_slice shift typical +35.798 ns +0.087 ns
 dtu_slice shift fast    +36.729 ns +0.023 ns
 ========= ===== ======= ========== =========
 
