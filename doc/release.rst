@@ -13,8 +13,9 @@ Meiktila-DTU Release 1.0
 Release 1.0 of ``dtu_top`` is commit ``2fde3ef``. Its databases come
 from run 25, ``make signoff`` on commit ``29245c6`` from a clean checkout
 with an empty build folder. Between the two commits only the hand-off
-section of the Makefile, the hand-off manifest script and documents
-changed, and no stage key. ``make handoff HANDOFF_RUN=25`` was run at
+section of the Makefile, the hand-off manifest script, the pending list,
+the figures that run 25 recorded and documents changed, and no stage
+key. ``make handoff HANDOFF_RUN=25`` was run at
 ``2fde3ef`` on run 25's databases. Both levels give SIGNOFF PASS, also
 under ``--release``, and every project check passes except the spread of
 the top's own register clock latency at the slow corner. The release is

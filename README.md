@@ -18,7 +18,8 @@ of the withdrawn 1024x64 macro.
 Release 1.0 is commit `2fde3ef`. Its figures come from run 25, a
 `make signoff` of commit `29245c6` from a clean checkout, and its
 hand-off views from `make handoff HANDOFF_RUN=25` at `2fde3ef`, which
-changed only the hand-off target, its manifest script and documents
+changed only the hand-off target, its manifest script, the pending
+list, run 25's recorded figures and documents
 (`runs/dtu_release_run25.rst`, `doc/release.rst`). `signoff` gives
 **SIGNOFF PASS** for `dtu_slice` and for `dtu_top`, also with
 `--release`, and every project check passes except the top's clock
