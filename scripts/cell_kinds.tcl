@@ -28,7 +28,7 @@ set kind_rules {
     clock_tree    "Clock tree buffers"                 {^sg13g2_(buf|inv)_}               {^clkbuf_}
     clock_delay   "Clock latency balancing"            {^sg13g2_buf_}                     {^delaybuf_}
     clock_script  "Clock buffers of the flow scripts"  {^sg13g2_buf_}                     {^(bank_clock_buffer_\d+|sink_clock_buffer_\d+|clock_split_\d+|.+_clock_buffer)$}
-    clock_branch  "Clock branch and trim cells"        {^sg13g2_(buf_|dlygate)}           {^(slice_clock_\w+|u_slice\d_clock_leaf|top_clock_delay_\d+|clock_trim_\d+)$}
+    clock_branch  "Clock branch and balance cells"     {^sg13g2_(buf_|dlygate)}           {^(slice_clock_\w+|u_slice\d_clock_leaf|top_clock_delay_\d+|clock_balance_\d+)$}
     hold          "Hold buffers"                       {^sg13g2_(dlygate|buf_)}           {^hold\d+$}
     port          "Port buffers"                       {^sg13g2_buf_}                     {^(input\d+|output\d+|port_buffer_\d+|scan_buffer_.+)$}
     diode_repair  "Antenna diodes of repair"           {^sg13g2_antenna}                  {^ANTENNA_\d+$}

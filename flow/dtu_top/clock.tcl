@@ -123,61 +123,187 @@ proc remove_clock_stage {name} {
     odb::dbNet_destroy $output
 }
 
-# Registers that the tree builder hung on a branch net, or under a short
-# branch, arrive early. Each such group gets one delay cell of its own in
-# front of its clock pins, so that every top clk_dsp register is within
-# the window of the latest one at the slow corner. The cell is tried from
-# the largest delay down and kept at the first that does not pass the
-# latest register.
-proc trim_early_registers {window} {
-    set cells {sg13g2_dlygate4sd3_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd1_1 sg13g2_buf_2}
+# Clock fanout
+# The tree builder can leave a gated branch whose buffer drives 16 sinks,
+# over the Liberty fanout of 8 that holds on clock nets too. The loads of
+# such a buffer are split by position among new buffers of its own cell,
+# eight at most each.
+proc split_clock_fanout {} {
     set block [ord::get_db_block]
     set dbu   [$block getDbUnitsPerMicron]
+    set split 0
+    foreach net [$block getNets] {
+        set driver ""
+        set loads {}
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} { set driver $iterm } else { lappend loads $iterm }
+        }
+        if {$driver eq "" || [llength $loads] <= 8} { continue }
+        if {![string match clkbuf_* [[$driver getInst] getName]]} { continue }
+        set cell   [[[$driver getInst] getMaster] getName]
+        set loads  [lsort -command {apply {{a b} {expr {[lindex [[$a getInst] getLocation] 0] - [lindex [[$b getInst] getLocation] 0]}}}} $loads]
+        set groups [expr {([llength $loads] + 7) / 8}]
+        set size   [expr {([llength $loads] + $groups - 1) / $groups}]
+        for {set group 0} {$group < $groups} {incr group} {
+            set members [lrange $loads [expr {$group * $size}] [expr {($group + 1) * $size - 1}]]
+            set x 0
+            set y 0
+            set pins {}
+            foreach iterm $members {
+                lassign [[$iterm getInst] getLocation] ix iy
+                set x [expr {$x + $ix}]
+                set y [expr {$y + $iy}]
+                lappend pins [sta::find_pin "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+            }
+            set location [list [expr {$x / double([llength $members]) / $dbu}] [expr {$y / double([llength $members]) / $dbu}]]
+            insert_buffer -buffer_cell $cell -load_pins $pins -location $location \
+                -buffer_name clock_split_$split -net_name clock_split_$split
+            incr split
+        }
+        puts "clock: [$net getName] ([llength $loads] loads) split in $groups"
+    }
+    return $split
+}
+
+# ======================================================================
+# Balance on the extracted layout
+# ======================================================================
+# Input pin of a clock tree cell, or "" for registers, banks and slices
+proc clock_cell_input {inst} {
+    set master [[$inst getMaster] getName]
+    if {[string match sg13g2_slgcp_* $master]} { return [$inst findITerm CLK] }
+    if {[regexp {^sg13g2_(buf|dlygate|inv)} $master]} { return [$inst findITerm A] }
+    return ""
+}
+
+# Clock cell inputs from the root down to a register's clock pin
+proc clock_ancestors {iterm} {
+    upvar #0 clock_ancestor_cache cache
+    set net [$iterm getNet]
+    set key [$net getName]
+    if {[info exists cache($key)]} { return $cache($key) }
+    set driver [$net getFirstOutput]
+    set chain {}
+    if {$driver ne "NULL"} {
+        set input [clock_cell_input [$driver getInst]]
+        if {$input ne ""} {
+            set name "[[$driver getInst] getName]/[[$input getMTerm] getName]"
+            set chain [concat [clock_ancestors $input] [list $name]]
+        }
+    }
+    set cache($key) $chain
+    return $chain
+}
+
+# Clock delay from the input of the first chain cell to the pin behind it
+proc clock_chain_delay {first pin scene} {
     sta::worst_slack_cmd max
-    set times {}
-    set groups {}
+    return [expr {[clock_arrival_at [sta::find_pin $pin] $scene] - [clock_arrival_at [sta::find_pin $first/A] $scene]}]
+}
+
+# A chain of delay cells in front of one clock cell input, grown from the
+# largest cell down until it matches the wanted delay at the slow corner
+proc insert_clock_chain {pin wanted} {
+    upvar #0 clock_balance_count count
+    set cells {sg13g2_dlygate4sd3_1 0.60 sg13g2_dlygate4sd2_1 0.42 sg13g2_dlygate4sd1_1 0.28 sg13g2_buf_1 0.07}
+    set tolerance 0.02
+    set block [ord::get_db_block]
+    set dbu   [$block getDbUnitsPerMicron]
+    lassign [[$block findInst [lindex [split $pin /] 0]] getLocation] x y
+    set location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
+    set first ""
+    set realized 0.0
+    foreach {cell estimate} $cells {
+        while {$wanted - $realized > $estimate - $tolerance} {
+            insert_buffer -buffer_cell $cell -load_pins [list [sta::find_pin $pin]] -location $location \
+                -buffer_name clock_balance_ -net_name clock_balance_out_
+            set net [[sta::sta_to_db_pin [sta::find_pin $pin]] getNet]
+            $net setSigType CLOCK
+            set name [[[$net getFirstOutput] getInst] getName]
+            incr count
+            if {$first eq ""} { set first $name }
+            set delay [clock_chain_delay $first $pin slow]
+            if {$delay > $wanted + $tolerance} {
+                remove_clock_stage $name
+                incr count -1
+                if {$first eq $name} { set first "" }
+                break
+            }
+            set realized $delay
+        }
+    }
+    if {$first eq ""} { return {0.0 0.0} }
+    return [list $realized [clock_chain_delay $first $pin fast]]
+}
+
+# Early branches of the top's clk_dsp tree are delayed, from the root
+# down, so that every register lies within the window below the latest
+# one at the slow corner. A branch is centred in the window where its
+# own spread allows, and otherwise brought up to just below the latest
+# register, and its sub-branches follow. Figures are in ns.
+proc balance_top_registers {window margin} {
+    global clock_ancestor_cache clock_balance_count clock_tree clock_times clock_offset
+    array unset clock_ancestor_cache
+    set clock_balance_count 0
+    sta::worst_slack_cmd max
+    set clock_tree [dict create]
+    set clock_times [dict create]
     foreach pin [top_dsp_register_pins] {
-        dict set times $pin [clock_arrival_at $pin slow]
-        dict lappend groups [get_full_name [get_nets -of_objects $pin]] $pin
+        set name [get_full_name $pin]
+        dict set clock_times $name [list [clock_arrival_at $pin slow] [clock_arrival_at $pin fast]]
+        set parent ""
+        foreach node [clock_ancestors [sta::sta_to_db_pin $pin]] {
+            if {![dict exists $clock_tree $node]} { dict set clock_tree $node {children {} registers {}} }
+            if {$parent ne "" && $node ni [dict get $clock_tree $parent children]} {
+                dict with clock_tree $parent { lappend children $node }
+            }
+            dict with clock_tree $node { lappend registers $name }
+            set parent $node
+        }
     }
-    set high [tcl::mathfunc::max {*}[dict values $times]]
-    set added 0
-    set kept 0
-    dict for {net pins} $groups {
-        set early {}
-        foreach pin $pins {
-            if {[dict get $times $pin] < $high - $window} { lappend early $pin }
-        }
-        if {![llength $early]} { continue }
-        set x 0.0
-        set y 0.0
-        foreach pin $early {
-            lassign [[sta::sta_to_db_inst [get_cells -of_objects $pin]] getLocation] pin_x pin_y
-            set x [expr {$x + $pin_x}]
-            set y [expr {$y + $pin_y}]
-        }
-        set location [list [expr {$x / [llength $early] / $dbu}] [expr {$y / [llength $early] / $dbu}]]
-        insert_buffer -buffer_cell [lindex $cells 0] -load_pins $early -location $location \
-            -buffer_name clock_trim_$added -net_name clock_trim_out_$added
-        set trim ""
-        foreach iterm [[[sta::sta_to_db_pin [lindex $early 0]] getNet] getITerms] {
-            if {[$iterm isOutputSignal]} { set trim [$iterm getInst] }
-        }
-        foreach cell $cells {
-            $trim swapMaster [[ord::get_db] findMaster $cell]
-            sta::worst_slack_cmd max
-            set latest 0.0
-            foreach pin $early { set latest [expr {max($latest, [clock_arrival_at $pin slow])}] }
-            if {$latest <= $high} { break }
-        }
-        if {$latest > $high} {
-            puts [format "clock: %s stays early, the smallest cell reaches %.3f ns" $net $latest]
-        } else {
-            incr kept
-        }
-        incr added
+    set latest [tcl::mathfunc::max {*}[lmap times [dict values $clock_times] {lindex $times 0}]]
+    set inner {}
+    dict for {node info} $clock_tree {
+        foreach child [dict get $info children] { dict set inner $child 1 }
     }
-    estimate_parasitics -placement
-    puts [format "clock: latest register %.3f ns, %d early groups, %d within the window" $high $added $kept]
-    return $added
+    set roots [lmap node [dict keys $clock_tree] {expr {[dict exists $inner $node] ? [continue] : $node}}]
+    puts "clock: [dict size $clock_tree] clock cells above [dict size $clock_times] registers, roots [join $roots {, }]"
+    set clock_offset [dict create]
+    foreach root $roots { balance_clock_branch $root {0.0 0.0} $latest $window $margin }
+
+    # Expected latency once balanced
+    foreach scene {slow fast} index {0 1} {
+        set times {}
+        dict for {name pair} $clock_times {
+            set offset [expr {[dict exists $clock_offset $name] ? [lindex [dict get $clock_offset $name] $index] : 0.0}]
+            lappend times [expr {[lindex $pair $index] + $offset}]
+        }
+        set low  [tcl::mathfunc::min {*}$times]
+        set high [tcl::mathfunc::max {*}$times]
+        puts [format "clock: balanced %s, top registers %.3f to %.3f ns, spread %.3f ns" $scene $low $high [expr {$high - $low}]]
+    }
+    puts "clock: $clock_balance_count balance cells"
+    return $clock_balance_count
+}
+
+proc balance_clock_branch {node offset latest window margin} {
+    global clock_tree clock_times clock_offset
+    set registers [dict get $clock_tree $node registers]
+    set times [lmap name $registers {expr {[lindex [dict get $clock_times $name] 0] + [lindex $offset 0]}}]
+    set low  [tcl::mathfunc::min {*}$times]
+    set high [tcl::mathfunc::max {*}$times]
+    if {$low >= $latest - $window} { return }
+    set wanted [expr {min($latest - $margin - $high, $latest - $window / 2.0 - ($low + $high) / 2.0)}]
+    if {$wanted >= 0.05} {
+        lassign [insert_clock_chain $node $wanted] slow fast
+        if {$slow > 0.0} {
+            set offset [list [expr {[lindex $offset 0] + $slow}] [expr {[lindex $offset 1] + $fast}]]
+            foreach name $registers { dict set clock_offset $name $offset }
+            puts [format "clock: %-60s %4d registers %.3f to %.3f ns, delayed %.3f ns (fast %.3f ns)" \
+                $node [llength $registers] $low $high $slow $fast]
+        }
+    }
+    foreach child [dict get $clock_tree $node children] {
+        balance_clock_branch $child $offset $latest $window $margin
+    }
 }

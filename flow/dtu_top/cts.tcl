@@ -23,6 +23,9 @@ set_level_routing TopMetal1
 # an ordinary balanced tree and then started later by a delay chain,
 # so that the top's registers sit at the slice registers' latency (the
 # slice pin arrival plus the slice's insertion delay from its view).
+# Its early branches are delayed only in the ECO, on the extracted
+# layout. Placement and global route estimates missed the extracted
+# latency of single branches by 0.01 to 0.37 ns (run 25).
 source $::env(TOP_FLOW)/clock.tcl
 
 set block [ord::get_db_block]
@@ -98,6 +101,7 @@ clock_tree_synthesis \
     -apply_ndr none \
     -dont_use_dummy_load
 $slice_root_input connect [[$block findBTerm clk_dsp] getNet]
+split_clock_fanout
 
 # Tree buffers land in the rows only, as in placement.
 set displacement {3200 130}
@@ -122,9 +126,7 @@ estimate_parasitics -placement
 # within the slices' own spread. Each stage is tried with the largest
 # delay cell first and kept only if it brings the two closer. The fast
 # corner follows, because both branches are mostly cell delay.
-report_clock_branches "trees built"
-trim_early_registers [level_env TOP_CLOCK_WINDOW 0.30]
-set margins [report_clock_branches "early registers delayed"]
+set margins [report_clock_branches "trees built"]
 set stage 0
 foreach cell {sg13g2_dlygate4sd3_1 sg13g2_dlygate4sd1_1 sg13g2_buf_2} {
     while {$stage < 16} {

@@ -6,6 +6,7 @@ source $::env(FLOW_COMMON)/level.tcl
 source $::env(FLOW_COMMON)/report.tcl
 source $::env(TOP_FLOW)/test_ports.tcl
 source $::env(TOP_FLOW)/summary.tcl
+source $::env(TOP_FLOW)/clock.tcl
 
 set dir     [level_env LEVEL_DIR]
 set reports [file join $dir reports]
@@ -68,44 +69,13 @@ set before [net_pins]
 remove_fillers
 global_route -start_incremental
 
-# Clock fanout
-# The tree builder left a gated branch whose buffer drives 16 sinks,
-# over the Liberty fanout of 8 that holds on clock nets too. The loads of
-# such a buffer are split by position among new buffers of its own cell,
-# eight at most each.
-set block [ord::get_db_block]
-set dbu   [$block getDbUnitsPerMicron]
-set split 0
-foreach net [$block getNets] {
-    set driver ""
-    set loads {}
-    foreach iterm [$net getITerms] {
-        if {[$iterm isOutputSignal]} { set driver $iterm } else { lappend loads $iterm }
-    }
-    if {$driver eq "" || [llength $loads] <= 8} { continue }
-    if {![string match clkbuf_* [[$driver getInst] getName]]} { continue }
-    set cell   [[[$driver getInst] getMaster] getName]
-    set loads  [lsort -command {apply {{a b} {expr {[lindex [[$a getInst] getLocation] 0] - [lindex [[$b getInst] getLocation] 0]}}}} $loads]
-    set groups [expr {([llength $loads] + 7) / 8}]
-    set size   [expr {([llength $loads] + $groups - 1) / $groups}]
-    for {set group 0} {$group < $groups} {incr group} {
-        set members [lrange $loads [expr {$group * $size}] [expr {($group + 1) * $size - 1}]]
-        set x 0
-        set y 0
-        set pins {}
-        foreach iterm $members {
-            lassign [[$iterm getInst] getLocation] ix iy
-            set x [expr {$x + $ix}]
-            set y [expr {$y + $iy}]
-            lappend pins [sta::find_pin "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
-        }
-        set location [list [expr {$x / double([llength $members]) / $dbu}] [expr {$y / double([llength $members]) / $dbu}]]
-        insert_buffer -buffer_cell $cell -load_pins $pins -location $location \
-            -buffer_name clock_split_$split -net_name clock_split_$split
-        incr split
-    }
-    puts "eco: [$net getName] ([llength $loads] loads) split in $groups"
-}
+# Top clock balance
+# Placement and global route estimates put single branches of the tree
+# up to 0.37 ns off their extracted latency, so the top's early branches
+# are delayed here. Each delay chain stands in front of one clock cell
+# input and drives only that pin, so its own wire adds little.
+balance_top_registers [level_env TOP_CLOCK_WINDOW 0.30] 0.03
+
 # Hold margin 0.08 ns: flat timing with the slices' netlists and SPEF
 # found the tree branch that feeds the slice clock pins up to 38 ps
 # earlier at the fast corner than the slice abstract shows (run 17), so
