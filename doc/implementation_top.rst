@@ -239,12 +239,10 @@ specification (Section 8.2). ``cts.tcl`` builds it in the steps below.
    the root and no non-default rule. The slice root is then joined to the
    port net. A second call of the tree builder in one session stopped
    with CTS-0065, which is why the slice branch is built by script.
-3. Registers that the builder hung on a branch net, or under a short
-   branch, arrive early. Each group of them with a latency more than
-   0.30 ns before the top's latest register gets a delay cell of its own
-   in front of its clock pins, tried from ``sg13g2_dlygate4sd3_1`` down
-   to ``sg13g2_buf_2`` and kept at the first that does not pass the
-   latest register.
+3. A buffer of the top's tree that drives more than 8 sinks has its
+   loads split by position among new buffers of its own cell. The
+   builder leaves one such net, the root of the model table's result
+   gate with 16 loads.
 4. Delay stages go between the port and the top tree's root, beside the
    root, until the top's latest register lines up with the slices'
    latest register at the slow corner (the slice pin arrival plus the
@@ -253,20 +251,27 @@ specification (Section 8.2). ``cts.tcl`` builds it in the steps below.
    ``sg13g2_buf_2``, and kept only if it brings the two closer.
 
 The figures of the build, with parasitics estimated from placement, are
-listed below for run 25 (the same in runs 23 and 24).
+listed below for run 28.
 
 ================================== ======================= =======================
 Figure                             Slow                    Fast
 ================================== ======================= =======================
 Top registers, tree built          2.380 to 2.836 ns       1.026 to 1.233 ns
-Early groups given a delay cell    39
-Top registers, final               4.043 to 4.379 ns       1.713 to 1.875 ns
-Top register spread, final         0.336 ns                0.161 ns
+Top registers, final               3.907 to 4.362 ns       1.665 to 1.871 ns
+Top register spread, final         0.456 ns                0.207 ns
 Delay stages at the root           3 (sd3, sd3, sd1)
 Slice pin arrival                  1.555 ns                0.637 ns
 Slice view, latest path            2.722 ns                1.219 ns
-Latest slice minus latest top      -0.102 ns               -0.019 ns
+Latest slice minus latest top      -0.085 ns               -0.015 ns
 ================================== ======================= =======================
+
+The spread is left for the ECO. The placement estimate misses the
+extracted latency of single branches by 0.01 to 0.36 ns, and the
+global-route estimate by 0.18 to 0.37 ns, while the flow's extraction
+agrees with the sign-off's within 8 ps (run 28,
+``runs/dtu_top_clock.rst``). Runs 23 to 26 gave each early register
+group a delay cell at this stage, and on the final layout those groups
+came out up to 0.13 ns after every other register.
 
 Once the tree is built, the SDC is read again with the clocks propagated,
 so that the port budgets follow the tree, and setup and hold are repaired
@@ -312,15 +317,28 @@ left after it are repaired with diodes and routed again, for at most two
 rounds, before the filler cells (sg13g2_fill_1 to 8, no decap) go in.
 
 The ECO stage (``eco.tcl``) follows. It extracts the routed database in
-a session of its own, splits any clock net of more than 8 loads among new
-buffers of its driver's cell, repairs hold on the extracted parasitics
-with a margin of 0.08 ns and routes again only the nets that changed,
-with one more antenna round. The margin is twice the slice's, because
-flat timing with the slice netlists found the tree branch that feeds the
-slice clock pins up to 38 ps earlier at the fast corner than the slice
-abstract shows (``runs/dtu_top_run17.rst``). In run 18 the stage added
-128 hold buffers and split one gated clock net of 16 loads, and the
-route ended clean.
+a session of its own and reads that SPEF. It then balances the top's own
+``clk_dsp`` registers, repairs hold with a margin of 0.08 ns and routes
+again only the nets that changed, with one more antenna round. The hold
+margin is twice the slice's, because flat timing with the slice
+netlists found the tree branch that feeds the slice clock pins up to
+38 ps earlier at the fast corner than the slice abstract shows
+(``runs/dtu_top_run17.rst``).
+
+The balance walks the top's tree from the root. Every branch whose
+registers start more than 0.30 ns before the latest top register gets a
+chain of delay cells in front of the input of its clock cell (a buffer
+or a clock gate), so that the branch lies in the middle of that window
+where its own spread allows, and otherwise just below the latest
+register. Its sub-branches are then judged with the new delay. A chain
+is grown from ``sg13g2_dlygate4sd3_1`` down to ``sg13g2_buf_1``, each
+cell timed on the extracted parasitics and kept only while the chain
+stays within 0.02 ns of the wanted delay. It drives one pin and stands
+beside it, so that its own wire is short and the delay holds after
+routing. In run 28 the stage added 5 cells on four branches (the status
+crossing's and the evaluator's gates and two ungated leaves), expected a
+spread of 0.283 ns and gave 0.296 ns on the sign-off's extraction, and
+then added 59 hold buffers.
 
 2.9 Finishing
 -------------

@@ -720,7 +720,12 @@ sized at the slow corner so that the top's latest register lines up with
 the slices' latest register, which is the slice pin arrival plus the
 latest clock tree path of the slice view. The top's registers then lie
 within the slices' own spread, and the fast corner follows because both
-branches are mostly cell delay.
+branches are mostly cell delay. Early branches of the top's tree are
+delayed once the layout is routed and extracted, by a short chain of
+delay cells in front of the branch's clock cell, so that every top
+register lies within 0.30 ns of the latest one. The estimates before
+routing miss single branches by up to 0.37 ns, which is nearly the
+whole budget, so the balance is not sized on them.
 
 The planned offset of a slice's mean register latency from the top's
 mean is the slice's mean internal latency less its latest path, plus
