@@ -33,10 +33,10 @@ evaluator reads the other. Neither mapping adds a cycle at the ports.
 Every latency at the top's ports that the block specification states
 (Sections 2.2, 4.1, 4.4, 4.5, 6 and 7) is measured by the bench run
 ``test=workload`` against the reference model, which compares every
-output cycle. The figures are those of the sign-off's bench in run 25
-(``make signoff`` on commit ``29245c6``, the release), whose
-``test=workload`` log prints every line below, and the RTL is that of
-the frozen commit ``0ac40f5``. Here t_n is the ``clk_dsp`` edge that accepts the sixth
+output cycle. The figures are those of the sign-off's bench in run 29
+(``make signoff`` on commit ``0446e67``, release 1.1), whose
+``test=workload`` log prints every line below, as run 25's did, and the
+RTL is that of the frozen commit ``0ac40f5``. Here t_n is the ``clk_dsp`` edge that accepts the sixth
 sample of input frame n, r and r' are the first ``clk_dsp`` and
 ``clk_reg`` edges after a reset rises, and K is INTERVAL_FRAMES. The
 latencies are listed below with the bench's line for each.

@@ -66,17 +66,17 @@ of cells, 56.0% with the banks (run 14 of ``runs/runs.rst``).
 
 The placement of the macros and keep-outs is listed below.
 
-======================= ==================================================
-Item                    Placement
-======================= ==================================================
+======================== ==================================================
+Item                     Placement
+======================== ==================================================
 Bank 0 (subchannels 0-3) R0 at (747.36, 284.94) um, top edge on the core edge
 Bank 1 (subchannels 4-7) R0 at (1541.76, 284.94) um, 9.92 um east of bank 0
-Row cut                 9.60 um beside and 7.56 um below the bank pair
-Pin-edge band           22.68 um under the row cut, at most 50% filled
-West part               filter bank, FFT and the sample input registers
-Under the banks         writer, capture registers and read unpacking
-East part               interpolator, rotator, requantizer and control
-======================= ==================================================
+Row cut                  9.60 um beside and 7.56 um below the bank pair
+Pin-edge band            22.68 um under the row cut, at most 50% filled
+West part                filter bank, FFT and the sample input registers
+Under the banks          writer, capture registers and read unpacking
+East part                interpolator, rotator, requantizer and control
+======================== ==================================================
 
 At R0 every signal pin of the bank is on its south edge (Metal2), so the
 pins face the writer and capture logic. The read path binds (A_DOUT about

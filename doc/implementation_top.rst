@@ -481,14 +481,14 @@ fast corners and their SPEF loaded, and propagated clocks, and then
 writes it out with ``write_sdc``. Every port budget then counts from the
 clock pin of one named register, the one nearest the mean clock arrival
 at both corners, and the file needs no helper. The first line names the
-source file, the commit and the run. The references in run 25 and their
+source file, the commit and the run. The references in run 29 and their
 distance from the mean arrival are listed below.
 
 ========= ========= ============================================ ======== ========
 Level     Clock     Reference register                           Slow     Fast
 ========= ========= ============================================ ======== ========
-dtu_top   clk_dsp   ``u_model_evaluator.c1_value[22]``           +6 ps    -1 ps
-dtu_top   clk_reg   ``u_status_crossing.target_data[246]``       0 ps     -1 ps
+dtu_top   clk_dsp   ``u_output_merge.g_entry[5].word[27]``       -2 ps    -3 ps
+dtu_top   clk_reg   ``u_status_crossing.target_data[94]``        0 ps     -1 ps
 dtu_slice clk_dsp   ``u_buffer.g_bank[1].captured[41]``          0 ps     -1 ps
 ========= ========= ============================================ ======== ========
 
@@ -528,16 +528,16 @@ each copy gives its FAIL line and an unbroken copy passes.
 The SPEF of the hand-off is the sign-off's own extraction. With the
 flow's final extraction the first hand-off of run 25 failed its check,
 with the top's hold at -0.007 ns at the fast corner where sign-off reads
-+0.019 ns. The hand-off of run 25's databases made at commit ``2fde3ef``
-gave the slacks below and HANDOFF PASS.
++0.019 ns. The hand-off of run 29 (commit ``0446e67``) gave the slacks
+below and HANDOFF PASS.
 
 ========= ===== ======= ========== =========
 Level     Mode  Corner  Setup      Hold
 ========= ===== ======= ========== =========
-dtu_top   func  slow    +0.290 ns  +0.226 ns
-dtu_top   func  fast    +3.064 ns  +0.019 ns
-dtu_top   shift slow    +2.471 ns  +0.226 ns
-dtu_top   shift fast    +6.132 ns  +0.019 ns
+dtu_top   func  slow    +0.247 ns  +0.198 ns
+dtu_top   func  fast    +3.065 ns  +0.064 ns
+dtu_top   shift slow    +2.554 ns  +0.198 ns
+dtu_top   shift fast    +6.158 ns  +0.064 ns
 dtu_slice func  slow    +0.176 ns  +0.145 ns
 dtu_slice func  typical +2.165 ns  +0.087 ns
 dtu_slice func  fast    +2.698 ns  +0.023 ns
@@ -546,5 +546,5 @@ dtu_slice shift typical +35.798 ns +0.087 ns
 dtu_slice shift fast    +36.729 ns +0.023 ns
 ========= ===== ======= ========== =========
 
-``make handoff`` took 3 min 32 s on 4 threads, of which the ten timing
+In run 25 ``make handoff`` took 3 min 32 s on 4 threads, of which the ten timing
 sessions took 30 s, and ``make handoff-self-test`` took 80 s.

@@ -16,13 +16,14 @@ the ends of its TopMetal2 straps and clocks it with two asynchronous
 clocks. The register map and the port protocols are given in the
 Meiktila-DTU Interface.
 
-Every figure names the run that made it. Run 25 is the release run,
-``make signoff`` on commit ``29245c6`` from a clean checkout. Both levels
-gave SIGNOFF PASS. The clock latency check of the same run failed at the
-slow corner, where the top's own ``clk_dsp`` registers miss their spread
-budget (Section 3.3). The hand-off views of run 25 were made at commit
-``2fde3ef``, which ships the sign-off's own SPEF, and pass their timing
-check (Section 7).
+Every figure names the run that made it. Run 29 is the release run,
+``make signoff`` on commit ``0446e67`` from a clean checkout. Both levels
+gave SIGNOFF PASS and every project check of the run passed, the
+register clock latency budgets included (Section 3.3). The hand-off
+views of run 29 were made in the same checkout, ship the sign-off's own
+SPEF and pass their timing check (Section 7). The outline, the pins and
+the grid are those of run 25 (release 1.0), and the top's LEF is the
+same file.
 
 1. Outline and Pins
 ===================
@@ -31,9 +32,9 @@ check (Section 7).
 -----------
 
 The outline is listed below. The figures are read from the final DEF of
-run 25.
+run 29.
 
-.. table:: Outline, run 25
+.. table:: Outline, run 29
 
    ===================== =====================================================
    Item                  Value
@@ -63,7 +64,7 @@ none. The pins are listed below by edge, south to north on the west and
 east edges and west to east on the south edge. Positions are pin
 centres. Every pin is 0.30 um wide and reaches 1.00 um into the die.
 
-.. table:: Signal pins by edge, run 25
+.. table:: Signal pins by edge, run 29
 
    ======= ======= ======================================== =============================== ======================================
    Edge    Layer   Ports                                    Position (um)                   Placement
@@ -99,7 +100,7 @@ higher, which is the slice pitch. ``smp_data`` runs at a pitch of
 0.84 um with bit 0 at the top of each group. The scan pins of slice 0
 are listed below. Each ``scan_out`` lies 0.84 um above its ``scan_in``.
 
-.. table:: Scan pins of slice 0, run 25
+.. table:: Scan pins of slice 0, run 29
 
    ======= =========================== ======= ===========================
    Chain   ``scan_in`` y (um)          Chain   ``scan_in`` y (um)
@@ -119,9 +120,9 @@ are listed below. Each ``scan_out`` lies 0.84 um above its ``scan_in``.
 The block has no ring of its own. It is fed from the chip's core ring at
 the west and east ends of its horizontal TopMetal2 straps, which run from
 die edge to die edge. The straps are listed below, as they stand in the
-final DEF of run 25 and in the sign-off's feed points.
+final DEF of run 29 and in the sign-off's feed points.
 
-.. table:: Supply straps on TopMetal2, run 25
+.. table:: Supply straps on TopMetal2, run 29
 
    ====== ======= ======== ============================== ======== ===========
    Rail   Straps  Width    Centres (y)                    Pitch    Feed points
@@ -136,7 +137,7 @@ to its core ring on TopMetal2, or carry the straps on to the ring. The
 Metal1 rail ends on the west and east edges are not feed points, and the
 abstract leaves them under its obstruction.
 
-The sign-off's power analysis of run 25 gives 88.4 mW for the block at
+The sign-off's power analysis of run 29 gives 88.3 mW for the block at
 the sustained workload and the typical corner, of which each slice takes
 20.0 mW. This is about 74 mA a rail at 1.2 V, and the straps are sized
 for 160 mA a rail. TopMetal2 covers 16.2% of the block's area (27 straps
@@ -150,15 +151,15 @@ The specification's limit is 3% a rail, shared as 1.0% for the top's
 grid and 2.0% inside a slice, because the two drops add. The top's share
 is counted from ideal supplies at the 54 feed points, and each slice's
 from ideal supplies at its own TopMetal1 supply pins. The figures of
-run 25 are listed below as shares of the 1.2 V supply.
+run 29 are listed below as shares of the 1.2 V supply.
 
-.. table:: Static IR drop, run 25
+.. table:: Static IR drop, run 29
 
    ====== ============ ============ ============
    Rail   Slice        Top          Together
    ====== ============ ============ ============
    Limit  2.0%         1.0%         3.0%
-   VDD    0.022%       0.112%       0.134%
+   VDD    0.022%       0.110%       0.132%
    VSS    0.024%       0.614%       0.637%
    ====== ============ ============ ============
 
@@ -167,7 +168,7 @@ path from the feed points to the cells. No part of it is left to the
 chip.
 The chip must therefore deliver the supply at every feed point, with the
 drop of its own ring and grid counted in its own budget. The 2.36% that
-run 25 leaves unused on VSS is the block's margin and is not an
+run 29 leaves unused on VSS is the block's margin and is not an
 allowance for the chip.
 
 3. Clocks
@@ -205,17 +206,20 @@ top branch feeds the top's own registers and banks through a balanced
 tree, and a chain of delay cells at its root starts it later. The chain
 is sized at clock tree synthesis, with parasitics estimated from
 placement, so that the top's latest register lines up with the slices'
-latest register at the slow corner. ``clk_reg`` has one tree of its own.
+latest register at the slow corner. Once the layout is routed and
+extracted, the ECO delays the top's early branches so that every top
+register lies within 0.30 ns of the latest one. ``clk_reg`` has one tree
+of its own.
 This is the structure of the Meiktila-DTU Block Specification
 (Section 8.2).
 
-In run 25 a delay cell on each of 39 early register groups and three
-delay stages at the root (two ``sg13g2_dlygate4sd3_1`` and one
-``sg13g2_dlygate4sd1_1``) put the top's registers at 4.043 to 4.379 ns
-at the slow corner, a spread of 0.336 ns, with the top's latest register
-0.102 ns after the slices' latest. The routed top tree is faster than
-this estimate, so on the sign-off layout the top's registers are clocked
-before the slices' and spread further (Section 3.3).
+In run 29 three delay stages at the root (two ``sg13g2_dlygate4sd3_1``
+and one ``sg13g2_dlygate4sd1_1``) aligned the latest registers at clock
+tree synthesis, and the ECO put five ``sg13g2_buf_1`` in front of four
+early branches (the clock gates of the status crossing and of the
+evaluator's datapath and two ungated leaf buffers). The top's registers
+then spread over 0.296 ns at the slow corner on the sign-off's
+extraction (Section 3.3).
 
 3.3 Insertion delay and skew
 ----------------------------
@@ -225,28 +229,29 @@ with the budgets of the specification for their spread. They count flops
 only and leave out clock gates and banks. The figures come from the flat
 netlists of both levels with the sign-off's extraction and no derate.
 
-.. table:: Clock latency from the port, run 25
+.. table:: Clock latency from the port, run 29
 
    ===================== ======= ========= ================= ========= ================= ===========
    Registers             Flops   Slow mean Slow range        Fast mean Fast range        Spread
                                                                                          budget
    ===================== ======= ========= ================= ========= ================= ===========
-   Top, ``clk_dsp``      2,344   3.569 ns  3.369 to 3.936    1.504 ns  1.425 to 1.653    0.42 ns
-   ``u_slice0``          3,881   3.807 ns  3.563 to 4.127    1.607 ns  1.508 to 1.766    0.60 ns
-   ``u_slice1``          3,881   3.806 ns  3.563 to 4.127    1.607 ns  1.508 to 1.765    0.60 ns
-   ``u_slice2``          3,881   3.750 ns  3.507 to 4.071    1.584 ns  1.485 to 1.743    0.60 ns
-   ``u_slice3``          3,881   3.748 ns  3.505 to 4.069    1.583 ns  1.484 to 1.741    0.60 ns
-   All ``clk_dsp``       17,868  3.751 ns  3.369 to 4.127    1.583 ns  1.425 to 1.766    0.81 ns
-   Top, ``clk_reg``      573     1.257 ns  1.168 to 1.352    0.534 ns  0.493 to 0.591    2.50 ns
+   Top, ``clk_dsp``      2,344   3.633 ns  3.462 to 3.758    1.531 ns  1.461 to 1.590    0.42 ns
+   ``u_slice0``          3,881   3.790 ns  3.547 to 4.110    1.601 ns  1.502 to 1.759    0.60 ns
+   ``u_slice1``          3,881   3.792 ns  3.548 to 4.112    1.602 ns  1.503 to 1.760    0.60 ns
+   ``u_slice2``          3,881   3.724 ns  3.481 to 4.045    1.577 ns  1.478 to 1.735    0.60 ns
+   ``u_slice3``          3,881   3.724 ns  3.481 to 4.044    1.576 ns  1.477 to 1.735    0.60 ns
+   All ``clk_dsp``       17,868  3.741 ns  3.462 to 4.112    1.581 ns  1.461 to 1.760    0.81 ns
+   Top, ``clk_reg``      573     1.255 ns  1.159 to 1.356    0.534 ns  0.490 to 0.592    2.50 ns
    ===================== ======= ========= ================= ========= ================= ===========
 
-In run 25 the top's own ``clk_dsp`` registers spread over 0.566 ns at
-the slow corner and miss their budget of 0.42 ns (Section 8). Each slice
-spreads over 0.564 ns, every ``clk_dsp`` register over 0.758 ns and the
-``clk_reg`` registers over 0.184 ns, within their budgets. The fast
-corner meets every budget, with 0.228 ns for the top's own registers.
-The slices' mean latency lies 0.18 to 0.24 ns after the top's at the
-slow corner and 0.08 to 0.10 ns after it at the fast corner.
+In run 29 the top's own ``clk_dsp`` registers spread over 0.296 ns at
+the slow corner against their budget of 0.42 ns. Each slice spreads over
+0.564 ns, every ``clk_dsp`` register over 0.650 ns and the ``clk_reg``
+registers over 0.197 ns, all within their budgets. The fast corner meets
+every budget, with 0.129 ns for the top's own registers. The slices'
+mean latency lies 0.09 to 0.16 ns after the top's at the slow corner and
+0.05 to 0.07 ns after it at the fast corner. In run 25 (release 1.0) the
+top's own registers spread over 0.566 ns and missed their budget.
 
 The chip's tree should deliver ``clk_dsp`` and ``clk_reg`` to the
 registers that talk to the block at about the mean latency of the top's
@@ -403,18 +408,18 @@ paths are bounded to 8.333 ns and have no hold check, because the
 release is timed by the synchronizers. In mode func ``scan_en`` and
 ``scan_mode`` are held at 0, and in mode shift at 1.
 
-In run 25 the references are the means of the rows "Top, ``clk_dsp``"
+In run 29 the references are the means of the rows "Top, ``clk_dsp``"
 and "Top, ``clk_reg``" in Section 3.3. The hand-off SDC names one
 register for each clock, the one nearest that mean at both corners, as
 listed below.
 
-.. table:: Reference registers of the hand-off SDC, run 25
+.. table:: Reference registers of the hand-off SDC, run 29
 
    =========== ============================================ =============== ===============
    Clock       Reference register                           Offset, slow    Offset, fast
    =========== ============================================ =============== ===============
-   ``clk_dsp`` ``u_model_evaluator.c1_value[22]``           +6 ps           -1 ps
-   ``clk_reg`` ``u_status_crossing.target_data[246]``       0 ps            -1 ps
+   ``clk_dsp`` ``u_output_merge.g_entry[5].word[27]``       -2 ps           -3 ps
+   ``clk_reg`` ``u_status_crossing.target_data[94]``        0 ps            -1 ps
    =========== ============================================ =============== ===============
 
 6. Scan
@@ -422,9 +427,9 @@ listed below.
 
 Every flop of the block is a scan flop on one of 39 chains, and no chain
 mixes the clocks. The chains are listed below, with their lengths traced
-through the final netlists of run 25.
+through the final netlists of run 29.
 
-.. table:: Scan chains, run 25
+.. table:: Scan chains, run 29
 
    ============== ================= ========== ============== ====================
    Chains         Location          Clock      Flops          Ports
@@ -489,27 +494,26 @@ Neither abstract carries antenna data. The views of the standard cells
 and of RM_IHPSG13_1P_512x64_c2_bm_bist come from the kit and are not in
 the hand-off.
 
-The hand-off of run 25 (``make handoff HANDOFF_RUN=25`` at commit
-``2fde3ef``) times as listed below in OpenSTA with the sign-off's SPEF,
+The hand-off of run 29 (``make handoff HANDOFF_RUN=29`` at commit
+``0446e67``) times as listed below in OpenSTA with the sign-off's SPEF,
 and its check ends with HANDOFF PASS.
 
-.. table:: Timing of the hand-off views of dtu_top, run 25
+.. table:: Timing of the hand-off views of dtu_top, run 29
 
    ======= ======= ============ ============
    Mode    Corner  Setup        Hold
    ======= ======= ============ ============
-   func    slow    +0.290 ns    +0.226 ns
-   func    fast    +3.064 ns    +0.019 ns
-   shift   slow    +2.471 ns    +0.226 ns
-   shift   fast    +6.132 ns    +0.019 ns
+   func    slow    +0.247 ns    +0.198 ns
+   func    fast    +3.065 ns    +0.064 ns
+   shift   slow    +2.554 ns    +0.198 ns
+   shift   fast    +6.158 ns    +0.064 ns
    ======= ======= ============ ============
 
-A first hand-off at commit ``29245c6`` shipped the flow's own final
-extraction and failed its check, with hold of -0.007 ns at the fast
-corner at ``u_model_table.g_bank[0].u_sram.u_macro/A_DIN[19]``, the
-top's worst hold endpoint, which sign-off reads at +0.019 ns. The views
-of ``dtu_slice`` pass in both modes at all three corners, with hold of at
-least +0.023 ns.
+The views of ``dtu_slice`` pass in both modes at all three corners,
+with hold of at least +0.023 ns. The hand-off ships the sign-off's SPEF
+because a first hand-off of run 25, with the flow's own final
+extraction, read hold of -0.007 ns at the fast corner at a top bank
+input that the sign-off read at +0.019 ns.
 
 8. Known Weaknesses
 ===================
@@ -521,32 +525,24 @@ The weaknesses known at sign-off are listed below.
    ============================== ==================================================== ==========
    Weakness                       Figure                                               Run
    ============================== ==================================================== ==========
-   Top's clock spread             0.566 ns against 0.42 ns at the slow corner (fast    25
-                                  corner 0.228 ns), an open item
-   Slice's skew budget            0.60 ns, above 5% of the period (0.42 ns), with      25
+   Slice's skew budget            0.60 ns, above 5% of the period (0.42 ns), with      29
                                   0.564 ns measured
-   Top's clock pin slew           149.36 ps against 150 ps at the typical corner, at   25
-                                  a register clocked through a trim delay cell of
-                                  the top's tree
-   Hold at the fast corner        +0.019 ns in the top's sign-off and in the flat      25
-                                  timing alike, so the lumped slice clock pin no
-                                  longer hides hold and the ECO keeps its 0.08 ns
-                                  margin, while the flow's own extraction reads
-                                  -0.007 ns (Section 7)
+   Top's clock balance            sized in the ECO on the flow's extraction, which     28, 29
+                                  agreed with the sign-off's spread within 13 ps; a
+                                  new placement or tree of the top gives new cells
+   Hold at the fast corner        +0.064 ns in the top's sign-off and +0.023 ns in     29
+                                  the flat timing, where the slices' own paths set
+                                  it; the ECO keeps its 0.08 ns margin
    FFT butterfly of the slice     least setup margin before final extraction,          19, 21
                                   +0.051 ns at global route, -0.316 ns with a
                                   smaller netlist that was reverted
-   Surviving mutants              four in the slice's draw and five in the top's,      25
+   Surviving mutants              four in the slice's draw and five in the top's,      29
                                   answered in the Meiktila-DTU Simulation Checks
                                   (Section 5), one of which (FRAME_COUNT bit 19)
                                   needs 2^19 frames
    ============================== ==================================================== ==========
 
-Two items are open at sign-off. The top's own ``clk_dsp`` registers
-spread over 0.566 ns at the slow corner against their budget of 0.42 ns
-(run 25). A second trim on the extracted layout reached 0.549 ns, but
-failed hold by 0.070 ns and drove its groups at 285 ps of clock slew, and
-was not kept (run 26). The block has 156,790 routed cells
-(4 x 33,813 + 21,538) against the estimate of 85,000, of which 41,185
-are logic of synthesis above the estimate (run 25). The outline, power
+One item is open at sign-off. The block has 156,565 routed cells
+(4 x 33,813 + 21,313) against the estimate of 85,000, of which 41,185
+are logic of synthesis above the estimate (run 29). The outline, power
 and timing above are those of the design at this count.

@@ -86,29 +86,29 @@ are written by hardware, and host writes to them are acknowledged and
 ignored. Unmapped addresses read as zero and ignore writes. Fields not
 listed read as zero.
 
-========= ==================== ====== ======== ===========================================
-Address   Name                 Kind   Reset    Fields
-========= ==================== ====== ======== ===========================================
-0x000     CTRL                 ctrl   0        [0] MODEL_ENABLE
-0x001     INTERVAL_FRAMES      ctrl   16       [15:0] K, values below 8 act as 8
-0x002     ACTIVE_RECORD        ctrl   0        [4:0] published record
-0x003     THRESHOLD            ctrl   64       [9:0] requantizer threshold
-0x004     TABLE_ADDR           ctrl   0        [9:0] table row
-0x005     TABLE_WDATA_LO       ctrl   0        [31:0] row bits 31:0
-0x006     TABLE_WDATA_HI       ctrl   0        [31:0] row bits 63:32
-0x007     TABLE_CMD            ctrl   0        [0] TAG, [1] WRITE; a change of TAG posts a command
+========= ==================== ====== ========== ===========================================
+Address   Name                 Kind   Reset      Fields
+========= ==================== ====== ========== ===========================================
+0x000     CTRL                 ctrl   0          [0] MODEL_ENABLE
+0x001     INTERVAL_FRAMES      ctrl   16         [15:0] K, values below 8 act as 8
+0x002     ACTIVE_RECORD        ctrl   0          [4:0] published record
+0x003     THRESHOLD            ctrl   64         [9:0] requantizer threshold
+0x004     TABLE_ADDR           ctrl   0          [9:0] table row
+0x005     TABLE_WDATA_LO       ctrl   0          [31:0] row bits 31:0
+0x006     TABLE_WDATA_HI       ctrl   0          [31:0] row bits 63:32
+0x007     TABLE_CMD            ctrl   0          [0] TAG, [1] WRITE; a change of TAG posts a command
 0x100     ID                   status 0x44540001 block identifier
-0x101     STATUS               status 0        [0] TABLE_DONE_TAG, [1] MODEL_RUNNING, [2] EVALUATING
-0x102     TABLE_RDATA_LO       status 0        row bits 31:0 of the last table read
-0x103     TABLE_RDATA_HI       status 0        row bits 63:32
-0x104     FRAME_COUNT          status 0        slice 0 output frames
-0x105     INTERVAL_COUNT       status 0        commits since the last epoch
-0x106     DROP_COUNT           status 0        frames dropped at the FIFO
-0x107     SATURATION_COUNT     status 0        saturation flags of all slices
-0x108     STROBE_ERROR_COUNT   status 0        ignored strobes, slice 0
-0x109     ZERO_FRAME_COUNT     status 0        zeroed output frames, slice 0
-0x10A     EPOCH_OFFSET         status 0        [2:0] samples from the epoch to frame 0
-========= ==================== ====== ======== ===========================================
+0x101     STATUS               status 0          [0] TABLE_DONE_TAG, [1] MODEL_RUNNING, [2] EVALUATING
+0x102     TABLE_RDATA_LO       status 0          row bits 31:0 of the last table read
+0x103     TABLE_RDATA_HI       status 0          row bits 63:32
+0x104     FRAME_COUNT          status 0          slice 0 output frames
+0x105     INTERVAL_COUNT       status 0          commits since the last epoch
+0x106     DROP_COUNT           status 0          frames dropped at the FIFO
+0x107     SATURATION_COUNT     status 0          saturation flags of all slices
+0x108     STROBE_ERROR_COUNT   status 0          ignored strobes, slice 0
+0x109     ZERO_FRAME_COUNT     status 0          zeroed output frames, slice 0
+0x10A     EPOCH_OFFSET         status 0          [2:0] samples from the epoch to frame 0
+========= ==================== ====== ========== ===========================================
 
 MODEL_RUNNING is set from the first epoch with MODEL_ENABLE set until
 MODEL_ENABLE is cleared. EVALUATING is high while an evaluation runs.

@@ -622,21 +622,22 @@ Block           85,000             157,415         4 x 33,813 + 22,163
 
 The top's clock tree was built again for Section 8.2, and its clock,
 hold and diode kinds follow the tree. The kinds of the top that changed
-in run 25 (``make signoff`` on commit ``29245c6``) are listed below. The
-slice is unchanged, so the block holds 4 x 33,813 + 21,538 = 156,790
-cells in run 25.
+in run 25 (``make signoff`` on commit ``29245c6``) and in run 29 (the
+same on commit ``0446e67``, with the tree balanced on the extracted
+layout) are listed below. The slice is unchanged, so the block holds
+4 x 33,813 + 21,313 = 156,565 cells in run 29.
 
-================================== ======= =======
-Kind of the top                    Run 22  Run 25
-================================== ======= =======
-Clock tree buffers                 827     826
-Clock latency balancing            171     62
-Clock buffers of the flow scripts  2       2
-Clock branch and trim cells        0       55
-Hold buffers                       1,046   484
-Antenna diodes of repair           104     95
-Total                              22,163  21,538
-================================== ======= =======
+================================== ======= ======= =======
+Kind of the top                    Run 22  Run 25  Run 29
+================================== ======= ======= =======
+Clock tree buffers                 827     826     826
+Clock latency balancing            171     62      62
+Clock buffers of the flow scripts  2       2       2
+Clock branch and balance cells     0       55      21
+Hold buffers                       1,046   484     343
+Antenna diodes of repair           104     95      44
+Total                              22,163  21,538  21,313
+================================== ======= ======= =======
 
 The difference from the original estimate is split below.
 
@@ -735,8 +736,10 @@ half the top's spread. With run 22's slice view (mean 2.40 ns, latest
 on average. On the sign-off layout of run 25 the offset came out at
 +0.18 to +0.24 ns at the slow corner and +0.08 to +0.10 ns at the fast
 corner, because the routed top tree is faster than its estimate at the
-clock tree. The ``mdl_`` paths from the top's registers to the slice
-port registers gain the offset in hold and lose it in setup, and the
+clock tree. With the balance on the extracted layout it came out at
++0.09 to +0.16 ns and +0.05 to +0.07 ns in run 29. The ``mdl_`` paths
+from the top's registers to the slice port registers gain the offset in
+hold and lose it in setup, and the
 ``frame_`` and ``sts_`` paths from the slices to the top the reverse. The
 top's sign-off times these paths with the slice views, and the flat
 timing of both levels (Simulation Checks, Section 6) with both netlists.
@@ -761,6 +764,8 @@ against free branches coarsely, and its setup and hold close with that
 spread at its own sign-off. The budgets hold at both corners and are
 checked on the final layout by ``scripts/clock_latency.tcl``, which
 ``make signoff`` runs at the slow and the fast corner with both
-netlists and their SPEF. In run 25 the top's own registers
-spread over 0.566 ns at the slow corner, which misses its budget, and
-every other budget is met.
+netlists and their SPEF. In run 29 the top's own registers spread over
+0.296 ns, each slice's over 0.564 ns and every ``clk_dsp`` register over
+0.650 ns at the slow corner, so every budget is met. In run 25, before
+the balance on the extracted layout, the top's own registers spread over
+0.566 ns.

@@ -439,8 +439,9 @@ twelve runs of the sign-off's list (``signoff run signoff/dtu_slice.toml
 --only bench,mutants`` and the same for ``dtu_top``, output folders
 ``build/signoff/h_verif_slice`` and ``h_verif_top``). The draw is that of
 run 22. The results are listed below against run 22. Run 25, the
-release (``make signoff`` on commit ``29245c6``), gave the same figures
-and survivors at both levels. Its check proved a few more mutants of its
+release 1.0 (``make signoff`` on commit ``29245c6``), and run 29, release
+1.1 (commit ``0446e67``), gave the same figures and survivors at both
+levels. Its check proved a few more mutants of its
 draw equivalent on its own and left them out of the count (one in the
 slice's full draw, three in the top's), and it set aside the top's
 mutant 20 by its own rule (an idle RAM pin, an unused read, an order of

@@ -171,3 +171,8 @@ and is gone with those cells. The flat figures are the slices' own paths
 in both runs. Run 28 was built by hand in the working build from run
 25's placement, and its sign-off ran only the groups named above, so it
 decides the method and is not a sign-off.
+
+Run 29, ``make signoff`` of commit ``0446e67`` from a clean checkout,
+built the same layout: its ECO printed the same balance, the sign-off's
+extraction read the same spread of 0.296 ns, and every check of the run
+passed (``runs/dtu_release_run29.rst``).

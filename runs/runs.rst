@@ -50,21 +50,25 @@ Run   Level      Stage reached  WNS (ns) TNS (ns)   Hold (ns) Overflow   DRC    
 26    dtu_top    sign-off       +0.135   0          -0.070    0          0       366,230      dtu_top_clock.rst, trim again in the ECO, hold and clock slew fail
 27    dtu_slice  make ci        --       --         --        --         --      --           CI on 005d60f with empty HOME, both levels' mutants and coverage, 11 min 8 s
 28    dtu_top    sign-off       +0.243   0          +0.064    0          0       360,761      dtu_top_clock.rst, leaf trims dropped, ECO balance on extraction, spread 0.296 ns
+29    both       make signoff   +0.176   0          +0.023    0          0       537,674      dtu_release_run29.rst, slice, clean checkout, SIGNOFF PASS
+29    both       make signoff   +0.243   0          +0.064    0          0       360,761      dtu_release_run29.rst, top, SIGNOFF PASS, every project check passes
 30    dtu_slice  make ci        --       --         --        --         --      --           CI on 0446e67 with empty HOME, both levels' mutants and coverage, 10 min 57 s
 ===== ========== ============== ======== ========== ========= ========== ======= ============ ===================================
 
-Runs 11, 12, 15 to 19, 22, 25 and 28 report sign-off's hold at the fast
-corner, run 26 sign-off's worst hold (typical corner), runs 14 and 23
-the flow's extracted figure, the others the flow's own estimate. Run 24
-ran the sign-off's timing groups in the working build, which passed, and
-its figures were not kept. Run 26 ran only the timing, clock and layout
-groups. Run 27 is ``.ci/run`` in a fresh clone of commit ``005d60f``,
-whose code is that of the landed commit: lock, design, bench, mutants
-and coverage of both levels side by side (453 s and 664 s) beside the
-flow lane (410 s), all passing. Run 28 rebuilt the top in the working
-build from run 25's placement and ran only the sign-off's timing, clock
-and electrical groups. Run 30 is ``.ci/run`` in the same way on commit
-``0446e67`` (421 s, 652 s and 433 s for the three lanes). Run 13 is the placement that CI makes after the
-filter coefficients and sine table were changed to packed vectors (the
-same values, so that Icarus reads them); runs 4 to 12 were built from
-the RTL before that change.
+Runs 11, 12, 15 to 19, 22, 25, 28 and 29 report sign-off's hold at the
+fast corner, run 26 sign-off's worst hold (typical corner), runs 14 and
+23 the flow's extracted figure, the others the flow's own estimate. Run
+24 ran the sign-off's timing groups in the working build, which passed,
+and its figures were not kept. Run 26 ran only the timing, clock and
+layout groups. Run 27 is ``.ci/run`` in a fresh clone of commit
+``005d60f``, whose code is that of the landed commit: lock, design,
+bench, mutants and coverage of both levels side by side (453 s and 664
+s) beside the flow lane (410 s), all passing. Run 28 rebuilt the top in
+the working build from run 25's placement and ran only the sign-off's
+timing, clock and electrical groups. Run 29 is ``make signoff`` on
+commit ``0446e67`` from a clean checkout (1 h 50 min), release 1.1. Run
+30 is ``.ci/run`` in the same way on commit ``0446e67`` (421 s, 652 s
+and 433 s for the three lanes). Run 13 is the placement that CI makes
+after the filter coefficients and sine table were changed to packed
+vectors (the same values, so that Icarus reads them); runs 4 to 12 were
+built from the RTL before that change.
