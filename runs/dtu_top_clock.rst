@@ -156,7 +156,9 @@ Every clk_dsp register, spread, fast      0.340 ns         0.299 ns
 Slice mean minus top mean, slow           +0.18 to +0.24   +0.09 to +0.16
 Slice mean minus top mean, fast           +0.08 to +0.10   +0.05 to +0.07
 Trim or balance cells                     39               5
+Clock cells of the top                    945              911
 Hold buffers of the top                   484              343
+Top ECO hold margin                       0.08 ns          0.08 ns
 Top cells                                 21,538           21,313
 Worst clock slew, typical                 149.4 ps         78.6 ps
 Port skew, clk_dsp, slow                  0.31 ns          0.13 ns
@@ -167,7 +169,9 @@ Flat hold, func, fast                     +0.019 ns        +0.023 ns
 ========================================= ================ ================
 
 The worst clock slew of run 25 was at a register behind a leaf trim cell
-and is gone with those cells. The flat figures are the slices' own paths
+and is gone with those cells. The ECO keeps its 0.08 ns hold margin,
+and a smaller one was not tried. The top's sign-off hold (+0.064 ns) is
+now well above the flat figure, which is set by the slices' own paths. The flat figures are the slices' own paths
 in both runs. Run 28 was built by hand in the working build from run
 25's placement, and its sign-off ran only the groups named above, so it
 decides the method and is not a sign-off.
