@@ -34,7 +34,7 @@ proc dsp_register_pins {} {
     return $pins
 }
 
-proc remove_clock_stage {name} {
+proc remove_buffer_stage {name} {
     set block [ord::get_db_block]
     set inst [$block findInst $name]
     set input  [[$inst findITerm A] getNet]
@@ -108,7 +108,7 @@ proc insert_clock_chain {pin wanted} {
             if {$first eq ""} { set first $name }
             set delay [clock_chain_delay $first $pin slow]
             if {$delay > $wanted + $tolerance} {
-                remove_clock_stage $name
+                remove_buffer_stage $name
                 incr count -1
                 if {$first eq $name} { set first "" }
                 break

@@ -6,6 +6,7 @@ source $::env(FLOW_COMMON)/level.tcl
 source $::env(FLOW_COMMON)/report.tcl
 source $::env(TOP_FLOW)/test_ports.tcl
 source $::env(TOP_FLOW)/summary.tcl
+source $::env(FLOW_COMMON)/clock_balance.tcl
 
 set dir     [level_env LEVEL_DIR]
 set reports [file join $dir reports]
@@ -14,11 +15,11 @@ set ::clock_tree_built 1
 # ======================================================================
 # Extracted timing
 # ======================================================================
-# The ECO delays whole branches of the top's tree and repairs only hold.
-# In run 36 that left the evaluator's accumulator paths (rho_value[31],
-# q_value[31]) at -0.164 ns of setup and one hold path at -0.014 ns on
-# the final extraction. Both are repaired here on the extraction of the
-# balanced layout, in a session after the one that extracts it.
+# The ECO repairs only hold. In run 36 the evaluator's accumulator paths
+# (rho_value[31], q_value[31]) read -0.158 ns of setup on the routed
+# extraction, before the ECO, and one hold path -0.014 ns after it. Both
+# are repaired here on the extraction of the ECO's layout, in a session
+# after the one that extracts it.
 if {[level_env FIX_STEP repair] eq "extract"} {
     read_db [file join $dir 8_1_eco.odb]
     read_level_liberty
@@ -62,6 +63,32 @@ proc net_pins {} {
 set before [net_pins]
 remove_fillers
 global_route -start_incremental
+
+# Buffers on the failing paths
+# Timing-driven placement keeps the buffers that it puts on nets while
+# the cells are still spread out. On the evaluator's carry chains each
+# costs about 0.2 ns on the routed layout, where its driver can drive the
+# two loads itself, so those on paths short of the target are removed.
+set unbuffer {}
+foreach path_end [find_timing_paths -path_delay max -group_path_count 100 -endpoint_path_count 1 -slack_max 0.10] {
+    foreach pin [[$path_end path] pins] {
+        if {[get_property $pin direction] ne "output"} { continue }
+        set cell [get_cells -of_objects $pin]
+        if {![string match sg13g2_buf_* [get_property $cell ref_name]]} { continue }
+        set iterm [sta::sta_to_db_pin $pin]
+        set inst  [$iterm getInst]
+        set input [[$inst findITerm A] getNet]
+        if {[[$iterm getNet] getSigType] eq "CLOCK"} { continue }
+        if {[llength [[$iterm getNet] getBTerms]] || [llength [$input getBTerms]]} { continue }
+        lappend unbuffer [$inst getName]
+    }
+}
+set unbuffer [lsort -unique $unbuffer]
+puts "fix: [llength $unbuffer] buffers removed from failing paths"
+foreach name $unbuffer {
+    remove_buffer_stage $name
+}
+
 repair_timing -setup -setup_margin 0.02 -max_utilization 90
 repair_timing -hold -hold_margin 0.08 -setup_margin 0.02 -max_utilization 90
 
