@@ -353,6 +353,19 @@ corner. On run 29's routed top the lifted window delayed the tree's
 root by 0.263 ns, and hold repair added 106 buffers, on the paths from
 the slices into the top at the fast corner.
 
+The fix stage (``fix.tcl``, ``8_2_fix``) extracts the ECO's layout in a
+session of its own and repairs on that extraction. Global placement
+keeps the buffers that its timing-driven repair put on nets while the
+cells were still spread out. On the evaluator's adders of ``q_value``
+and ``rho_value`` they stand on most carry nets, and each costs about
+0.2 ns where the gate in front of it can drive its two loads itself.
+The stage removes every buffer on a path with less than 0.10 ns of
+setup slack, except clock and port buffers, then repairs setup with a
+margin of 0.02 ns and hold with 0.08 ns, and routes again only the nets
+that changed, with up to two antenna rounds. On run 36's layout it
+removed 23 buffers and took the worst setup slack from -0.164 ns to
++0.403 ns on a fresh extraction (``runs/dtu_top_fix_run37.rst``).
+
 Spare-cell clusters (specification, Section 8.3) go in after the first
 global placement, 13 in the column and one in the west strip, FIRM, with
 the gates and ties dont_touch. The sixteen tie cells of the revision

@@ -123,9 +123,9 @@ The top's ECO measured a flat gap of 0.107 ns between the top's latest
 register and the slices' latest (``slow 4.0014 4.1088``), lifted its
 window by that much, and put 13 delay cells in front of branches. Hold
 repair then added 171 buffers and the antenna round 8 diodes. On the
-final extraction a recovery path from ``u_reset_distribution`` into
-``u_output_merge`` read -0.164 ns. It is launched from a delayed branch
-and runs through nine ``sg13g2_buf_1`` repeaters of the reset net.
+extraction of the ECO's layout ``u_model_evaluator.rho_value[31]`` read
+-0.164 ns. An earlier reading of this record named a recovery path from
+``u_reset_distribution`` there, which the fix stage's log does not show.
 
 .. code-block:: text
 
@@ -147,9 +147,11 @@ run 36 (on the database of ``b575056``) read:
          2 of 6324 endpoints miss, by 0.3139 ns in all
 
 The two endpoints are the evaluator's accumulator registers
-``q_value[31]`` and ``rho_value[31]``, which had +0.243 ns in run 29. The
-lifted window delays the multiplier's launch registers against them.
-The fix stage's ``repair_timing`` read +0.030 ns after two resizes and
+``q_value[31]`` and ``rho_value[31]``, which had +0.243 ns in run 29.
+This record first put the miss on the lifted window. Run 37 found that
+the routed extraction read it before the ECO, and that placement's
+repeaters on the adders' carry nets caused it
+(``runs/dtu_top_fix_run37.rst``). The fix stage's ``repair_timing`` read +0.030 ns after two resizes and
 one buffer, on wires that the session estimated, and the routed layout
 read -0.162 ns. Every other check of the top's sign-off passed
 (29 checks, the DRC with its six extra decks, LVS and levels among
