@@ -138,7 +138,7 @@ foreach cell {sg13g2_dlygate4sd3_1 sg13g2_dlygate4sd1_1 sg13g2_buf_2} {
             incr stage
             continue
         }
-        remove_clock_stage top_clock_delay_$stage
+        remove_buffer_stage top_clock_delay_$stage
         estimate_parasitics -placement
         set margins [report_clock_branches "stage $stage removed"]
         break
