@@ -16,21 +16,21 @@ the ends of its TopMetal2 straps and clocks it with two asynchronous
 clocks. The register map and the port protocols are given in the
 Meiktila-DTU Interface.
 
-These notes describe release 1.1, the signed-off release, and its
-hand-off views are the ones to integrate. Release 1.2 (run 36, commit
-``b575056``) is not signed off: its top misses setup by 0.182 ns at the
-slow corner, and its hand-off views were not made. Its changes for an
-integrator are listed in Section 10, and the Meiktila-DTU Releases
-document gives its verdicts.
+These notes describe release 1.2 (commit ``0a68155``, run 38), the
+signed-off release, and its hand-off views are the ones to integrate.
+Release 1.2 keeps release 1.1's outline, pins, grid and port protocols.
+Its changes for an integrator are listed in Section 10, and the
+Meiktila-DTU Releases document gives its verdicts and checksums.
 
-Every figure names the run that made it. Run 29 is the release run,
-``make signoff`` on commit ``0446e67`` from a clean checkout. Both levels
-gave SIGNOFF PASS and every project check of the run passed, the
-register clock latency budgets included (Section 3.3). The hand-off
-views of run 29 were made in the same checkout, ship the sign-off's own
-SPEF and pass their timing check (Section 7). The outline, the pins and
-the grid are those of run 25 (release 1.0), and the top's LEF is the
-same file.
+Every figure names the run that made it. Run 38 is the release run of
+1.2, ``make signoff`` on commit ``0a68155`` from a clean checkout. Both
+levels gave SIGNOFF PASS, also under ``--release``, every project check
+of the run passed, and its hand-off views were made in the same checkout
+and pass their timing check. Run 29 is the release run of 1.1 (commit
+``0446e67``), and the figures of Sections 1 to 9 that name it were not
+taken again where release 1.2 does not change them. The outline, the
+pins and the grid are those of run 25 (release 1.0), and the top's LEF
+is the same file (the same checksum in runs 29 and 38).
 
 1. Outline and Pins
 ===================
@@ -501,23 +501,23 @@ Neither abstract carries antenna data. The views of the standard cells
 and of RM_IHPSG13_1P_512x64_c2_bm_bist come from the kit and are not in
 the hand-off.
 
-The hand-off of run 29 (``make handoff HANDOFF_RUN=29`` at commit
-``0446e67``) times as listed below in OpenSTA with the sign-off's SPEF,
+The hand-off of run 38 (``make handoff HANDOFF_RUN=38`` at commit
+``0a68155``) times as listed below in OpenSTA with the sign-off's SPEF,
 and its check ends with HANDOFF PASS.
 
-.. table:: Timing of the hand-off views of dtu_top, run 29
+.. table:: Timing of the hand-off views of dtu_top, run 38
 
    ======= ======= ============ ============
    Mode    Corner  Setup        Hold
    ======= ======= ============ ============
-   func    slow    +0.247 ns    +0.198 ns
-   func    fast    +3.065 ns    +0.064 ns
-   shift   slow    +2.554 ns    +0.198 ns
-   shift   fast    +6.158 ns    +0.064 ns
+   func    slow    +0.345 ns    +0.209 ns
+   func    fast    +3.063 ns    +0.073 ns
+   shift   slow    +1.923 ns    +0.209 ns
+   shift   fast    +5.997 ns    +0.073 ns
    ======= ======= ============ ============
 
 The views of ``dtu_slice`` pass in both modes at all three corners,
-with hold of at least +0.023 ns. The hand-off ships the sign-off's SPEF
+with hold of at least +0.062 ns (run 38). The hand-off ships the sign-off's SPEF
 because a first hand-off of run 25, with the flow's own final
 extraction, read hold of -0.007 ns at the fast corner at a top bank
 input that the sign-off read at +0.019 ns.
@@ -603,29 +603,29 @@ counted at the minimum width (0.16 um on Metal1), so the Metal1 figure is
 an upper bound. The limits are taken from the LEF as given, with no
 derating for temperature or lifetime.
 
-10. Release 1.2 Candidate
-=========================
+10. Release 1.2
+===============
 
 Release 1.2 keeps the outline, the pins, the grid and the port protocols
 of release 1.1. What an integrator sees differently is listed below.
 
-.. table:: Changes of release 1.2, run 36
+.. table:: Changes of release 1.2, run 38
 
    ============================== ==================================================== ==========
    Item                           Release 1.2                                          Run
    ============================== ==================================================== ==========
-   ID register                    0x44540001, bits [7:0] are the revision (0x01),      36
+   ID register                    0x44540001, bits [7:0] are the revision (0x01),      38
                                   which every metal-only change moves
-   Spare cells                    325 a slice and 182 at the top, in clusters of 13    36
+   Spare cells                    325 a slice and 182 at the top, in clusters of 13    38
                                   with inputs tied low, for metal-only fixes
-   Register clock spread, slow    top 0.293 ns, slices 0.284 ns, block 0.356 ns        36
+   Register clock spread, slow    top 0.294 ns, slices 0.284 ns, block 0.356 ns        38
                                   (release 1.1: 0.296, 0.564 and 0.650 ns)
-   Register clock spread, fast    top 0.130 ns, slices 0.143 ns, block 0.243 ns        36
-   Slice mean minus top mean      +0.019 to +0.047 ns slow, +0.094 to +0.099 ns fast   36
-   Top setup                      -0.182 ns at the slow corner on two evaluator         36
-                                  endpoints, not signed off
-   Flat hold                      +0.062 ns at the fast corner                         36
+   Register clock spread, fast    top 0.130 ns, slices 0.143 ns, block 0.243 ns        38
+   Slice mean minus top mean      +0.019 to +0.047 ns slow, +0.094 to +0.099 ns fast   38
+   Top setup, slow                +0.348 ns (release 1.1: +0.243 ns)                   38
+   Flat timing                    setup +0.220 ns slow, hold +0.062 ns fast            38
+   Supply grid current density    worst 18.2% of the LEF limit (slice), 14.6% (top)    38
    ============================== ==================================================== ==========
 
-The figures of Section 9 were taken on the release 1.1 databases. The
-grid check (``make grid-em``) was not run on run 36's databases.
+The figures of Section 9 other than the grid's current density were
+taken on the release 1.1 databases.

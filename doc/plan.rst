@@ -621,11 +621,13 @@ Block           85,000             157,415         4 x 33,813 + 22,163
 Spare cells     none               1,482           325 a slice and 182 at the top (Section 8.3)
 =============== ================== =============== ==================================================
 
-In run 36 (release 1.2 candidate) ``scripts/cell_kinds.tcl`` counted
-34,220 cells a slice (27,792 logic of synthesis, 325 spare cells, 249
-hold buffers, 5 balance cells, 28 antenna diodes) and 21,987 at the top
+In run 38 (release 1.2) ``scripts/cell_kinds.tcl`` counted 34,220
+cells a slice (27,792 logic of synthesis, 325 spare cells, 249 hold
+buffers, 5 balance cells, 28 antenna diodes) and 21,963 at the top
 (14,998 logic of synthesis, 182 spare cells, 16 revision ties, 576 hold
-buffers, 27 branch and balance cells), 158,867 for the block.
+buffers, 27 branch and balance cells), 158,843 for the block. The top's
+fix stage removed 23 buffers of placement from the evaluator's adders,
+and the top holds 24 cells fewer than in run 36.
 
 The top's clock tree was built again for Section 8.2, and its clock,
 hold and diode kinds follow the tree. The kinds of the top that changed

@@ -10,16 +10,14 @@ Meiktila-DTU Releases
 1. Release
 ==========
 
-Release 1.2 of ``dtu_top`` is commit ``b575056``, built by run 36
-(``runs/dtu_release_run36.rst``). It is not signed off. At the slice, the sign-off of run 36 gave SIGNOFF PASS
-with the kit's extra DRC rules, and ``signoff run --release`` gave SIGNOFF
-PASS as well. At the top, every check passed but slack and record. The
-record check failed because the top was not run with ``--record``, and
-the slack check failed: setup misses by 0.182 ns at the slow corner on two
-endpoints of the model evaluator. Run 36 is not a clean build (Section
-3), and ``make handoff`` was not run on it. Release 1.1 (commit ``0446e67``, run 29,
-Section 7) remains the signed-off release of the block, and its hand-off
-views are the ones to integrate.
+Release 1.2 of ``dtu_top`` is commit ``0a68155``. Its databases come
+from run 38, ``make signoff`` on that commit from a clean checkout with
+an empty build folder (2 h 17 min), and ``make handoff HANDOFF_RUN=38``
+was run in the same checkout on those databases. Both levels give
+SIGNOFF PASS, also under ``--release``, and every project check passes,
+so the release is signed off. The run is recorded in
+``runs/dtu_release_run38.rst`` and in the run table. Later commits
+change documents and recorded figures only.
 
 2. Changes from Release 1.1
 ===========================
@@ -38,7 +36,9 @@ Slice clock balance, 0.42 ns    slice ECO (``eco.tcl``, ``flow/common/clock_bala
 Second slice hold pass          ``5_5_hold``, the slice ECO run again without the balance
 Slice ECO antenna round         ``flow/dtu_slice/eco.tcl``
 Top window lifted to the slices ``flow/dtu_top/flat_clock.tcl`` and ``eco.tcl``, block budget 0.63 ns
-Top setup and hold fix stage    ``flow/dtu_top/fix.tcl`` (``8_2_fix``)
+Top setup and hold fix stage    ``flow/dtu_top/fix.tcl`` (``8_2_fix``), which removes placement's
+                                repeaters from setup paths short of 0.10 ns before its repair
+                                (``runs/dtu_top_fix_run37.rst``)
 Extra DRC rules                 run by every normal sign-off at both levels (six decks), and left
                                 out by ``--release`` above 10,000 cells, as its note says
 Metal-only change stage         ``make metal-trial``, ``signoff/dtu_top_metal_trial.toml``
@@ -49,74 +49,115 @@ Stage keys                      built files named while missing, no ``cat`` erro
 3. What Is Signed Off
 =====================
 
-The verdicts of run 36 are listed below.
-
-Run 36 continued run 34's checkout with ``SIGNOFF_KEEP=1``, so the
-stages whose content keys were unchanged came from that checkout's
-earlier passes, and every step whose inputs changed ran again. The steps
-are listed below.
+The verdicts of run 38 are listed below. Every step is one of ``make
+signoff`` except the release bars and the hand-off, which followed in
+the same checkout.
 
 =================== ======== ==========================================================
 Step                Verdict  Figures
 =================== ======== ==========================================================
 Sign-off, dtu_slice pass     SIGNOFF PASS, 29 checks; setup +0.219 ns, hold +0.062 ns;
-                             extra DRC rules pass (50 min)
-Release bars, slice pass     ``--release``: SIGNOFF PASS, 30 checks
-Sign-off, dtu_top   FAIL     SIGNOFF FAIL, 29 checks pass; slack: setup -0.182 ns;
-                             record: figures differ from run 29's; DRC with
-                             the extra rules, LVS, levels pass; hold +0.073 ns
+                             DRC with the six extra decks (43 min)
+Sign-off, dtu_top   pass     SIGNOFF PASS, 30 checks; setup +0.348 ns, hold +0.073 ns;
+                             DRC with the six extra decks (30 min)
+Release bars        pass     both levels with ``--release``, no bar named
 Long frame count    pass     FRAME_COUNT after 2^19 frames equals the model
-Flat timing, func   FAIL     setup -0.182 ns (slow), hold +0.062 ns (fast)
-Flat timing, shift  pass     setup +1.650 ns (slow), hold +0.062 ns (fast)
-Clock latency, slow pass     top 0.293 ns, slices 0.284 ns, block 0.356 ns
-Clock latency, fast pass     top 0.130 ns, slices 0.143 ns, block 0.243 ns
 Scan shift          pass     47 chains through both final netlists
 Four-state reset    pass     no unknown control output after reset
-Top floorplan       pass     spacing, channels, pins, slices
-Strict antenna deck not run
-IR-drop shares      pass     slice 0.024%, top 0.114% (VDD)
-Cell kinds          pass     34,220 a slice, 21,987 at the top
+Top floorplan       pass     TopMetal2 spacing, channels, pins, slices
+Strict antenna deck pass     no marker on the top GDS (21 min)
+Flat timing, func   pass     setup +0.220 ns (slow), hold +0.062 ns (fast)
+Flat timing, shift  pass     setup +1.650 ns (slow), hold +0.062 ns (fast)
+IR-drop shares      pass     VDD 0.138%, VSS 0.121% of 3% (slice 0.024%, top 0.114%)
+Clock latency, slow pass     top 0.294 ns, slices 0.284 ns, block 0.356 ns
+Clock latency, fast pass     top 0.130 ns, slices 0.143 ns, block 0.243 ns
+Cell kinds          pass     34,220 a slice, 21,963 top, 158,843 block
 Grid EM             pass     worst 18.2% of the LEF limit (slice), 14.6% (top)
-Hand-off            not run
+Hand-off check      pass     HANDOFF PASS, ten sessions; self-test 7 of 7
 =================== ======== ==========================================================
 
-4. Metal-Only Change Trial
-==========================
+``signoff run signoff/NAME.toml --release`` was run on both levels in
+the same checkout, each into an output folder of its own. The slice's
+ran beside the top's flow and gave SIGNOFF PASS (30 checks, 25 min). The
+top's first release run started before the top's ``--record`` run had
+written its figures, and its record check failed on the figures of run
+29 (cell area 372,611 against 360,761 um2, wire 1,710,190 against
+1,534,420 um). Every other check passed. It was run again once the
+record was written (21 min), and passed with the record compared:
 
-The metal-only change stage was tried once on run 36's top, in a trial
-variant that is never released (``runs/dtu_top_metal_trial.rst``). It
-moved the revision to 0x02 and made STATUS bit 1 read ``model_running &
-model_enable`` with a spare NAND and inverter. The stage took 482 s,
-added, removed and moved no base-layer cell, and rerouted 7 nets. Its
-sign-off with the release's database as the frozen start passed the
-frozen and equivalence checks and the bench with the trial's cases.
-When this was written, its DRC and power checks were still running, and
-its slack check failed on the same two evaluator endpoints as run 36's
-top (-0.182 ns), which the change does not touch.
+.. code-block:: text
+
+   SIGNOFF PASS dtu_slice: 30 passed; not applicable: frozen, rebuilt, levels, faults
+   SIGNOFF PASS dtu_top: 31 passed; not applicable: frozen, rebuilt, faults
+
+Each noted that the kit's extra DRC rules were not run under
+``--release``, because the level holds over 10,000 cells. The normal
+sign-off of both levels ran them. The project's own pending items are
+not read by the command, and they stand in Section 5.
+
+4. Hand-off Views
+=================
+
+``make handoff HANDOFF_RUN=38`` wrote the views below into
+``build/handoff`` with ``MANIFEST.json`` in 205 s, and its timing check
+read them alone in OpenSTA in ten sessions (HANDOFF PASS; top func
+setup +0.345 ns slow, hold +0.073 ns fast). ``make handoff-self-test``
+passed (HANDOFF SELF-TEST PASS). The manifest names one file changed
+since the commit, ``runs/signoff.csv``, which the ``--record`` runs
+renewed. The SHA-256 checksums follow.
+
+.. code-block:: text
+
+   f853aa8ab220c7403f430d72311150a9f5385fbf0d4b65e0d0461e65a6a93e45  ./MANIFEST.json
+   c0a943dc4b689b654f0da252f3a90a8b18c0b960579fef052dcb493e16c6c213  ./gds/dtu_top.gds
+   997005bc50df7312c8f2a97524807b62c856017dd88a75e948c50bd59d28b87c  ./lef/dtu_slice.lef
+   f2616285814f66e80b535e8b141b5100a39fdf27d3e9129f09009d88b333bcea  ./lef/dtu_top.lef
+   2f2760ab98a1ddba4c42d6636d1725d72a16345a215a369c1760a2af318bc4fb  ./lib/dtu_slice_fast.lib
+   18276c5e620c6385c44aa27d12025439c57fdf848d5540c6b26d7d4e0af594c6  ./lib/dtu_slice_slow.lib
+   44a5fc3c471b0b33738fc862a8c7e01fbff2ce974d6e859eebdc538e20a4430a  ./lib/dtu_slice_typ.lib
+   1846f4ab9f483b56748d278505199fcb837f3137fa657b4af99ac81f4258b9cd  ./lib/dtu_top_fast.lib
+   73109115a194764f945d79dbde729e9ca95837103667c3e6918a0aa71a725c5a  ./lib/dtu_top_slow.lib
+   4723c1ef672d0f885b25b3e2689f2783d7574ec9c512d944a314de934653569e  ./netlist/dtu_slice.v
+   15a378bba3e4e62e30ff1e6ea3c1fee432585340056bb3dfcea24e9f90ad38dc  ./netlist/dtu_top.v
+   9ead5c83d2e42db4ad0ae386635ca7d7c12805a31c5c439858f75963c81ff660  ./sdc/dtu_slice_func.sdc
+   60e591864fe6cce2398e499d9cede3a536c5eef53eb4cbeda791800ac84c18d7  ./sdc/dtu_slice_shift.sdc
+   a36a2e652572ef92b0990bd13fa183feb83837dde16b12a52ee2eb9393621617  ./sdc/dtu_top_func.sdc
+   d2da25b925d07e4613a4f4fd30fd0ee706456f269a661fa29b5f5b69c7310415  ./sdc/dtu_top_shift.sdc
+   2c74bf241be0a37ec46413e18c489729490642aa868ce369da07be5d0ffa4801  ./spef/dtu_slice_fast.spef
+   dda0eb5b8c10834ae13e9b1381517f6890c0a13e19c4c727658be3044bc5c4fb  ./spef/dtu_slice_slow.spef
+   7004a0918563fd6ee2a7d572cd20c7ffbcb592282ff36704037dc0a57685fd87  ./spef/dtu_slice_typ.spef
+   3e11ee8dc629defec37f99530b7656bf69611fd8690c00430cde186d8463e04f  ./spef/dtu_top_fast.spef
+   4ae682529c8a17b71a83e650780aa8b761beac60fe217c32d7a5371a41b61465  ./spef/dtu_top_slow.spef
 
 5. Open Items
 =============
 
-The items below are not closed. Each is listed with its figure and
-reason.
+One item is not closed. It is listed below with its figure.
 
 ================== ================================================ =====================================
 Item               Figure                                           Reason
 ================== ================================================ =====================================
-Top setup          -0.182 ns at the slow corner, two endpoints of   the top's window lifted to the
-                   ``u_model_evaluator`` (run 36)                   slices' latest register delays the
-                                                                    multiplier's launch more than its
-                                                                    capture; the fix stage's repair read
-                                                                    +0.030 ns on estimated wires
-Clean build        run 36 reused stages of run 34's checkout        four passes were needed in one
-                                                                    working day
-Release bars, top  not run                                          the top misses setup
-Hand-off views     not made for run 36                              the top misses setup
-Cell count         34,220 a slice, 21,987 top (run 36) against      logic of synthesis above the original
-                   18,000 and 13,000 (estimates)                    estimate, not traceable to a unit
+Cell count         34,220 a slice, 21,963 top, 158,843 block        logic of synthesis above the original
+                   against 18,000, 13,000 and 85,000 (estimates),   estimate, not traceable to a unit;
+                   of which 325 a slice and 182 top are spares      spares added in release 1.2
 ================== ================================================ =====================================
 
-6. Known Weaknesses
+6. Metal-Only Change Trial
+==========================
+
+The metal-only change stage was tried on run 38's top, in a trial
+variant that is never released (``runs/dtu_top_metal_trial.rst``). It
+moved the revision to 0x02 and made STATUS bit 1 read ``model_running &
+model_enable`` with a spare NAND and inverter. The stage took 349 s,
+added, removed and moved no base-layer cell, and rerouted 7 nets. Its
+sign-off, with the release's database as the frozen start, passed 31
+checks in 40 min: frozen, equivalence against the changed RTL, the bench
+with the trial's cases, LVS, DRC with the six extra decks, and timing at
+both corners (func setup +0.348 ns slow, hold +0.073 ns fast). Its
+record check failed, because the trial had never been run with
+``--record``. A run with ``--record`` to write its rows was started after run 38, and its result is kept in the trial's record.
+
+7. Known Weaknesses
 ===================
 
 The weaknesses that the checks pass but that an integrator should know
@@ -127,22 +168,27 @@ Weakness                              Figure and run
 ===================================== ===================================================================
 Spare flops need a frozen exception   a fix that uses one connects its clock, which the metal-only
                                       stage's frozen clock tree names, and the bit is on no scan chain
-Top balance lifted on a flat gap      the gap is measured on the flow's extraction before the ECO; the
-                                      fix stage repaired what the lift cost (run 36)
+Top balance lifted on a flat gap      the gap is measured on the flow's extraction before the ECO
+                                      (0.107 ns in run 38)
+Fix stage judged on an extraction     buffers are removed where the flow's extraction reads less than
+                                      0.10 ns of setup, and only sign-off reads the routed result; a
+                                      second build of run 38's top from the same placement differed at
+                                      global route (-0.283 against -0.158 ns routed) and still met
+                                      setup after the stage (+0.287 ns, timing groups only)
 Lumped slice clock pin at the top     the top reads the slices through Liberty views, which place the
                                       slices' latest register about 0.3 ns off the netlists (run 29)
 Slice ECO runs twice                  the balance chains are repaired on estimated wires, and the second
-                                      pass repairs hold on their extraction (11 buffers in run 36)
-Mutant survivors                      each answered in the verification notes (Section 5)
+                                      pass repairs hold on their extraction
+Mutant survivors                      each answered in the verification notes (Section 5); every
+                                      survivor of run 38 is one answered there
 Unreached logic                       the interpolator's saturation branches, which no 8-bit input
                                       reaches (specification, Section 3.7)
 ===================================== ===================================================================
 
-
-7. Release 1.1
+8. Release 1.1
 ==============
 
-7.1 Release
+8.1 Release
 -----------
 
 Release 1.1 of ``dtu_top`` is commit ``0446e67``. Its databases come
@@ -160,7 +206,7 @@ top's tree on the extracted layout (``runs/dtu_top_clock.rst``), and the
 name pattern of those cells in the cell count. The RTL, the constraints,
 the slice and every view of the slice are those of release 1.0.
 
-7.2 What Is Signed Off
+8.2 What Is Signed Off
 ----------------------
 
 The verdicts of run 29 are listed below.
@@ -190,14 +236,14 @@ gave SIGNOFF PASS (30 checks at the slice, 31 at the top, the record
 compared) and named no bar. Each noted that the kit's extra DRC rules
 were not run, because the level holds over 10,000 cells. The project's
 own pending items are not read by the command, and they stand in
-Section 7.4.
+Section 8.4.
 
 .. code-block:: text
 
    SIGNOFF PASS dtu_slice: 30 passed; not applicable: frozen, rebuilt, levels, faults
    SIGNOFF PASS dtu_top: 31 passed; not applicable: frozen, rebuilt, faults
 
-7.3 Hand-off Views
+8.3 Hand-off Views
 ------------------
 
 ``make handoff HANDOFF_RUN=29`` wrote the views below into
@@ -227,7 +273,7 @@ alone in OpenSTA (HANDOFF PASS). Their SHA-256 checksums follow.
    60e0d90a405becf3851ac840449648de3caa2aa1ea09ce23e3f06b3e07066346  ./spef/dtu_top_fast.spef
    264c5237a96d65a5ea966c41bfd229aa1da40a3989e517530764ec6e2c4de35e  ./spef/dtu_top_slow.spef
 
-7.4 Open Items
+8.4 Open Items
 --------------
 
 One item is not closed. It is listed below with its figure.
@@ -240,7 +286,7 @@ Cell count         33,813 a slice, 21,313 top, 156,565 block        logic of syn
                                                                     not traceable to a unit
 ================== ================================================ =====================================
 
-7.5 Known Weaknesses
+8.5 Known Weaknesses
 --------------------
 
 The weaknesses that the checks pass but that an integrator should know

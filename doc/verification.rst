@@ -441,7 +441,9 @@ twelve runs of the sign-off's list (``signoff run signoff/dtu_slice.toml
 run 22. The results are listed below against run 22. Run 25, the
 release 1.0 (``make signoff`` on commit ``29245c6``), and run 29, release
 1.1 (commit ``0446e67``), gave the same figures and survivors at both
-levels. Its check proved a few more mutants of its
+levels. Run 38, release 1.2 (commit ``0a68155``), caught 27 of 30 and
+19 of 20 at the slice and 27 of 30 and 18 of 20 at the top, and its
+survivors are among those of Section 5.1 (top 23 was caught). Its check proved a few more mutants of its
 draw equivalent on its own and left them out of the count (one in the
 slice's full draw, three in the top's), and it set aside the top's
 mutant 20 by its own rule (an idle RAM pin, an unused read, an order of

@@ -1,17 +1,17 @@
 .. ----------------------------------------------------------------------
 .. dtu_top_metal_trial.rst
-.. Metal-only change trial on run 36's top
+.. Metal-only change trial on the tops of runs 36 and 38
 .. ----------------------------------------------------------------------
 
 =====================================
-Metal-Only Change Trial, Run 36
+Metal-Only Change Trial, Runs 36 and 38
 =====================================
 
 1. Change
 =========
 
 The trial is never released. It starts from the top's final database of
-run 36 and changes the metal and vias only, with the change list
+a release build (run 36, then run 38, release 1.2) and changes the metal and vias only, with the change list
 ``eco/metal_trial/changes.tcl``:
 
 * The revision moves from 0x01 to 0x02. Bit 0 goes from its high tie to
@@ -33,7 +33,8 @@ changed RTL. The bench reads the trial's own cases, written by
 ``make metal-trial`` copied the release's ``9_final.odb``, removed the
 fillers, made the reconnections, destroyed the wires of the touched nets
 and routed them again, put the same fillers back and streamed the GDS.
-It took 482 s on four threads. Its own lines are listed below.
+On run 38's top it took 349 s on four threads (482 s on run 36's). Its
+own lines of run 38 are listed below.
 
 .. code-block:: text
 
@@ -42,30 +43,48 @@ It took 482 s on four threads. Its own lines are listed below.
    metal eco: spare_column_2_nand2, 156.1 um from u_status_crossing.target_data[1]$_DFF_PN0_
    metal eco: spare_column_2_inv, 1.9 um from spare_column_2_nand2
    metal eco: _14906_/B from reg_status_set\[1\] to spare_column_2_inv_Y
-   metal eco: base layers: 0 cells added, 0 removed, 0 moved, fill identical (72375 fill cells)
-   metal eco: 0 base-layer cells added, 7 nets rerouted, 463 s
+   metal eco: base layers: 0 cells added, 0 removed, 0 moved, fill identical (72383 fill cells)
+   metal eco: 0 base-layer cells added, 7 nets rerouted, 338 s
+   metal eco: route and stream took 349 s
 
 3. Sign-off
 ===========
 
 ``signoff run signoff/dtu_top_metal_trial.toml -j 4`` judged the changed
-top with the release's database as the frozen start. Its results are
-listed below.
+top with the release's database as the frozen start. The results of
+run 38's trial are listed below beside run 36's.
 
-=============== ======== ===========================================================
-Check           Verdict  Figures
-=============== ======== ===========================================================
-frozen          pass     6 of 6 items; 0 cells added, removed or moved
-equiv           pass     changed layout against the changed RTL's synthesis
-bench           pass     16 of 16, ID reads 0x44540002 against the trial's cases
-structure       pass
-lvs             pass     11 of 11 items
-slack           FAIL     setup -0.182 ns at the slow corner, the release candidate's
-drc, power      running  not finished when this record was written
-=============== ======== ===========================================================
+=============== ========================================== ==========================================
+Check           Run 36                                     Run 38
+=============== ========================================== ==========================================
+Verdict         FAIL on slack                              SIGNOFF FAIL on record only: 31 passed
+frozen          pass, 0 cells added, removed or moved      pass, 6 of 6 items, 0 cells added,
+                                                           removed or moved
+equiv           pass                                       pass, 6 of 6 items
+bench           pass, ID reads 0x44540002                  pass, 16 of 16 items with the trial's cases
+lvs             pass                                       pass, 11 of 11 items
+slack           setup -0.182 ns (the release candidate's)  pass; func setup +0.348 ns (slow),
+                                                           hold +0.073 ns (fast); shift setup
+                                                           +1.923 ns (slow), hold +0.073 ns (fast)
+drc, power      not finished when recorded                 pass; DRC with the six extra decks 1,830 s
+Time            --                                         40 min at four jobs
+=============== ========================================== ==========================================
 
-The setup miss is the release candidate's own (the same path and the
-same -0.182 ns as run 36's top), and the change does not touch it.
+The trial's worst slacks equal the release's within 1 ps (release func
++0.348 ns slow, hold +0.073 ns fast).
+
+The record check of run 38's trial could not compare, because the
+trial had never been run with ``--record``:
+
+.. code-block:: text
+
+   ERROR record       0 of 1 items passed, 0 s
+         error run: runs/signoff.csv has no row for dtu_top_metal_trial: run once with --record, and commit it
+   SIGNOFF FAIL dtu_top_metal_trial (not signed off): 31 passed; failed: record; not applicable: rebuilt, faults
+
+Every other check passed, the six extra DRC decks included. A run with
+``--record`` was started to write the trial's rows. It had not ended
+when this record was written.
 
 4. Frozen Check on a Bad Input
 ==============================

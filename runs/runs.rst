@@ -63,6 +63,8 @@ Run   Level      Stage reached  WNS (ns) TNS (ns)   Hold (ns) Overflow   DRC    
 36    dtu_top    metal trial    -0.182   -0.314     --        0          0       --           dtu_top_metal_trial.rst, frozen and equiv pass, 7 nets rerouted, 482 s
 37    dtu_top    fix stage      +0.000   0          +0.077    --         --      --           dtu_top_fix_run37.rst, capture clocks delayed on run 36's ECO, spread 0.438 ns
 37    dtu_top    fix stage      +0.403   0          +0.076    --         --      --           dtu_top_fix_run37.rst, 23 repeaters removed on run 36's ECO layout
+38    dtu_slice  sign-off       +0.219   0          +0.062    0          0       543,444      dtu_release_run38.rst, release 1.2, SIGNOFF PASS, --release PASS
+38    dtu_top    sign-off       +0.348   0          +0.073    0          0       372,611      dtu_release_run38.rst, release 1.2, SIGNOFF PASS, --release PASS
 ===== ========== ============== ======== ========== ========= ========== ======= ============ ===================================
 
 Runs 11, 12, 15 to 19, 22, 25, 28 and 29 report sign-off's hold at the
@@ -96,4 +98,7 @@ Run 35 continued run 34's checkout with ``SIGNOFF_KEEP=1``, and run 36
 continued it again on later commits, so neither is a clean build
 (``runs/dtu_release_run36.rst``). Run 36's top figures are sign-off's. Run
 37 ran the top's ECO and fix stages on copies of run 36's databases, and
-its figures are the flow's on a fresh extraction.
+its figures are the flow's on a fresh extraction. Run 38 is ``make
+signoff`` on commit ``0a68155`` from a clean checkout (2 h 17 min),
+release 1.2, after a first pass on ``f6eac47`` that stopped at the top's
+clock tree.

@@ -13,16 +13,16 @@ dtu_slice,synth_cells,35454
 dtu_slice,timed_endpoints,23714
 dtu_slice,wire_length_um,1.54665e+06
 dtu_top,bench_frame_cycles,18
-dtu_top,cell_area_um2,360761
+dtu_top,cell_area_um2,372611
 dtu_top,core_area_um2,7.89981e+06
 dtu_top,die_area_um2,7.89981e+06
 dtu_top,excepted_endpoints,4000
 dtu_top,exceptions,12
-dtu_top,hold_slack_ns,0.06438
+dtu_top,hold_slack_ns,0.07273
 dtu_top,max_delays_ns,8.333
 dtu_top,period_ns,8.333
-dtu_top,power_mw,88.3257
-dtu_top,setup_slack_ns,0.243278
-dtu_top,synth_cells,16855
+dtu_top,power_mw,88.7594
+dtu_top,setup_slack_ns,0.34818
+dtu_top,synth_cells,16851
 dtu_top,timed_endpoints,15308
-dtu_top,wire_length_um,1.53442e+06
+dtu_top,wire_length_um,1.71019e+06
