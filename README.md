@@ -82,9 +82,9 @@ The test command, run by `.ci/run`, is
 It runs `signoff run --only lock,design,bench,mutants,coverage` on both
 levels beside the slice flow through placement with its gates, the
 floorplan check, `signoff run --early` on both levels and the self-tests
-of the project's checks. `.ci/run` passed in 12 min 19 s on commit
-`e2c35ae`, whose code is that of the release but for the name of one
-procedure call in the top's tree script.
+of the project's checks. `.ci/run` passed in 12 min 20 s on commit
+`9d0d287`, whose code is that of release 1.2 (three lanes pass, empty
+HOME).
 
 | Target | Does |
 |---|---|
