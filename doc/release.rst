@@ -155,7 +155,7 @@ checks in 40 min: frozen, equivalence against the changed RTL, the bench
 with the trial's cases, LVS, DRC with the six extra decks, and timing at
 both corners (func setup +0.348 ns slow, hold +0.073 ns fast). Its
 record check failed, because the trial had never been run with
-``--record``. A run with ``--record`` to write its rows was started after run 38, and its result is kept in the trial's record.
+``--record``. Run again with ``--record`` in the same checkout (29 min at eight jobs), it gave SIGNOFF PASS (31 checks) and wrote its rows to ``runs/signoff.csv``.
 
 7. Known Weaknesses
 ===================

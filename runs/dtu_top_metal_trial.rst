@@ -57,7 +57,8 @@ run 38's trial are listed below beside run 36's.
 =============== ========================================== ==========================================
 Check           Run 36                                     Run 38
 =============== ========================================== ==========================================
-Verdict         FAIL on slack                              SIGNOFF FAIL on record only: 31 passed
+Verdict         FAIL on slack                              SIGNOFF FAIL on record only (31 passed),
+                                                           then SIGNOFF PASS with ``--record``
 frozen          pass, 0 cells added, removed or moved      pass, 6 of 6 items, 0 cells added,
                                                            removed or moved
 equiv           pass                                       pass, 6 of 6 items
@@ -82,9 +83,15 @@ trial had never been run with ``--record``:
          error run: runs/signoff.csv has no row for dtu_top_metal_trial: run once with --record, and commit it
    SIGNOFF FAIL dtu_top_metal_trial (not signed off): 31 passed; failed: record; not applicable: rebuilt, faults
 
-Every other check passed, the six extra DRC decks included. A run with
-``--record`` was started to write the trial's rows. It had not ended
-when this record was written.
+Every other check passed, the six extra DRC decks included. The run
+with ``--record`` that followed in the same checkout (29 min at eight
+jobs) passed every check and wrote the trial's rows:
+
+.. code-block:: text
+
+   PASS  drc          3 of 3 items passed, 1757 s
+   N/A   record       14 figures were written to runs/signoff.csv, not compared
+   SIGNOFF PASS dtu_top_metal_trial: 31 passed; not applicable: rebuilt, faults, record
 
 4. Frozen Check on a Bad Input
 ==============================

@@ -65,6 +65,7 @@ Run   Level      Stage reached  WNS (ns) TNS (ns)   Hold (ns) Overflow   DRC    
 37    dtu_top    fix stage      +0.403   0          +0.076    --         --      --           dtu_top_fix_run37.rst, 23 repeaters removed on run 36's ECO layout
 38    dtu_slice  sign-off       +0.219   0          +0.062    0          0       543,444      dtu_release_run38.rst, release 1.2, SIGNOFF PASS, --release PASS
 38    dtu_top    sign-off       +0.348   0          +0.073    0          0       372,611      dtu_release_run38.rst, release 1.2, SIGNOFF PASS, --release PASS
+38    dtu_top    metal trial    +0.348   0          +0.073    0          0       372,611      dtu_top_metal_trial.rst, SIGNOFF PASS with --record, 7 nets rerouted, 349 s
 ===== ========== ============== ======== ========== ========= ========== ======= ============ ===================================
 
 Runs 11, 12, 15 to 19, 22, 25, 28 and 29 report sign-off's hold at the

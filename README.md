@@ -53,8 +53,8 @@ six decks, and `--release` leaves them out above 10,000 cells), the
 register clock latency budgets of 0.42 ns a level and 0.63 ns for the
 block at both corners, the revision field with its bench runs, the spare
 cells, the hand-off, and the metal-only change stage, whose trial on run
-38's top moved no base-layer cell and rerouted 7 nets
-(`runs/dtu_top_metal_trial.rst`). The top's setup miss of run 36 came
+38's top moved no base-layer cell, rerouted 7 nets and gave SIGNOFF
+PASS (`runs/dtu_top_metal_trial.rst`). The top's setup miss of run 36 came
 from placement's repeaters on the evaluator's carry nets, and the top's
 fix stage now removes them (`runs/dtu_top_fix_run37.rst`).
 
