@@ -60,22 +60,53 @@ module dtu_slice #(
   always_ff @(posedge clk_dsp or negedge rst_dsp_n) begin
     if (!rst_dsp_n) begin
       sample_valid  <= 1'b0;
-      sample_data   <= '0;
       model_write   <= 1'b0;
-      model_address <= '0;
-      model_data    <= '0;
       model_commit  <= 1'b0;
       model_epoch   <= 1'b0;
       threshold     <= '0;
     end else begin
       sample_valid  <= smp_valid;
-      sample_data   <= smp_data;
       model_write   <= mdl_write;
-      model_address <= mdl_addr;
-      model_data    <= mdl_wdata;
       model_commit  <= mdl_commit;
       model_epoch   <= mdl_epoch;
       threshold     <= cfg_threshold;
+    end
+  end
+
+  // Sample and model data are used only with their strobes, so their
+  // registers are clocked only with them.
+  logic sample_clk;
+  logic model_clk;
+
+  clock_gate u_sample_gate (
+    .clk         (clk_dsp),
+    .enable      (smp_valid),
+    .test_enable (test_enable),
+    .gated_clk   (sample_clk)
+  );
+
+  always_ff @(posedge sample_clk or negedge rst_dsp_n) begin
+    if (!rst_dsp_n) begin
+      sample_data <= '0;
+    end else begin
+      sample_data <= smp_data;
+    end
+  end
+
+  clock_gate u_model_gate (
+    .clk         (clk_dsp),
+    .enable      (mdl_write),
+    .test_enable (test_enable),
+    .gated_clk   (model_clk)
+  );
+
+  always_ff @(posedge model_clk or negedge rst_dsp_n) begin
+    if (!rst_dsp_n) begin
+      model_address <= '0;
+      model_data    <= '0;
+    end else begin
+      model_address <= mdl_addr;
+      model_data    <= mdl_wdata;
     end
   end
 
@@ -254,6 +285,7 @@ module dtu_slice #(
   requantizer u_requantizer (
     .clk                (clk_dsp),
     .rst_n              (rst_dsp_n),
+    .test_enable        (test_enable),
     .threshold          (threshold),
     .rotated_valid      (rotated_valid),
     .rotated_quadrature (rotated_quadrature),

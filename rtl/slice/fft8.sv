@@ -270,38 +270,48 @@ module fft8 (
   // Register file
   // --------------------------------------------------------------------
 
-  logic value_clk;
+  // Each entry is clocked only in the cycles that write it
   logic even_input;
 
   assign even_input = input_valid & ~input_index[0];
 
-  clock_gate u_value_gate (
-    .clk         (clk),
-    .enable      (write_valid | even_input),
-    .test_enable (test_enable),
-    .gated_clk   (value_clk)
-  );
+  for (genvar index = 0; index < 8; index++) begin : g_value
+    logic top_write;
+    logic bottom_write;
+    logic input_write;
+    logic value_clk;
+    logic signed [15:0] entry_re;
+    logic signed [15:0] entry_im;
 
-  always_ff @(posedge value_clk or negedge rst_n) begin
-    if (!rst_n) begin
-      for (int index = 0; index < 8; index++) begin
-        value_re[index] <= '0;
-        value_im[index] <= '0;
-      end
-    end else begin
-      for (int index = 0; index < 8; index++) begin
-        if (write_valid && write_top == 3'(index)) begin
-          value_re[index] <= sum_re;
-          value_im[index] <= sum_im;
-        end else if (write_valid && write_bottom == 3'(index)) begin
-          value_re[index] <= difference_re;
-          value_im[index] <= difference_im;
-        end else if (even_input && input_index == 3'(index)) begin
-          value_re[index] <= 16'(input_i);
-          value_im[index] <= 16'(input_q);
-        end
+    assign top_write    = write_valid & (write_top == 3'(index));
+    assign bottom_write = write_valid & (write_bottom == 3'(index));
+    assign input_write  = even_input & (input_index == 3'(index));
+
+    clock_gate u_value_gate (
+      .clk         (clk),
+      .enable      (top_write | bottom_write | input_write),
+      .test_enable (test_enable),
+      .gated_clk   (value_clk)
+    );
+
+    always_ff @(posedge value_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        entry_re <= '0;
+        entry_im <= '0;
+      end else if (top_write) begin
+        entry_re <= sum_re;
+        entry_im <= sum_im;
+      end else if (bottom_write) begin
+        entry_re <= difference_re;
+        entry_im <= difference_im;
+      end else if (input_write) begin
+        entry_re <= 16'(input_i);
+        entry_im <= 16'(input_q);
       end
     end
+
+    assign value_re[index] = entry_re;
+    assign value_im[index] = entry_im;
   end
 
   // --------------------------------------------------------------------

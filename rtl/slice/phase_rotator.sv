@@ -126,18 +126,31 @@ module phase_rotator
     end
   end
 
+  // The frame's phases are clocked once a frame
+  logic phase_clk;
+
+  clock_gate u_phase_gate (
+    .clk         (clk),
+    .enable      (frame_lead),
+    .test_enable (test_enable),
+    .gated_clk   (phase_clk)
+  );
+
+  always_ff @(posedge phase_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      phase <= '0;
+    end else if (frame_lead) begin
+      phase <= frame_phase;
+    end
+  end
+
   always_ff @(posedge pipeline_clk or negedge rst_n) begin
     if (!rst_n) begin
-      phase        <= '0;
       table_index  <= '0;
       table_negate <= 1'b0;
       table_cosine <= 1'b0;
       sine_held    <= '0;
     end else begin
-      if (frame_lead) begin
-        phase <= frame_phase;
-      end
-
       table_index  <= table_angle[8] ? 9'd256 - {1'b0, table_angle[7:0]} : {1'b0, table_angle[7:0]};
       table_negate <= table_angle[9];
       table_cosine <= lookup_index[0];
@@ -176,26 +189,39 @@ module phase_rotator
     end
   end
 
-  always_ff @(posedge pipeline_clk or negedge rst_n) begin
+  // Operands are clocked once a subchannel
+  logic operand_clk;
+
+  clock_gate u_operand_gate (
+    .clk         (clk),
+    .enable      (operand_load),
+    .test_enable (test_enable),
+    .gated_clk   (operand_clk)
+  );
+
+  always_ff @(posedge operand_clk or negedge rst_n) begin
     if (!rst_n) begin
-      held_i         <= '0;
       operand_i      <= '0;
       operand_q      <= '0;
       operand_cosine <= '0;
       operand_sine   <= '0;
+    end else if (operand_load) begin
+      operand_i      <= held_i;
+      operand_q      <= sample_value;
+      operand_cosine <= table_value;
+      operand_sine   <= sine_held;
+    end
+  end
+
+  always_ff @(posedge pipeline_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      held_i         <= '0;
       cosine_product <= '0;
       sine_product   <= '0;
       rotated_value  <= '0;
     end else begin
       if (sample_valid && !sample_quadrature) begin
         held_i <= sample_value;
-      end
-
-      if (operand_load) begin
-        operand_i      <= held_i;
-        operand_q      <= sample_value;
-        operand_cosine <= table_value;
-        operand_sine   <= sine_held;
       end
 
       cosine_product <= first_sample * operand_cosine;

@@ -53,40 +53,51 @@ module polyphase_filter
 
   // The five samples of the frame in progress wait in the staging line
   // and enter the history with the sixth, which keeps the history still
-  // for the whole branch sequence.
+  // for the whole branch sequence. The history is clocked once a frame.
+  logic        staging_clk;
   logic        history_clk;
   logic [15:0] staging [5];
   logic [15:0] history [LENGTH];
 
-  clock_gate u_history_gate (
+  clock_gate u_staging_gate (
     .clk         (clk),
     .enable      (sample_accept),
     .test_enable (test_enable),
-    .gated_clk   (history_clk)
+    .gated_clk   (staging_clk)
   );
 
-  always_ff @(posedge history_clk or negedge rst_n) begin
+  always_ff @(posedge staging_clk or negedge rst_n) begin
     if (!rst_n) begin
       for (int index = 0; index < 5; index++) begin
         staging[index] <= '0;
-      end
-      for (int index = 0; index < LENGTH; index++) begin
-        history[index] <= '0;
       end
     end else if (sample_accept) begin
       staging[0] <= sample_data;
       for (int index = 1; index < 5; index++) begin
         staging[index] <= staging[index - 1];
       end
+    end
+  end
 
-      if (frame_accept) begin
-        history[0] <= sample_data;
-        for (int index = 1; index < 6; index++) begin
-          history[index] <= staging[index - 1];
-        end
-        for (int index = 6; index < LENGTH; index++) begin
-          history[index] <= history[index - 6];
-        end
+  clock_gate u_history_gate (
+    .clk         (clk),
+    .enable      (frame_accept),
+    .test_enable (test_enable),
+    .gated_clk   (history_clk)
+  );
+
+  always_ff @(posedge history_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      for (int index = 0; index < LENGTH; index++) begin
+        history[index] <= '0;
+      end
+    end else if (frame_accept) begin
+      history[0] <= sample_data;
+      for (int index = 1; index < 6; index++) begin
+        history[index] <= staging[index - 1];
+      end
+      for (int index = 6; index < LENGTH; index++) begin
+        history[index] <= history[index - 6];
       end
     end
   end
@@ -126,7 +137,6 @@ module polyphase_filter
   // Multiply and accumulate pipeline
   // --------------------------------------------------------------------
 
-  logic                            pipeline_clk;
   logic [4:0]                      stage_valid;
   logic [2:0]                      stage_index [4];
   logic signed [7:0]               operand_i [TAPS];
@@ -146,24 +156,10 @@ module polyphase_filter
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       stage_valid[4:1] <= '0;
-      for (int index = 0; index < 4; index++) begin
-        stage_index[index] <= '0;
-      end
     end else begin
       stage_valid[4:1] <= stage_valid[3:0];
-      stage_index[0]   <= step;
-      stage_index[1]   <= stage_index[0];
-      stage_index[2]   <= stage_index[1];
-      stage_index[3]   <= stage_index[2];
     end
   end
-
-  clock_gate u_pipeline_gate (
-    .clk         (clk),
-    .enable      (|stage_valid[3:0]),
-    .test_enable (test_enable),
-    .gated_clk   (pipeline_clk)
-  );
 
   always_comb begin
     sum_i = SUM_WIDTH'(128);
@@ -176,37 +172,73 @@ module polyphase_filter
     scaled_q = 19'(sum_q >>> 8);
   end
 
-  always_ff @(posedge pipeline_clk or negedge rst_n) begin
+  // Each stage is clocked only while its own step is valid
+  logic [3:0] stage_clk;
+
+  for (genvar stage = 0; stage < 4; stage++) begin : g_stage_gate
+    clock_gate u_stage_gate (
+      .clk         (clk),
+      .enable      (stage_valid[stage]),
+      .test_enable (test_enable),
+      .gated_clk   (stage_clk[stage])
+    );
+  end
+
+  // Step numbers
+  for (genvar stage = 0; stage < 4; stage++) begin : g_stage_index
+    logic [2:0] index_value;
+
+    always_ff @(posedge stage_clk[stage] or negedge rst_n) begin
+      if (!rst_n) begin
+        index_value <= '0;
+      end else begin
+        index_value <= (stage == 0) ? step : stage_index[(stage == 0) ? 0 : stage - 1];
+      end
+    end
+
+    assign stage_index[stage] = index_value;
+  end
+
+  // Operand select
+  always_ff @(posedge stage_clk[0] or negedge rst_n) begin
     if (!rst_n) begin
       for (int tap = 0; tap < TAPS; tap++) begin
         operand_i[tap]           <= '0;
         operand_q[tap]           <= '0;
         operand_coefficient[tap] <= '0;
-        product_i[tap]           <= '0;
-        product_q[tap]           <= '0;
       end
-      for (int pair = 0; pair < PAIRS; pair++) begin
-        partial_i[pair] <= '0;
-        partial_q[pair] <= '0;
-      end
-      branch_i         <= '0;
-      branch_q         <= '0;
-      branch_saturated <= 1'b0;
     end else begin
-      // Operand select
       for (int tap = 0; tap < TAPS; tap++) begin
         operand_i[tap]           <= history[8 * tap + int'(branch)][15:8];
         operand_q[tap]           <= history[8 * tap + int'(branch)][7:0];
         operand_coefficient[tap] <= coefficient_table[8 * tap + int'(branch)];
       end
+    end
+  end
 
-      // Products
+  // Products
+  always_ff @(posedge stage_clk[1] or negedge rst_n) begin
+    if (!rst_n) begin
+      for (int tap = 0; tap < TAPS; tap++) begin
+        product_i[tap] <= '0;
+        product_q[tap] <= '0;
+      end
+    end else begin
       for (int tap = 0; tap < TAPS; tap++) begin
         product_i[tap] <= PRODUCT_WIDTH'(operand_coefficient[tap] * operand_i[tap]);
         product_q[tap] <= PRODUCT_WIDTH'(operand_coefficient[tap] * operand_q[tap]);
       end
+    end
+  end
 
-      // Pair sums
+  // Pair sums
+  always_ff @(posedge stage_clk[2] or negedge rst_n) begin
+    if (!rst_n) begin
+      for (int pair = 0; pair < PAIRS; pair++) begin
+        partial_i[pair] <= '0;
+        partial_q[pair] <= '0;
+      end
+    end else begin
       for (int pair = 0; pair < PAIRS; pair++) begin
         if (2 * pair + 1 < TAPS) begin
           partial_i[pair] <= PARTIAL_WIDTH'(product_i[2 * pair]) + PARTIAL_WIDTH'(product_i[2 * pair + 1]);
@@ -216,8 +248,16 @@ module polyphase_filter
           partial_q[pair] <= PARTIAL_WIDTH'(product_q[2 * pair]);
         end
       end
+    end
+  end
 
-      // Round and saturate
+  // Round and saturate
+  always_ff @(posedge stage_clk[3] or negedge rst_n) begin
+    if (!rst_n) begin
+      branch_i         <= '0;
+      branch_q         <= '0;
+      branch_saturated <= 1'b0;
+    end else begin
       branch_i         <= saturate12(scaled_i);
       branch_q         <= saturate12(scaled_q);
       branch_saturated <= overflows12(scaled_i) | overflows12(scaled_q);

@@ -209,67 +209,70 @@ module slice_control (
   // Shadow registers
   // --------------------------------------------------------------------
 
-  logic        shadow_clk;
+  // Each shadow word has its own gate, so a model write clocks one word
   logic [31:0] delay_shadow;
   logic [31:0] delay_rate_shadow;
   logic [31:0] phase_shadow [8];
   logic [31:0] phase_rate_shadow [8];
+  logic [31:0] shadow_word [18];
+  logic [4:0]  shadow_address [18];
 
-  clock_gate u_shadow_gate (
-    .clk         (clk),
-    .enable      (model_write),
-    .test_enable (test_enable),
-    .gated_clk   (shadow_clk)
-  );
+  for (genvar word = 0; word < 18; word++) begin : g_shadow
+    logic        shadow_load;
+    logic        shadow_clk;
+    logic [31:0] shadow;
 
-  always_ff @(posedge shadow_clk or negedge rst_n) begin
-    if (!rst_n) begin
-      delay_shadow      <= '0;
-      delay_rate_shadow <= '0;
-      for (int index = 0; index < 8; index++) begin
-        phase_shadow[index]      <= '0;
-        phase_rate_shadow[index] <= '0;
-      end
-    end else if (model_write) begin
-      if (model_address == 5'd0) begin
-        delay_shadow <= model_data;
-      end
+    assign shadow_address[word] = (word < 2) ? 5'(word) : 5'(word + 6);
+    assign shadow_load          = model_write & (model_address == shadow_address[word]);
 
-      if (model_address == 5'd1) begin
-        delay_rate_shadow <= model_data;
-      end
+    clock_gate u_shadow_gate (
+      .clk         (clk),
+      .enable      (shadow_load),
+      .test_enable (test_enable),
+      .gated_clk   (shadow_clk)
+    );
 
-      for (int index = 0; index < 8; index++) begin
-        if (model_address == 5'(8 + index)) begin
-          phase_shadow[index] <= model_data;
-        end
-
-        if (model_address == 5'(16 + index)) begin
-          phase_rate_shadow[index] <= model_data;
-        end
+    always_ff @(posedge shadow_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        shadow <= '0;
+      end else if (shadow_load) begin
+        shadow <= model_data;
       end
     end
+
+    assign shadow_word[word] = shadow;
+  end
+
+  assign delay_shadow      = shadow_word[0];
+  assign delay_rate_shadow = shadow_word[1];
+
+  for (genvar index = 0; index < 8; index++) begin : g_shadow_names
+    assign phase_shadow[index]      = shadow_word[2 + index];
+    assign phase_rate_shadow[index] = shadow_word[10 + index];
   end
 
   // --------------------------------------------------------------------
   // Delay and phase accumulators
   // --------------------------------------------------------------------
 
-  // Phases advance through one shared adder. The banks rotate by one
-  // position on each of the eight cycles from the snapshot strobe on and
-  // are back in place well before the next commit.
-  logic        state_clk;
+  // Phases advance through one shared adder, subchannel k in the k-th of
+  // the eight cycles from the snapshot strobe on, so each phase register
+  // is clocked once a frame. The rates change only at a commit.
+  logic        rate_clk;
+  logic        delay_clk;
   logic [2:0]  advance_count;
   logic        advance;
   logic [31:0] delay;
   logic [31:0] delay_rate;
   logic [31:0] phase [8];
   logic [31:0] phase_rate [8];
+  logic [31:0] phase_sum;
   logic [33:0] delay_sum;
   logic [31:0] delay_advanced;
   logic [31:0] delay_loaded;
 
-  assign advance = snapshot_strobe | (advance_count != 3'd0);
+  assign advance   = snapshot_strobe | (advance_count != 3'd0);
+  assign phase_sum = phase[advance_count] + phase_rate[advance_count];
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -300,40 +303,72 @@ module slice_control (
     end
   end
 
-  clock_gate u_state_gate (
+  // Rates
+  clock_gate u_rate_gate (
     .clk         (clk),
-    .enable      (model_commit | advance),
+    .enable      (model_commit),
     .test_enable (test_enable),
-    .gated_clk   (state_clk)
+    .gated_clk   (rate_clk)
   );
 
-  always_ff @(posedge state_clk or negedge rst_n) begin
+  always_ff @(posedge rate_clk or negedge rst_n) begin
     if (!rst_n) begin
-      delay      <= '0;
       delay_rate <= '0;
       for (int index = 0; index < 8; index++) begin
-        phase[index]      <= '0;
         phase_rate[index] <= '0;
       end
     end else if (model_commit) begin
-      delay      <= delay_loaded;
       delay_rate <= delay_rate_shadow;
       for (int index = 0; index < 8; index++) begin
-        phase[index]      <= phase_shadow[index];
         phase_rate[index] <= phase_rate_shadow[index];
       end
-    end else if (advance) begin
-      if (snapshot_strobe) begin
-        delay <= delay_advanced;
-      end
-
-      for (int index = 0; index < 7; index++) begin
-        phase[index]      <= phase[index + 1];
-        phase_rate[index] <= phase_rate[index + 1];
-      end
-      phase[7]      <= phase[0] + phase_rate[0];
-      phase_rate[7] <= phase_rate[0];
     end
+  end
+
+  // Delay
+  clock_gate u_delay_gate (
+    .clk         (clk),
+    .enable      (model_commit | snapshot_strobe),
+    .test_enable (test_enable),
+    .gated_clk   (delay_clk)
+  );
+
+  always_ff @(posedge delay_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      delay <= '0;
+    end else if (model_commit) begin
+      delay <= delay_loaded;
+    end else if (snapshot_strobe) begin
+      delay <= delay_advanced;
+    end
+  end
+
+  // Phases
+  for (genvar index = 0; index < 8; index++) begin : g_phase
+    logic        phase_step;
+    logic        phase_clk;
+    logic [31:0] phase_value;
+
+    assign phase_step = advance & (advance_count == 3'(index));
+
+    clock_gate u_phase_gate (
+      .clk         (clk),
+      .enable      (model_commit | phase_step),
+      .test_enable (test_enable),
+      .gated_clk   (phase_clk)
+    );
+
+    always_ff @(posedge phase_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        phase_value <= '0;
+      end else if (model_commit) begin
+        phase_value <= phase_shadow[index];
+      end else if (phase_step) begin
+        phase_value <= phase_sum;
+      end
+    end
+
+    assign phase[index] = phase_value;
   end
 
   // --------------------------------------------------------------------
