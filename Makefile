@@ -125,6 +125,7 @@ ci-flow: model-test
 	python3 scripts/check_top_floorplan.py --self-test
 	python3 scripts/ir_shares.py --self-test
 	python3 scripts/strict_antenna.py --self-test
+	python3 scripts/power_split.py --self-test
 
 # ======================================================================
 # Sign-off
@@ -207,6 +208,21 @@ cell-kinds:
 	    openroad -no_init -no_splash -threads 2 -exit $(PROJECT_ROOT)/scripts/cell_kinds.tcl
 
 .PHONY: cell-kinds
+
+# Power of each level's sign-off run by kind, unit, clock gate, register
+# group and SRAM bank
+POWER_SIGNOFF_DIR ?= build/signoff
+POWER_SPLIT_DIR   ?= build/power_split
+
+power-split:
+	python3 scripts/power_split.py --self-test
+	mkdir -p $(POWER_SPLIT_DIR)
+	for level in dtu_slice dtu_top; do \
+	    python3 scripts/power_split.py $(POWER_SIGNOFF_DIR)/$$level --out $(POWER_SPLIT_DIR) \
+	        > $(POWER_SPLIT_DIR)/$$level.txt || { cat $(POWER_SPLIT_DIR)/$$level.txt; exit 1; }; \
+	done
+
+.PHONY: power-split
 
 # Supply grid electromigration of one level's final database, from the
 # instance powers of its sign-off run
