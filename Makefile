@@ -220,6 +220,54 @@ grid-em:
 .PHONY: grid-em
 
 # ======================================================================
+# Power estimate
+# ======================================================================
+# Workload power of one stage database at the typical corner, to judge a
+# change before a full run. The slice level runs the bench with four
+# slice netlists and records u_slice0. The top level runs the top netlist
+# with RTL slices, whose ports behave exactly as the netlist's.
+LEVEL          ?= dtu_slice
+STAGE          ?= 5_1_cts
+POWER_THREADS  ?= 4
+POWER_CPUS     ?= 0-$(shell echo $$(( $(POWER_THREADS) - 1 )))
+POWER_DIR       = build/power_estimate/$(LEVEL)_$(STAGE)
+POWER_DB_DIR    = build/$(LEVEL)
+POWER_SPEF      = $(POWER_DB_DIR)/$(STAGE)_typ.spef
+
+# Stages before the clock tree, per level
+POWER_IDEAL_STAGES := 1_synth 2_floorplan 3_pdn 3_pins 4_pdn 4_place 5_place
+
+power_scope_dtu_slice    = power_tb/bench/dut/u_slice0
+power_scope_dtu_top      = power_tb/bench/dut
+power_netlists_dtu_slice = --slice $(POWER_DB_DIR)/$(STAGE).v
+power_netlists_dtu_top   = --top $(POWER_DB_DIR)/$(STAGE).v
+power_env_dtu_slice      = LEVEL_SDC=$(PROJECT_ROOT)/constraints/dtu_slice/func.sdc
+power_env_dtu_top        = LEVEL_SDC=$(PROJECT_ROOT)/constraints/dtu_top/func.sdc \
+    LEVEL_BLOCK_LIBS_TYP=$(PROJECT_ROOT)/build/dtu_slice/dtu_slice_typ.lib
+
+power_env = FLOW_COMMON=$(PROJECT_ROOT)/flow/common PLATFORM_DIR=$(PROJECT_ROOT)/build/platform/ihp-sg13g2 \
+    LEVEL_MACROS=RM_IHPSG13_1P_512x64_c2_bm_bist $(power_env_$(LEVEL)) \
+    POWER_LEVEL=$(LEVEL) POWER_STAGE=$(STAGE) POWER_OUT=$(abspath $(POWER_DIR)) \
+    POWER_DB=$(abspath $(POWER_DB_DIR)/$(STAGE).odb) POWER_SAIF=$(abspath $(POWER_DIR))/sim/pins.saif \
+    POWER_SCOPE=$(power_scope_$(LEVEL)) \
+    POWER_CLOCK_TREE=$(if $(filter $(STAGE),$(POWER_IDEAL_STAGES)),0,1) \
+    POWER_PARASITICS=$(if $(wildcard $(POWER_SPEF)),spef,placement) POWER_SPEF=$(abspath $(POWER_SPEF))
+
+power-estimate:
+	@test -n "$(power_scope_$(LEVEL))" || { echo "power-estimate: LEVEL is dtu_slice or dtu_top"; exit 1; }
+	rm -rf $(POWER_DIR) && mkdir -p $(POWER_DIR)
+	scripts/make_platform.sh build/platform/ihp-sg13g2
+	taskset -c $(POWER_CPUS) python3 scripts/power_sim.py --level $(LEVEL) $(power_netlists_$(LEVEL)) \
+	    --work $(POWER_DIR)/sim --threads $(POWER_THREADS)
+	cd $(POWER_DIR) && $(power_env) taskset -c $(POWER_CPUS) openroad -no_init -no_splash \
+	    -threads $(POWER_THREADS) -exit $(PROJECT_ROOT)/scripts/power_estimate.tcl > power.log 2>&1 \
+	    || { tail -30 power.log; exit 1; }
+	@python3 scripts/power_summary.py $(POWER_DIR) --level $(LEVEL) --stage $(STAGE) $(POWER_SUMMARY_FLAGS) \
+	    | tee $(POWER_DIR)/summary.txt; test $${PIPESTATUS[0]} -eq 0
+
+.PHONY: power-estimate
+
+# ======================================================================
 # Hand-off
 # ======================================================================
 # Views of the final databases, each as SOURCE:TARGET under HANDOFF_DIR.

@@ -96,6 +96,7 @@ HOME).
 | `make long-frame-count`, `make formal` | the 2^19-frame run and the mutant equivalence proofs |
 | `make slice-final`, `make top-final`, `make top-gds` | one level to its final database or GDS |
 | `make cell-kinds` | placed cells of both levels by kind |
+| `make power-estimate LEVEL=dtu_slice STAGE=5_1_cts` | workload power of one stage database at the typical corner, from a gate-level bench run (`runs/dtu_power_estimate.rst`) |
 
 Documents are in `doc/` (specification `plan.rst`, `interface.rst`,
 `integration.rst`, `bank_mapping.rst`, `release.rst`, verification and
