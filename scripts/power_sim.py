@@ -24,11 +24,6 @@ BENCH_MODELS = sorted((PROJECT / "tb/models").glob("*.v"))
 CELL_NAME = re.compile(r"^\s*(sg13g2_\w+)\s+\S+\s*\(", re.M)
 WORKLOAD = "+test=workload"
 
-# Verilator 5.046 stops with an internal error in V3Localize on the bench's
-# forked host tasks when the top is a netlist, so the top's build leaves
-# that step out.
-VERILATOR_WORKAROUNDS = {"dtu_slice": [], "dtu_top": ["-fno-localize"]}
-
 
 # ======================================================================
 # Sources
@@ -126,7 +121,7 @@ def build(level, slice_netlist, top_netlist, work, threads):
     binary = work / "Vpower_tb"
     command = [
         "verilator", "--binary", "--timing", "--trace-saif", "--trace-underscore", "-j", str(threads),
-        "-MAKEFLAGS", "OPT_FAST=-O0 OPT_SLOW=-O0 OPT_GLOBAL=-O0", *VERILATOR_WORKAROUNDS[level],
+        "-MAKEFLAGS", "OPT_FAST=-O0 OPT_SLOW=-O0 OPT_GLOBAL=-O0",
         "-Wno-fatal", "-Wno-lint", "-Wno-style", "-DFUNCTIONAL",
         "--Mdir", str(work / "obj"), "--top-module", "power_tb", "-o", str(binary),
         str(config), *[str(path) for path in sram + BENCH_MODELS], str(models),
