@@ -53,8 +53,9 @@ module dtu_top (
   logic       reg_rst_n;
   logic       dsp_running;
 
-  // The control copy's clock gate and the assertions' disable iff both
-  // sample the DSP reset, which lint reports as a synchronous use.
+  // The clock gates of the control copy and the output queue and the
+  // assertions' disable iff sample the DSP reset, which lint reports as
+  // a synchronous use.
   /* verilator lint_off SYNCASYNCNET */
   logic       dsp_rst_n;
   /* verilator lint_on SYNCASYNCNET */
@@ -397,6 +398,7 @@ module dtu_top (
   model_broadcast u_model_broadcast (
     .clk               (clk_dsp),
     .rst_n             (dsp_rst_n),
+    .scan_en           (scan_en),
     .epoch_strobe      (epoch_strobe),
     .frame_start       (sts_frame_start[0]),
     .frame_zero        (sts_frame_zero[0]),
@@ -447,6 +449,7 @@ module dtu_top (
   status_counters u_status_counters (
     .clk                (clk_dsp),
     .rst_n              (dsp_rst_n),
+    .scan_en            (scan_en),
     .frame_valid        (frame_valid[0]),
     .saturation         (sts_saturation),
     .strobe_error       (sts_strobe_error[0]),

@@ -6,6 +6,7 @@
 module model_broadcast (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
 
   input  logic        epoch_strobe,
   input  logic        frame_start,
@@ -86,20 +87,30 @@ module model_broadcast (
     .carry_out ()
   );
 
+  logic frame_clk;
+
+  clock_gate u_frame_gate (
+    .clk         (clk),
+    .enable      (flag_start),
+    .test_enable (scan_en),
+    .gated_clk   (frame_clk)
+  );
+
+  always_ff @(posedge frame_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      next_frame <= '0;
+    end else begin
+      next_frame <= flag_zero ? 32'd1 : frame_plus_one;
+    end
+  end
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      next_frame     <= '0;
       timeline_valid <= 1'b0;
-    end else begin
-      if (flag_start) begin
-        next_frame <= flag_zero ? 32'd1 : frame_plus_one;
-      end
-
-      if (epoch_seen) begin
-        timeline_valid <= 1'b0;
-      end else if (flag_start && flag_zero) begin
-        timeline_valid <= 1'b1;
-      end
+    end else if (epoch_seen) begin
+      timeline_valid <= 1'b0;
+    end else if (flag_start && flag_zero) begin
+      timeline_valid <= 1'b1;
     end
   end
 
@@ -127,17 +138,32 @@ module model_broadcast (
                      & (this_frame == target_frame)
                      & ~epoch_seen;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  logic target_clk;
+
+  clock_gate u_target_gate (
+    .clk         (clk),
+    .enable      (evaluation_start),
+    .test_enable (scan_en),
+    .gated_clk   (target_clk)
+  );
+
+  always_ff @(posedge target_clk or negedge rst_n) begin
     if (!rst_n) begin
       target_frame <= '0;
-      armed        <= 1'b0;
-      mdl_commit   <= 1'b0;
+    end else begin
+      target_frame <= evaluation_frame;
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      armed      <= 1'b0;
+      mdl_commit <= 1'b0;
     end else begin
       mdl_commit <= commit_next;
 
       if (evaluation_start) begin
-        target_frame <= evaluation_frame;
-        armed        <= 1'b1;
+        armed <= 1'b1;
       end else if (epoch_seen || commit_next || !model_enable) begin
         armed <= 1'b0;
       end
@@ -148,18 +174,30 @@ module model_broadcast (
   // Status
   // --------------------------------------------------------------------
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  logic interval_clk;
+
+  clock_gate u_interval_gate (
+    .clk         (clk),
+    .enable      (epoch_seen | mdl_commit),
+    .test_enable (scan_en),
+    .gated_clk   (interval_clk)
+  );
+
+  always_ff @(posedge interval_clk or negedge rst_n) begin
     if (!rst_n) begin
       interval_count <= '0;
-      epoch_offset   <= '0;
-      model_running  <= 1'b0;
+    end else if (epoch_seen) begin
+      interval_count <= '0;
     end else begin
-      if (epoch_seen) begin
-        interval_count <= '0;
-      end else if (mdl_commit) begin
-        interval_count <= interval_count + 32'd1;
-      end
+      interval_count <= interval_count + 32'd1;
+    end
+  end
 
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      epoch_offset  <= '0;
+      model_running <= 1'b0;
+    end else begin
       if (flag_epoch_valid) begin
         epoch_offset <= flag_offset;
       end

@@ -6,6 +6,7 @@
 module status_counters (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
 
   input  logic        frame_valid,
   input  logic [3:0]  saturation,
@@ -65,28 +66,69 @@ module status_counters (
   // Counters
   // --------------------------------------------------------------------
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  // One gate per counter, opened by its event
+  logic frame_clk;
+  logic saturation_clk;
+  logic strobe_error_clk;
+  logic zero_frame_clk;
+
+  clock_gate u_frame_gate (
+    .clk         (clk),
+    .enable      (frame_seen),
+    .test_enable (scan_en),
+    .gated_clk   (frame_clk)
+  );
+
+  clock_gate u_saturation_gate (
+    .clk         (clk),
+    .enable      (saturation_seen != 4'd0),
+    .test_enable (scan_en),
+    .gated_clk   (saturation_clk)
+  );
+
+  clock_gate u_strobe_error_gate (
+    .clk         (clk),
+    .enable      (strobe_error_seen),
+    .test_enable (scan_en),
+    .gated_clk   (strobe_error_clk)
+  );
+
+  clock_gate u_zero_frame_gate (
+    .clk         (clk),
+    .enable      (zero_frame_seen),
+    .test_enable (scan_en),
+    .gated_clk   (zero_frame_clk)
+  );
+
+  always_ff @(posedge frame_clk or negedge rst_n) begin
     if (!rst_n) begin
-      frame_count        <= '0;
-      saturation_count   <= '0;
-      strobe_error_count <= '0;
-      zero_frame_count   <= '0;
+      frame_count <= '0;
     end else begin
-      if (frame_seen) begin
-        frame_count <= frame_count + 32'd1;
-      end
+      frame_count <= frame_count + 32'd1;
+    end
+  end
 
-      if (saturation_seen != 4'd0) begin
-        saturation_count <= saturation_next;
-      end
+  always_ff @(posedge saturation_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      saturation_count <= '0;
+    end else begin
+      saturation_count <= saturation_next;
+    end
+  end
 
-      if (strobe_error_seen) begin
-        strobe_error_count <= strobe_error_count + 32'd1;
-      end
+  always_ff @(posedge strobe_error_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      strobe_error_count <= '0;
+    end else begin
+      strobe_error_count <= strobe_error_count + 32'd1;
+    end
+  end
 
-      if (zero_frame_seen) begin
-        zero_frame_count <= zero_frame_count + 32'd1;
-      end
+  always_ff @(posedge zero_frame_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      zero_frame_count <= '0;
+    end else begin
+      zero_frame_count <= zero_frame_count + 32'd1;
     end
   end
 
