@@ -74,7 +74,21 @@ module output_merge (
   assign drop      = merge_valid & (pop ? above_limit_plus_one : above_limit);
   assign held_next = held + {4'd0, push} - {4'd0, pop};
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  // The queue gate opens on registered terms that cover every push and
+  // pop, which keeps pkt_ready off its enable (nothing is stored while
+  // pkt_valid is low). It is also open during reset, so the one-hot read
+  // select loads its reset value in a two-state simulation that starts
+  // with reset already low.
+  logic queue_clk;
+
+  clock_gate u_queue_gate (
+    .clk         (clk),
+    .enable      (pkt_valid | merge_valid | pushing | ~rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (queue_clk)
+  );
+
+  always_ff @(posedge queue_clk or negedge rst_n) begin
     if (!rst_n) begin
       held                 <= '0;
       above_limit          <= 1'b0;
@@ -107,7 +121,6 @@ module output_merge (
       pushing    <= 1'b0;
       push_slice <= '0;
       dropped    <= 1'b0;
-      drop_count <= '0;
     end else begin
       if (merge_valid && !drop) begin
         pushing    <= 1'b1;
@@ -118,10 +131,23 @@ module output_merge (
       end
 
       dropped <= drop;
+    end
+  end
 
-      if (dropped) begin
-        drop_count <= drop_count + 32'd1;
-      end
+  logic drop_clk;
+
+  clock_gate u_drop_gate (
+    .clk         (clk),
+    .enable      (dropped),
+    .test_enable (scan_en),
+    .gated_clk   (drop_clk)
+  );
+
+  always_ff @(posedge drop_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      drop_count <= '0;
+    end else begin
+      drop_count <= drop_count + 32'd1;
     end
   end
 
@@ -172,7 +198,7 @@ module output_merge (
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge queue_clk or negedge rst_n) begin
     if (!rst_n) begin
       write_pointer <= '0;
       read_pointer  <= '0;
