@@ -53,12 +53,22 @@ module model_evaluator (
   // Sequencer
   // --------------------------------------------------------------------
 
+  logic datapath_clk;
+
+  clock_gate u_datapath_gate (
+    .clk         (clk),
+    .enable      (start | busy),
+    .test_enable (scan_en),
+    .gated_clk   (datapath_clk)
+  );
+
   // The schedule is fixed: table data is in table_word four cycles after
   // its read, and a product three cycles after its issue step. The last
-  // shadow write leaves in step 61.
+  // shadow write leaves in step 61. The step is zero whenever busy is
+  // low, so the sequencer runs on the datapath clock.
   logic [5:0] step;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge datapath_clk or negedge rst_n) begin
     if (!rst_n) begin
       busy <= 1'b0;
       step <= '0;
@@ -74,17 +84,8 @@ module model_evaluator (
   end
 
   // --------------------------------------------------------------------
-  // Gated datapath clock
+  // Evaluation inputs
   // --------------------------------------------------------------------
-
-  logic datapath_clk;
-
-  clock_gate u_datapath_gate (
-    .clk         (clk),
-    .enable      (start | busy),
-    .test_enable (scan_en),
-    .gated_clk   (datapath_clk)
-  );
 
   logic [31:0] frame_value;
   logic [2:0]  offset_value;
@@ -357,7 +358,22 @@ module model_evaluator (
 
   assign band_slices = product_index[3] ? 4'b1100 : 4'b0011;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  // The port holds zero between writes, so its gate opens for a write and
+  // for the cycle after it, which clears the port again.
+  logic shadow_load;
+  logic shadow_clk;
+
+  assign shadow_load = (product_kind == KIND_RATE) | (product_kind == KIND_HIGH)
+                     | write_rate | write_delay;
+
+  clock_gate u_shadow_gate (
+    .clk         (clk),
+    .enable      (shadow_load | (mdl_write != 4'd0)),
+    .test_enable (scan_en),
+    .gated_clk   (shadow_clk)
+  );
+
+  always_ff @(posedge shadow_clk or negedge rst_n) begin
     if (!rst_n) begin
       mdl_write <= '0;
       mdl_addr  <= '0;

@@ -117,18 +117,36 @@ module model_table (
   logic [63:0] bank_read_data [2];
   logic [63:0] bank_capture [2];
 
+  // A bank reads its address only with its enable, so both addresses load
+  // only while the evaluator reads or a command waits, which covers
+  // every access.
+  logic address_clk;
+
+  clock_gate u_address_gate (
+    .clk         (clk),
+    .enable      (evaluator_read | pending),
+    .test_enable (scan_en),
+    .gated_clk   (address_clk)
+  );
+
   for (genvar b = 0; b < 2; b++) begin : g_bank
     always_ff @(posedge clk or negedge rst_n) begin
       if (!rst_n) begin
         bank_enable[b]  <= 1'b0;
         bank_write[b]   <= 1'b0;
-        bank_address[b] <= '0;
         bank_reading[b] <= 1'b0;
       end else begin
         bank_enable[b]  <= evaluator_hit[b] | host_hit[b];
         bank_write[b]   <= host_hit[b] & held_write;
-        bank_address[b] <= evaluator_hit[b] ? evaluator_row[8:0] : held_addr[8:0];
         bank_reading[b] <= bank_enable[b] & ~bank_write[b];
+      end
+    end
+
+    always_ff @(posedge address_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        bank_address[b] <= '0;
+      end else begin
+        bank_address[b] <= evaluator_hit[b] ? evaluator_row[8:0] : held_addr[8:0];
       end
     end
 
