@@ -220,6 +220,96 @@ grid-em:
 .PHONY: grid-em
 
 # ======================================================================
+# Coupling-derated timing
+# ======================================================================
+# An estimate of crosstalk on the sign-off's extraction, not a sign-off
+# check. Setup is timed at the slow corner with every coupling capacitor
+# grounded twice on both of its nodes, hold at the fast corner with every
+# coupling capacitor removed, each beside the plain extraction, for the
+# slice, the top with the slice's views and the flat block. The target
+# fails only when a step cannot run. Negative slack is reported.
+COUPLING_SIGNED         ?= build/signoff
+COUPLING_OUT            ?= build/coupling
+COUPLING_LIBRARY        ?= $(SLICE_PLATFORM)/lib
+COUPLING_SLICE_LIB_SLOW ?= $(SLICE_SLOW_LIB)
+COUPLING_SLICE_LIB_FAST ?= $(SLICE_FAST_LIB)
+COUPLING_MODES          ?= func shift
+COUPLING_JOBS           ?= 4
+
+COUPLING_MAKE = $(MAKE) --no-print-directory
+COUPLING_RUNS  = $(foreach mode,$(COUPLING_MODES),$(foreach level,dtu_slice dtu_top flat, \
+    $(foreach check,setup hold,$(level).$(check).$(mode))))
+COUPLING_CASES = $(foreach run,$(COUPLING_RUNS),$(run).plain $(run).derated)
+COUPLING_DERATED = $(foreach level,dtu_slice dtu_top,$(COUPLING_OUT)/spef/$(level)_double.spef \
+    $(COUPLING_OUT)/spef/$(level)_zero.spef)
+
+# $(call coupling_word,N) of a case LEVEL.CHECK.MODE[.KIND] in $*
+coupling_word = $(word $(1),$(subst ., ,$*))
+coupling_corner = $(if $(filter setup,$(1)),slow_1p08V_125C,fast_1p32V_m40C)
+coupling_factor = $(if $(filter setup,$(1)),double,zero)
+# $(call coupling_spef,LEVEL,CHECK,KIND)
+coupling_spef = $(if $(filter derated,$(3)),$(COUPLING_OUT)/spef/$(1)_$(call coupling_factor,$(2)).spef, \
+    $(COUPLING_SIGNED)/$(1)/parasitics/$(call coupling_corner,$(2)).spef)
+coupling_level = $(if $(filter flat,$(1)),dtu_top,$(1))
+
+coupling-timing:
+	@rm -rf $(COUPLING_OUT) && mkdir -p $(COUPLING_OUT)/logs $(COUPLING_OUT)/paths $(COUPLING_OUT)/spef
+	@date +%s > $(COUPLING_OUT)/start
+	python3 scripts/coupling_derate.py --self-test > $(COUPLING_OUT)/logs/self_test.log 2>&1 \
+	    || { cat $(COUPLING_OUT)/logs/self_test.log; exit 1; }
+	$(COUPLING_MAKE) -j $(COUPLING_JOBS) $(COUPLING_DERATED)
+	-$(COUPLING_MAKE) -k -j $(COUPLING_JOBS) $(addprefix coupling-case-,$(COUPLING_CASES))
+	-$(COUPLING_MAKE) -k -j $(COUPLING_JOBS) $(addprefix coupling-nets-,$(COUPLING_RUNS))
+	@failed=0; \
+	printf '%-10s %-6s %-6s %10s %10s %8s %6s %6s\n' level check mode plain derated change viol viol \
+	    > $(COUPLING_OUT)/summary.txt; \
+	for run in $(COUPLING_RUNS); do \
+	    set -- $$(echo $$run | tr . ' '); \
+	    plain=$$(grep -h '^COUPLING .* worst ' $(COUPLING_OUT)/logs/$$run.plain.log 2>/dev/null); \
+	    derated=$$(grep -h '^COUPLING .* worst ' $(COUPLING_OUT)/logs/$$run.derated.log 2>/dev/null); \
+	    if [ -z "$$plain" ] || [ -z "$$derated" ] || [ ! -s $(COUPLING_OUT)/paths/$$run.coupled ]; then \
+	        echo "coupling: $$run has no result, see $(COUPLING_OUT)/logs"; failed=1; continue; \
+	    fi; \
+	    echo "$$1 $$2 $$3 $$plain $$derated" | awk '{ printf "%-10s %-6s %-6s %10.3f %10.3f %8.3f %6d %6d\n", \
+	        $$1, $$2, $$3, $$10, $$20, $$20 - $$10, $$13, $$23 }' >> $(COUPLING_OUT)/summary.txt; \
+	done; \
+	echo "Slack in ns, before (plain) and after derating, and violating endpoints:"; \
+	cat $(COUPLING_OUT)/summary.txt; \
+	echo "coupling: $$(( $$(date +%s) - $$(cat $(COUPLING_OUT)/start) )) s, reports in $(COUPLING_OUT)"; \
+	if [ $$failed -eq 0 ]; then echo "COUPLING TIMING DONE"; else echo "COUPLING TIMING FAIL"; exit 1; fi
+
+$(COUPLING_OUT)/spef/%_double.spef: $(COUPLING_SIGNED)/%/parasitics/slow_1p08V_125C.spef scripts/coupling_derate.py
+	python3 scripts/coupling_derate.py --mode double $< $@ > $@.log 2>&1 || { cat $@.log; rm -f $@; exit 1; }
+
+$(COUPLING_OUT)/spef/%_zero.spef: $(COUPLING_SIGNED)/%/parasitics/fast_1p32V_m40C.spef scripts/coupling_derate.py
+	python3 scripts/coupling_derate.py --mode zero $< $@ > $@.log 2>&1 || { cat $@.log; rm -f $@; exit 1; }
+
+# One sta session of a case LEVEL.CHECK.MODE.KIND
+coupling-case-%:
+	COUPLING_LEVEL=$(call coupling_word,1) COUPLING_CHECK=$(call coupling_word,2) \
+	COUPLING_MODE=$(call coupling_word,3) COUPLING_SIGNED=$(COUPLING_SIGNED) COUPLING_LIBRARY=$(COUPLING_LIBRARY) \
+	COUPLING_SLICE_LIB_SLOW=$(COUPLING_SLICE_LIB_SLOW) COUPLING_SLICE_LIB_FAST=$(COUPLING_SLICE_LIB_FAST) \
+	COUPLING_SPEF=$(strip $(call coupling_spef,$(call coupling_level,$(call coupling_word,1)),$(call coupling_word,2),$(call coupling_word,4))) \
+	COUPLING_SLICE_SPEF=$(strip $(call coupling_spef,dtu_slice,$(call coupling_word,2),$(call coupling_word,4))) \
+	COUPLING_REPORT=$(COUPLING_OUT)/paths/$* \
+	    sta -no_init -no_splash -threads 1 -exit scripts/coupling_timing.tcl > $(COUPLING_OUT)/logs/$*.log 2>&1 \
+	    && grep -q '^COUPLING DONE' $(COUPLING_OUT)/logs/$*.log || { tail -5 $(COUPLING_OUT)/logs/$*.log; exit 1; }
+
+# Most coupled nets on the derated case's worst paths, read from the
+# plain extraction, which still holds the coupling capacitors
+coupling-nets-%:
+	rm -f $(COUPLING_OUT)/paths/$*.coupled
+	for level in dtu_slice dtu_top; do \
+	    grep -q "^$$level " $(COUPLING_OUT)/paths/$*.derated.nets || continue; \
+	    echo "$$level" >> $(COUPLING_OUT)/paths/$*.coupled; \
+	    python3 scripts/coupling_derate.py --nets $(COUPLING_OUT)/paths/$*.derated.nets --level $$level --count 10 \
+	        $(strip $(call coupling_spef,$$level,$(call coupling_word,2),plain)) >> $(COUPLING_OUT)/paths/$*.coupled \
+	        || { rm -f $(COUPLING_OUT)/paths/$*.coupled; exit 1; }; \
+	done
+
+.PHONY: coupling-timing
+
+# ======================================================================
 # Hand-off
 # ======================================================================
 # Views of the final databases, each as SOURCE:TARGET under HANDOFF_DIR.
@@ -326,4 +416,4 @@ handoff-self-test:
 
 .PHONY: slice-gates
 help:
-	@echo "targets: lint sim model-test cases slice-synth slice-place slice-final top-synth top-place top-final top-gds ci signoff handoff handoff-self-test"
+	@echo "targets: lint sim model-test cases slice-synth slice-place slice-final top-synth top-place top-final top-gds ci signoff handoff handoff-self-test coupling-timing"

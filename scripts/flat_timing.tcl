@@ -12,11 +12,12 @@
 
 set mode   $::env(FLAT_MODE)
 set corner $::env(FLAT_CORNER)
-set signed build/signoff
+set signed [expr {[info exists ::env(FLAT_SIGNED)] ? $::env(FLAT_SIGNED) : "build/signoff"}]
 
 # The flow and the sign-off use the platform's Liberty, whose delays and
 # pin loads differ from the kit's own copy.
 set kit    $::env(FLOW_HOME)/platforms/ihp-sg13g2/lib
+if {[info exists ::env(FLAT_LIBRARY)]} { set kit $::env(FLAT_LIBRARY) }
 
 # ======================================================================
 # Libraries
@@ -40,14 +41,21 @@ foreach level {dtu_slice dtu_top} {
 }
 link_design dtu_top
 
+# FLAT_TOP_SPEF and FLAT_SLICE_SPEF replace the sign-off's extraction,
+# for analyses of modified parasitics.
 set spef $signed/dtu_top/parasitics/$spef_corner($corner).spef
-if {![file exists $spef]} {
-    puts "FLAT FAIL no parasitics $spef"
-    exit 1
+set slice_spef $signed/dtu_slice/parasitics/$spef_corner($corner).spef
+if {[info exists ::env(FLAT_TOP_SPEF)]}   { set spef $::env(FLAT_TOP_SPEF) }
+if {[info exists ::env(FLAT_SLICE_SPEF)]} { set slice_spef $::env(FLAT_SLICE_SPEF) }
+foreach file [list $spef $slice_spef] {
+    if {![file exists $file]} {
+        puts "FLAT FAIL no parasitics $file"
+        exit 1
+    }
 }
 read_spef $spef
 foreach slice {u_slice0 u_slice1 u_slice2 u_slice3} {
-    read_spef -path $slice $signed/dtu_slice/parasitics/$spef_corner($corner).spef
+    read_spef -path $slice $slice_spef
 }
 
 with_output_to_variable annotation { report_parasitic_annotation -report_unannotated }
@@ -135,6 +143,9 @@ uplevel #0 [string map {{[at_mean_arrival } {[flat_mean_arrival }} $sdc_text]
 set_propagated_clock [all_clocks]
 set_timing_derate -early 0.95
 set_timing_derate -late 1.05
+
+# A script that reports on its own sources this one with FLAT_SETUP_ONLY
+if {[info exists ::env(FLAT_SETUP_ONLY)]} { return }
 
 # ======================================================================
 # Slack
