@@ -127,17 +127,32 @@ proc insert_clock_chain {pin wanted} {
 # otherwise brought up to just below the latest register, and its
 # sub-branches follow. Figures are in ns.
 proc balance_registers {window margin {lift 0.0}} {
-    global clock_ancestor_cache clock_balance_count clock_tree clock_times clock_offset
+    global clock_ancestor_cache clock_balance_count clock_tree clock_times clock_offset clock_ungated clock_gated
     array unset clock_ancestor_cache
     set clock_balance_count 0
     sta::worst_slack_cmd max
     set clock_tree [dict create]
     set clock_times [dict create]
+    set clock_ungated [dict create]
+    set clock_gated [dict create]
+    set block [ord::get_db_block]
     foreach pin [dsp_register_pins] {
         set name [get_full_name $pin]
         dict set clock_times $name [list [clock_arrival_at $pin slow] [clock_arrival_at $pin fast]]
+        set chain [clock_ancestors [sta::sta_to_db_pin $pin]]
+
+        # Cells up to and including the first clock gate run ungated
+        foreach node $chain {
+            dict set clock_ungated $node 1
+            set inst [$block findInst [join [lrange [split $node /] 0 end-1] /]]
+            if {$inst ne "NULL" && [string match sg13g2_slgcp_* [[$inst getMaster] getName]]} {
+                dict set clock_gated $name 1
+                break
+            }
+        }
+
         set parent ""
-        foreach node [clock_ancestors [sta::sta_to_db_pin $pin]] {
+        foreach node $chain {
             if {![dict exists $clock_tree $node]} { dict set clock_tree $node {children {} registers {}} }
             if {$parent ne "" && $node ni [dict get $clock_tree $parent children]} {
                 dict with clock_tree $parent { lappend children $node }
@@ -173,13 +188,27 @@ proc balance_registers {window margin {lift 0.0}} {
 }
 
 proc balance_clock_branch {node offset latest window margin} {
-    global clock_tree clock_times clock_offset
+    global clock_tree clock_times clock_offset clock_ungated clock_gated
     set registers [dict get $clock_tree $node registers]
     set times [lmap name $registers {expr {[lindex [dict get $clock_times $name] 0] + [lindex $offset 0]}}]
     set low  [tcl::mathfunc::min {*}$times]
     set high [tcl::mathfunc::max {*}$times]
     if {$low >= $latest - $window} { return }
     set wanted [expr {min($latest - $margin - $high, $latest - $window / 2.0 - ($low + $high) / 2.0)}]
+
+    # A chain in front of a clock gate runs on every edge, and one below it
+    # only while the gate is enabled. Where every register of an ungated
+    # branch sits behind a gate, the branches below are delayed instead.
+    if {[dict exists $clock_ungated $node]} {
+        set gated 0
+        foreach name $registers { if {[dict exists $clock_gated $name]} { incr gated } }
+        set covered 0
+        foreach child [dict get $clock_tree $node children] {
+            incr covered [llength [dict get $clock_tree $child registers]]
+        }
+        if {$gated == [llength $registers] && $covered == [llength $registers]} { set wanted 0.0 }
+    }
+
     if {$wanted >= 0.05} {
         lassign [insert_clock_chain $node $wanted] slow fast
         if {$slow > 0.0} {

@@ -4,6 +4,7 @@
 # ----------------------------------------------------------------------
 source $::env(FLOW_COMMON)/level.tcl
 source $::env(FLOW_COMMON)/report.tcl
+source $::env(FLOW_COMMON)/clock_balance.tcl
 
 load_level 4_place
 set_level_dont_use
@@ -47,10 +48,17 @@ foreach scene {slow fast} {
 # left out because the builder stops on them (CTS-0118) with two corners
 # loaded. The tree gets no non-default rule, on which timing repair
 # stops (ODB-0445).
+#
+# The builder balances the clock gates' subtrees with delay buffers in
+# front of the gates, where they switch on every edge. With 55 gates that
+# came to 66 sg13g2_buf_16 and 1.6 mW of the slice's workload power at
+# the tree stage, so insertion delay is left out here and the subtrees are
+# balanced below the gates afterwards.
 clock_tree_synthesis \
     -buf_list {sg13g2_buf_4 sg13g2_buf_8} \
     -root_buf sg13g2_buf_16 \
     -sink_clustering_enable \
+    -no_insertion_delay \
     -sink_clustering_size 8 \
     -sink_clustering_max_diameter 50 \
     -distance_between_buffers 100 \
@@ -76,6 +84,13 @@ foreach pin [get_pins -hierarchical */CLK] {
     incr slow_sinks
 }
 puts "cts: $slow_sinks clock pins buffered for slew"
+estimate_parasitics -placement
+
+# Tree balance
+# Early branches get delay cells, below their clock gate where every
+# register of the branch is gated, so that the registers lie within
+# 0.30 ns at the slow corner before timing repair.
+balance_registers 0.30 0.03
 estimate_parasitics -placement
 
 proc flop_clock_arrivals {} {
