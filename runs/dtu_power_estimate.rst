@@ -24,6 +24,8 @@ sign-off run. It has three steps.
   the first release of rst_dsp_n to the end of the run. The script then
   gives every connected leaf pin of the netlist the entry of its net,
   because OpenROAD's ``read_saif`` looks activity up by instance pin.
+  The top-level build turns off Verilator's gate optimization
+  (``-fno-gate``), as described in section 2.2.
 * ``scripts/power_estimate.tcl`` reads the database, the level's
   functional SDC and the typical Liberty of the cells, banks and (at the
   top) slices. Parasitics come from the stage's typical SPEF when there
@@ -59,11 +61,17 @@ last line of the target is, for example::
 
    POWER ESTIMATE dtu_slice 6_final total_mw=19.681 clock_mw=5.733 sequential_mw=7.802 combinational_mw=4.917 macro_mw=1.229 internal_mw=13.563 switching_mw=6.110 leakage_mw=0.008 annotated=99.5% instances=91441
 
-At the top level the summary adds ``slices_mw``, the four slices' power
-from their typical abstract view, and ``own_mw``, the rest.
+At the top level the summary adds ``slices_mw`` and ``own_mw``. The
+slices' typical abstract view holds timing but no power tables, so
+``slices_mw`` is 0 and ``own_mw`` is the top's own power, that is its
+cells, its clock tree and its two banks. The power of the slices is
+given by the slice level.
 
 2. Calibration
 ==============
+
+2.1 Slice
+---------
 
 The estimate was run on run 38's slice databases (release 1.2) and
 compared with run 38's sign-off, which computes the final database's
@@ -90,27 +98,76 @@ The final database comes out 1.5% below the sign-off, almost all of it in
 switching power of data nets (0.32 mW). The estimate reads the flow's
 typical SPEF rather than the sign-off's extraction, and its window
 starts at the first reset release (408 ns) rather than at time 0. The
-clock tree stage comes out CTS_DELTA, so ``5_1_cts`` of run 38 is the
-baseline for changes judged at placement. A change that moves the
+clock tree stage comes out 0.11 mW (0.5%) above the sign-off, so
+``5_1_cts`` of run 38 is the baseline for changes judged at placement. A change that moves the
 clock tree stage's figure by less than about 0.3 mW is within the spread
 between the two databases and cannot be told from noise.
 
-The top level was not calibrated. Its target builds the bench with the
-top's ``6_cts`` netlist and RTL slices, and Verilator 5.046 failed on that
-build. It stopped with ``Internal Error: tb/dtu_tb.sv:663:7:
-../V3Localize.cpp:210: AstVarRef not under function`` (a forked host task
-of the bench), and with ``-fno-localize`` it stopped with ``Verilator
-internal fault``. The same bench with four slice netlists and the RTL top
-builds and runs. The sign-off's figures of run 38's top, against which the
-top's estimate will be set, are its own logic 8.11 mW (clock 3.83,
-sequential 3.51, combinational 0.77) and its two banks 0.72 mW, beside the
-four slices at 19.98 mW each.
+2.2 Top
+-------
+
+At the top level Verilator 5.046 could not build the bench with the
+top's netlist. It stopped with ``Internal Error: tb/dtu_tb.sv:663:7:
+../V3Localize.cpp:210: AstVarRef not under function``, at a branch of
+the fork in the bench's ``reset_read`` task. The builds below were tried
+on run 38's ``6_cts`` netlist.
+
+=================================== ==========================================
+Verilator option                    Result
+=================================== ==========================================
+(none)                              V3Localize internal error
+``-fno-localize``                   ``Verilator internal fault`` (crash)
+``-fno-localize``, no cfunc split   ``Verilator internal fault`` (crash)
+``no_inline -module "dtu_top"``     V3Localize internal error
+``-fno-inline``                     V3Localize internal error
+``-fno-dfg``                        V3Localize internal error
+``--output-split-cfuncs 0``         V3Localize internal error
+``-fno-inline-funcs``               ``IMPURE`` errors on the bench's tasks
+``-O0``                             builds in 721 s on one CPU, ``BENCH PASS``
+``-fno-gate``                       builds in 168 s on one CPU, ``BENCH PASS``
+=================================== ==========================================
+
+Gate optimization is turned off at the top level, so the rest of
+Verilator's optimization is kept. The slice level is built as before.
+
+The estimate was run on run 38's top databases and compared with the
+sign-off's figures for the top's own logic and its two banks (8.11 mW
+and 0.72 mW). The slices are macros at the top and are left out of both
+sides. The top has no typical corner and no typical SPEF, so both
+databases were estimated from placement (``estimate_parasitics
+-placement``). The figures are listed below in mW.
+
+================== ================= ================= =================
+Figure (mW)        Sign-off, final   Estimate, final   Estimate, CTS
+================== ================= ================= =================
+Own power          8.83              8.83              8.78
+Clock              3.83              3.84              3.80
+Sequential         3.51              3.49              3.48
+Combinational      0.77              0.78              0.77
+Banks (macro)      0.72              0.72              0.72
+Internal           6.50              6.47              6.45
+Switching          2.33              2.36              2.33
+Leakage            0.006             0.006             0.006
+Pins with activity not listed        98.5% of 69,014   98.7% of 68,026
+Parasitics         own extraction    placement         placement
+                                     estimate          estimate
+================== ================= ================= =================
+
+The sign-off's clock figure holds the clock tree (3.78 mW) and the clock
+gates (0.05 mW), and its combinational figure holds the logic, repair
+and hold buffers. The clock tree stage comes out 0.05 mW (0.6%) below the
+sign-off and the final database within 0.01 mW of it. The summary lines
+of the two runs were::
+
+   POWER ESTIMATE dtu_top 6_cts total_mw=8.781 clock_mw=3.804 sequential_mw=3.485 combinational_mw=0.770 macro_mw=0.722 internal_mw=6.450 switching_mw=2.325 leakage_mw=0.006 slices_mw=0.000 own_mw=8.781 annotated=98.7% instances=21194
+   POWER ESTIMATE dtu_top 9_final total_mw=8.832 clock_mw=3.841 sequential_mw=3.487 combinational_mw=0.782 macro_mw=0.722 internal_mw=6.472 switching_mw=2.355 leakage_mw=0.006 slices_mw=0.000 own_mw=8.832 annotated=98.5% instances=94352
 
 3. Runtime
 ==========
 
-The runs took the times below on four threads pinned to CPUs 0 to 3.
-The Verilator build dominates. Its C++ is compiled without
+The slice runs took the times below on four threads pinned to CPUs 0
+to 3, and the top runs on three threads pinned to CPUs 12 to 14. The
+Verilator build dominates. Its C++ is compiled without
 optimization. An earlier trial with Verilator's default optimization,
 which traced fewer nets, took 272 s to build and 14 s to run. The
 OpenROAD column is the rest of the target's time.
@@ -121,30 +178,40 @@ Database          Verilator   Workload    OpenROAD     Target
 ================= =========== =========== ============ =========
 dtu_slice 5_1_cts 168 s       63 s        34 s         265 s
 dtu_slice 6_final 203 s       51 s        48 s         302 s
+dtu_top 6_cts     99 s        61 s        27 s         187 s
+dtu_top 9_final   101 s       72 s        30 s         203 s
 ================= =========== =========== ============ =========
+
+The top's build holds the RTL slices in place of four slice netlists,
+which is why it is shorter than the slice's.
 
 4. Checks and Limits
 ====================
 
 The bench's own verdict is the check of the gate-level run. Both slice
-netlists gave ``BENCH PASS`` and ``FIGURE frame_cycles 18``, so the
-netlist ran the workload cycle for cycle as the RTL does. Every
-connected pin of both slice netlists found its net in the recorded
-activity.
+netlists and both top netlists gave ``BENCH PASS`` and ``FIGURE
+frame_cycles 18``, so the netlist ran the workload cycle for cycle as
+the RTL does. Every connected pin of the four netlists found its net in
+the recorded activity.
 
-``power_summary.py --self-test`` was run on the ``5_1_cts`` reports.
-Each damaged copy failed as it must::
+``power_summary.py --self-test`` was run on the slice's ``5_1_cts``
+reports and the top's ``6_cts`` reports. The truncated copy keeps half
+the instance rows, because the last 100 rows of the top are hold buffers
+whose power lies within the check's tolerance. Each damaged copy of the
+slice's reports failed as it must::
 
    power_summary self-test: no power.json fails as expected: missing report .../power.json
    power_summary self-test: no clock group fails as expected: .../power.json has no complete clock group
    power_summary self-test: low annotation fails as expected: activity reaches 94 of 100 pins (94.0%), below 95%
    power_summary self-test: unparsed annotation fails as expected: .../annotation.txt cannot be read: 'annotated all pins\n'
-   power_summary self-test: truncated instances fails as expected: instances add up to 19.5887 mW, the report to 20.0855 mW
+   power_summary self-test: truncated instances fails as expected: instances add up to 8.0708 mW, the report to 20.0855 mW
    power_summary self-test: bad instance line fails as expected: .../instances.csv line 33908 cannot be read: [...]
 
-Both top-level attempts failed as they must: ``power_sim.py`` printed
-``POWER SIM FAIL build failed`` and make stopped with an error before any
-report was written.
+The top's reports gave the same six failures, the truncated copy with
+``instances add up to 0.5989 mW, the report to 8.7813 mW``. Before the
+gate optimization was turned off, both top-level builds failed as they
+must: ``power_sim.py`` printed ``POWER SIM FAIL build failed`` and make
+stopped with an error before any report was written.
 
 The following are known limits of the estimate.
 
@@ -155,7 +222,8 @@ The following are known limits of the estimate.
   A_DOUT is ignored. The loss is the switching power of 128 nets at about
   2 x 10^6 toggles a second, a few microwatts. At the top the slices'
   outputs are such pins too, which leaves out the switching power of the
-  nets between the slices and the top's first registers.
+  nets between the slices and the top's first registers (128 frame data
+  bits among them). The top has 852 such pins at ``6_cts``.
 * Pins of the clock network take the clock's activity, which equals
   the recorded one at 120 MHz. Gated clocks keep the recorded activity.
 * The run has no cell delays, so glitch power is left out, as in the
@@ -163,7 +231,13 @@ The following are known limits of the estimate.
 * Only u_slice0 is recorded. Each slice receives its own samples, and
   the other three slices' figures were not compared.
 * A database with global routes is estimated from placement, because
-  the stored routes are not read back.
+  the stored routes are not read back. At the top this holds for the
+  final database too, which has no typical SPEF.
+* The slices' abstract view carries no power, so the top-level estimate
+  covers the top's own power only.
+* The top-level netlist is simulated without Verilator's gate
+  optimization. This changes the build and not the netlist's behaviour,
+  which the bench's verdict confirms.
 * SAIF files of Verilator 5.046 count toggles from ``$dumpvars`` but
   state the whole run as DURATION and add the earlier time to T0. The
   script takes the 408 ns before recording out of both. A net that is

@@ -123,6 +123,14 @@ def build(level, slice_netlist, top_netlist, work, threads):
         "verilator", "--binary", "--timing", "--trace-saif", "--trace-underscore", "-j", str(threads),
         "-MAKEFLAGS", "OPT_FAST=-O0 OPT_SLOW=-O0 OPT_GLOBAL=-O0",
         "-Wno-fatal", "-Wno-lint", "-Wno-style", "-DFUNCTIONAL",
+    ]
+
+    # Verilator 5.046 stops with an internal error in V3Localize on the
+    # bench's forked reset_read task when gate optimization runs over the
+    # top netlist, so it is turned off at the top level.
+    if top_netlist:
+        command.append("-fno-gate")
+    command += [
         "--Mdir", str(work / "obj"), "--top-module", "power_tb", "-o", str(binary),
         str(config), *[str(path) for path in sram + BENCH_MODELS], str(models),
         *[str(path) for path in rtl], *[str(path) for path in netlists],

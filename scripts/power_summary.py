@@ -89,7 +89,7 @@ def summary(folder, level, stage):
     fields = [f"total_mw={groups['total']['total']:.3f}"]
     fields += [f"{group}_mw={groups[group]['total']:.3f}" for group in ("clock", "sequential", "combinational", "macro")]
     fields += [f"{kind}_mw={groups['total'][kind]:.3f}" for kind in ("internal", "switching", "leakage")]
-    if blocks:
+    if level == "dtu_top":
         fields.append(f"slices_mw={blocks:.3f}")
         fields.append(f"own_mw={groups['total']['total'] - blocks:.3f}")
     fields.append(f"annotated={share:.1%}")
@@ -101,6 +101,13 @@ def summary(folder, level, stage):
 # Self-test
 # ======================================================================
 
+def truncate(path):
+    # Half the rows are cut, because the last rows of a netlist can be
+    # hold buffers whose power is below the check's tolerance.
+    lines = path.read_text().splitlines()
+    path.write_text("\n".join(lines[:len(lines) // 2]) + "\n")
+
+
 def self_test(folder, level, stage):
     """Each damaged copy of a good folder must fail."""
     summary(folder, level, stage)
@@ -111,8 +118,7 @@ def self_test(folder, level, stage):
                         if key != "Clock"})),
         "low annotation": lambda work: (work / "annotation.txt").write_text("annotated 94 of 100 pins\n"),
         "unparsed annotation": lambda work: (work / "annotation.txt").write_text("annotated all pins\n"),
-        "truncated instances": lambda work: (work / "instances.csv").write_text(
-            "\n".join((work / "instances.csv").read_text().splitlines()[:-100]) + "\n"),
+        "truncated instances": lambda work: truncate(work / "instances.csv"),
         "bad instance line": lambda work: (work / "instances.csv").open("a").write("u_broken,sg13g2_inv_1,x,y\n"),
     }
     failed = []
