@@ -792,6 +792,17 @@ top this delayed the root of the top's tree by 0.263 ns, and hold repair
 then added 106 buffers on the paths from the slices to the top at the
 fast corner.
 
+From release 1.3 the slice's tree is built without the tree builder's
+insertion delay. The builder balanced each clock gate's subtree with
+delay buffers in front of the gate, on the ungated trunk, where they
+switch on every edge. With the 55 gates of release 1.3 that came to 66
+``sg13g2_buf_16`` and 1.6 mW of workload power a slice at the tree
+stage. The tree stage now delays early branches itself, with the same
+0.30 ns window as the ECO, and a branch whose registers all sit behind
+clock gates is delayed below its gates, where the delay cells switch only
+while a gate is enabled. The ECO balances again on the extracted layout.
+The top's tree is built as before.
+
 The budgets hold at both corners and are checked on the final layout by
 ``scripts/clock_latency.tcl``, which ``make signoff`` runs at the slow
 and the fast corner with both netlists and their SPEF. The figures of
@@ -863,3 +874,48 @@ That adds a sink to the clock tree, which the metal-only stage's frozen
 check keeps, so such a fix lists the flop among the check's exceptions
 with its reason, and the new bit is on no scan chain. The trial change
 of release 1.2 uses gates only.
+
+Release 1.3 changes the base layers and keeps the revision field at
+0x01, because the field counts metal-only changes of one base-layer set
+and the registers and their function are unchanged. A part of release
+1.2 and one of release 1.3 therefore read the same ID.
+
+8.4 Clock Gating and Workload Power
+-----------------------------------
+
+The block's workload power is at most 79.9 mW at the typical corner on
+the bench's ``workload`` run, with the SDC's loads and drivers. A sample
+arrives every third cycle and each slice emits a frame every 18 cycles,
+so most registers load once a sample or once a frame. A register is
+clocked only in the cycles that can change it: each group of registers
+sits behind its own clock gate, whose enable is the load condition of
+that group. Every such register keeps its load condition in its own
+logic as well, because in ``scan_mode`` every gate is open and the
+block must still work. The gates of the slice are listed below.
+
+======================== =========================== ===========================================
+Unit                     Gates                       Enable
+======================== =========================== ===========================================
+Slice port registers     sample, model data          ``smp_valid``, ``mdl_write``
+Polyphase filter         staging, history            each sample, each frame (sixth sample)
+Polyphase filter         four pipeline stages        the stage's own step valid
+FFT                      butterfly, eight entries    a butterfly, a write of that entry
+Frame buffer             write data, capture         a frame write, a read's return
+Interpolator             window, pipeline            a window shift, any stage valid
+Phase rotator            frame phases, operands,     the frame's lead, each subchannel's
+                         pipeline                    operand load, any stage valid
+Requantizer              assembly, output word       each subchannel, the word's load and clear
+Slice control            18 shadow words, rates,     a write of that word, a commit, a commit
+                         delay, eight phases,        or a snapshot, a commit or the phase's own
+                         snapshot                    advance cycle, the snapshot
+======================== =========================== ===========================================
+
+The phases advance through one shared adder, the phase of subchannel k
+in the k-th of the eight cycles from the snapshot, so each phase register
+is clocked once a frame and the rates only at a commit. The top's status
+counters, broadcast frame words, output queue, drop counter, shadow
+write port and table address are gated on their events in the same way.
+
+The figures of the split before and after these changes are given in the
+run records of run 38 and of the release run, and the release notes give
+the release's power by level and unit.
