@@ -1168,6 +1168,74 @@ def case_scan_reset(model_class):
     case.write(words)
 
 
+def with_rate_fault(model_class, phase_rate_flip=0, delay_rate_clear=0):
+    """Model class whose slices load subchannel 3's phase rate and the delay rate with bits changed."""
+    class RateFault(model_class):
+        def _load(self, out, evaluation):
+            super()._load(out, evaluation)
+            for slice_unit in self.slices:
+                slice_unit.phase_rates[3] ^= phase_rate_flip
+                slice_unit.delay_rate &= ~delay_rate_clear
+
+    return RateFault
+
+
+def case_rate_carry(model_class):
+    """Phase and delay one step below a carry, so single rate bits show from the first advance."""
+    case = Case("rate_carry", model_class, 181)
+    stim = case.stim
+    stim.sigma = 12.0
+    stim.reset(30)
+    first = len(stim.lines)
+
+    # Slice 0 holds a tone at the centre of subchannel 3, which leaves its
+    # interpolated value still at (-108, 35). Rotated by phase 205 its I is
+    # 0 and by 204 it is -1, so that code shows the phase step in every
+    # frame. The other slices carry low noise for the delay fraction.
+    stim.start_tones({0: (28.0, 3.0 / 8.0, 4.397)})
+    stim.traffic(250 * 18, epochs={60})
+    stim.idle(200)
+
+    # Every f_k is 2^16, so each phase is tau mod 2^32 and each phase rate
+    # is rho. tau ends in 22 ones, so a phase rate with bit 10 set carries
+    # into bit 22 at the first advance, and rho = 0x400 gives a delay rate
+    # of 2 whose first advance carries into the fraction (delay bit 11).
+    _, offset = stim.epoch_frames(first + 60)
+    tau = 2 * FRAME_TURN + (205 << 22) - 1
+    rho = 0x400
+    rows = record_rows(0.0, frequencies=[1 << 16] * 16)
+    rows[0] = (tau - offset * OFFSET_STEP) & ((1 << 64) - 1)
+    rows[1] = rho
+    case.load_table({9: rows})
+    case.set_controls(1, 0xFFFF, 9, 4)
+    case.host.start(len(stim.lines))
+
+    words, reference = case.run_model(0)
+    evaluation = reference.model.events_of("evaluation")[0]["words"]
+    if any(phase & 0x3FFFFF != 0x3FFFFF for band in evaluation.phases for phase in band):
+        case.notes.append("phases are not one below a bit 22 carry")
+    if evaluation.delay_rate != 2 or evaluation.delay & 0x7FF != 0x7FF:
+        case.notes.append("the delay is not one rate step below a fraction carry")
+
+    # The words must change with either rate bit wrong
+    kept = case.model_class
+    for name, fault in (("phase_rate[3] bit 10 inverted", dict(phase_rate_flip=1 << 10)),
+                        ("delay_rate bit 1 stuck at 0", dict(delay_rate_clear=1 << 1))):
+        case.model_class = with_rate_fault(kept, **fault)
+        try:
+            other, _ = case.run_model(0)
+        finally:
+            case.model_class = kept
+        changed = [index for index, (word, word_other) in enumerate(zip(words, other)) if word != word_other]
+        slice_zero = sum(1 for index in changed if words[index] >> 32 & 3 == 0)
+        print(f"{case.name:12s} words changed with {name}: {len(changed)}, {slice_zero} of slice 0")
+        if not changed:
+            case.notes.append(f"{name} changes no word")
+
+    case.finish_status(reference, True)
+    case.write(words)
+
+
 def case_frame_count(model_class):
     """524,355 slice 0 frames (2^19 + 67) of one repeated input frame, for FRAME_COUNT bit 19."""
     case = Case("frame_count", model_class, 161)
@@ -1251,6 +1319,7 @@ CASES = {
     "min_reset": case_min_reset,
     "short_reset": case_short_reset,
     "scan_reset": case_scan_reset,
+    "rate_carry": case_rate_carry,
     "frame_count": case_frame_count,
 }
 
