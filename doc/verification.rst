@@ -463,6 +463,82 @@ simulation for the twelve runs. The gate-level group (``--only
 gatesim``) also passed at both levels with the twelve runs, 24 of 24
 items at each level.
 
+5.7 Rate Registers
+------------------
+
+The slice loads the delay rate and the eight phase rates into registers
+at a commit and adds them once a frame (block specification, Section
+3.5). A wrong low bit of a rate reaches the ten phase bits of the
+rotator or the 12-bit fraction only after many frames, so two mutants
+of these registers passed the twelve runs of the design's list: bit 10
+of subchannel 3's phase rate inverted, and bit 1 of the delay rate stuck
+at 0. The run ``rate_carry`` answers both. The design's list already
+holds the twelve runs that the sign-off allows, so ``rate_carry`` is
+entered in both sign-off configurations as an extra bench of
+``dtu_tb``. An extra bench counts for coverage and mutants, but not at
+a release.
+
+The case places every phase and the delay one rate step below a carry
+at the commit. Every f_k of the record is 2^16, so each phase is tau mod
+2^32 and each phase rate is rho. With tau = 2 x 2^32 + 205 x 2^22 - 1
+and rho = 2^10, every phase has bits [21:0] set and reads 204, and the
+delay has bits [12:0] set, a fraction of 819 and a rate of 2. The first
+advance carries into phase bit 22 and delay bit 11, so from the frame
+after the commit every phase reads 205 and the fraction 820. The next
+carries come 4,095 frames (phases) and 1,023 frames (delay) later,
+beyond the run of 250 frames. K is 65535, so the run has one commit.
+
+Slice 0 receives a tone at the centre of subchannel 3 (amplitude 28,
+phase 4.397 rad), which holds the interpolated value of that subchannel
+at (-108, 35) in every frame. Rotated by phase 205 its I component is 0
+(code 2), and by 204 it is -1 (code 1), so a phase that misses the carry
+changes slice 0's word in every frame. A value that holds still does
+not depend on the fraction. Slices 1 to 3 therefore carry noise with a
+standard deviation of 12 under a threshold of 4, where one step of the
+fraction moves a few rotated values across a code boundary. The
+generator reruns the model with each rate bit changed at the load and
+prints how many words change.
+
+The results on the RTL and on two copies of it are listed below. The
+copies were made by hand in a scratch tree as in Section 5.1. The first
+reads bit 10 of subchannel 3's rate inverted at the phase adder, as the
+check inverts a register output, and the second adds the delay rate with
+bit 1 at 0. Line numbers are those of the case's stimulus.
+
+============================== ================================ =====================================
+Design                         ``rate_carry``                   Words changed in the model
+============================== ================================ =====================================
+RTL                            pass, 0.29 s                     none
+Phase rate bit 10 inverted     fail, first at line 267          249, 243 of them slice 0's
+Delay rate bit 1 stuck at 0    fail, first at line 285          92, 61 of them slice 0's
+============================== ================================ =====================================
+
+Line 267 holds slice 0's first word after the window has refilled
+behind the commit. Both copies pass the twelve runs of the design's
+list.
+
+The sign-off's function groups of the slice were then run with the extra
+bench (``signoff run signoff/dtu_slice.toml --only
+lock,design,bench,mutants,coverage -j 4``, output folder
+``build/signoff/slice_check``, commit ``b6fb498``). Every group passed,
+with 98.1% of lines and 97.0% of branches. The mutant results are
+listed below.
+
+========= ================ ========================== ==================================================
+Draw      Caught           Design's list alone        Survivors
+========= ================ ========================== ==================================================
+All       27 of 30 (90.0%) 25 of 30 (83.3%)           third frame timer's done stuck at 0, the
+                                                      interpolator's bound -512 read as -448, filter
+                                                      stage valid flags never reset
+Control   19 of 20 (95.0%) 19 of 20 (95.0%)           rotator lookup_active never reset
+========= ================ ========================== ==================================================
+
+Both rate mutants were caught by ``rate_carry``, and the survivors are
+those of Section 5.1. The run took 0.64 s in the check's own build. At
+a release only the design's list counts, and 25 of 30 is then below the
+bar of 85%. To count there, the case must take the place of one of the
+twelve runs or be merged into one of them, which has not been done.
+
 6. Flat Timing
 ==============
 
