@@ -539,6 +539,11 @@ a release only the design's list counts, and 25 of 30 is then below the
 bar of 85%. To count there, the case must take the place of one of the
 twelve runs or be merged into one of them, which has not been done.
 
+The same groups of the top (output folder ``build/signoff/top_check``,
+same commit) also passed, with 98.9% of lines, 98.4% of branches and
+26 of 30 and 18 of 20 mutants caught. The top's draw holds no mutant of
+the rate registers, so ``rate_carry`` changed neither figure there.
+
 6. Flat Timing
 ==============
 
