@@ -34,7 +34,7 @@ reg_wdata          in    32    clk_reg     south   Write data, 20 ns
 reg_ack            out   1     clk_reg     south   Access done, one cycle, 20 ns
 reg_rdata          out   32    clk_reg     south   Read data with reg_ack, zero otherwise, 20 ns
 scan_en            in    1     both        west    Scan shift enable
-scan_mode          in    1     both        west    Test mode: resets from ports, no gating
+scan_mode          in    1     both        west    Test mode: resets from ports
 scan_in            in    39    both        west    [8s+7:8s] slice s chains, [38:32] top chains
 scan_out           out   39    both        west    As scan_in
 ================== ===== ===== =========== ======= ===============================================
@@ -72,8 +72,8 @@ sts_epoch_offset    out   3     east    Samples from the epoch to frame 0
 sts_saturation      out   1     east    Filter or FFT saturated in a frame
 sts_strobe_error    out   1     east    Strobe ignored
 sts_zero_frame      out   1     east    Frame emitted with zero samples
-scan_en             in    1     west    Scan shift enable
-scan_mode           in    1     west    Test mode
+scan_en             in    1     west    Scan shift enable, opens every clock gate
+scan_mode           in    1     west    Test mode, unused inside the slice
 scan_in             in    8     west    Chain inputs
 scan_out            out   8     west    Chain outputs
 =================== ===== ===== ======= ==================================================
@@ -113,7 +113,7 @@ Address   Name                 Kind   Reset      Fields
 MODEL_RUNNING is set from the first epoch with MODEL_ENABLE set until
 MODEL_ENABLE is cleared. EVALUATING is high while an evaluation runs.
 
-REVISION is 0x01 in release 1.2. Each of its bits is taken from one of a
+REVISION is 0x01 in releases 1.2 and 1.3. Each of its bits is taken from one of a
 pair of tie cells placed side by side, so a metal-only change can set it
 without a base-layer edit, and every metal-only change moves it. Parts
 that share the base layers are told apart by reading ID.

@@ -864,12 +864,14 @@ Section 3). Each of its bits comes from one of a pair of tie cells, a
 placement sets side by side beside the register file, dont_touch. A
 metal-only change moves a bit's net from one cell of its pair to the
 other, and every such change moves the revision. Release 1.2 reads
-0x01. This field is the only change to the RTL since release 1.1. The
+0x01. In release 1.2 this field was the only change to the RTL since
+release 1.1. The
 idle cell of each pair drives nothing, and it is kept because it is the
 metal-only target of its bit, so that a change needs no new cell.
 
 A fix that needs a state bit connects a spare flop's clock to the
-nearest leaf net of its clock domain and its reset to the reset net.
+nearest leaf net of its clock domain that no clock gate drives, and its
+reset to the reset net.
 That adds a sink to the clock tree, which the metal-only stage's frozen
 check keeps, so such a fix lists the flop among the check's exceptions
 with its reason, and the new bit is on no scan chain. The trial change
@@ -890,8 +892,9 @@ so most registers load once a sample or once a frame. A register is
 clocked only in the cycles that can change it: each group of registers
 sits behind its own clock gate, whose enable is the load condition of
 that group. Every such register keeps its load condition in its own
-logic as well, because in ``scan_mode`` every gate is open and the
-block must still work. The gates of the slice are listed below.
+logic as well, because during scan shift every gate is open. The gates
+open on ``scan_en`` only, at both levels, so a capture in test mode runs
+every gate on its functional enable and a fault on an enable is seen. The gates of the slice are listed below.
 
 ======================== =========================== ===========================================
 Unit                     Gates                       Enable
@@ -901,16 +904,18 @@ Polyphase filter         staging, history            each sample, each frame (si
 Polyphase filter         four pipeline stages        the stage's own step valid
 FFT                      butterfly, eight entries    a butterfly, a write of that entry
 Frame buffer             write data, capture         a frame write, a read's return
-Interpolator             window, pipeline            a window shift, any stage valid
+Interpolator             window, pipeline            a window shift, a select or any stage valid
 Phase rotator            frame phases, operands,     the frame's lead, each subchannel's
-                         pipeline                    operand load, any stage valid
+                         pipeline                    operand load, the lead or any stage valid
 Requantizer              assembly, output word       each subchannel, the word's load and clear
 Slice control            18 shadow words, rates,     a write of that word, a commit, a commit
                          delay, eight phases,        or a snapshot, a commit or the phase's own
                          snapshot                    advance cycle, the snapshot
 ======================== =========================== ===========================================
 
-The phases advance through one shared adder, the phase of subchannel k
+The strobe flops of the ports (``smp_valid``, ``mdl_write``,
+``mdl_commit``, ``mdl_epoch``) and every status pulse stay on the
+ungated clock. The phases advance through one shared adder, the phase of subchannel k
 in the k-th of the eight cycles from the snapshot, so each phase register
 is clocked once a frame and the rates only at a commit. The top's status
 counters, broadcast frame words, output queue, drop counter, shadow

@@ -37,11 +37,12 @@ module dtu_slice #(
   // Test control
   // --------------------------------------------------------------------
 
-  // Gates open during shift and throughout test mode. The chains are
-  // stitched by the flow.
+  // Gates open during shift only, so that capture in test mode runs the
+  // gate enables as in function, as at the top. The chains are stitched by
+  // the flow.
   logic test_enable;
 
-  assign test_enable = scan_en | scan_mode;
+  assign test_enable = scan_en;
   assign scan_out    = 8'd0;
 
   // --------------------------------------------------------------------
