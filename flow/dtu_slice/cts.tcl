@@ -6,6 +6,30 @@ source $::env(FLOW_COMMON)/level.tcl
 source $::env(FLOW_COMMON)/report.tcl
 source $::env(FLOW_COMMON)/clock_balance.tcl
 
+# ======================================================================
+# Mirroring and reports
+# ======================================================================
+# As in placement, optimize_mirroring runs in a session of its own
+# (CTS_STEP=mirror) on the database as read.
+if {[level_env CTS_STEP tree] eq "mirror"} {
+    set ::clock_tree_built 1
+    load_level 5_1_cts_legal
+    set_level_dont_use
+    set_level_routing Metal5
+    set_routing_layers -signal Metal2-Metal5 -clock Metal4-Metal5
+    optimize_mirroring
+    check_placement -verbose
+
+    estimate_parasitics -placement
+    report_level_cells "clock tree"
+    report_clock_skew -setup -scenes slow -digits 3
+    report_clock_skew -hold -scenes fast -digits 3
+    report_level_timing "clock tree, after repair" 5
+    report_check_types -max_slew -max_capacitance -max_fanout -violators
+    save_level 5_1_cts
+    exit
+}
+
 load_level 4_place
 set_level_dont_use
 set_level_routing Metal5
@@ -257,17 +281,8 @@ repair_design -slew_margin 20 -cap_margin 20
 repair_timing -setup -setup_margin 0.05 -max_utilization 80
 repair_timing -hold -hold_margin 0.04 -max_utilization 80
 detailed_placement
-optimize_mirroring
 check_placement -verbose
 
-# ======================================================================
-# Reports
-# ======================================================================
 estimate_parasitics -placement
-report_level_cells "clock tree"
 report_bank_clocks "clock arrival after repair"
-report_clock_skew -setup -scenes slow -digits 3
-report_clock_skew -hold -scenes fast -digits 3
-report_level_timing "clock tree, after repair" 5
-report_check_types -max_slew -max_capacitance -max_fanout -violators
-save_level 5_1_cts
+save_level 5_1_cts_legal

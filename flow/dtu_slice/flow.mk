@@ -129,10 +129,13 @@ $(SLICE_STAMP_PDN): $(SLICE_STAMP_FLOORPLAN)
 	$(call slice_openroad,pdn.tcl,3_pdn)
 	touch $@
 
+# Placement and clock tree each mirror cells in a second session, on the
+# database as read, so that the result repeats from one checkout to the next.
 slice-place: $(SLICE_STAMP_PLACE)
 $(SLICE_STAMP_PLACE): $(SLICE_STAMP_PDN)
 	$(call slice_clear,4_place 5_abstract $(SLICE_BACK_END))
 	$(call slice_openroad,place.tcl,4_place)
+	$(call slice_openroad,place.tcl,4_place_mirror,PLACE_STEP=mirror)
 	touch $@
 
 # ======================================================================
@@ -171,6 +174,7 @@ slice-cts: $(SLICE_STAMP_CTS)
 $(SLICE_STAMP_CTS): $(SLICE_STAMP_PLACE)
 	$(call slice_clear,$(SLICE_BACK_END))
 	$(call slice_openroad,cts.tcl,5_1_cts)
+	$(call slice_openroad,cts.tcl,5_1_cts_mirror,CTS_STEP=mirror)
 	touch $@
 
 # Global routing fails on overflow or on timing too far from closure, so

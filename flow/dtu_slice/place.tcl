@@ -7,6 +7,31 @@ source $::env(FLOW_COMMON)/report.tcl
 source $::env(FLOW_COMMON)/scan.tcl
 source $::env(FLOW_COMMON)/spares.tcl
 
+# ======================================================================
+# Mirroring and reports
+# ======================================================================
+# optimize_mirroring visits nets of equal length in the order of their
+# addresses in memory, so after placement and repair in one session its
+# result follows the session's history (run record Top Global Route
+# Repeatability). It runs in a session of its own (PLACE_STEP=mirror) on
+# the database as read, where its result repeats.
+if {[level_env PLACE_STEP place] eq "mirror"} {
+    load_level 4_place_legal
+    set_level_dont_use
+    set_level_routing Metal5
+    optimize_mirroring
+    check_placement -verbose
+
+    estimate_parasitics -placement
+    report_level_cells placed
+    check_spares
+    report_spare_utilization
+    report_level_timing "detailed placement" 10
+    report_check_types -max_slew -max_capacitance -max_fanout -violators
+    save_level 4_place
+    exit
+}
+
 load_level 3_pdn
 set_level_dont_use
 set_level_routing Metal5
@@ -105,16 +130,5 @@ detailed_placement
 estimate_parasitics -placement
 repair_timing -setup -setup_margin 0.05 -skip_last_gasp -max_utilization 80
 detailed_placement
-optimize_mirroring
 check_placement -verbose
-
-# ======================================================================
-# Reports
-# ======================================================================
-estimate_parasitics -placement
-report_level_cells placed
-check_spares
-report_spare_utilization
-report_level_timing "detailed placement" 10
-report_check_types -max_slew -max_capacitance -max_fanout -violators
-save_level 4_place
+save_level 4_place_legal
