@@ -125,6 +125,7 @@ ci-flow: model-test
 	python3 scripts/check_top_floorplan.py --self-test
 	python3 scripts/ir_shares.py --self-test
 	python3 scripts/strict_antenna.py --self-test
+	python3 scripts/layout_compare.py --self-test
 
 # ======================================================================
 # Sign-off

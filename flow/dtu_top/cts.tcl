@@ -8,6 +8,33 @@ source $::env(TOP_FLOW)/test_ports.tcl
 source $::env(TOP_FLOW)/summary.tcl
 source $::env(TOP_FLOW)/repair.tcl
 
+# ======================================================================
+# Mirroring and reports
+# ======================================================================
+# As in placement, optimize_mirroring runs in a session of its own
+# (CTS_STEP=mirror) on the database as read. Runs 36 and 38 built their
+# trees from one 5_place.odb and mirrored 9,916 and 9,917 cells. The
+# reports of this session read the SDC on the finished tree, as global
+# route does. On run 38's tree they give -0.064 ns of slow setup, where
+# run 38's single session gave +0.017 ns.
+if {[level_env CTS_STEP tree] eq "mirror"} {
+    set ::clock_tree_built 1
+    load_level 6_cts_legal
+    constrain_test_ports
+    set_level_dont_use
+    set_level_routing TopMetal1
+    optimize_mirroring
+    check_placement -verbose
+
+    estimate_parasitics -placement
+    report_level_cells "clock tree"
+    report_top_slack "clock tree, repaired"
+    report_level_timing "clock tree, repaired" 10
+    report_check_types -max_slew -max_capacitance -max_fanout -violators
+    save_level 6_cts
+    exit
+}
+
 load_level 5_place
 constrain_test_ports
 set_level_dont_use
@@ -160,15 +187,4 @@ report_level_timing "clock tree, before repair" 3
 repair_top_design -slew_margin 20 -cap_margin 20
 repair_top_timing -setup -hold -setup_margin 0.05 -hold_margin 0.05 -skip_last_gasp
 detailed_placement -max_displacement $displacement
-optimize_mirroring
-check_placement -verbose
-
-# ======================================================================
-# Reports
-# ======================================================================
-estimate_parasitics -placement
-report_level_cells "clock tree"
-report_top_slack "clock tree, repaired"
-report_level_timing "clock tree, repaired" 10
-report_check_types -max_slew -max_capacitance -max_fanout -violators
-save_level 6_cts
+write_db [file join [level_env LEVEL_DIR] 6_cts_legal.odb]

@@ -103,7 +103,7 @@ TOP_ROUTE_STAGES = 6_cts 7_grt 8_route 8_1_eco 8_2_fix 9_final 9_gds
 TOP_LATER_STAGES = 2_floorplan 3_pins 4_pdn 5_place $(TOP_ROUTE_STAGES)
 
 .PHONY: top-synth top-floorplan top-pins top-pdn top-place top-cts top-grt top-route top-eco top-fix top-final \
-        top-gds top-gates top-retime top-check top-final-check top-antenna top-image top-image-final
+        top-gds top-gates top-retime top-check top-digest top-final-check top-antenna top-image top-image-final
 
 # ======================================================================
 # Synthesis
@@ -142,16 +142,22 @@ $(TOP_STAMP_PDN): $(TOP_STAMP_PINS)
 	$(call top_openroad,pdn.tcl,4_pdn)
 	touch $@
 
+# Placement and clock tree each mirror cells in a second session, on the
+# database as read, so that the result repeats from one checkout to the next.
 top-place: $(TOP_STAMP_PLACE)
 $(TOP_STAMP_PLACE): $(TOP_STAMP_PDN)
 	$(call top_clear,5_place $(TOP_ROUTE_STAGES))
 	$(call top_openroad,place.tcl,5_place)
+	cd $(TOP_DIR) && $(top_env) PLACE_STEP=mirror openroad -no_init -no_splash -threads 4 -exit \
+	    $(TOP_FLOW)/place.tcl 2>&1 | tee $(TOP_DIR)/logs/5_place_mirror.log; test $${PIPESTATUS[0]} -eq 0
 	touch $@
 
 top-cts: $(TOP_STAMP_CTS)
 $(TOP_STAMP_CTS): $(TOP_STAMP_PLACE)
 	$(call top_clear,6_cts 7_grt 8_route 8_1_eco 8_2_fix 9_final 9_gds)
 	$(call top_openroad,cts.tcl,6_cts)
+	cd $(TOP_DIR) && $(top_env) CTS_STEP=mirror openroad -no_init -no_splash -threads 4 -exit \
+	    $(TOP_FLOW)/cts.tcl 2>&1 | tee $(TOP_DIR)/logs/6_cts_mirror.log; test $${PIPESTATUS[0]} -eq 0
 	touch $@
 
 top-grt: $(TOP_STAMP_GRT)
@@ -246,6 +252,15 @@ top-check: $(TOP_STAMP_PLACE)
 	python3 $(PROJECT_ROOT)/scripts/check_top_floorplan.py --def $(TOP_DIR)/5_place.def \
 	    --lef $(SLICE_LEF) --lef $(TOP_PLATFORM)/lef/RM_IHPSG13_1P_512x64_c2_bm_bist.lef \
 	    --lef $(TOP_PLATFORM)/lef/sg13g2_stdcell.lef
+
+# Placement, nets and route guides of the stages that decide the route,
+# as text, so that two builds can be compared with layout_compare.py
+top-digest:
+	mkdir -p $(TOP_DIR)/digest
+	for stage in 5_place 6_cts 7_grt; do \
+	    DIGEST_ODB=$(TOP_DIR)/$$stage.odb DIGEST_OUT=$(TOP_DIR)/digest/$$stage.digest \
+	    openroad -no_init -no_splash -threads 1 -exit $(PROJECT_ROOT)/scripts/layout_digest.tcl || exit 1; \
+	done
 
 top-final-check: $(TOP_STAMP_FINAL)
 	python3 $(PROJECT_ROOT)/scripts/check_top_floorplan.py --def $(TOP_DIR)/9_final.def \

@@ -7,6 +7,36 @@ source $::env(FLOW_COMMON)/report.tcl
 source $::env(FLOW_COMMON)/scan.tcl
 source $::env(TOP_FLOW)/repair.tcl
 source $::env(FLOW_COMMON)/spares.tcl
+source $::env(TOP_FLOW)/test_ports.tcl
+
+# ======================================================================
+# Mirroring and reports
+# ======================================================================
+# optimize_mirroring visits nets of equal length in the order of their
+# addresses in memory. After placement and repair that order follows the
+# session's history, even its environment, and three builds from one
+# 4_pdn.odb mirrored 9,177, 9,178 and 9,179 cells (run record Top Global
+# Route Repeatability). Mirroring therefore runs in a session of its own
+# (PLACE_STEP=mirror) on the database as read, where its result repeats.
+if {[level_env PLACE_STEP place] eq "mirror"} {
+    load_level 5_place_legal
+    constrain_test_ports
+    set_level_dont_use
+    set_level_routing TopMetal1
+    optimize_mirroring
+    check_placement -verbose
+
+    estimate_parasitics -placement
+    report_level_cells placed
+    check_spares
+    check_revision_ties
+    report_spare_utilization
+    report_level_timing "detailed placement" 10
+    report_check_types -max_slew -max_capacitance -max_fanout -violators
+    save_level 5_place
+    write_def [file join [level_env LEVEL_DIR] 5_place.def]
+    exit
+}
 
 load_level 4_pdn
 set_level_dont_use
@@ -23,7 +53,6 @@ protect_revision_ties
 # ======================================================================
 # Test ports in the flow
 # ======================================================================
-source $::env(TOP_FLOW)/test_ports.tcl
 constrain_test_ports
 
 # ======================================================================
@@ -137,18 +166,4 @@ detailed_placement -max_displacement $displacement
 estimate_parasitics -placement
 repair_top_timing -setup -setup_margin 0.05 -skip_last_gasp
 detailed_placement -max_displacement $displacement
-optimize_mirroring
-check_placement -verbose
-
-# ======================================================================
-# Reports
-# ======================================================================
-estimate_parasitics -placement
-report_level_cells placed
-check_spares
-check_revision_ties
-report_spare_utilization
-report_level_timing "detailed placement" 10
-report_check_types -max_slew -max_capacitance -max_fanout -violators
-save_level 5_place
-write_def [file join [level_env LEVEL_DIR] 5_place.def]
+write_db [file join [level_env LEVEL_DIR] 5_place_legal.odb]
