@@ -48,6 +48,7 @@ COUNTERS = {FRAME_COUNT: "frame_count", INTERVAL_COUNT: "interval_count", DROP_C
             SATURATION_COUNT: "saturation_count", STROBE_ERROR_COUNT: "strobe_error_count",
             ZERO_FRAME_COUNT: "zero_frame_count", EPOCH_OFFSET: "epoch_offset"}
 EVALUATED_ROWS = set(range(3)) | set(range(8, 24))
+COUNTED_EVENTS = ("frame_valid", "drop", "saturation", "zero_frame", "strobe_error", "epoch_valid", "commit")
 
 OP_END = 0x00
 OP_WRITE = 0x01
@@ -71,6 +72,9 @@ RESET_REG = 0x2000
 FRAME_TURN = 1 << 32
 DELAY_LIMIT = 509 * (1 << 23) - 1
 OFFSET_STEP = 715827883
+
+# A strict access with its clk_reg alignment, in clk_dsp lines
+ACCESS_LINES = 30
 ZERO_WORD = 0xAAAAAAAA
 
 # Subchannel 7 centre, and the same plus 1/180 turn of output phase a frame
@@ -964,11 +968,9 @@ def case_registers(model_class):
     case.write(words)
 
 
-def case_boundaries(model_class):
-    """FFT outputs at the sat8 limits, FIFO stalls in traffic and band 1 phases on a bit 22 carry."""
-    case = Case("boundaries", model_class, 101)
+def boundaries_stimulus(case):
+    """Lines of the boundaries segment, from its reset on; returns the first line after the reset."""
     stim = case.stim
-    host = case.host
     stim.reset(30)
     first = len(stim.lines)
 
@@ -992,23 +994,42 @@ def case_boundaries(model_class):
     stim.start_tones({})
     stim.traffic(40 * 18, ready=ready)
     stim.idle(200)
+    return first
 
+
+def boundaries_record(case, first):
     # Band 1 uses f_k = 2^16, so each phase is tau mod 2^32 and each rate is
     # rho. The phase sits one below a bit 22 carry with a rate of one, so the
     # phase word's top bits step once after the commit and then hold.
-    _, offset = stim.epoch_frames(first + 150)
+    _, offset = case.stim.epoch_frames(first + 150)
     tau = 12 * FRAME_TURN + 0x4B3FFFFF
     rows = record_rows(0.0, frequencies=random_frequencies(case.rng)[:8] + [1 << 16] * 8)
     rows[0] = (tau - offset * OFFSET_STEP) & ((1 << 64) - 1)
     rows[1] = 1
-    case.load_table({12: rows})
-    case.set_controls(1, 0xFFFF, 12, 40)
-    host.start(len(stim.lines))
+    return rows
 
-    words, reference = case.run_model(0)
-    evaluation = reference.model.events_of("evaluation")[0]["words"]
+
+def boundaries_check(case, reference, first):
+    evaluation = first_evaluation(reference, first)
     if any(phase & 0x3FFFFF != 0x3FFFFF for phase in evaluation.phases[1]) or evaluation.phase_rates[1] != [1] * 8:
         case.notes.append("band 1 phases are not one below a bit 22 carry")
+
+
+def first_evaluation(reference, line):
+    return next(entry["words"] for entry in reference.model.events_of("evaluation") if entry["edge"] > line)
+
+
+def case_boundaries(model_class):
+    """FFT outputs at the sat8 limits, FIFO stalls in traffic and band 1 phases on a bit 22 carry."""
+    case = Case("boundaries", model_class, 101)
+    first = boundaries_stimulus(case)
+    rows = boundaries_record(case, first)
+    case.load_table({12: rows})
+    case.set_controls(1, 0xFFFF, 12, 40)
+    case.host.start(len(case.stim.lines))
+
+    words, reference = case.run_model(0)
+    boundaries_check(case, reference, first)
     case.finish_status(reference, True)
     case.write(words)
 
@@ -1180,9 +1201,8 @@ def with_rate_fault(model_class, phase_rate_flip=0, delay_rate_clear=0):
     return RateFault
 
 
-def case_rate_carry(model_class):
-    """Phase and delay one step below a carry, so single rate bits show from the first advance."""
-    case = Case("rate_carry", model_class, 181)
+def rate_stimulus(case):
+    """Lines of the rate segment, from its reset on; returns the first line after the reset."""
     stim = case.stim
     stim.sigma = 12.0
     stim.reset(30)
@@ -1192,32 +1212,37 @@ def case_rate_carry(model_class):
     # interpolated value still at (-108, 35). Rotated by phase 205 its I is
     # 0 and by 204 it is -1, so that code shows the phase step in every
     # frame. The other slices carry low noise for the delay fraction.
+    # The tone's sample count restarts at this reset, to keep its phase at
+    # every frame start whatever lines came before.
     stim.start_tones({0: (28.0, 3.0 / 8.0, 4.397)})
+    stim.strobes = 0
     stim.traffic(250 * 18, epochs={60})
     stim.idle(200)
+    return first
 
+
+def rate_record(case, first):
     # Every f_k is 2^16, so each phase is tau mod 2^32 and each phase rate
     # is rho. tau ends in 22 ones, so a phase rate with bit 10 set carries
     # into bit 22 at the first advance, and rho = 0x400 gives a delay rate
     # of 2 whose first advance carries into the fraction (delay bit 11).
-    _, offset = stim.epoch_frames(first + 60)
+    _, offset = case.stim.epoch_frames(first + 60)
     tau = 2 * FRAME_TURN + (205 << 22) - 1
     rho = 0x400
     rows = record_rows(0.0, frequencies=[1 << 16] * 16)
     rows[0] = (tau - offset * OFFSET_STEP) & ((1 << 64) - 1)
     rows[1] = rho
-    case.load_table({9: rows})
-    case.set_controls(1, 0xFFFF, 9, 4)
-    case.host.start(len(stim.lines))
+    return rows
 
-    words, reference = case.run_model(0)
-    evaluation = reference.model.events_of("evaluation")[0]["words"]
+
+def rate_check(case, words, reference, first):
+    evaluation = first_evaluation(reference, first)
     if any(phase & 0x3FFFFF != 0x3FFFFF for band in evaluation.phases for phase in band):
         case.notes.append("phases are not one below a bit 22 carry")
     if evaluation.delay_rate != 2 or evaluation.delay & 0x7FF != 0x7FF:
         case.notes.append("the delay is not one rate step below a fraction carry")
 
-    # The words must change with either rate bit wrong
+    # The segment's words must change with either rate bit wrong
     kept = case.model_class
     for name, fault in (("phase_rate[3] bit 10 inverted", dict(phase_rate_flip=1 << 10)),
                         ("delay_rate bit 1 stuck at 0", dict(delay_rate_clear=1 << 1))):
@@ -1226,12 +1251,25 @@ def case_rate_carry(model_class):
             other, _ = case.run_model(0)
         finally:
             case.model_class = kept
-        changed = [index for index, (word, word_other) in enumerate(zip(words, other)) if word != word_other]
+        changed = [index for index, (word, word_other) in enumerate(zip(words, other))
+                   if index >= first and word != word_other]
         slice_zero = sum(1 for index in changed if words[index] >> 32 & 3 == 0)
         print(f"{case.name:12s} words changed with {name}: {len(changed)}, {slice_zero} of slice 0")
         if not changed:
             case.notes.append(f"{name} changes no word")
 
+
+def case_rate_carry(model_class):
+    """Phase and delay one step below a carry, so single rate bits show from the first advance."""
+    case = Case("rate_carry", model_class, 181)
+    first = rate_stimulus(case)
+    rows = rate_record(case, first)
+    case.load_table({9: rows})
+    case.set_controls(1, 0xFFFF, 9, 4)
+    case.host.start(len(case.stim.lines))
+
+    words, reference = case.run_model(0)
+    rate_check(case, words, reference, first)
     case.finish_status(reference, True)
     case.write(words)
 
@@ -1304,6 +1342,71 @@ def case_frame_count(model_class):
     case.write(words)
 
 
+def case_boundaries_rates(model_class):
+    """The boundaries case, then the rate_carry segment after a clk_dsp reset."""
+    case = Case("boundaries_rates", model_class, 101)
+    stim = case.stim
+    host = case.host
+    first = boundaries_stimulus(case)
+    rows = boundaries_record(case, first)
+    case.load_table({12: rows})
+    case.set_controls(1, 0xFFFF, 12, 40)
+    reset_line = len(stim.lines)
+    rate_first = rate_stimulus(case)
+    rate_rows = rate_record(case, rate_first)
+    host.start(len(stim.lines))
+
+    # Record 9 is loaded in the boundaries traffic, long after its only
+    # evaluation, because the writes take longer than the gap between
+    # the segments. No evaluation reads the table until the next epoch.
+    host.wait_dsp(first + 1000)
+    for offset, value in enumerate(rate_rows):
+        if value or offset in EVALUATED_ROWS:
+            row = 32 * 9 + offset
+            host.table_write(row, value)
+            case.at(reset_line, lambda reference, row=row, value=value: reference.write_row(row, value))
+    host.table_read(32 * 9, rate_rows[0])
+    host.table_read(32 * 9 + 1, rate_rows[1])
+    host.write(ACTIVE_RECORD, 9)
+    host.read(ACTIVE_RECORD, 9)
+    case.at(reset_line, lambda reference: reference.set_control(active_record=9, threshold=4))
+
+    # Model status over the idle lines ahead of the reset
+    captures = {line: None for line in range(reset_line - 200, reset_line)}
+    words, reference = case.run_model(0, captures)
+    events = reference.model.events_of
+    settled = max(entry["edge"] for kind in COUNTED_EVENTS for entry in events(kind) if entry["edge"] <= reset_line)
+    next_read = min(entry["edge"] for entry in events("read") if entry["edge"] > reset_line)
+
+    # The clk_dsp reset clears the counters, so the boundaries counts are
+    # read in the idle lines before it. Only three reads fit in that gap.
+    status_line = settled + 8
+    held = captures[status_line]
+    if held != captures[reset_line - 1]:
+        case.notes.append("the boundaries counters change before the reset")
+    host.wait_dsp(status_line)
+    for addr in (DROP_COUNT, SATURATION_COUNT, FRAME_COUNT):
+        host.read(addr, held[COUNTERS[addr]])
+    if status_line + 3 * ACCESS_LINES > reset_line:
+        case.notes.append("the boundaries counters are read too close to the reset")
+
+    # THRESHOLD changes after the release and before the first read of the
+    # rate segment. Control accesses wait while clk_dsp is in reset, so the
+    # write is relaxed. The model takes the value at the reset.
+    host.wait_dsp(rate_first + 2)
+    host.write(THRESHOLD, 4, relaxed=True)
+    host.read(THRESHOLD, 4)
+    if rate_first + 2 * ACCESS_LINES > next_read:
+        case.notes.append("the rate segment reads a frame before THRESHOLD is written")
+    print(f"{case.name:12s} counters read from line {status_line}, reset at {reset_line}, "
+          f"first rate segment read at {next_read}")
+
+    boundaries_check(case, reference, first)
+    rate_check(case, words, reference, rate_first)
+    case.finish_status(reference, True)
+    case.write(words)
+
+
 CASES = {
     "workload": case_workload,
     "commit_phase": case_r1,
@@ -1320,6 +1423,7 @@ CASES = {
     "short_reset": case_short_reset,
     "scan_reset": case_scan_reset,
     "rate_carry": case_rate_carry,
+    "boundaries_rates": case_boundaries_rates,
     "frame_count": case_frame_count,
 }
 

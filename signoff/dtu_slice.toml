@@ -58,28 +58,6 @@ name = ["*"]
 driver = "sg13g2_buf_4"
 load_ff = 10
 
-# Bench runs beyond the design's twelve
-[[extra_bench]]
-top      = "dtu_tb"
-files    = [
-    "rtl/top/booth_multiplier.sv",
-    "rtl/top/dtu_top.sv",
-    "rtl/top/handshake_crossing.sv",
-    "rtl/top/model_broadcast.sv",
-    "rtl/top/model_evaluator.sv",
-    "rtl/top/model_table.sv",
-    "rtl/top/output_merge.sv",
-    "rtl/top/prefix_adder.sv",
-    "rtl/top/register_file.sv",
-    "rtl/top/reset_distribution.sv",
-    "rtl/top/revision_ties.sv",
-    "rtl/top/status_counters.sv",
-    "tb/models/sg13g2_tiehi.v",
-    "tb/models/sg13g2_tielo.v",
-    "tb/dtu_tb.sv",
-]
-plusargs = ["+test=rate_carry"]
-
 # Scan added by the flow
 [[inserted]]
 hold   = { scan_en = 0, scan_mode = 0 }

@@ -30,12 +30,6 @@ sdc  = ["constraints/dtu_top/func.sdc"]
 name = "shift"
 sdc  = ["constraints/dtu_top/shift.sdc"]
 
-# Bench runs beyond the design's twelve
-[[extra_bench]]
-top      = "dtu_tb"
-files    = ["tb/dtu_tb.sv"]
-plusargs = ["+test=rate_carry"]
-
 # Scan added by the flow
 [[inserted]]
 hold   = { scan_en = 0 }
