@@ -25,8 +25,10 @@ Verilator (``--x-initial unique``, ``+verilator+rand+reset+2`` with seeds
 1 to 5, and all ones), and the resets fall 100.5 ns after the start, so
 that each asynchronous clear sees an edge. The twelve runs of the
 sign-off's list and the runs ``short_reset`` and ``scan_reset`` pass from
-zeros and from these six start states (98 runs). Sign-off's gate-level
-runs do the same on the netlists.
+zeros and from these six start states (98 runs). These runs were made
+while the list held ``boundaries``, and they have not been repeated
+since ``boundaries_rates`` took its place. Sign-off's gate-level runs do
+the same on the netlists.
 
 2. Four-State Reset Simulation
 ==============================
@@ -472,11 +474,12 @@ at a commit and adds them once a frame (block specification, Section
 rotator or the 12-bit fraction only after many frames, so two mutants
 of these registers passed the twelve runs of the design's list: bit 10
 of subchannel 3's phase rate inverted, and bit 1 of the delay rate stuck
-at 0. The run ``rate_carry`` answers both. The design's list already
-holds the twelve runs that the sign-off allows, so ``rate_carry`` is
-entered in both sign-off configurations as an extra bench of
-``dtu_tb``. An extra bench counts for coverage and mutants, but not at
-a release.
+at 0. The case ``rate_carry`` answers both. The design's list already
+holds the twelve runs that the sign-off allows, and an extra bench of
+``dtu_tb`` counts for coverage and mutants but not at a release.
+The list therefore carries the rate checks in the run
+``boundaries_rates``, which is the ``boundaries`` case followed by the
+rate segment of ``rate_carry`` (Section 5.8).
 
 The case places every phase and the delay one rate step below a carry
 at the commit. Every f_k of the record is 2^16, so each phase is tau mod
@@ -514,35 +517,83 @@ Delay rate bit 1 stuck at 0    fail, first at line 285          92, 61 of them s
 ============================== ================================ =====================================
 
 Line 267 holds slice 0's first word after the window has refilled
-behind the commit. Both copies pass the twelve runs of the design's
-list.
+behind the commit. Both copies pass the twelve runs that the design's
+list then held, with ``boundaries``.
 
-The sign-off's function groups of the slice were then run with the extra
-bench (``signoff run signoff/dtu_slice.toml --only
+With ``rate_carry`` as an extra bench, the slice's function groups
+(output folder ``build/signoff/slice_check``, commit ``b6fb498``)
+caught 27 of 30 and 19 of 20 mutants, and both rate mutants fell to
+``rate_carry``. Without it the design's list caught 25 of 30, below the
+release bar of 85%.
+
+5.8 Release Run boundaries_rates
+--------------------------------
+
+The stimulus of ``boundaries_rates`` holds the 10,670 lines of
+``boundaries`` and then the 4,730 lines of the rate segment, which opens
+with its own clk_dsp reset of 30 lines (15,400 lines in all). The host
+programme starts as that of ``boundaries``, with record 12, K = 65535
+and a threshold of 40. The segments are joined as listed below.
+
+======== ====================================================================
+Line     Host action
+======== ====================================================================
+1,030    record 9 of ``rate_carry`` written and read back, ACTIVE_RECORD 9
+10,569   DROP_COUNT, SATURATION_COUNT and FRAME_COUNT of ``boundaries`` read
+10,670   clk_dsp reset of the rate segment (stimulus)
+10,702   THRESHOLD 4 written (relaxed) and read back
+end      every status register read, as in every case
+======== ====================================================================
+
+Record 9 is loaded in the ``boundaries`` traffic, after that segment's
+only evaluation, because 19 table writes take longer than the gap
+between the segments. The clk_dsp reset clears the counters, so the
+three counts that ``boundaries`` checks are read in its idle lines. Only
+three reads fit between the last count and the reset.
+The counts read at the end are those of the rate segment. The model
+takes the new record and threshold at the reset line, and the
+generator warns if the rate segment reads a frame before the threshold
+can have been written.
+
+Slice 0's tone restarts its sample count at the reset, so its lines
+match those of ``rate_carry``. The noise of slices 1 to 3 continues the
+draw of ``boundaries`` and differs. ``gen_cases.py`` builds both source
+cases from the same segment functions, and the regenerated
+``boundaries`` and ``rate_carry`` folders are unchanged. The fault check
+counts only the words of the rate segment. The results are listed
+below.
+
+============================== =================================================
+Rate bit                       Words changed in the rate segment (model)
+============================== =================================================
+Phase rate bit 10 inverted     255, 243 of them slice 0's
+Delay rate bit 1 stuck at 0    107, 61 of them slice 0's
+============================== =================================================
+
+The twelve runs of the design's list passed in ``make sim``
+(``boundaries_rates`` in 0.3 s). The slice's function groups were run
+without an extra bench (``signoff run signoff/dtu_slice.toml --only
 lock,design,bench,mutants,coverage -j 4``, output folder
-``build/signoff/slice_check``, commit ``b6fb498``). Every group passed,
-with 98.1% of lines and 97.0% of branches. The mutant results are
-listed below.
+``build/signoff/slice_check2``, commit ``591d6e7``). Every group passed, with 98.1% of lines
+and 97.0% of branches. The mutant figures are compared below with the
+earlier check.
 
-========= ================ ========================== ==================================================
-Draw      Caught           Design's list alone        Survivors
-========= ================ ========================== ==================================================
-All       27 of 30 (90.0%) 25 of 30 (83.3%)           third frame timer's done stuck at 0, the
-                                                      interpolator's bound -512 read as -448, filter
-                                                      stage valid flags never reset
-Control   19 of 20 (95.0%) 19 of 20 (95.0%)           rotator lookup_active never reset
-========= ================ ========================== ==================================================
+========= ========================== ========================= ==========================
+Draw      ``slice_check``, with the  ``slice_check``, list     ``slice_check2``, list
+          extra bench                alone                     alone
+========= ========================== ========================= ==========================
+All       27 of 30 (90.0%)           25 of 30 (83.3%)          27 of 30 (90.0%)
+Control   19 of 20 (95.0%)           19 of 20 (95.0%)          19 of 20 (95.0%)
+========= ========================== ========================= ==========================
 
-Both rate mutants were caught by ``rate_carry``, and the survivors are
-those of Section 5.1. The run took 0.64 s in the check's own build. At
-a release only the design's list counts, and 25 of 30 is then below the
-bar of 85%. To count there, the case must take the place of one of the
-twelve runs or be merged into one of them, which has not been done.
-
-The same groups of the top (output folder ``build/signoff/top_check``,
-same commit) also passed, with 98.9% of lines, 98.4% of branches and
-26 of 30 and 18 of 20 mutants caught. The top's draw holds no mutant of
-the rate registers, so ``rate_carry`` changed neither figure there.
+Both rate mutants (phase_rate bit 10 inverted and delay_rate bit 1
+stuck at 0) were caught by ``boundaries_rates``, and the survivors are
+those of Section 5.1 (slice 5, 8, 25 and 111). The check took 237 s for
+mutants and 47 s for the bench group. A release run (``--release``)
+refuses ``--only``, so the release bars were not applied to this
+figure, and a full release run was not made. The top's groups were not
+rerun with ``boundaries_rates``. The top's draw holds no mutant of the
+rate registers.
 
 6. Flat Timing
 ==============
