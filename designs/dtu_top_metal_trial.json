@@ -74,7 +74,7 @@
       "+test=resets",
       "+test=limits",
       "+test=registers",
-      "+test=boundaries",
+      "+test=boundaries_rates",
       "+test=long_run",
       "+test=scan_exit",
       "+test=min_reset +reset_ns=200"

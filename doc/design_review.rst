@@ -188,7 +188,127 @@ requirements and the plan. The cases it showed are listed below.
      - Specification Section 8.3, trial change of
        ``runs/dtu_top_metal_trial.rst``
 
-4. Open Changes
+4. Release 1.2 Review
+=====================
+
+Release 1.2 was read after its sign-off, with its run records. The
+findings are listed below with the run that answers each.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - F1
+     - The top's flow, run again from the same stages in another
+       checkout, gave another global route (routed extraction -0.283 ns
+       against run 38's -0.158 ns), so a rebuild of a release need not
+       give the release's figures.
+     - medium
+     - ``optimize_mirroring`` took nets of equal length in memory order,
+       so one flop's orientation followed the session's history. It now
+       runs in a session of its own on the database as read, at both
+       levels.
+     - ``runs/dtu_top_grt_repeat.rst``: two builds from one database give
+       byte-identical databases
+   * - F2
+     - The top's VSS drop was 0.614% in runs 25 and 29 and 0.098% in run
+       38 with the grid unchanged, and no document said why.
+     - low
+     - None to the grid. Four VSS rails of the west strip join the grid
+       only in the east column, and run 29 placed a port buffer on one
+       of them. Both figures are right for their layouts, and the risk of
+       a load on those rails is stated in the integration notes.
+     - ``runs/dtu_top_ir_change.rst``
+   * - F3
+     - Coupling is 40% of the slice's net capacitance and 43% of the
+       top's, and no run estimated its effect on timing.
+     - medium
+     - None to the layout. A coupling-derated estimate on the release's
+       extraction bounds the effect, and its negative slacks are listed
+       as a weakness.
+     - ``make coupling-timing``, ``runs/dtu_coupling_run38.rst`` and the
+       release run's record
+   * - F4
+     - Section 9 of the integration notes gave release 1.1's figures.
+     - low
+     - Every figure there is renewed on the release run's databases, with
+       the power split for integrators.
+     - Integration notes, Sections 2 and 9
+
+5. Release 1.3 Changes
+======================
+
+The changes of release 1.3 (clock gating that follows the data, the
+slice's tree without insertion delay and its balance below the gates,
+and the revision field) were read by a reader who had only the
+requirements and the specification. The cases it showed are listed
+below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - P1
+     - In capture with ``scan_mode`` high the slice's gates were forced
+       open, so a fault that holds a gate enable low passes every
+       pattern, and in function that register never loads.
+     - medium
+     - The slice's gates open on ``scan_en`` only, as the top's already
+       did, so capture runs every gate on its enable.
+     - Bench run ``scan_exit`` (traffic with ``scan_mode`` high), scan
+       shift simulation
+   * - P2
+     - The tree stage sizes its delay cells on placement estimates, which
+       miss single branches by up to 0.37 ns, so a gated branch can end
+       late after routing.
+     - medium
+     - The ECO balances again on the extracted layout with the same
+       rule, below the gates. A branch that ends late is not shortened,
+       and the clock latency check of ``make signoff`` bounds the result.
+     - Clock latency check of the release run
+   * - P3
+     - A spare flop hung on the nearest leaf net may sit behind a clock
+       gate that opens once a frame, so a metal-only fix would lose or
+       hold its pulse.
+     - medium
+     - A spare flop takes the nearest leaf net that no clock gate
+       drives.
+     - Specification Section 8.3
+   * - P4
+     - Parts of release 1.2 and of release 1.3 read the same ID, and
+       the first metal-only change of each would read 0x02.
+     - low
+     - None. The field counts metal-only changes of one base-layer set,
+       and moving it for a base-layer release changes every case's
+       expected ID and the metal-only trial. The specification states
+       that the ID does not tell the two releases apart.
+     - Specification Section 8.3, interface document Section 3
+   * - P5
+     - Two enables of the gate table, read literally, would stop the
+       pipelines (no stage valid after reset) or hold a port strobe.
+     - low
+     - The table names the select or the lead among the enables, and the
+       specification states that the port strobes and status pulses stay
+       ungated.
+     - Specification Section 8.4, every bench run
+   * - P6
+     - The specification called the revision field the only RTL change
+       since release 1.1.
+     - low
+     - The sentence is dated to release 1.2.
+     - Specification Section 8.3
+
+6. Open Changes
 ===============
 
 One change to the floorplan came from the implementation and has not had
