@@ -195,6 +195,12 @@ signoff:
 	    ( $(call signoff_step,grid-em-$$level,$(SIGNOFF_MAKE) grid-em GRID_EM_LEVEL=$$level,^GRID EM PASS) ) & \
 	done; wait
 
+# Analyses of the release, not checks: the power split of both sign-off
+# runs, and timing with coupling counted twice or not at all, which fails
+# only when a step cannot run
+	@$(call signoff_step,power-split,$(SIGNOFF_MAKE) power-split)
+	@$(call signoff_step,coupling-timing,$(SIGNOFF_MAKE) coupling-timing,^COUPLING TIMING DONE)
+
 	@echo; echo "Sign-off steps, logs in $(SIGNOFF_LOGS):"; cat $(SIGNOFF_LOGS)/summary.txt
 	@! grep -q 'FAIL$$' $(SIGNOFF_LOGS)/summary.txt
 
