@@ -411,9 +411,9 @@ Target               Work
 ``top-synth``        ORFS synthesis with the slices as black boxes
 ``top-floorplan``    die, slices, banks, keep-outs, scan flops, ports
 ``top-pdn``          power grid
-``top-place``        port buffers, placement, chains, repair (``5_place``)
+``top-place``        port buffers, placement, chains, repair, mirroring (``5_place``)
 ``top-gates``        flow gates on the placed top
-``top-cts``          clock trees, repair at both corners (``6_cts``)
+``top-cts``          clock trees, repair at both corners, mirroring (``6_cts``)
 ``top-grt``          slice-edge diodes, global route, repair (``7_grt``)
 ``top-route``        detailed route, antennas, fillers (``8_route``)
 ``top-final``        final database, SPEF per corner, timing (``9_final``)
@@ -421,9 +421,18 @@ Target               Work
 ``top-retime``       final timing again with the slice views now present
 ``top-check``        floorplan check of the placed top
 ``top-final-check``  floorplan check of the final layout
+``top-digest``       placement, nets and route guides as text, to compare builds
 ``top-antenna``      strict antenna deck on the top GDS
 ``top-image-final``  routed layout picture
 ==================== ===================================================
+
+Placement and the clock tree mirror cells (``optimize_mirroring``) in a
+second session of their script, on the database as read. Run in the
+session that placed and repaired the cells, the step followed the
+session's memory layout, and two checkouts with identical inputs built
+different trees and global routes from one ``4_pdn.odb`` (run record
+Top Global Route Repeatability). Two builds are compared with ``make
+top-digest`` and ``scripts/layout_compare.py``.
 
 2.11 Checks
 -----------
