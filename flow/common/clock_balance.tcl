@@ -85,21 +85,24 @@ proc clock_chain_delay {first pin scene} {
     return [expr {[clock_arrival_at [sta::find_pin $pin] $scene] - [clock_arrival_at [sta::find_pin $first/A] $scene]}]
 }
 
-# A chain of delay cells in front of one clock cell input, grown from the
-# largest cell down until it matches the wanted delay at the slow corner
-proc insert_clock_chain {pin wanted} {
+# A chain of delay cells in front of one clock cell input, or in front of
+# register clock pins on one net, grown from the largest cell down until
+# it matches the wanted delay at the slow corner
+proc insert_clock_chain {pin wanted {others {}}} {
     upvar #0 clock_balance_count count
     set cells {sg13g2_dlygate4sd3_1 0.60 sg13g2_dlygate4sd2_1 0.42 sg13g2_dlygate4sd1_1 0.28 sg13g2_buf_1 0.07}
     set tolerance 0.02
     set block [ord::get_db_block]
     set dbu   [$block getDbUnitsPerMicron]
-    lassign [[$block findInst [lindex [split $pin /] 0]] getLocation] x y
+    lassign [[[sta::sta_to_db_pin [sta::find_pin $pin]] getInst] getLocation] x y
     set location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
     set first ""
     set realized 0.0
     foreach {cell estimate} $cells {
         while {$wanted - $realized > $estimate - $tolerance} {
-            insert_buffer -buffer_cell $cell -load_pins [list [sta::find_pin $pin]] -location $location \
+            set loads [list [sta::find_pin $pin]]
+            foreach other $others { lappend loads [sta::find_pin $other] }
+            insert_buffer -buffer_cell $cell -load_pins $loads -location $location \
                 -buffer_name clock_balance_ -net_name clock_balance_out_
             set net [[sta::sta_to_db_pin [sta::find_pin $pin]] getNet]
             $net setSigType CLOCK
@@ -153,13 +156,14 @@ proc balance_registers {window margin {lift 0.0}} {
 
         set parent ""
         foreach node $chain {
-            if {![dict exists $clock_tree $node]} { dict set clock_tree $node {children {} registers {}} }
+            if {![dict exists $clock_tree $node]} { dict set clock_tree $node {children {} registers {} direct {}} }
             if {$parent ne "" && $node ni [dict get $clock_tree $parent children]} {
                 dict with clock_tree $parent { lappend children $node }
             }
             dict with clock_tree $node { lappend registers $name }
             set parent $node
         }
+        if {$parent ne ""} { dict with clock_tree $parent { lappend direct $name } }
     }
     set latest [expr {[tcl::mathfunc::max {*}[lmap times [dict values $clock_times] {lindex $times 0}]] + max($lift, 0.0)}]
     set inner {}
@@ -198,15 +202,12 @@ proc balance_clock_branch {node offset latest window margin} {
 
     # A chain in front of a clock gate runs on every edge, and one below it
     # only while the gate is enabled. Where every register of an ungated
-    # branch sits behind a gate, the branches below are delayed instead.
+    # branch sits behind a gate, the branches and registers below the
+    # gates are delayed instead.
     if {[dict exists $clock_ungated $node]} {
         set gated 0
         foreach name $registers { if {[dict exists $clock_gated $name]} { incr gated } }
-        set covered 0
-        foreach child [dict get $clock_tree $node children] {
-            incr covered [llength [dict get $clock_tree $child registers]]
-        }
-        if {$gated == [llength $registers] && $covered == [llength $registers]} { set wanted 0.0 }
+        if {$gated == [llength $registers]} { set wanted 0.0 }
     }
 
     if {$wanted >= 0.05} {
@@ -220,5 +221,43 @@ proc balance_clock_branch {node offset latest window margin} {
     }
     foreach child [dict get $clock_tree $node children] {
         balance_clock_branch $child $offset $latest $window $margin
+    }
+
+    # Registers on this cell's own net, beside its child cells, that are
+    # still early get a chain in front of their clock pins
+    set direct [dict get $clock_tree $node direct]
+    if {[llength $direct] == 0 || [llength $direct] == [llength $registers]} { return }
+    set times [lmap name $direct {expr {[lindex [dict get $clock_times $name] 0] + [lindex $offset 0]}}]
+    set low  [tcl::mathfunc::min {*}$times]
+    set high [tcl::mathfunc::max {*}$times]
+    if {$low >= $latest - $window} { return }
+    set wanted [expr {min($latest - $margin - $high, $latest - $window / 2.0 - ($low + $high) / 2.0)}]
+    if {$wanted < 0.05} { return }
+
+    # A buffer drives the registers, so that the delay cells' slow edges
+    # stay off the clock pins
+    upvar #0 clock_balance_count count
+    set pin [lindex $direct 0]
+    set loads {}
+    foreach name $direct { lappend loads [sta::find_pin $name] }
+    lassign [[[sta::sta_to_db_pin [sta::find_pin $pin]] getInst] getLocation] x y
+    set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+    insert_buffer -buffer_cell sg13g2_buf_4 -load_pins $loads \
+        -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
+        -buffer_name clock_balance_ -net_name clock_balance_out_
+    set net [[sta::sta_to_db_pin [sta::find_pin $pin]] getNet]
+    $net setSigType CLOCK
+    set buffer [[[$net getFirstOutput] getInst] getName]
+    incr count
+    set buffer_slow [clock_chain_delay $buffer $pin slow]
+    set buffer_fast [clock_chain_delay $buffer $pin fast]
+    lassign [insert_clock_chain $buffer/A [expr {$wanted - $buffer_slow}]] slow fast
+    set slow [expr {$slow + $buffer_slow}]
+    set fast [expr {$fast + $buffer_fast}]
+    if {$slow > 0.0} {
+        set shifted [list [expr {[lindex $offset 0] + $slow}] [expr {[lindex $offset 1] + $fast}]]
+        foreach name $direct { dict set clock_offset $name $shifted }
+        puts [format "clock: %-60s %4d registers %.3f to %.3f ns, delayed %.3f ns (fast %.3f ns)" \
+            "$node (own net)" [llength $direct] $low $high $slow $fast]
     }
 }
