@@ -195,9 +195,11 @@ signoff:
 	    ( $(call signoff_step,grid-em-$$level,$(SIGNOFF_MAKE) grid-em GRID_EM_LEVEL=$$level,^GRID EM PASS) ) & \
 	done; wait
 
-# Analyses of the release, not checks: the power split of both sign-off
-# runs, and timing with coupling counted twice or not at all, which fails
-# only when a step cannot run
+# The block's workload power against its target, then two analyses of
+# the release that are not checks: the power split of both sign-off runs,
+# and timing with coupling counted twice or not at all, which fails only
+# when a step cannot run
+	@$(call signoff_step,power-target,python3 scripts/power_target.py --self-test && python3 scripts/power_target.py,^POWER TARGET PASS)
 	@$(call signoff_step,power-split,$(SIGNOFF_MAKE) power-split)
 	@$(call signoff_step,coupling-timing,$(SIGNOFF_MAKE) coupling-timing,^COUPLING TIMING DONE)
 
