@@ -154,7 +154,7 @@ Repeated wire is taken as about 0.35 ns/mm at the slow corner.
 1.6 Scan
 --------
 
-Every flop is a scan flop and the twelve clock gates are
+Every flop is a scan flop and the 55 clock gates are
 sg13g2_slgcp_1 with SCE on ``scan_en``. The chains are cut after global
 placement. The flops are sorted by height into eight strips of equal
 count, and each strip is stitched east along its upper half and back west
@@ -247,7 +247,7 @@ tree. The views for the top are written from this database for now.
 1.9 Clock Tree
 --------------
 
-The clock enters at the east-edge pin and reaches 3,881 flops, twelve
+The clock enters at the east-edge pin and reaches 3,881 flops, 55
 clock gates and the two banks. The tree is built by the OpenROAD tree
 builder with the settings below. The Liberty fanout limit of 8 holds on
 clock nets too, which sets the cluster size.
@@ -257,6 +257,9 @@ Setting                         Value
 =============================== ===========================================
 Buffers                         sg13g2_buf_4 and sg13g2_buf_8, root sg13g2_buf_16
 Leaf clusters                   8 sinks within 50 um
+Insertion delay                 none from the builder (``-no_insertion_delay``)
+Balance                         delay chains on early branches, below the gates where a branch is all gated,
+                                0.30 ns window at the slow corner
 Trunk repeaters                 every 100 um
 Clock wires                     Metal4 and Metal5, estimated as Metal4
 Non-default rule                none
@@ -281,6 +284,19 @@ corner. Repeaters on long clock wires met that limit but spread the flops
 over 0.9 ns, so the upper layers and a buffer at each remaining slow pin
 are used instead. The trials behind these choices are recorded in
 ``runs/dtu_slice_cts.rst``.
+
+From release 1.3 the builder adds no insertion delay. It balanced each
+clock gate's subtree with ``sg13g2_buf_16`` delay buffers in front of
+the gate, which switch on every edge, and with the 55 gates of release
+1.3 they took 1.6 mW of the slice's workload power. The tree stage runs
+the ECO's balance procedure instead (``flow/common/clock_balance.tcl``):
+an early branch gets a chain of delay cells in front of its first clock
+cell, a branch whose registers are all gated gets it below its gates,
+and registers that hang on a tree cell's own net get a buffer and a
+chain of their own. The trials are recorded in
+``runs/dtu_power_fixes.rst``. Placement and the tree each end with
+``optimize_mirroring`` in a second session on the saved database, so
+that the result repeats from one checkout to the next.
 
 The tree at the slow corner, with parasitics estimated from placement, is
 listed below.

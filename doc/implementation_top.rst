@@ -205,7 +205,7 @@ leaves a net under case analysis alone.
 2.6 Scan
 --------
 
-Every flop of the top is a scan flop, and the 35 clock gates are
+Every flop of the top is a scan flop, and the 46 clock gates are
 sg13g2_slgcp_1 with SCE on ``scan_en``. The slices' chains run port to
 port in the RTL. The top's chains are cut after global placement into
 strips of equal count by height, in the order of their ports' heights.
