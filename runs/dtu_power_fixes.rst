@@ -53,6 +53,7 @@ As above, leaf buffers ``sg13g2_buf_2``             not run   --        --      
 RTL gating, no insertion delay, no balance          15.43     4.28      5.00      -0.034 ns
 RTL gating, builder's balance and own balance       17.30     6.19      5.01      +0.054 ns
 RTL gating, no insertion delay, balance below gates 15.71     4.57      5.01      +0.092 ns
+As above, own-net registers buffered and delayed    15.89     4.79      5.01      +0.064 ns
 =================================================== ========= ========= ========= =====================
 
 Figures are in mW. The gates raised the tree's own power at first: with
@@ -62,9 +63,15 @@ buffers in front of the gate, on the ungated trunk, and 66
 nothing and cost setup, and ``sg13g2_buf_2`` leaves spread the flops
 over 0.94 ns. The tree is now built without insertion delay, and the
 tree stage delays early branches itself, below their gates where every
-register of the branch is gated (``flow/common/clock_balance.tcl``). The
-chosen tree left the flops within 0.24 ns from the 5th to the 95th
-percentile before the ECO's own balance.
+register of the branch is gated (``flow/common/clock_balance.tcl``).
+That left 42 ungated flops up to 0.9 ns early, because they hang on
+trunk leaves beside a gate whose registers are late, and a chain in
+front of the leaf could only move them as far as the gate's registers
+allowed. Registers on a tree cell's own net now get an ``sg13g2_buf_4``
+and a chain of their own, which cost 0.18 mW and put every flop within
+3.156 to 3.517 ns at the slow corner, with the worst clock pin slew at
+0.125 ns. The per-unit table below compares run 38 with the tree before
+that last step (15.71 mW).
 
 The saving by unit, from the per-instance tables of run 38's tree stage
 and of the chosen one, is listed below in mW.
