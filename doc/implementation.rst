@@ -255,7 +255,7 @@ clock nets too, which sets the cluster size.
 =============================== ===========================================
 Setting                         Value
 =============================== ===========================================
-Buffers                         sg13g2_buf_4 and sg13g2_buf_8, root sg13g2_buf_16
+Buffers                         sg13g2_buf_4 and sg13g2_buf_8, root sg13g2_buf_8
 Leaf clusters                   8 sinks within 50 um
 Insertion delay                 none from the builder (``-no_insertion_delay``)
 Balance                         delay chains on early branches, below the gates where a branch is all gated,

@@ -68,7 +68,10 @@ foreach scene {slow fast} {
 # Liberty's fanout limit of 8 binds the clock nets too, so leaf clusters
 # hold 8 sinks and the trunk is buffered every 100 um. The tree is built
 # from sg13g2_buf_8 at most, because sg13g2_buf_16 throughout took the
-# slice from 55.8% to 59.3% utilization in a trial. Dummy loads are
+# slice from 55.8% to 59.3% utilization in a trial. The root buffer is
+# sg13g2_buf_8 too: the builder puts one at the root of every gated net
+# and in its fanout stage, and with 55 gates 360 sg13g2_buf_16 took the
+# routed slice to 59.2% (run 40's first pass). Dummy loads are
 # left out because the builder stops on them (CTS-0118) with two corners
 # loaded. The tree gets no non-default rule, on which timing repair
 # stops (ODB-0445).
@@ -80,7 +83,7 @@ foreach scene {slow fast} {
 # balanced below the gates afterwards.
 clock_tree_synthesis \
     -buf_list {sg13g2_buf_4 sg13g2_buf_8} \
-    -root_buf sg13g2_buf_16 \
+    -root_buf sg13g2_buf_8 \
     -sink_clustering_enable \
     -no_insertion_delay \
     -sink_clustering_size 8 \
