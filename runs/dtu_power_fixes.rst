@@ -95,6 +95,15 @@ Other flops             0.281     0.286     +0.004
 Total                   20.085    15.706    -4.380
 ======================= ========= ========= =========
 
+The first pass of run 40 routed this tree and stopped at the slice's
+floorplan check: the routed slice held 549,213 um2 of cells, 59.2% of
+its core against the check's 59%, where run 38 held 543,444 um2
+(58.8%). The tree had grown by 11,086 um2, mostly in 360
+``sg13g2_buf_16`` that the tree builder puts, as its root buffer, at the
+root of every gated net and in its fanout stage (95 in run 38). The root
+buffer is now ``sg13g2_buf_8``, as every other tree buffer already was,
+and run 40 was started again from a clean checkout.
+
 The interpolator was left as it was. Its pipeline runs in 16 of the 18
 cycles of a frame, and its window is already clocked once a frame.
 

@@ -67,7 +67,7 @@ Run   Level      Stage reached  WNS (ns) TNS (ns)   Hold (ns) Overflow   DRC    
 38    dtu_top    sign-off       +0.348   0          +0.073    0          0       372,611      dtu_release_run38.rst, release 1.2, SIGNOFF PASS, --release PASS
 38    dtu_top    metal trial    +0.348   0          +0.073    0          0       372,611      dtu_top_metal_trial.rst, SIGNOFF PASS with --record, 7 nets rerouted, 349 s
 39    dtu_slice  clock tree     +0.064   0          -0.020    --         --      --           dtu_power_fixes.rst, gated RTL, no insertion delay, own balance, 15.89 mW
-39    dtu_slice  global route   -0.005   -0.005     +0.081    0          --      --           dtu_power_fixes.rst, gated RTL, same result in the release checkout
+39    dtu_slice  global route   -0.005   -0.005     +0.081    0          --      --           dtu_power_fixes.rst, gated RTL, same result in run 40's first pass
 39    dtu_top    ECO            -0.171   -0.313     +0.063    0          --      --           dtu_power_fixes.rst, gated top on run 38's slice views, 26 repeaters removed
 ===== ========== ============== ======== ========== ========= ========== ======= ============ ===================================
 
