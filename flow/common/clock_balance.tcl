@@ -85,6 +85,19 @@ proc clock_chain_delay {first pin scene} {
     return [expr {[clock_arrival_at [sta::find_pin $pin] $scene] - [clock_arrival_at [sta::find_pin $first/A] $scene]}]
 }
 
+# Location in um for a cell beside an instance. The tree builder leaves
+# its buffers unlegalized, some outside the core, where insert_buffer
+# stops (RSZ-0086), so the point is kept inside the core.
+proc clock_cell_location {inst} {
+    set block [ord::get_db_block]
+    set dbu   [$block getDbUnitsPerMicron]
+    set core  [$block getCoreArea]
+    lassign [$inst getLocation] x y
+    set x [expr {min(max($x, [$core xMin]), [$core xMax])}]
+    set y [expr {min(max($y, [$core yMin]), [$core yMax])}]
+    return [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
+}
+
 # A chain of delay cells in front of one clock cell input, or in front of
 # register clock pins on one net, grown from the largest cell down until
 # it matches the wanted delay at the slow corner
@@ -94,8 +107,7 @@ proc insert_clock_chain {pin wanted {others {}}} {
     set tolerance 0.02
     set block [ord::get_db_block]
     set dbu   [$block getDbUnitsPerMicron]
-    lassign [[[sta::sta_to_db_pin [sta::find_pin $pin]] getInst] getLocation] x y
-    set location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
+    set location [clock_cell_location [[sta::sta_to_db_pin [sta::find_pin $pin]] getInst]]
     set first ""
     set realized 0.0
     foreach {cell estimate} $cells {
@@ -240,10 +252,8 @@ proc balance_clock_branch {node offset latest window margin} {
     set pin [lindex $direct 0]
     set loads {}
     foreach name $direct { lappend loads [sta::find_pin $name] }
-    lassign [[[sta::sta_to_db_pin [sta::find_pin $pin]] getInst] getLocation] x y
-    set dbu [[ord::get_db_block] getDbUnitsPerMicron]
     insert_buffer -buffer_cell sg13g2_buf_4 -load_pins $loads \
-        -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
+        -location [clock_cell_location [[sta::sta_to_db_pin [sta::find_pin $pin]] getInst]] \
         -buffer_name clock_balance_ -net_name clock_balance_out_
     set net [[sta::sta_to_db_pin [sta::find_pin $pin]] getNet]
     $net setSigType CLOCK
