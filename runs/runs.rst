@@ -105,4 +105,8 @@ continued it again on later commits, so neither is a clean build
 its figures are the flow's on a fresh extraction. Run 38 is ``make
 signoff`` on commit ``0a68155`` from a clean checkout (2 h 17 min),
 release 1.2, after a first pass on ``f6eac47`` that stopped at the top's
-clock tree.
+clock tree. Run 39 is the set of trials of release 1.3's power changes at the
+slice's tree stage and a check of the gated top through its fix stage on
+run 38's slice views (``runs/dtu_power_fixes.rst``). Run 40 is ``make
+signoff`` of release 1.3 from a clean checkout, after two passes that
+stopped at the slice (``runs/dtu_release_run40.rst``).
