@@ -65,6 +65,14 @@ ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "flops become scan flops at the floorplan and the eight chains are stitched after placement; the RTL declares the scan ports with the outputs tied low, and the clock gates carry their test enable on scan_en"
 
+# Scan mode is a port of the slice so that its LEF and RTL agree with the
+# top's wiring, and nothing inside reads it: the slice's resets come from
+# its ports and its clock gates open on scan_en alone
+[[allow]]
+what   = "unread_input"
+names  = ["scan_mode"]
+reason = "scan_mode is kept as a slice port for the top's test wiring; the slice's clock gates open on scan_en only, so that capture in test mode runs every gate on its enable"
+
 # Timing
 [[timing.macro_pin]]
 name   = ["u_buffer.g_bank*.u_memory.u_macro/A_DOUT*"]
