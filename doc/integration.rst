@@ -16,21 +16,22 @@ the ends of its TopMetal2 straps and clocks it with two asynchronous
 clocks. The register map and the port protocols are given in the
 Meiktila-DTU Interface.
 
-These notes describe release 1.2 (commit ``0a68155``, run 38), the
-signed-off release, and its hand-off views are the ones to integrate.
-Release 1.2 keeps release 1.1's outline, pins, grid and port protocols.
-Its changes for an integrator are listed in Section 10, and the
-Meiktila-DTU Releases document gives its verdicts and checksums.
+These notes describe release 1.3 (commit ``e19fb7f``, run 40), and its
+hand-off views are the ones to integrate. Release 1.3 keeps release
+1.2's outline, pins, grid, spare cells, port protocols and ID register.
+It lowers the workload power, and its changes for an integrator are
+listed in Section 11. Those of release 1.2 are kept in Section 10, and
+the Meiktila-DTU Releases document gives the verdicts and checksums.
 
-Every figure names the run that made it. Run 38 is the release run of
-1.2, ``make signoff`` on commit ``0a68155`` from a clean checkout. Both
-levels gave SIGNOFF PASS, also under ``--release``, every project check
-of the run passed, and its hand-off views were made in the same checkout
-and pass their timing check. Run 29 is the release run of 1.1 (commit
-``0446e67``), and the figures of Sections 1 to 9 that name it were not
-taken again where release 1.2 does not change them. The outline, the
-pins and the grid are those of run 25 (release 1.0), and the top's LEF
-is the same file (the same checksum in runs 29 and 38).
+Every figure names the run that made it. Run 40 is the release run of
+1.3, ``make signoff`` on commit ``e19fb7f`` from a clean checkout.
+The sign-off of run 40 had not finished when these notes were written,
+so no figure of run 40 is given yet. Every figure below names the
+earlier run that made it.
+Run 38 is the release run of 1.2 (commit ``0a68155``) and run 29 that of
+1.1 (commit ``0446e67``). Figures that name them were not taken again
+where release 1.3 does not change them. The outline, the pins and the
+grid are those of run 25 (release 1.0).
 
 1. Outline and Pins
 ===================
@@ -147,9 +148,9 @@ abstract leaves them under its obstruction.
 The sign-off's power analysis of run 29 gives 88.3 mW for the block at
 the sustained workload and the typical corner, of which each slice takes
 20.0 mW. This is about 74 mA a rail at 1.2 V, and the straps are sized
-for 160 mA a rail. TopMetal2 covers 16.2% of the block's area (27 straps
-of 12 um over a height of 2003.40 um), so the chip's fill must bring the
-layer to its 25% minimum.
+for 160 mA a rail. Release 1.3 draws less (Section 11). TopMetal2 covers
+16.2% of the block's area (27 straps of 12 um over a height of
+2003.40 um), so the chip's fill must bring the layer to its 25% minimum.
 
 2.2 Static IR drop
 ------------------
@@ -158,25 +159,120 @@ The specification's limit is 3% a rail, shared as 1.0% for the top's
 grid and 2.0% inside a slice, because the two drops add. The top's share
 is counted from ideal supplies at the 54 feed points, and each slice's
 from ideal supplies at its own TopMetal1 supply pins. The figures of
-run 29 are listed below as shares of the 1.2 V supply.
+runs 29 and 38 are listed below as shares of the 1.2 V supply.
 
-.. table:: Static IR drop, run 29
+.. table:: Static IR drop, runs 29 and 38
 
-   ====== ============ ============ ============
-   Rail   Slice        Top          Together
-   ====== ============ ============ ============
-   Limit  2.0%         1.0%         3.0%
-   VDD    0.022%       0.110%       0.132%
-   VSS    0.024%       0.614%       0.637%
-   ====== ============ ============ ============
+   ============ ============ ============ ============
+   Rail, run    Slice        Top          Together
+   ============ ============ ============ ============
+   Limit        2.0%         1.0%         3.0%
+   VDD, 29      0.022%       0.110%       0.132%
+   VSS, 29      0.024%       0.614%       0.637%
+   VDD, 38      0.024%       0.114%       0.138%
+   VSS, 38      0.023%       0.098%       0.121%
+   ============ ============ ============ ============
 
 The 3% is the block's own limit, and its two shares cover the whole
 path from the feed points to the cells. No part of it is left to the
-chip.
-The chip must therefore deliver the supply at every feed point, with the
-drop of its own ring and grid counted in its own budget. The 2.36% that
-run 29 leaves unused on VSS is the block's margin and is not an
-allowance for the chip.
+chip. The chip must therefore deliver the supply at every feed point,
+with the drop of its own ring and grid counted in its own budget. The
+2.88% that run 38 leaves unused on VSS (2.36% in run 29) is the block's
+margin and is not an allowance for the chip.
+
+Four VSS Metal1 rails of the west strip join the grid only in the east
+column. They lie at y = 491.40 and 498.96 um, in the channel between
+slices 0 and 1, and at y = 997.92 and 1005.48 um, in the channel between
+slices 1 and 2, where the west edge's Metal3 pins keep the Via1 stacks
+off the west TopMetal1 strap. Each runs as one Metal1 line to its first
+join, 3,128 um from the west edge, which is about 955 ohm. A current
+drawn at the west end of one of these rails therefore adds about 0.95 mV
+(0.08%) to the top's VSS drop for every 1 uA, and about 11.6 uA (14 uW)
+would take the drop to the top's 1.0% share by itself. Every other rail
+is joined within 100 um of the west edge.
+
+The top's VSS drop changed between releases because of cell placement
+on these rails, with the same grid. In run 29 (release 1.1) the input
+buffer of ``smp_valid`` was placed on the rail at y = 997.92 um, and its
+6.80 uA gave 0.614%. In run 38 (release 1.2) the spare cluster
+``spare_strip_0`` took those rows, the buffer moved to a joined rail,
+and the drop was 0.098% at a node in the east column. Both figures are
+right for their layouts.
+
+A metal-only change that uses the cells of ``spare_strip_0`` puts its
+load on two of these rails, so its sign-off must be read for the top's
+VSS drop, and a new cell on one of them must draw well below 11.6 uA.
+The figures are given in the run record Top VSS Drop, Runs 29 and 38.
+
+2.3 Power by level and unit
+---------------------------
+
+The power of each level is split below by the kind of cell, in mW at the
+typical corner on the sign-off's workload. Clock is the clock tree with
+the clock gates, sequential the scan flops, and combinational the logic
+with its hold and repair buffers, spare cells and ties. At the top, the
+four slices enter as macros at the power of the slice's own sign-off.
+The figures are those of run 38 (release 1.2). Release 1.3 takes most
+of its saving from the clock and sequential rows (run record Workload
+Power Fixes, Runs 39 and 40).
+
+.. table:: Workload power by kind of cell, run 38
+
+   ============== ============= ========== ========== ========== ==========
+   Level          Kind          Internal   Switching  Leakage    Total
+   ============== ============= ========== ========== ========== ==========
+   dtu_slice      Clock         3.377      2.493      0.0009     5.870
+                  Sequential    7.209      0.619      0.0027     7.831
+                  Combinational 1.737      3.312      0.0036     5.053
+                  SRAM banks    1.225      0.002      0.0008     1.227
+                  Slice         13.548     6.426      0.0080     19.981
+   dtu_top        Clock         2.200      1.631      0.0008     3.831
+                  Sequential    3.347      0.162      0.0020     3.511
+                  Combinational 0.230      0.538      0.0021     0.771
+                  SRAM banks    0.720      0.000      0.0008     0.721
+                  Own cells     6.497      2.331      0.0057     8.834
+                  Four slices                                    79.926
+                  Block                                          88.759
+   ============== ============= ========== ========== ========== ==========
+
+The flops and logic of each level are split below by unit, in mW. A cell
+that synthesis left without a unit in its name takes the unit that its
+output cone reaches. At the top, 156 cells whose cones reach no unit are
+left out of this table. The unit ``dtu_slice`` is the slice's own port
+registers.
+
+.. table:: Workload power of flops and logic by unit, run 38
+
+   ============== ======================== ======== ======== ========== ========== ==========
+   Level          Unit                     Flops    Logic    Flops      Logic      Total
+                                                    cells    (mW)       (mW)       (mW)
+   ============== ======================== ======== ======== ========== ========== ==========
+   dtu_slice      ``u_interpolator``       738      6,255    1.381      1.117      2.498
+                  ``u_filter``             806      5,098    1.672      0.722      2.393
+                  ``u_control``            1,334    4,558    1.806      0.329      2.135
+                  ``u_fft``                345      4,109    1.020      0.753      1.774
+                  ``u_rotator``            220      2,511    0.892      0.604      1.496
+                  ``u_requantizer``        72       230      0.382      0.025      0.407
+                  ``dtu_slice``            67       0        0.388      0.000      0.388
+                  ``u_buffer``             267      1,079    0.137      0.051      0.188
+                  ``u_writer``             32       59       0.152      0.001      0.153
+   dtu_top        ``u_model_evaluator``    677      9,306    1.017      0.460      1.478
+                  ``u_output_merge``       742      1,050    0.842      0.053      0.895
+                  ``u_status_counters``    135      360      0.686      0.000      0.687
+                  ``u_model_broadcast``    111      654      0.546      0.001      0.548
+                  ``u_model_table``        298      231      0.200      0.008      0.209
+                  ``u_status_crossing``    530      2        0.094      0.000      0.094
+                  ``u_control_crossing``   222      11       0.049      0.001      0.050
+                  ``u_register_file``      195      430      0.047      0.002      0.049
+                  ``u_reset_distribution`` 5        2        0.026      0.000      0.026
+                  ``u_reg_reset_sync``     2        0        0.002      0.000      0.002
+   ============== ======================== ======== ======== ========== ========== ==========
+
+The split is written by ``make power-split``, a step of ``make signoff``
+from release 1.3, which reads each level's sign-off folder. Clock tree
+cells are found by walking each clock port through buffers and gates to
+the flop, bank and slice clock pins. The method is given in the run
+record Power Split, Run 38.
 
 3. Clocks
 =========
@@ -215,10 +311,15 @@ is sized at clock tree synthesis, with parasitics estimated from
 placement, so that the top's latest register lines up with the slices'
 latest register at the slow corner. Once the layout is routed and
 extracted, the ECO delays the top's early branches so that every top
-register lies within 0.30 ns of the latest one. ``clk_reg`` has one tree
-of its own.
-This is the structure of the Meiktila-DTU Block Specification
-(Section 8.2).
+register lies within 0.30 ns of the slices' latest register. ``clk_reg``
+has one tree of its own. This is the structure of the Meiktila-DTU Block
+Specification (Section 8.2).
+
+Inside each slice, most registers sit behind a clock gate whose enable
+is their own load condition. From release 1.3 the slice's tree is built
+without the tree builder's insertion delay, and early branches are
+delayed below their gates, where the delay cells switch only while the
+gate is enabled.
 
 In run 29 three delay stages at the root (two ``sg13g2_dlygate4sd3_1``
 and one ``sg13g2_dlygate4sd1_1``) aligned the latest registers at clock
@@ -258,7 +359,10 @@ registers over 0.197 ns, all within their budgets. The fast corner meets
 every budget, with 0.129 ns for the top's own registers. The slices'
 mean latency lies 0.09 to 0.16 ns after the top's at the slow corner and
 0.05 to 0.07 ns after it at the fast corner. In run 25 (release 1.0) the
-top's own registers spread over 0.566 ns and missed their budget.
+top's own registers spread over 0.566 ns and missed their budget. From
+release 1.2 the budgets are 0.42 ns for each slice and 0.63 ns for every
+``clk_dsp`` register (Meiktila-DTU Block Specification, Section 8.2), and
+the spreads of run 38 are given in Section 10.
 
 The chip's tree should deliver ``clk_dsp`` and ``clk_reg`` to the
 registers that talk to the block at about the mean latency of the top's
@@ -461,8 +565,16 @@ Shifting runs with ``scan_mode`` and ``scan_en`` high and both clocks at
 every clock gate through its test enable. ``scan_mode`` drives every
 internal reset straight from its port and bypasses the synchronizers and
 the reset distribution, so ``rst_dsp_n`` and ``rst_reg_n`` must be held
-high during the shift. Capture with ``scan_mode`` high and ``scan_en``
-low is timed by neither mode and has not been simulated.
+high during the shift.
+
+In capture, with ``scan_mode`` high and ``scan_en`` low, every clock gate
+of both levels runs on its functional enable, so a capture clocks only
+the registers whose load condition holds. A pattern generator must model
+the gates for that reason. In releases 1.1 and 1.2 ``scan_mode`` also held
+the slice's gates open. Capture is timed by neither mode and has not
+been simulated as a pattern set. The bench run ``scan_exit`` carries
+traffic with ``scan_mode`` high (Meiktila-DTU Simulation Checks,
+Section 5.2).
 
 7. Hand-off Views
 =================
@@ -517,10 +629,11 @@ and its check ends with HANDOFF PASS.
    ======= ======= ============ ============
 
 The views of ``dtu_slice`` pass in both modes at all three corners,
-with hold of at least +0.062 ns (run 38). The hand-off ships the sign-off's SPEF
-because a first hand-off of run 25, with the flow's own final
-extraction, read hold of -0.007 ns at the fast corner at a top bank
-input that the sign-off read at +0.019 ns.
+with hold of at least +0.062 ns (run 38). The hand-off ships the
+sign-off's SPEF because a first hand-off of run 25, with the flow's own
+final extraction, read hold of -0.007 ns at the fast corner at a top
+bank input that the sign-off read at +0.019 ns. No hand-off of run 40
+has been built or timed for these notes.
 
 8. Known Weaknesses
 ===================
@@ -532,8 +645,6 @@ The weaknesses known at sign-off are listed below.
    ============================== ==================================================== ==========
    Weakness                       Figure                                               Run
    ============================== ==================================================== ==========
-   Slice's skew budget            0.60 ns, above 5% of the period (0.42 ns), with      29
-                                  0.564 ns measured
    Top's clock balance            sized in the ECO on the flow's extraction, which     28, 29
                                   agreed with the sign-off's spread within 13 ps; a
                                   new placement or tree of the top gives new cells
@@ -547,6 +658,13 @@ The weaknesses known at sign-off are listed below.
                                   answered in the Meiktila-DTU Simulation Checks
                                   (Section 5), one of which (FRAME_COUNT bit 19)
                                   needs 2^19 frames
+   Coupling-derated timing        setup -1.557 ns in the slice (186 endpoints) and     38
+                                  -0.904 ns at the top (16), hold -0.005 ns in the
+                                  slice (2), with both neighbours of every net
+                                  switching at the worst time (Section 9)
+   Unjoined VSS rails             four Metal1 rails of the west strip join the grid    29, 38
+                                  3,128 um from the west edge, 0.95 mV for every
+                                  1 uA drawn at their west end (Section 2.2)
    ============================== ==================================================== ==========
 
 One item is open at sign-off. The block has 156,565 routed cells
@@ -554,43 +672,88 @@ One item is open at sign-off. The block has 156,565 routed cells
 are logic of synthesis above the estimate (run 29). The outline, power
 and timing above are those of the design at this count.
 
+The coupling-derated estimate times setup at the slow corner with every
+coupling capacitor grounded at twice its value on both of its nets, and
+hold at the fast corner with every coupling capacitor removed. Its worst
+paths in run 38 are listed below with the plain slack of the same path.
+
+.. table:: Worst coupling-derated paths, run 38
+
+   ========= ====== =========================================================== ========= =========
+   Level     Check  Path                                                        Plain     Derated
+   ========= ====== =========================================================== ========= =========
+   dtu_slice setup  ``u_fft.value_im[22]`` to                                   +0.826 ns -1.557 ns
+                    ``u_buffer.g_bank[1].pin_data[35]``
+   dtu_slice setup  ``u_interpolator.h0[7]`` to ``u_interpolator.scaled[10]``   +0.318 ns -1.489 ns
+   dtu_top   setup  ``u_model_evaluator.u_multiplier.product[33]`` to           +0.411 ns -0.904 ns
+                    ``u_model_evaluator.q_value[31]``
+   dtu_slice hold   ``u_rotator.lookup_active`` to ``u_rotator.phase[66]``      +0.104 ns -0.005 ns
+   ========= ====== =========================================================== ========= =========
+
+The slice's worst path loses most of its time in four stages with small
+drivers on long, coupled nets: ``_24605_`` (66.8% of 67.3 fF coupled),
+``net7389`` (53.7% of 160.5 fF), ``_17606_`` (63.2% of 48.8 fF) and
+``_17614_`` (62.7% of 67.9 fF). The top's worst path is the evaluator's
+carry chain, through ``_06582_``, ``_06564_`` and ``_06555_`` at 52% to 61%
+coupling. The flat block in mode shift also misses two recovery checks
+from ``rst_dsp_n`` into ``u_slice1``, by 3 ps and 2 ps. A miss needs both
+neighbours of a net switching against it in the same window, so the
+figures bound the loss and do not predict it. The analysis is given in
+the run record Run 38, Coupling-Derated Timing.
+
 9. What the Hand-off Does Not Analyze
 =====================================
 
-The sign-off judges static timing and static IR drop, and no run of the
-project analyzes crosstalk, electromigration of signal wires or dynamic
-drop. Electromigration of the supply grid was analyzed afterwards on the
-release databases. Each item is listed below with the nearest figure that
-was measured.
+The sign-off judges static timing and static IR drop. ``make signoff``
+also estimates crosstalk with coupling-derated timing and analyzes the
+supply grid for electromigration, and neither is a sign-off check. No
+run of the project analyzes noise, electromigration of signal wires or
+dynamic drop. Each item is listed below with the nearest figure that was
+measured.
 
-.. table:: Items outside the analysis, with the nearest measured figures
+.. table:: Items outside the sign-off, with the nearest measured figures
 
-   ======================= ============================ ================================================== ==============================
+   ======================= ============================ ================================================== ==========
    Item                    Analysis                     Nearest measured figure                            Run
-   ======================= ============================ ================================================== ==============================
-   Crosstalk and noise     not analyzed, OpenSTA has    worst signal slew 0.482 ns in the slice and        release 1.1 databases,
-                           no signal-integrity          0.395 ns at the top (its limit 0.595 ns, slow      run 29
-                           analysis                     corner), clock slew 71 and 79 ps (limit 150 ps,
+   ======================= ============================ ================================================== ==========
+   Crosstalk               coupling-derated timing      derated setup -1.557 ns in the slice, -0.904 ns    38
+                           (``make coupling-timing``)   at the top and -1.557 ns flat, derated hold
+                           in OpenSTA, an estimate and  -0.006 ns flat (Section 8). No noise or glitch
+                           not a check. No noise        is computed
+                           analysis
+   Slew and coupling       worst signal slew and        worst signal slew 0.482 ns in the slice and        29
+                           coupling share of the        0.395 ns at the top (its limit 0.595 ns, slow
+                           sign-off's extraction        corner), clock slew 71 and 79 ps (limit 150 ps,
                                                         typical corner). Coupling is 40.0% of the
                                                         slice's net capacitance of 270.2 pF and 42.9% of
                                                         the top's 284.7 pF. The largest share of one net
                                                         of 10 fF or more is 85.7% (``net5226``, top)
-   Grid electromigration   analyze_power_grid           at most 18.8% of the limit (Metal1, 0.188 mA/um    release 1.1 databases,
-                           -enable_em on both nets of   on VSS of the slice), vias at most 2.3% (TopVia2), run 29
+   Grid electromigration   analyze_power_grid           at most 18.8% of the limit (Metal1, 0.188 mA/um    29
+                           -enable_em on both nets of   on VSS of the slice), vias at most 2.3% (TopVia2),
                            both levels, judged          TopMetal1 4.4% and TopMetal2 3.5% at the top
                            against DCCURRENTDENSITY
                            AVERAGE of the kit's
                            technology LEF
-   Signal electromigration not analyzed                 largest switching power of one driver 47.6 uW      release 1.1 databases,
-                                                        (``clkbuf_4_4_0_clk_dsp_regs`` of the slice, on    run 29
+   Signal electromigration not analyzed                 largest switching power of one driver 47.6 uW      29
+                                                        (``clkbuf_4_4_0_clk_dsp_regs`` of the slice, on
                                                         a net of 269.7 fF), an average of 40 uA at
                                                         1.2 V. No RMS or peak current is computed
-   Dynamic IR drop         not analyzed, the drop is    static drop 0.022% (VDD) and 0.024% (VSS) in the   release 1.1 databases,
-                           static only                  slice, 0.110% and 0.614% at the top. The power     run 29
+   Dynamic IR drop         not analyzed, the drop is    static drop 0.022% (VDD) and 0.024% (VSS) in the   29
+                           static only                  slice, 0.110% and 0.614% at the top. The power
                                                         of 88.33 mW (19.96 mW a slice) is the workload's
                                                         average at the typical corner, and no peak
                                                         power is computed
-   ======================= ============================ ================================================== ==============================
+   ======================= ============================ ================================================== ==========
+
+The coupling-derated timing is the ``coupling-timing`` step of ``make
+signoff``. It reads the sign-off's final netlists and SPEF and times the
+slice alone, the top with the slice's timing views and the flat block,
+in modes func and shift. For setup at the slow corner every coupling
+capacitor is removed and twice its value is grounded on each of its two
+nets, which is the bound of both neighbours switching against the
+victim. For hold at the fast corner every coupling capacitor is removed,
+the bound of both switching with it. The step fails only when a case
+cannot run, and its negative slacks are reported and not judged.
 
 The grid was analyzed with the instance powers of the sign-off's power
 report at 1.2 V, the kit's layer resistances and the sign-off's feed
@@ -601,7 +764,9 @@ drops of this run agree with the sign-off's within 0.02 mV. The solver
 cuts overlapping shapes into pieces down to 5 nm wide, and these are
 counted at the minimum width (0.16 um on Metal1), so the Metal1 figure is
 an upper bound. The limits are taken from the LEF as given, with no
-derating for temperature or lifetime.
+derating for temperature or lifetime. From release 1.3 this analysis is
+the ``grid-em`` step of ``make signoff``, and Section 10 gives the
+current density of run 38.
 
 10. Release 1.2
 ===============
@@ -627,5 +792,53 @@ of release 1.1. What an integrator sees differently is listed below.
    Supply grid current density    worst 18.2% of the LEF limit (slice), 14.6% (top)    38
    ============================== ==================================================== ==========
 
-The figures of Section 9 other than the grid's current density were
-taken on the release 1.1 databases.
+11. Release 1.3
+===============
+
+Release 1.3 lowers the workload power and keeps everything at the pins.
+The outline, the pins, the supply grid, the spare cells, the port
+protocols and the revision field are those of release 1.2. What an
+integrator sees differently is listed below.
+
+.. table:: Changes of release 1.3
+
+   ============================== =========================== ==================================
+   Item                           Release 1.2                 Release 1.3
+   ============================== =========================== ==================================
+   Block workload power           88.76 mW, sign-off (run 38) at most 79.9 mW, checked by the
+                                                              ``power-target`` step
+   Slice, clock tree stage        20.09 mW (run 38)           15.89 mW, estimate of the tree
+                                                              chosen in the trials (run 39)
+   Top's own cells, clock tree    8.78 mW (run 38)            5.79 mW, estimate of the gated top
+   stage                                                      (run 39)
+   Slice clock gates in capture   held open by ``scan_mode``  run on their functional enables
+   ID register                    0x44540001                  0x44540001
+   Outline, pins, grid, spares    as release 1.1, with the    unchanged
+                                  spare cells added
+   ============================== =========================== ==================================
+
+The saving comes from a clock that follows the data at both levels.
+Each group of registers sits behind a gate whose enable is its own load
+condition, the slice's phases advance in place instead of rotating
+through eight positions a frame, and the slice's tree is built without
+the tree builder's insertion delay and balanced below the gates. The
+run record Workload Power Fixes, Runs 39 and 40 gives the estimates
+that chose these changes.
+
+The slice's clock gates open on ``scan_en`` only, as the top's already
+did. A capture with ``scan_mode`` high and ``scan_en`` low therefore runs
+every gate of the block on its functional enable (Section 6), where
+release 1.2 held the slice's gates open in capture. Shift is unchanged.
+
+The ID register still reads 0x44540001, because the revision field
+counts metal-only changes of one set of base layers and the registers
+and their function are unchanged. A part of release 1.2 and a part of
+release 1.3 therefore read the same ID, and the first metal-only change
+of either would read 0x44540002. The ID does not tell the two releases
+apart.
+
+The flow runs ``optimize_mirroring`` in a session of its own, so that a
+the layout of one commit repeats from one checkout to the next, and the
+sign-off's bench adds the case ``boundaries_rates``
+(Meiktila-DTU Simulation Checks, Section 5.8). Neither is seen at the
+pins.
