@@ -16,7 +16,7 @@ the ends of its TopMetal2 straps and clocks it with two asynchronous
 clocks. The register map and the port protocols are given in the
 Meiktila-DTU Interface.
 
-These notes describe release 1.3 (commit ``e19fb7f``, run 40), and its
+These notes describe release 1.3 (commit ``ef36218``, run 40), and its
 hand-off views are the ones to integrate. Release 1.3 keeps release
 1.2's outline, pins, grid, spare cells, port protocols and ID register.
 It lowers the workload power, and its changes for an integrator are
@@ -24,10 +24,16 @@ listed in Section 11. Those of release 1.2 are kept in Section 10, and
 the Meiktila-DTU Releases document gives the verdicts and checksums.
 
 Every figure names the run that made it. Run 40 is the release run of
-1.3, ``make signoff`` on commit ``e19fb7f`` from a clean checkout.
-The sign-off of run 40 had not finished when these notes were written,
-so no figure of run 40 is given yet. Every figure below names the
-earlier run that made it.
+1.3, ``make signoff`` from a clean checkout of commit ``e19fb7f``.
+Commit ``ef36218`` adds only the slice sign-off's allowance for its
+unread ``scan_mode`` input and a run table entry.
+Of run 40, these notes use the final layouts of both levels and the
+scan shift simulation. The slice's sign-off of run 40 ended with
+SIGNOFF FAIL on its structure check alone, because nothing in the slice
+reads ``scan_mode`` from release 1.3 and the input was not yet listed as
+allowed, so its figures are not used here. The top's sign-off and the
+steps that follow it had not finished when these notes were written.
+Every other figure names the earlier run that made it.
 Run 38 is the release run of 1.2 (commit ``0a68155``) and run 29 that of
 1.1 (commit ``0446e67``). Figures that name them were not taken again
 where release 1.3 does not change them. The outline, the pins and the
@@ -40,9 +46,10 @@ grid are those of run 25 (release 1.0).
 -----------
 
 The outline is listed below. The figures are read from the final DEF of
-run 29.
+run 40, whose die, pins and TopMetal2 straps are those of runs 29 and 38
+to the last coordinate.
 
-.. table:: Outline, run 29
+.. table:: Outline, run 40
 
    ===================== =====================================================
    Item                  Value
@@ -72,7 +79,7 @@ none. The pins are listed below by edge, south to north on the west and
 east edges and west to east on the south edge. Positions are pin
 centres. Every pin is 0.30 um wide and reaches 1.00 um into the die.
 
-.. table:: Signal pins by edge, run 29
+.. table:: Signal pins by edge, run 40
 
    ======= ======= ======================================== =============================== ======================================
    Edge    Layer   Ports                                    Position (um)                   Placement
@@ -108,7 +115,7 @@ higher, which is the slice pitch. ``smp_data`` runs at a pitch of
 0.84 um with bit 0 at the top of each group. The scan pins of slice 0
 are listed below. Each ``scan_out`` lies 0.84 um above its ``scan_in``.
 
-.. table:: Scan pins of slice 0, run 29
+.. table:: Scan pins of slice 0, run 40
 
    ======= =========================== ======= ===========================
    Chain   ``scan_in`` y (um)          Chain   ``scan_in`` y (um)
@@ -128,9 +135,9 @@ are listed below. Each ``scan_out`` lies 0.84 um above its ``scan_in``.
 The block has no ring of its own. It is fed from the chip's core ring at
 the west and east ends of its horizontal TopMetal2 straps, which run from
 die edge to die edge. The straps are listed below, as they stand in the
-final DEF of run 29 and in the sign-off's feed points.
+final DEF of run 40 and in the sign-off's feed points.
 
-.. table:: Supply straps on TopMetal2, run 29
+.. table:: Supply straps on TopMetal2, run 40
 
    ====== ======= ======== ============================== ======== ===========
    Rail   Straps  Width    Centres (y)                    Pitch    Feed points
@@ -197,7 +204,11 @@ buffer of ``smp_valid`` was placed on the rail at y = 997.92 um, and its
 6.80 uA gave 0.614%. In run 38 (release 1.2) the spare cluster
 ``spare_strip_0`` took those rows, the buffer moved to a joined rail,
 and the drop was 0.098% at a node in the east column. Both figures are
-right for their layouts.
+right for their layouts. In the final layout of run 40 the buffer
+(``input148``, now ``sg13g2_buf_1``) is placed at (10.08, 994.14) um,
+flipped, with its VSS pin on the rail at y = 997.92 um again, so the
+top's VSS drop of run 40 depends on that buffer's power. That figure is
+not given here.
 
 A metal-only change that uses the cells of ``spare_strip_0`` puts its
 load on two of these rails, so its sign-off must be read for the top's
@@ -321,13 +332,17 @@ without the tree builder's insertion delay, and early branches are
 delayed below their gates, where the delay cells switch only while the
 gate is enabled.
 
-In run 29 three delay stages at the root (two ``sg13g2_dlygate4sd3_1``
+In run 40 two delay stages at the root (one ``sg13g2_dlygate4sd3_1``
 and one ``sg13g2_dlygate4sd1_1``) aligned the latest registers at clock
-tree synthesis, and the ECO put five ``sg13g2_buf_1`` in front of four
-early branches (the clock gates of the status crossing and of the
-evaluator's datapath and two ungated leaf buffers). The top's registers
-then spread over 0.296 ns at the slow corner on the sign-off's
-extraction (Section 3.3).
+tree synthesis. On the routed extraction the top's latest register lay
+0.502 ns before the slices' latest (0.35 ns in run 29), and the ECO
+lifted its window by that gap. With 39 balance cells it delayed the
+tree's root (``top_clock_delay_1``) by 0.442 ns and 26 branches below it
+by 0.122 to 0.412 ns, 25 of them at the root of a gated clock, and
+expected the top's registers to spread over 0.238 ns at the slow corner
+and 0.138 ns at the fast corner on the flow's extraction. The sign-off's
+latencies of run 40 are not given here, and Section 3.3 gives those of
+run 29.
 
 3.3 Insertion delay and skew
 ----------------------------
@@ -538,9 +553,10 @@ listed below.
 
 Every flop of the block is a scan flop on one of 39 chains, and no chain
 mixes the clocks. The chains are listed below, with their lengths traced
-through the final netlists of run 29.
+through the final netlists of run 40 by the scan shift simulation of
+``make signoff``, which shifts every chain of both levels and passed.
 
-.. table:: Scan chains, run 29
+.. table:: Scan chains, run 40
 
    ============== ================= ========== ============== ====================
    Chains         Location          Clock      Flops          Ports
@@ -662,9 +678,10 @@ The weaknesses known at sign-off are listed below.
                                   -0.904 ns at the top (16), hold -0.005 ns in the
                                   slice (2), with both neighbours of every net
                                   switching at the worst time (Section 9)
-   Unjoined VSS rails             four Metal1 rails of the west strip join the grid    29, 38
-                                  3,128 um from the west edge, 0.95 mV for every
-                                  1 uA drawn at their west end (Section 2.2)
+   Unjoined VSS rails             four Metal1 rails of the west strip join the grid    29, 38,
+                                  3,128 um from the west edge, 0.95 mV for every       40
+                                  1 uA drawn at their west end, and the buffer of
+                                  ``smp_valid`` sits on one in run 40 (Section 2.2)
    ============================== ==================================================== ==========
 
 One item is open at sign-off. The block has 156,565 routed cells
