@@ -7,8 +7,13 @@
 Meiktila-DTU Releases
 =====================================
 
-1. Release
-==========
+RELEASE13
+
+8. Release 1.2
+==============
+
+8.1 Release
+-----------
 
 Release 1.2 of ``dtu_top`` is commit ``0a68155``. Its databases come
 from run 38, ``make signoff`` on that commit from a clean checkout with
@@ -19,8 +24,8 @@ so the release is signed off. The run is recorded in
 ``runs/dtu_release_run38.rst`` and in the run table. Later commits
 change documents and recorded figures only.
 
-2. Changes from Release 1.1
-===========================
+8.2 Changes from Release 1.1
+----------------------------
 
 The changes of release 1.2 are listed below. The RTL is that of release
 1.1 except for the revision field, whose reason is the review of run 29.
@@ -46,8 +51,8 @@ Grid electromigration           ``make grid-em``, a step of ``make signoff``
 Stage keys                      built files named while missing, no ``cat`` errors
 =============================== ==================================================================
 
-3. What Is Signed Off
-=====================
+8.3 What Is Signed Off
+----------------------
 
 The verdicts of run 38 are listed below. Every step is one of ``make
 signoff`` except the release bars and the hand-off, which followed in
@@ -95,8 +100,8 @@ Each noted that the kit's extra DRC rules were not run under
 sign-off of both levels ran them. The project's own pending items are
 not read by the command, and they stand in Section 5.
 
-4. Hand-off Views
-=================
+8.4 Hand-off Views
+------------------
 
 ``make handoff HANDOFF_RUN=38`` wrote the views below into
 ``build/handoff`` with ``MANIFEST.json`` in 205 s, and its timing check
@@ -129,8 +134,8 @@ renewed. The SHA-256 checksums follow.
    3e11ee8dc629defec37f99530b7656bf69611fd8690c00430cde186d8463e04f  ./spef/dtu_top_fast.spef
    4ae682529c8a17b71a83e650780aa8b761beac60fe217c32d7a5371a41b61465  ./spef/dtu_top_slow.spef
 
-5. Open Items
-=============
+8.5 Open Items
+--------------
 
 One item is not closed. It is listed below with its figure.
 
@@ -142,8 +147,8 @@ Cell count         34,220 a slice, 21,963 top, 158,843 block        logic of syn
                    of which 325 a slice and 182 top are spares      spares added in release 1.2
 ================== ================================================ =====================================
 
-6. Metal-Only Change Trial
-==========================
+8.6 Metal-Only Change Trial
+---------------------------
 
 The metal-only change stage was tried on run 38's top, in a trial
 variant that is never released (``runs/dtu_top_metal_trial.rst``). It
@@ -157,8 +162,8 @@ both corners (func setup +0.348 ns slow, hold +0.073 ns fast). Its
 record check failed, because the trial had never been run with
 ``--record``. Run again with ``--record`` in the same checkout (29 min at eight jobs), it gave SIGNOFF PASS (31 checks) and wrote its rows to ``runs/signoff.csv``.
 
-7. Known Weaknesses
-===================
+8.7 Known Weaknesses
+--------------------
 
 The weaknesses that the checks pass but that an integrator should know
 are listed below.
@@ -185,10 +190,10 @@ Unreached logic                       the interpolator's saturation branches, wh
                                       reaches (specification, Section 3.7)
 ===================================== ===================================================================
 
-8. Release 1.1
+9. Release 1.1
 ==============
 
-8.1 Release
+9.1 Release
 -----------
 
 Release 1.1 of ``dtu_top`` is commit ``0446e67``. Its databases come
@@ -206,7 +211,7 @@ top's tree on the extracted layout (``runs/dtu_top_clock.rst``), and the
 name pattern of those cells in the cell count. The RTL, the constraints,
 the slice and every view of the slice are those of release 1.0.
 
-8.2 What Is Signed Off
+9.2 What Is Signed Off
 ----------------------
 
 The verdicts of run 29 are listed below.
@@ -243,7 +248,7 @@ Section 8.4.
    SIGNOFF PASS dtu_slice: 30 passed; not applicable: frozen, rebuilt, levels, faults
    SIGNOFF PASS dtu_top: 31 passed; not applicable: frozen, rebuilt, faults
 
-8.3 Hand-off Views
+9.3 Hand-off Views
 ------------------
 
 ``make handoff HANDOFF_RUN=29`` wrote the views below into
@@ -273,7 +278,7 @@ alone in OpenSTA (HANDOFF PASS). Their SHA-256 checksums follow.
    60e0d90a405becf3851ac840449648de3caa2aa1ea09ce23e3f06b3e07066346  ./spef/dtu_top_fast.spef
    264c5237a96d65a5ea966c41bfd229aa1da40a3989e517530764ec6e2c4de35e  ./spef/dtu_top_slow.spef
 
-8.4 Open Items
+9.4 Open Items
 --------------
 
 One item is not closed. It is listed below with its figure.
@@ -286,7 +291,7 @@ Cell count         33,813 a slice, 21,313 top, 156,565 block        logic of syn
                                                                     not traceable to a unit
 ================== ================================================ =====================================
 
-8.5 Known Weaknesses
+9.5 Known Weaknesses
 --------------------
 
 The weaknesses that the checks pass but that an integrator should know

@@ -449,7 +449,12 @@ survivors are among those of Section 5.1 (top 23 was caught). Its check proved a
 draw equivalent on its own and left them out of the count (one in the
 slice's full draw, three in the top's), and it set aside the top's
 mutant 20 by its own rule (an idle RAM pin, an unused read, an order of
-words or scan mode) and drew another.
+words or scan mode) and drew another. Run 40, release 1.3, drew again from the
+changed RTL of both levels. The slice caught 27 of 30 and 19 of 20, with
+the rate mutants caught by ``boundaries_rates`` and the four survivors of
+run 38 left (the third frame timer's ``done``, the interpolator's bound
+read as -448, and the ``stage_valid`` and ``lookup_active`` resets). Its
+coverage read 98.1% of lines and 92.1% of branches.
 
 ========= ================ ================ ================ ================ ==================================
 Level     All, run 22      All, now         Control, run 22  Control, now     Survivors now
