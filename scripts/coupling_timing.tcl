@@ -57,9 +57,9 @@ if {$scope eq "flat"} {
     read_spef $spef
 
     # Drivers without parasitics
-    # Spare cells, the idle revision ties and the status outputs of the
-    # slices that the top leaves open drive no load, so only they may be
-    # left unannotated.
+    # Spare cells, the idle revision ties, the status outputs of the
+    # slices that the top leaves open and the slice's unread scan_mode
+    # port drive no load, so only they may be left unannotated.
     with_output_to_variable annotation { report_parasitic_annotation -report_unannotated }
     if {![regexp {Found (\d+) unannotated drivers} $annotation -> unannotated]
         || ![regexp {Found (\d+) partially unannotated drivers} $annotation -> partial]} {
@@ -74,9 +74,19 @@ if {$scope eq "flat"} {
         set name [string trim $line]
         if {!$listing || $name eq ""} { continue }
         set pin [get_pins -quiet $name]
-        if {$pin eq ""} { continue }
-        set net [$pin net]
-        if {$net eq "NULL" || [llength [get_pins -quiet -of_objects $net]] + [llength [get_ports -quiet -of_objects $net]] < 2} {
+        if {$pin ne ""} {
+            set net [$pin net]
+            if {$net eq "NULL" || [llength [get_pins -quiet -of_objects $net]] + [llength [get_ports -quiet -of_objects $net]] < 2} {
+                incr idle
+            }
+            continue
+        }
+
+        # An input port that nothing inside reads (the slice's scan_mode)
+        set port [get_ports -quiet $name]
+        if {$port eq ""} { continue }
+        set net [get_nets -quiet -of_objects $port]
+        if {$net eq "" || [llength [get_pins -quiet -of_objects $net]] == 0} {
             incr idle
         }
     }
