@@ -83,9 +83,8 @@ if {$scope eq "flat"} {
         }
 
         # An input port that nothing inside reads (the slice's scan_mode)
-        set port [get_ports -quiet $name]
-        if {$port eq ""} { continue }
-        set net [get_nets -quiet -of_objects $port]
+        if {[get_ports -quiet $name] eq ""} { continue }
+        set net [get_nets -quiet $name]
         if {$net eq "" || [llength [get_pins -quiet -of_objects $net]] == 0} {
             incr idle
         }
