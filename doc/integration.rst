@@ -152,10 +152,11 @@ to its core ring on TopMetal2, or carry the straps on to the ring. The
 Metal1 rail ends on the west and east edges are not feed points, and the
 abstract leaves them under its obstruction.
 
-The sign-off's power analysis of run 29 gives 88.3 mW for the block at
-the sustained workload and the typical corner, of which each slice takes
-20.0 mW. This is about 74 mA a rail at 1.2 V, and the straps are sized
-for 160 mA a rail. Release 1.3 draws less (Section 11). TopMetal2 covers
+The slice's sign-off of run 40 gives 15.36 mW a slice at the sustained
+workload and the typical corner (19.98 mW in run 38). The block's figure
+of run 40 is not given here, because the top's sign-off had not finished.
+In run 29 the block drew 88.3 mW, about 74 mA a rail at 1.2 V, and the
+straps are sized for 160 mA a rail. TopMetal2 covers
 16.2% of the block's area (27 straps of 12 um over a height of
 2003.40 um), so the chip's fill must bring the layer to its 25% minimum.
 
@@ -824,6 +825,7 @@ integrator sees differently is listed below.
    ============================== =========================== ==================================
    Block workload power           88.76 mW, sign-off (run 38) at most 79.9 mW, checked by the
                                                               ``power-target`` step
+   Slice workload power           19.98 mW, sign-off (run 38) 15.36 mW, sign-off (run 40)
    Slice, clock tree stage        20.09 mW (run 38)           15.89 mW, estimate of the tree
                                                               chosen in the trials (run 39)
    Top's own cells, clock tree    8.78 mW (run 38)            5.79 mW, estimate of the gated top
