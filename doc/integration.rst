@@ -207,14 +207,21 @@ buffer of ``smp_valid`` was placed on the rail at y = 997.92 um, and its
 and the drop was 0.098% at a node in the east column. Both figures are
 right for their layouts. In the final layout of run 40 the buffer
 (``input148``, now ``sg13g2_buf_1``) is placed at (10.08, 994.14) um,
-flipped, with its VSS pin on the rail at y = 997.92 um again, so the
-top's VSS drop of run 40 depends on that buffer's power. That figure is
-not given here.
+flipped, with its VSS pin on the rail at y = 997.92 um again. The
+buffer that it drives (``place6343``, ``sg13g2_buf_2``) sits on the same
+rail at x = 17.76 um. The top's power report of run 40 gives them
+0.41 uW and 7.92 uW, about 6.9 uA together. The top's sign-off of run 40
+reads 7.29 mV (0.61%) on VSS, and its worst nodes are the cells at the
+west end of that rail (``input148`` and its neighbours at y = 997.92 um).
+The drop is within the top's 1.0% share, and that rail alone takes most
+of it.
 
 A metal-only change that uses the cells of ``spare_strip_0`` puts its
 load on two of these rails, so its sign-off must be read for the top's
-VSS drop, and a new cell on one of them must draw well below 11.6 uA.
-The figures are given in the run record Top VSS Drop, Runs 29 and 38.
+VSS drop. A new cell on one of them must draw well below 11.6 uA, and
+on the rail at y = 997.92 um the two buffers of run 40 already draw
+6.9 uA. The figures of runs 29 and 38 are given in the run record Top VSS
+Drop, Runs 29 and 38.
 
 2.3 Power by level and unit
 ---------------------------
