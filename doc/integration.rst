@@ -152,11 +152,10 @@ to its core ring on TopMetal2, or carry the straps on to the ring. The
 Metal1 rail ends on the west and east edges are not feed points, and the
 abstract leaves them under its obstruction.
 
-The slice's sign-off of run 40 gives 15.36 mW a slice at the sustained
-workload and the typical corner (19.98 mW in run 38). The block's figure
-of run 40 is not given here, because the top's sign-off had not finished.
-In run 29 the block drew 88.3 mW, about 74 mA a rail at 1.2 V, and the
-straps are sized for 160 mA a rail. TopMetal2 covers
+The sign-off's power analysis of run 40 gives 67.29 mW for the block at
+the sustained workload and the typical corner, of which each slice takes
+15.36 mW (88.76 mW and 19.98 mW in run 38). This is about 56 mA a rail at
+1.2 V, and the straps are sized for 160 mA a rail. TopMetal2 covers
 16.2% of the block's area (27 straps of 12 um over a height of
 2003.40 um), so the chip's fill must bring the layer to its 25% minimum.
 
@@ -167,26 +166,29 @@ The specification's limit is 3% a rail, shared as 1.0% for the top's
 grid and 2.0% inside a slice, because the two drops add. The top's share
 is counted from ideal supplies at the 54 feed points, and each slice's
 from ideal supplies at its own TopMetal1 supply pins. The figures of
-runs 29 and 38 are listed below as shares of the 1.2 V supply.
+runs 29, 38 and 40 are listed below as shares of the 1.2 V supply, as
+the ``ir-shares`` step of each run gives them.
 
-.. table:: Static IR drop, runs 29 and 38
+.. table:: Static IR drop, runs 29, 38 and 40
 
    ============ ============ ============ ============
    Rail, run    Slice        Top          Together
    ============ ============ ============ ============
    Limit        2.0%         1.0%         3.0%
-   VDD, 29      0.022%       0.110%       0.132%
-   VSS, 29      0.024%       0.614%       0.637%
-   VDD, 38      0.024%       0.114%       0.138%
-   VSS, 38      0.023%       0.098%       0.121%
+   VDD, 29      0.0217%      0.1099%      0.1317%
+   VSS, 29      0.0235%      0.6138%      0.6372%
+   VDD, 38      0.0243%      0.1136%      0.1379%
+   VSS, 38      0.0228%      0.0983%      0.1212%
+   VDD, 40      0.0155%      0.0938%      0.1092%
+   VSS, 40      0.0159%      0.6075%      0.6234%
    ============ ============ ============ ============
 
 The 3% is the block's own limit, and its two shares cover the whole
 path from the feed points to the cells. No part of it is left to the
 chip. The chip must therefore deliver the supply at every feed point,
 with the drop of its own ring and grid counted in its own budget. The
-2.88% that run 38 leaves unused on VSS (2.36% in run 29) is the block's
-margin and is not an allowance for the chip.
+2.38% that run 40 leaves unused on VSS (2.88% in run 38 and 2.36% in
+run 29) is the block's margin and is not an allowance for the chip.
 
 Four VSS Metal1 rails of the west strip join the grid only in the east
 column. They lie at y = 491.40 and 498.96 um, in the channel between
@@ -211,8 +213,9 @@ flipped, with its VSS pin on the rail at y = 997.92 um again. The
 buffer that it drives (``place6343``, ``sg13g2_buf_2``) sits on the same
 rail at x = 17.76 um. The top's power report of run 40 gives them
 0.41 uW and 7.92 uW, about 6.9 uA together. The top's sign-off of run 40
-reads 7.29 mV (0.61%) on VSS, and its worst nodes are the cells at the
-west end of that rail (``input148`` and its neighbours at y = 997.92 um).
+reads 7.29 mV (0.6075%) on VSS, with its worst node at ``place6343``
+(18.90, 997.61 um), and every cell at the west end of that rail, with
+``input148``, reads the same 7.29 mV.
 The drop is within the top's 1.0% share, and that rail alone takes most
 of it.
 
@@ -348,9 +351,9 @@ lifted its window by that gap. With 39 balance cells it delayed the
 tree's root (``top_clock_delay_1``) by 0.442 ns and 26 branches below it
 by 0.122 to 0.412 ns, 25 of them at the root of a gated clock, and
 expected the top's registers to spread over 0.238 ns at the slow corner
-and 0.138 ns at the fast corner on the flow's extraction. The sign-off's
-latencies of run 40 are not given here, and Section 3.3 gives those of
-run 29.
+and 0.138 ns at the fast corner on the flow's extraction. On the
+sign-off's extraction they spread over 0.229 ns and 0.123 ns
+(Section 3.3).
 
 3.3 Insertion delay and skew
 ----------------------------
@@ -360,32 +363,34 @@ with the budgets of the specification for their spread. They count flops
 only and leave out clock gates and banks. The figures come from the flat
 netlists of both levels with the sign-off's extraction and no derate.
 
-.. table:: Clock latency from the port, run 29
+.. table:: Clock latency from the port, run 40
 
    ===================== ======= ========= ================= ========= ================= ===========
    Registers             Flops   Slow mean Slow range        Fast mean Fast range        Spread
                                                                                          budget
    ===================== ======= ========= ================= ========= ================= ===========
-   Top, ``clk_dsp``      2,344   3.633 ns  3.462 to 3.758    1.531 ns  1.461 to 1.590    0.42 ns
-   ``u_slice0``          3,881   3.790 ns  3.547 to 4.110    1.601 ns  1.502 to 1.759    0.60 ns
-   ``u_slice1``          3,881   3.792 ns  3.548 to 4.112    1.602 ns  1.503 to 1.760    0.60 ns
-   ``u_slice2``          3,881   3.724 ns  3.481 to 4.045    1.577 ns  1.478 to 1.735    0.60 ns
-   ``u_slice3``          3,881   3.724 ns  3.481 to 4.044    1.576 ns  1.477 to 1.735    0.60 ns
-   All ``clk_dsp``       17,868  3.741 ns  3.462 to 4.112    1.581 ns  1.461 to 1.760    0.81 ns
-   Top, ``clk_reg``      573     1.255 ns  1.159 to 1.356    0.534 ns  0.490 to 0.592    2.50 ns
+   Top, ``clk_dsp``      2,344   4.263 ns  4.147 to 4.376    1.696 ns  1.623 to 1.746    0.42 ns
+   ``u_slice0``          3,881   4.363 ns  4.203 to 4.492    1.803 ns  1.713 to 1.867    0.42 ns
+   ``u_slice1``          3,881   4.367 ns  4.208 to 4.496    1.807 ns  1.716 to 1.871    0.42 ns
+   ``u_slice2``          3,881   4.344 ns  4.184 to 4.473    1.805 ns  1.715 to 1.869    0.42 ns
+   ``u_slice3``          3,881   4.337 ns  4.177 to 4.466    1.795 ns  1.705 to 1.859    0.42 ns
+   All ``clk_dsp``       17,868  4.341 ns  4.147 to 4.496    1.788 ns  1.623 to 1.871    0.63 ns
+   Top, ``clk_reg``      573     1.324 ns  1.204 to 1.389    0.567 ns  0.521 to 0.597    2.50 ns
    ===================== ======= ========= ================= ========= ================= ===========
 
-In run 29 the top's own ``clk_dsp`` registers spread over 0.296 ns at
-the slow corner against their budget of 0.42 ns. Each slice spreads over
-0.564 ns, every ``clk_dsp`` register over 0.650 ns and the ``clk_reg``
-registers over 0.197 ns, all within their budgets. The fast corner meets
-every budget, with 0.129 ns for the top's own registers. The slices'
-mean latency lies 0.09 to 0.16 ns after the top's at the slow corner and
-0.05 to 0.07 ns after it at the fast corner. In run 25 (release 1.0) the
-top's own registers spread over 0.566 ns and missed their budget. From
-release 1.2 the budgets are 0.42 ns for each slice and 0.63 ns for every
-``clk_dsp`` register (Meiktila-DTU Block Specification, Section 8.2), and
-the spreads of run 38 are given in Section 10.
+In run 40 the top's own ``clk_dsp`` registers spread over 0.229 ns at the
+slow corner against their budget of 0.42 ns. Each slice spreads over
+0.289 ns, every ``clk_dsp`` register over 0.350 ns and the ``clk_reg``
+registers over 0.185 ns, all within their budgets. The fast corner meets
+every budget, with 0.123 ns for the top's own registers, 0.154 ns for
+each slice and 0.248 ns for every ``clk_dsp`` register. The slices' mean
+latency lies 0.074 to 0.104 ns after the top's at the slow corner and
+0.099 to 0.110 ns after it at the fast corner. The budgets are those of
+release 1.2 (Meiktila-DTU Block Specification, Section 8.2). In run 29
+(release 1.1) each slice spread over 0.564 ns against the budget of
+0.60 ns of that release, and in run 25 (release 1.0) the top's own
+registers spread over 0.566 ns and missed their budget. The spreads of
+run 38 are given in Section 10.
 
 The chip's tree should deliver ``clk_dsp`` and ``clk_reg`` to the
 registers that talk to the block at about the mean latency of the top's
@@ -669,27 +674,32 @@ The weaknesses known at sign-off are listed below.
    ============================== ==================================================== ==========
    Weakness                       Figure                                               Run
    ============================== ==================================================== ==========
-   Top's clock balance            sized in the ECO on the flow's extraction, which     28, 29
-                                  agreed with the sign-off's spread within 13 ps; a
-                                  new placement or tree of the top gives new cells
-   Hold at the fast corner        +0.064 ns in the top's sign-off and +0.023 ns in     29
+   Top's clock balance            sized in the ECO on the flow's extraction, which     40
+                                  agreed with the sign-off's spread within 15 ps
+                                  (0.238 against 0.229 ns slow, 0.138 against
+                                  0.123 ns fast), and a new placement or tree of
+                                  the top gives new cells
+   Hold at the fast corner        +0.079 ns in the top's sign-off and +0.053 ns in     40
                                   the flat timing, where the slices' own paths set
-                                  it; the ECO keeps its 0.08 ns margin
+                                  it (+0.053 ns in the slice's sign-off)
    FFT butterfly of the slice     least setup margin before final extraction,          19, 21
                                   +0.051 ns at global route, -0.316 ns with a
                                   smaller netlist that was reverted
-   Surviving mutants              four in the slice's draw and five in the top's,      29
-                                  answered in the Meiktila-DTU Simulation Checks
-                                  (Section 5), one of which (FRAME_COUNT bit 19)
-                                  needs 2^19 frames
+   Surviving mutants              four in the slice's draw and four in the top's.      40
+                                  Seven match those answered in the Meiktila-DTU
+                                  Simulation Checks (Section 5.1). The top's
+                                  survivor 35, bit 107 of
+                                  ``u_slice2.u_control.phase_rate`` inverted at the
+                                  phase sum, is answered nowhere yet
    Coupling-derated timing        setup -1.557 ns in the slice (186 endpoints) and     38
                                   -0.904 ns at the top (16), hold -0.005 ns in the
                                   slice (2), with both neighbours of every net
                                   switching at the worst time (Section 9)
    Unjoined VSS rails             four Metal1 rails of the west strip join the grid    29, 38,
                                   3,128 um from the west edge, 0.95 mV for every       40
-                                  1 uA drawn at their west end, and the buffer of
-                                  ``smp_valid`` sits on one in run 40 (Section 2.2)
+                                  1 uA drawn at their west end. Two buffers of
+                                  ``smp_valid`` on one of them give the top's VSS
+                                  drop of 0.61% in run 40 (Section 2.2)
    ============================== ==================================================== ==========
 
 One item is open at sign-off. The block has 156,565 routed cells
