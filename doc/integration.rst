@@ -702,9 +702,10 @@ The weaknesses known at sign-off are listed below.
                                   drop of 0.61% in run 40 (Section 2.2)
    ============================== ==================================================== ==========
 
-One item is open at sign-off. The block has 156,565 routed cells
-(4 x 33,813 + 21,313) against the estimate of 85,000, of which 41,185
-are logic of synthesis above the estimate (run 29). The outline, power
+One item is open at sign-off. The block has 157,708 routed cells
+(4 x 33,980 + 21,788) against the estimate of 85,000, and its logic of
+synthesis alone (4 x 27,343 + 14,990 cells) lies 39,362 cells above the
+estimate (run 40). The outline, power
 and timing above are those of the design at this count.
 
 The coupling-derated estimate times setup at the slow corner with every
@@ -756,26 +757,28 @@ measured.
                            in OpenSTA, an estimate and  -0.006 ns flat (Section 8). No noise or glitch
                            not a check. No noise        is computed
                            analysis
-   Slew and coupling       worst signal slew and        worst signal slew 0.482 ns in the slice and        29
-                           coupling share of the        0.395 ns at the top (its limit 0.595 ns, slow
-                           sign-off's extraction        corner), clock slew 71 and 79 ps (limit 150 ps,
-                                                        typical corner). Coupling is 40.0% of the
-                                                        slice's net capacitance of 270.2 pF and 42.9% of
-                                                        the top's 284.7 pF. The largest share of one net
-                                                        of 10 fF or more is 85.7% (``net5226``, top)
+   Slew and coupling       worst signal slew and        worst signal slew 0.564 ns in the slice and        40
+                           coupling share of the        0.430 ns at the top, both at bank data inputs
+                           sign-off's extraction        (limit 0.595 ns, slow corner), clock slew 64 and
+                                                        80 ps (limit 150 ps, typical corner). Coupling
+                                                        is 39.4% of the slice's net capacitance of
+                                                        276.9 pF and 42.1% of the top's 302.9 pF. The
+                                                        largest share of one net of 10 fF or more is
+                                                        84.1% (``clknet_3_2_0_u_buffer.capture_clk``,
+                                                        slice)
    Grid electromigration   analyze_power_grid           at most 18.8% of the limit (Metal1, 0.188 mA/um    29
                            -enable_em on both nets of   on VSS of the slice), vias at most 2.3% (TopVia2),
                            both levels, judged          TopMetal1 4.4% and TopMetal2 3.5% at the top
                            against DCCURRENTDENSITY
                            AVERAGE of the kit's
                            technology LEF
-   Signal electromigration not analyzed                 largest switching power of one driver 47.6 uW      29
-                                                        (``clkbuf_4_4_0_clk_dsp_regs`` of the slice, on
-                                                        a net of 269.7 fF), an average of 40 uA at
-                                                        1.2 V. No RMS or peak current is computed
-   Dynamic IR drop         not analyzed, the drop is    static drop 0.022% (VDD) and 0.024% (VSS) in the   29
-                           static only                  slice, 0.110% and 0.614% at the top. The power
-                                                        of 88.33 mW (19.96 mW a slice) is the workload's
+   Signal electromigration not analyzed                 largest switching power of one driver 43.3 uW      40
+                                                        (``clkbuf_3_1_2_clk_dsp`` of the slice, on a net
+                                                        of 199.0 fF), an average of 36 uA at 1.2 V. No
+                                                        RMS or peak current is computed
+   Dynamic IR drop         not analyzed, the drop is    static drop 0.016% (VDD) and 0.016% (VSS) in the   40
+                           static only                  slice, 0.094% and 0.608% at the top. The power
+                                                        of 67.29 mW (15.36 mW a slice) is the workload's
                                                         average at the typical corner, and no peak
                                                         power is computed
    ======================= ============================ ================================================== ==========
