@@ -234,61 +234,62 @@ typical corner on the sign-off's workload. Clock is the clock tree with
 the clock gates, sequential the scan flops, and combinational the logic
 with its hold and repair buffers, spare cells and ties. At the top, the
 four slices enter as macros at the power of the slice's own sign-off.
-The figures are those of run 38 (release 1.2). Release 1.3 takes most
-of its saving from the clock and sequential rows (run record Workload
-Power Fixes, Runs 39 and 40).
+The figures are those of run 40, with the totals of run 38 (release 1.2)
+beside them. Release 1.3 takes most of its saving from the clock and
+sequential rows (run record Workload Power Fixes, Runs 39 and 40).
 
-.. table:: Workload power by kind of cell, run 38
+.. table:: Workload power by kind of cell, runs 40 and 38
 
-   ============== ============= ========== ========== ========== ==========
-   Level          Kind          Internal   Switching  Leakage    Total
-   ============== ============= ========== ========== ========== ==========
-   dtu_slice      Clock         3.377      2.493      0.0009     5.870
-                  Sequential    7.209      0.619      0.0027     7.831
-                  Combinational 1.737      3.312      0.0036     5.053
-                  SRAM banks    1.225      0.002      0.0008     1.227
-                  Slice         13.548     6.426      0.0080     19.981
-   dtu_top        Clock         2.200      1.631      0.0008     3.831
-                  Sequential    3.347      0.162      0.0020     3.511
-                  Combinational 0.230      0.538      0.0021     0.771
-                  SRAM banks    0.720      0.000      0.0008     0.721
-                  Own cells     6.497      2.331      0.0057     8.834
-                  Four slices                                    79.926
-                  Block                                          88.759
-   ============== ============= ========== ========== ========== ==========
+   ============== ============= ========== ========== ========== ========== ==========
+   Level          Kind          Internal   Switching  Leakage    Total      Total,
+                                                                            run 38
+   ============== ============= ========== ========== ========== ========== ==========
+   dtu_slice      Clock         2.601      1.683      0.0010     4.285      5.870
+                  Sequential    4.453      0.514      0.0027     4.969      7.831
+                  Combinational 1.614      3.264      0.0036     4.882      5.053
+                  SRAM banks    1.225      0.002      0.0008     1.227      1.227
+                  Slice         9.893      5.463      0.0081     15.363     19.981
+   dtu_top        Clock         1.485      1.144      0.0008     2.629      3.831
+                  Sequential    1.530      0.158      0.0020     1.690      3.511
+                  Combinational 0.274      0.521      0.0020     0.797      0.771
+                  SRAM banks    0.720      0.000      0.0008     0.721      0.721
+                  Own cells     4.009      1.823      0.0056     5.837      8.834
+                  Four slices                                    61.453     79.926
+                  Block                                          67.290     88.759
+   ============== ============= ========== ========== ========== ========== ==========
 
 The flops and logic of each level are split below by unit, in mW. A cell
 that synthesis left without a unit in its name takes the unit that its
-output cone reaches. At the top, 156 cells whose cones reach no unit are
-left out of this table. The unit ``dtu_slice`` is the slice's own port
-registers.
+output cone reaches. At the top, 226 cells whose cones reach no unit are
+left out of this table (156 in run 38). The unit ``dtu_slice`` is the
+slice's own port registers.
 
-.. table:: Workload power of flops and logic by unit, run 38
+.. table:: Workload power of flops and logic by unit, runs 40 and 38
 
-   ============== ======================== ======== ======== ========== ========== ==========
-   Level          Unit                     Flops    Logic    Flops      Logic      Total
-                                                    cells    (mW)       (mW)       (mW)
-   ============== ======================== ======== ======== ========== ========== ==========
-   dtu_slice      ``u_interpolator``       738      6,255    1.381      1.117      2.498
-                  ``u_filter``             806      5,098    1.672      0.722      2.393
-                  ``u_control``            1,334    4,558    1.806      0.329      2.135
-                  ``u_fft``                345      4,109    1.020      0.753      1.774
-                  ``u_rotator``            220      2,511    0.892      0.604      1.496
-                  ``u_requantizer``        72       230      0.382      0.025      0.407
-                  ``dtu_slice``            67       0        0.388      0.000      0.388
-                  ``u_buffer``             267      1,079    0.137      0.051      0.188
-                  ``u_writer``             32       59       0.152      0.001      0.153
-   dtu_top        ``u_model_evaluator``    677      9,306    1.017      0.460      1.478
-                  ``u_output_merge``       742      1,050    0.842      0.053      0.895
-                  ``u_status_counters``    135      360      0.686      0.000      0.687
-                  ``u_model_broadcast``    111      654      0.546      0.001      0.548
-                  ``u_model_table``        298      231      0.200      0.008      0.209
-                  ``u_status_crossing``    530      2        0.094      0.000      0.094
-                  ``u_control_crossing``   222      11       0.049      0.001      0.050
-                  ``u_register_file``      195      430      0.047      0.002      0.049
-                  ``u_reset_distribution`` 5        2        0.026      0.000      0.026
-                  ``u_reg_reset_sync``     2        0        0.002      0.000      0.002
-   ============== ======================== ======== ======== ========== ========== ==========
+   ============== ======================== ======== ======== ========== ========== ========== ==========
+   Level          Unit                     Flops    Logic    Flops      Logic      Total      Total,
+                                                    cells    (mW)       (mW)       (mW)       run 38
+   ============== ======================== ======== ======== ========== ========== ========== ==========
+   dtu_slice      ``u_interpolator``       738      6,198    1.381      1.114      2.495      2.498
+                  ``u_filter``             806      5,323    1.192      0.654      1.846      2.393
+                  ``u_fft``                345      4,081    0.692      0.784      1.476      1.774
+                  ``u_rotator``            220      2,505    0.645      0.607      1.252      1.496
+                  ``u_control``            1,334    3,932    0.487      0.170      0.657      2.135
+                  ``u_buffer``             269      1,067    0.152      0.047      0.199      0.188
+                  ``u_requantizer``        72       236      0.140      0.025      0.164      0.407
+                  ``u_writer``             30       65       0.142      0.001      0.143      0.153
+                  ``dtu_slice``            67       0        0.138      0.000      0.138      0.388
+   dtu_top        ``u_model_evaluator``    677      9,399    0.810      0.455      1.265      1.478
+                  ``u_output_merge``       742      1,048    0.416      0.050      0.466      0.895
+                  ``u_model_table``        298      230      0.124      0.008      0.132      0.209
+                  ``u_status_crossing``    530      2        0.094      0.001      0.094      0.094
+                  ``u_model_broadcast``    111      581      0.078      0.001      0.079      0.548
+                  ``u_control_crossing``   222      11       0.050      0.001      0.050      0.050
+                  ``u_register_file``      195      414      0.047      0.002      0.049      0.049
+                  ``u_status_counters``    135      340      0.045      0.000      0.045      0.687
+                  ``u_reset_distribution`` 5        2        0.026      0.000      0.026      0.026
+                  ``u_reg_reset_sync``     2        0        0.002      0.000      0.002      0.002
+   ============== ======================== ======== ======== ========== ========== ========== ==========
 
 The split is written by ``make power-split``, a step of ``make signoff``
 from release 1.3, which reads each level's sign-off folder. Clock tree
