@@ -767,9 +767,10 @@ measured.
                                                         largest share of one net of 10 fF or more is
                                                         84.1% (``clknet_3_2_0_u_buffer.capture_clk``,
                                                         slice)
-   Grid electromigration   analyze_power_grid           at most 18.8% of the limit (Metal1, 0.188 mA/um    29
-                           -enable_em on both nets of   on VSS of the slice), vias at most 2.3% (TopVia2),
-                           both levels, judged          TopMetal1 4.4% and TopMetal2 3.5% at the top
+   Grid electromigration   analyze_power_grid           at most 18.8% of the limit (Metal1, 0.188 mA/um    40
+                           -enable_em on both nets of   on VDD of the top, 15.0% in the slice), vias at
+                           both levels, judged          most 1.7% (TopVia2), TopMetal1 3.4% and
+                                                        TopMetal2 2.7% at the top
                            against DCCURRENTDENSITY
                            AVERAGE of the kit's
                            technology LEF
@@ -798,8 +799,9 @@ The grid was analyzed with the instance powers of the sign-off's power
 report at 1.2 V, the kit's layer resistances and the sign-off's feed
 points (the 54 strap ends at the top, the TopMetal1 supply pins in a
 slice). Each slice enters the top's analysis as a block that draws
-19.96 mW at its pins, and its own grid is covered by the slice's run. The
-drops of this run agree with the sign-off's within 0.02 mV. The solver
+15.36 mW at its pins, and its own grid is covered by the slice's run. In
+run 40 the drops of this analysis agree with the sign-off's within
+0.02 mV. The solver
 cuts overlapping shapes into pieces down to 5 nm wide, and these are
 counted at the minimum width (0.16 um on Metal1), so the Metal1 figure is
 an upper bound. The limits are taken from the LEF as given, with no
@@ -844,13 +846,10 @@ integrator sees differently is listed below.
    ============================== =========================== ==================================
    Item                           Release 1.2                 Release 1.3
    ============================== =========================== ==================================
-   Block workload power           88.76 mW, sign-off (run 38) at most 79.9 mW, checked by the
-                                                              ``power-target`` step
+   Block workload power           88.76 mW, sign-off (run 38) 67.29 mW, sign-off (run 40),
+                                                              within the target of 79.9 mW
    Slice workload power           19.98 mW, sign-off (run 38) 15.36 mW, sign-off (run 40)
-   Slice, clock tree stage        20.09 mW (run 38)           15.89 mW, estimate of the tree
-                                                              chosen in the trials (run 39)
-   Top's own cells, clock tree    8.78 mW (run 38)            5.79 mW, estimate of the gated top
-   stage                                                      (run 39)
+   Top's own cells with banks     8.84 mW (run 38)            5.84 mW (run 40)
    Slice clock gates in capture   held open by ``scan_mode``  run on their functional enables
    ID register                    0x44540001                  0x44540001
    Outline, pins, grid, spares    as release 1.1, with the    unchanged
