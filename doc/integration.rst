@@ -26,14 +26,22 @@ the Meiktila-DTU Releases document gives the verdicts and checksums.
 Every figure names the run that made it. Run 40 is the release run of
 1.3, ``make signoff`` from a clean checkout of commit ``e19fb7f``.
 Commit ``ef36218`` adds only the slice sign-off's allowance for its
-unread ``scan_mode`` input and a run table entry.
-Of run 40, these notes use the final layouts of both levels and the
-scan shift simulation. The slice's sign-off of run 40 ended with
-SIGNOFF FAIL on its structure check alone, because nothing in the slice
-reads ``scan_mode`` from release 1.3 and the input was not yet listed as
-allowed, so its figures are not used here. The top's sign-off and the
-steps that follow it had not finished when these notes were written.
-Every other figure names the earlier run that made it.
+unread ``scan_mode`` input and a run table entry, so its flow inputs are
+those of ``e19fb7f``.
+
+In run 40 the slice's sign-off ended with SIGNOFF FAIL on its structure
+check alone, because nothing in the slice reads ``scan_mode`` from
+release 1.3 and the input was not yet listed as allowed. With the
+allowance of ``ef36218`` it was run again on the same databases and
+ended with SIGNOFF PASS (29 checks passed), with the same figures. The
+top's sign-off of run 40 ended with SIGNOFF FAIL on its levels check
+alone, because that check read the slice's first verdict, and its other
+29 checks passed. A release run of the top's sign-off, which reads the
+slice's passing verdict, had not finished when these notes were written,
+so release 1.3 has no passing top verdict yet. The figures of run 40 in
+these notes come from both sign-offs and the steps of ``make signoff``
+that follow them.
+
 Run 38 is the release run of 1.2 (commit ``0a68155``) and run 29 that of
 1.1 (commit ``0446e67``). Figures that name them were not taken again
 where release 1.3 does not change them. The outline, the pins and the
@@ -849,7 +857,7 @@ integrator sees differently is listed below.
    Block workload power           88.76 mW, sign-off (run 38) 67.29 mW, sign-off (run 40),
                                                               within the target of 79.9 mW
    Slice workload power           19.98 mW, sign-off (run 38) 15.36 mW, sign-off (run 40)
-   Top's own cells with banks     8.84 mW (run 38)            5.84 mW (run 40)
+   Top's own cells with banks     8.83 mW (run 38)            5.84 mW (run 40)
    Slice clock gates in capture   held open by ``scan_mode``  run on their functional enables
    ID register                    0x44540001                  0x44540001
    Outline, pins, grid, spares    as release 1.1, with the    unchanged
