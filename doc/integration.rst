@@ -556,18 +556,18 @@ paths are bounded to 8.333 ns and have no hold check, because the
 release is timed by the synchronizers. In mode func ``scan_en`` and
 ``scan_mode`` are held at 0, and in mode shift at 1.
 
-In run 29 the references are the means of the rows "Top, ``clk_dsp``"
+In run 40 the references are the means of the rows "Top, ``clk_dsp``"
 and "Top, ``clk_reg``" in Section 3.3. The hand-off SDC names one
 register for each clock, the one nearest that mean at both corners, as
 listed below.
 
-.. table:: Reference registers of the hand-off SDC, run 29
+.. table:: Reference registers of the hand-off SDC, run 40
 
    =========== ============================================ =============== ===============
    Clock       Reference register                           Offset, slow    Offset, fast
    =========== ============================================ =============== ===============
-   ``clk_dsp`` ``u_output_merge.g_entry[5].word[27]``       -2 ps           -3 ps
-   ``clk_reg`` ``u_status_crossing.target_data[94]``        0 ps            -1 ps
+   ``clk_dsp`` ``u_model_evaluator.low_phase[4]``           0 ps            -2 ps
+   ``clk_reg`` ``u_register_file.interval_frames[2]``       0 ps            -2 ps
    =========== ============================================ =============== ===============
 
 6. Scan
