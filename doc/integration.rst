@@ -651,27 +651,26 @@ Neither abstract carries antenna data. The views of the standard cells
 and of RM_IHPSG13_1P_512x64_c2_bm_bist come from the kit and are not in
 the hand-off.
 
-The hand-off of run 38 (``make handoff HANDOFF_RUN=38`` at commit
-``0a68155``) times as listed below in OpenSTA with the sign-off's SPEF,
+The hand-off of run 40 (``make handoff HANDOFF_RUN=40`` at commit
+``ef36218``) times as listed below in OpenSTA with the sign-off's SPEF,
 and its check ends with HANDOFF PASS.
 
-.. table:: Timing of the hand-off views of dtu_top, run 38
+.. table:: Timing of the hand-off views of dtu_top, run 40
 
    ======= ======= ============ ============
    Mode    Corner  Setup        Hold
    ======= ======= ============ ============
-   func    slow    +0.345 ns    +0.209 ns
-   func    fast    +3.063 ns    +0.073 ns
-   shift   slow    +1.923 ns    +0.209 ns
-   shift   fast    +5.997 ns    +0.073 ns
+   func    slow    +0.458 ns    +0.105 ns
+   func    fast    +3.207 ns    +0.079 ns
+   shift   slow    +2.132 ns    +0.105 ns
+   shift   fast    +6.061 ns    +0.079 ns
    ======= ======= ============ ============
 
 The views of ``dtu_slice`` pass in both modes at all three corners,
-with hold of at least +0.062 ns (run 38). The hand-off ships the
+with hold of at least +0.053 ns (run 40). The hand-off ships the
 sign-off's SPEF because a first hand-off of run 25, with the flow's own
 final extraction, read hold of -0.007 ns at the fast corner at a top
-bank input that the sign-off read at +0.019 ns. No hand-off of run 40
-has been built or timed for these notes.
+bank input that the sign-off read at +0.019 ns.
 
 8. Known Weaknesses
 ===================
