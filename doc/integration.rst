@@ -857,6 +857,11 @@ integrator sees differently is listed below.
                                                               within the target of 79.9 mW
    Slice workload power           19.98 mW, sign-off (run 38) 15.36 mW, sign-off (run 40)
    Top's own cells with banks     8.83 mW (run 38)            5.84 mW (run 40)
+   Top setup, slow                +0.348 ns (run 38)          +0.458 ns (run 40)
+   Flat timing                    setup +0.220 ns slow, hold  setup +0.317 ns slow, hold
+                                  +0.062 ns fast (run 38)     +0.053 ns fast (run 40)
+   Register clock spread, slow    top 0.294, slices 0.284,    top 0.229, slices 0.289,
+                                  block 0.356 ns (run 38)     block 0.350 ns (run 40)
    Slice clock gates in capture   held open by ``scan_mode``  run on their functional enables
    ID register                    0x44540001                  0x44540001
    Outline, pins, grid, spares    as release 1.1, with the    unchanged
