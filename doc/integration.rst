@@ -699,10 +699,11 @@ The weaknesses known at sign-off are listed below.
                                   survivor 35, bit 107 of
                                   ``u_slice2.u_control.phase_rate`` inverted at the
                                   phase sum, is answered nowhere yet
-   Coupling-derated timing        setup -1.557 ns in the slice (186 endpoints) and     38
-                                  -0.904 ns at the top (16), hold -0.005 ns in the
-                                  slice (2), with both neighbours of every net
-                                  switching at the worst time (Section 9)
+   Coupling-derated timing        setup -1.647 ns flat (206 endpoints) and -0.748 ns   40
+                                  at the top (49), hold -0.060 ns at the top and
+                                  flat (4), with both neighbours of every net
+                                  switching at the worst time. The slice alone was
+                                  not timed (Section 9)
    Unjoined VSS rails             four Metal1 rails of the west strip join the grid    29, 38,
                                   3,128 um from the west edge, 0.95 mV for every       40
                                   1 uA drawn at their west end. Two buffers of
@@ -719,31 +720,36 @@ and timing above are those of the design at this count.
 The coupling-derated estimate times setup at the slow corner with every
 coupling capacitor grounded at twice its value on both of its nets, and
 hold at the fast corner with every coupling capacitor removed. Its worst
-paths in run 38 are listed below with the plain slack of the same path.
+paths in run 40 are listed below. The plain slack of each case is the
+sign-off's, +0.317 ns flat and +0.458 ns at the top for setup in mode
+func, +0.079 ns at the top for hold and +1.436 ns flat for setup in mode
+shift.
 
-.. table:: Worst coupling-derated paths, run 38
+.. table:: Worst coupling-derated paths, run 40
 
-   ========= ====== =========================================================== ========= =========
-   Level     Check  Path                                                        Plain     Derated
-   ========= ====== =========================================================== ========= =========
-   dtu_slice setup  ``u_fft.value_im[22]`` to                                   +0.826 ns -1.557 ns
-                    ``u_buffer.g_bank[1].pin_data[35]``
-   dtu_slice setup  ``u_interpolator.h0[7]`` to ``u_interpolator.scaled[10]``   +0.318 ns -1.489 ns
-   dtu_top   setup  ``u_model_evaluator.u_multiplier.product[33]`` to           +0.411 ns -0.904 ns
-                    ``u_model_evaluator.q_value[31]``
-   dtu_slice hold   ``u_rotator.lookup_active`` to ``u_rotator.phase[66]``      +0.104 ns -0.005 ns
-   ========= ====== =========================================================== ========= =========
+   ========= ====== ====== ===================================================== =========
+   Level     Check  Mode   Path                                                  Derated
+   ========= ====== ====== ===================================================== =========
+   flat      setup  func   ``u_fft.g_value[6].entry_im[4]`` to                   -1.647 ns
+                           ``u_buffer.g_bank[1].pin_data[34]``, in every slice
+   dtu_top   setup  func   ``u_status_counters.frame_seen`` to                   -0.748 ns
+                           ``u_output_merge.g_entry[10].word[30]``
+   dtu_top   hold   func   ``u_model_table.held_wdata[6]`` to the data input of  -0.060 ns
+                           ``u_model_table.g_bank[1]``
+   flat      setup  shift  recovery from ``rst_dsp_n`` to                        -0.224 ns
+                           ``u_slice0/u_buffer.g_bank[1].captured[58]``
+   ========= ====== ====== ===================================================== =========
 
-The slice's worst path loses most of its time in four stages with small
-drivers on long, coupled nets: ``_24605_`` (66.8% of 67.3 fF coupled),
-``net7389`` (53.7% of 160.5 fF), ``_17606_`` (63.2% of 48.8 fF) and
-``_17614_`` (62.7% of 67.9 fF). The top's worst path is the evaluator's
-carry chain, through ``_06582_``, ``_06564_`` and ``_06555_`` at 52% to 61%
-coupling. The flat block in mode shift also misses two recovery checks
-from ``rst_dsp_n`` into ``u_slice1``, by 3 ps and 2 ps. A miss needs both
-neighbours of a net switching against it in the same window, so the
-figures bound the loss and do not predict it. The analysis is given in
-the run record Run 38, Coupling-Derated Timing.
+The flat block's worst path is the slice's path from the FFT's values to
+the frame buffer's bank data, as in run 38 (-1.557 ns). At the top the
+worst setup path runs from the status counters into the output merge's
+entries, and four hold paths into the data inputs of the table's banks
+miss, by up to 60 ps. In mode shift eight recovery checks from
+``rst_dsp_n`` into the slices miss, by up to 224 ps (3 ps in run 38). A
+miss needs both neighbours of a net switching against it in the same
+window, so the figures bound the loss and do not predict it. The
+analysis of run 38 is given in the run record Run 38, Coupling-Derated
+Timing.
 
 9. What the Hand-off Does Not Analyze
 =====================================
@@ -760,10 +766,10 @@ measured.
    ======================= ============================ ================================================== ==========
    Item                    Analysis                     Nearest measured figure                            Run
    ======================= ============================ ================================================== ==========
-   Crosstalk               coupling-derated timing      derated setup -1.557 ns in the slice, -0.904 ns    38
-                           (``make coupling-timing``)   at the top and -1.557 ns flat, derated hold
-                           in OpenSTA, an estimate and  -0.006 ns flat (Section 8). No noise or glitch
-                           not a check. No noise        is computed
+   Crosstalk               coupling-derated timing      derated setup -0.748 ns at the top and -1.647 ns   40
+                           (``make coupling-timing``)   flat, derated hold -0.060 ns at the top and flat
+                           in OpenSTA, an estimate and  (Section 8). The slice alone was not timed. No
+                           not a check. No noise        noise or glitch is computed
                            analysis
    Slew and coupling       worst signal slew and        worst signal slew 0.564 ns in the slice and        40
                            coupling share of the        0.430 ns at the top, both at bank data inputs
@@ -801,6 +807,13 @@ nets, which is the bound of both neighbours switching against the
 victim. For hold at the fast corner every coupling capacitor is removed,
 the bound of both switching with it. The step fails only when a case
 cannot run, and its negative slacks are reported and not judged.
+
+In run 40 the step failed, because the slice's four cases stopped at
+their annotation check. The slice's ``scan_mode`` input, which nothing
+in the slice reads from release 1.3, has no parasitics, and the check
+accepts only cell outputs without a load, so it counts that port as a
+loaded driver. The top's and the flat cases ran, and the flat cases
+time the slices' own paths inside the block.
 
 The grid was analyzed with the instance powers of the sign-off's power
 report at 1.2 V, the kit's layer resistances and the sign-off's feed
