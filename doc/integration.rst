@@ -744,8 +744,10 @@ The flat block's worst path is the slice's path from the FFT's values to
 the frame buffer's bank data, as in run 38 (-1.557 ns). At the top the
 worst setup path runs from the status counters into the output merge's
 entries, and four hold paths into the data inputs of the table's banks
-miss, by up to 60 ps. In mode shift eight recovery checks from
-``rst_dsp_n`` into the slices miss, by up to 224 ps (3 ps in run 38). A
+miss, by up to 60 ps. In mode shift the flat block misses eight checks,
+by up to 224 ps, and the worst five are recovery checks from
+``rst_dsp_n`` into the frame buffer of ``u_slice0`` (two such checks
+missed by 3 ps and 2 ps in run 38). A
 miss needs both neighbours of a net switching against it in the same
 window, so the figures bound the loss and do not predict it. The
 analysis of run 38 is given in the run record Run 38, Coupling-Derated
