@@ -223,9 +223,8 @@ rail at x = 17.76 um. The top's power report of run 40 gives them
 0.41 uW and 7.92 uW, about 6.9 uA together. The top's sign-off of run 40
 reads 7.29 mV (0.6075%) on VSS, with its worst node at ``place6343``
 (18.90, 997.61 um), and every cell at the west end of that rail, with
-``input148``, reads the same 7.29 mV.
-The drop is within the top's 1.0% share, and that rail alone takes most
-of it.
+``input148``, reads the same 7.29 mV. The drop is within the top's 1.0%
+share, and that rail alone takes most of it.
 
 A metal-only change that uses the cells of ``spare_strip_0`` puts its
 load on two of these rails, so its sign-off must be read for the top's
@@ -720,10 +719,10 @@ and timing above are those of the design at this count.
 The coupling-derated estimate times setup at the slow corner with every
 coupling capacitor grounded at twice its value on both of its nets, and
 hold at the fast corner with every coupling capacitor removed. Its worst
-paths in run 40 are listed below. The plain slack of each case is the
-sign-off's, +0.317 ns flat and +0.458 ns at the top for setup in mode
-func, +0.079 ns at the top for hold and +1.436 ns flat for setup in mode
-shift.
+paths in run 40 are listed below. With the extraction as given, the
+same cases read +0.317 ns flat and +0.458 ns at the top for setup in
+mode func, +0.079 ns at the top for hold and +1.436 ns flat for setup in
+mode shift.
 
 .. table:: Worst coupling-derated paths, run 40
 
@@ -747,11 +746,10 @@ entries, and four hold paths into the data inputs of the table's banks
 miss, by up to 60 ps. In mode shift the flat block misses eight checks,
 by up to 224 ps, and the worst five are recovery checks from
 ``rst_dsp_n`` into the frame buffer of ``u_slice0`` (two such checks
-missed by 3 ps and 2 ps in run 38). A
-miss needs both neighbours of a net switching against it in the same
-window, so the figures bound the loss and do not predict it. The
-analysis of run 38 is given in the run record Run 38, Coupling-Derated
-Timing.
+missed by 3 ps and 2 ps in run 38). A miss needs both neighbours of a
+net switching against it in the same window, so the figures bound the
+loss and do not predict it. The analysis of run 38 is given in the run
+record Run 38, Coupling-Derated Timing.
 
 9. What the Hand-off Does Not Analyze
 =====================================
