@@ -36,11 +36,11 @@ allowance of ``ef36218`` it was run again on the same databases and
 ended with SIGNOFF PASS (29 checks passed), with the same figures. The
 top's sign-off of run 40 ended with SIGNOFF FAIL on its levels check
 alone, because that check read the slice's first verdict, and its other
-29 checks passed. A release run of the top's sign-off, which reads the
-slice's passing verdict, had not finished when these notes were written,
-so release 1.3 has no passing top verdict yet. The figures of run 40 in
-these notes come from both sign-offs and the steps of ``make signoff``
-that follow them.
+29 checks passed. The release runs (``--release``) of both levels then
+read the slice's passing verdict and ended with SIGNOFF PASS, with 30
+checks passed in the slice and 31 at the top, and with the figures of
+the sign-offs. The figures of run 40 in these notes come from both
+sign-offs and the steps of ``make signoff`` that follow them.
 
 Run 38 is the release run of 1.2 (commit ``0a68155``) and run 29 that of
 1.1 (commit ``0446e67``). Figures that name them were not taken again
