@@ -26,14 +26,22 @@ the Meiktila-DTU Releases document gives the verdicts and checksums.
 Every figure names the run that made it. Run 40 is the release run of
 1.3, ``make signoff`` from a clean checkout of commit ``e19fb7f``.
 Commit ``ef36218`` adds only the slice sign-off's allowance for its
-unread ``scan_mode`` input and a run table entry.
-Of run 40, these notes use the final layouts of both levels and the
-scan shift simulation. The slice's sign-off of run 40 ended with
-SIGNOFF FAIL on its structure check alone, because nothing in the slice
-reads ``scan_mode`` from release 1.3 and the input was not yet listed as
-allowed, so its figures are not used here. The top's sign-off and the
-steps that follow it had not finished when these notes were written.
-Every other figure names the earlier run that made it.
+unread ``scan_mode`` input and a run table entry, so its flow inputs are
+those of ``e19fb7f``.
+
+In run 40 the slice's sign-off ended with SIGNOFF FAIL on its structure
+check alone, because nothing in the slice reads ``scan_mode`` from
+release 1.3 and the input was not yet listed as allowed. With the
+allowance of ``ef36218`` it was run again on the same databases and
+ended with SIGNOFF PASS (29 checks passed), with the same figures. The
+top's sign-off of run 40 ended with SIGNOFF FAIL on its levels check
+alone, because that check read the slice's first verdict, and its other
+29 checks passed. The release runs (``--release``) of both levels then
+read the slice's passing verdict and ended with SIGNOFF PASS, with 30
+checks passed in the slice and 31 at the top, and with the figures of
+the sign-offs. The figures of run 40 in these notes come from both
+sign-offs and the steps of ``make signoff`` that follow them.
+
 Run 38 is the release run of 1.2 (commit ``0a68155``) and run 29 that of
 1.1 (commit ``0446e67``). Figures that name them were not taken again
 where release 1.3 does not change them. The outline, the pins and the
@@ -152,10 +160,10 @@ to its core ring on TopMetal2, or carry the straps on to the ring. The
 Metal1 rail ends on the west and east edges are not feed points, and the
 abstract leaves them under its obstruction.
 
-The sign-off's power analysis of run 29 gives 88.3 mW for the block at
+The sign-off's power analysis of run 40 gives 67.29 mW for the block at
 the sustained workload and the typical corner, of which each slice takes
-20.0 mW. This is about 74 mA a rail at 1.2 V, and the straps are sized
-for 160 mA a rail. Release 1.3 draws less (Section 11). TopMetal2 covers
+15.36 mW (88.76 mW and 19.98 mW in run 38). This is about 56 mA a rail at
+1.2 V, and the straps are sized for 160 mA a rail. TopMetal2 covers
 16.2% of the block's area (27 straps of 12 um over a height of
 2003.40 um), so the chip's fill must bring the layer to its 25% minimum.
 
@@ -166,26 +174,29 @@ The specification's limit is 3% a rail, shared as 1.0% for the top's
 grid and 2.0% inside a slice, because the two drops add. The top's share
 is counted from ideal supplies at the 54 feed points, and each slice's
 from ideal supplies at its own TopMetal1 supply pins. The figures of
-runs 29 and 38 are listed below as shares of the 1.2 V supply.
+runs 29, 38 and 40 are listed below as shares of the 1.2 V supply, as
+the ``ir-shares`` step of each run gives them.
 
-.. table:: Static IR drop, runs 29 and 38
+.. table:: Static IR drop, runs 29, 38 and 40
 
    ============ ============ ============ ============
    Rail, run    Slice        Top          Together
    ============ ============ ============ ============
    Limit        2.0%         1.0%         3.0%
-   VDD, 29      0.022%       0.110%       0.132%
-   VSS, 29      0.024%       0.614%       0.637%
-   VDD, 38      0.024%       0.114%       0.138%
-   VSS, 38      0.023%       0.098%       0.121%
+   VDD, 29      0.0217%      0.1099%      0.1317%
+   VSS, 29      0.0235%      0.6138%      0.6372%
+   VDD, 38      0.0243%      0.1136%      0.1379%
+   VSS, 38      0.0228%      0.0983%      0.1212%
+   VDD, 40      0.0155%      0.0938%      0.1092%
+   VSS, 40      0.0159%      0.6075%      0.6234%
    ============ ============ ============ ============
 
 The 3% is the block's own limit, and its two shares cover the whole
 path from the feed points to the cells. No part of it is left to the
 chip. The chip must therefore deliver the supply at every feed point,
 with the drop of its own ring and grid counted in its own budget. The
-2.88% that run 38 leaves unused on VSS (2.36% in run 29) is the block's
-margin and is not an allowance for the chip.
+2.38% that run 40 leaves unused on VSS (2.88% in run 38 and 2.36% in
+run 29) is the block's margin and is not an allowance for the chip.
 
 Four VSS Metal1 rails of the west strip join the grid only in the east
 column. They lie at y = 491.40 and 498.96 um, in the channel between
@@ -206,14 +217,21 @@ buffer of ``smp_valid`` was placed on the rail at y = 997.92 um, and its
 and the drop was 0.098% at a node in the east column. Both figures are
 right for their layouts. In the final layout of run 40 the buffer
 (``input148``, now ``sg13g2_buf_1``) is placed at (10.08, 994.14) um,
-flipped, with its VSS pin on the rail at y = 997.92 um again, so the
-top's VSS drop of run 40 depends on that buffer's power. That figure is
-not given here.
+flipped, with its VSS pin on the rail at y = 997.92 um again. The
+buffer that it drives (``place6343``, ``sg13g2_buf_2``) sits on the same
+rail at x = 17.76 um. The top's power report of run 40 gives them
+0.41 uW and 7.92 uW, about 6.9 uA together. The top's sign-off of run 40
+reads 7.29 mV (0.6075%) on VSS, with its worst node at ``place6343``
+(18.90, 997.61 um), and every cell at the west end of that rail, with
+``input148``, reads the same 7.29 mV. The drop is within the top's 1.0%
+share, and that rail alone takes most of it.
 
 A metal-only change that uses the cells of ``spare_strip_0`` puts its
 load on two of these rails, so its sign-off must be read for the top's
-VSS drop, and a new cell on one of them must draw well below 11.6 uA.
-The figures are given in the run record Top VSS Drop, Runs 29 and 38.
+VSS drop. A new cell on one of them must draw well below 11.6 uA, and
+on the rail at y = 997.92 um the two buffers of run 40 already draw
+6.9 uA. The figures of runs 29 and 38 are given in the run record Top VSS
+Drop, Runs 29 and 38.
 
 2.3 Power by level and unit
 ---------------------------
@@ -223,61 +241,62 @@ typical corner on the sign-off's workload. Clock is the clock tree with
 the clock gates, sequential the scan flops, and combinational the logic
 with its hold and repair buffers, spare cells and ties. At the top, the
 four slices enter as macros at the power of the slice's own sign-off.
-The figures are those of run 38 (release 1.2). Release 1.3 takes most
-of its saving from the clock and sequential rows (run record Workload
-Power Fixes, Runs 39 and 40).
+The figures are those of run 40, with the totals of run 38 (release 1.2)
+beside them. Release 1.3 takes most of its saving from the clock and
+sequential rows (run record Workload Power Fixes, Runs 39 and 40).
 
-.. table:: Workload power by kind of cell, run 38
+.. table:: Workload power by kind of cell, runs 40 and 38
 
-   ============== ============= ========== ========== ========== ==========
-   Level          Kind          Internal   Switching  Leakage    Total
-   ============== ============= ========== ========== ========== ==========
-   dtu_slice      Clock         3.377      2.493      0.0009     5.870
-                  Sequential    7.209      0.619      0.0027     7.831
-                  Combinational 1.737      3.312      0.0036     5.053
-                  SRAM banks    1.225      0.002      0.0008     1.227
-                  Slice         13.548     6.426      0.0080     19.981
-   dtu_top        Clock         2.200      1.631      0.0008     3.831
-                  Sequential    3.347      0.162      0.0020     3.511
-                  Combinational 0.230      0.538      0.0021     0.771
-                  SRAM banks    0.720      0.000      0.0008     0.721
-                  Own cells     6.497      2.331      0.0057     8.834
-                  Four slices                                    79.926
-                  Block                                          88.759
-   ============== ============= ========== ========== ========== ==========
+   ============== ============= ========== ========== ========== ========== ==========
+   Level          Kind          Internal   Switching  Leakage    Total      Total,
+                                                                            run 38
+   ============== ============= ========== ========== ========== ========== ==========
+   dtu_slice      Clock         2.601      1.683      0.0010     4.285      5.870
+                  Sequential    4.453      0.514      0.0027     4.969      7.831
+                  Combinational 1.614      3.264      0.0036     4.882      5.053
+                  SRAM banks    1.225      0.002      0.0008     1.227      1.227
+                  Slice         9.893      5.463      0.0081     15.363     19.981
+   dtu_top        Clock         1.485      1.144      0.0008     2.629      3.831
+                  Sequential    1.530      0.158      0.0020     1.690      3.511
+                  Combinational 0.274      0.521      0.0020     0.797      0.771
+                  SRAM banks    0.720      0.000      0.0008     0.721      0.721
+                  Own cells     4.009      1.823      0.0056     5.837      8.834
+                  Four slices                                    61.453     79.926
+                  Block                                          67.290     88.759
+   ============== ============= ========== ========== ========== ========== ==========
 
 The flops and logic of each level are split below by unit, in mW. A cell
 that synthesis left without a unit in its name takes the unit that its
-output cone reaches. At the top, 156 cells whose cones reach no unit are
-left out of this table. The unit ``dtu_slice`` is the slice's own port
-registers.
+output cone reaches. At the top, 226 cells whose cones reach no unit are
+left out of this table (156 in run 38). The unit ``dtu_slice`` is the
+slice's own port registers.
 
-.. table:: Workload power of flops and logic by unit, run 38
+.. table:: Workload power of flops and logic by unit, runs 40 and 38
 
-   ============== ======================== ======== ======== ========== ========== ==========
-   Level          Unit                     Flops    Logic    Flops      Logic      Total
-                                                    cells    (mW)       (mW)       (mW)
-   ============== ======================== ======== ======== ========== ========== ==========
-   dtu_slice      ``u_interpolator``       738      6,255    1.381      1.117      2.498
-                  ``u_filter``             806      5,098    1.672      0.722      2.393
-                  ``u_control``            1,334    4,558    1.806      0.329      2.135
-                  ``u_fft``                345      4,109    1.020      0.753      1.774
-                  ``u_rotator``            220      2,511    0.892      0.604      1.496
-                  ``u_requantizer``        72       230      0.382      0.025      0.407
-                  ``dtu_slice``            67       0        0.388      0.000      0.388
-                  ``u_buffer``             267      1,079    0.137      0.051      0.188
-                  ``u_writer``             32       59       0.152      0.001      0.153
-   dtu_top        ``u_model_evaluator``    677      9,306    1.017      0.460      1.478
-                  ``u_output_merge``       742      1,050    0.842      0.053      0.895
-                  ``u_status_counters``    135      360      0.686      0.000      0.687
-                  ``u_model_broadcast``    111      654      0.546      0.001      0.548
-                  ``u_model_table``        298      231      0.200      0.008      0.209
-                  ``u_status_crossing``    530      2        0.094      0.000      0.094
-                  ``u_control_crossing``   222      11       0.049      0.001      0.050
-                  ``u_register_file``      195      430      0.047      0.002      0.049
-                  ``u_reset_distribution`` 5        2        0.026      0.000      0.026
-                  ``u_reg_reset_sync``     2        0        0.002      0.000      0.002
-   ============== ======================== ======== ======== ========== ========== ==========
+   ============== ======================== ======== ======== ========== ========== ========== ==========
+   Level          Unit                     Flops    Logic    Flops      Logic      Total      Total,
+                                                    cells    (mW)       (mW)       (mW)       run 38
+   ============== ======================== ======== ======== ========== ========== ========== ==========
+   dtu_slice      ``u_interpolator``       738      6,198    1.381      1.114      2.495      2.498
+                  ``u_filter``             806      5,323    1.192      0.654      1.846      2.393
+                  ``u_fft``                345      4,081    0.692      0.784      1.476      1.774
+                  ``u_rotator``            220      2,505    0.645      0.607      1.252      1.496
+                  ``u_control``            1,334    3,932    0.487      0.170      0.657      2.135
+                  ``u_buffer``             269      1,067    0.152      0.047      0.199      0.188
+                  ``u_requantizer``        72       236      0.140      0.025      0.164      0.407
+                  ``u_writer``             30       65       0.142      0.001      0.143      0.153
+                  ``dtu_slice``            67       0        0.138      0.000      0.138      0.388
+   dtu_top        ``u_model_evaluator``    677      9,399    0.810      0.455      1.265      1.478
+                  ``u_output_merge``       742      1,048    0.416      0.050      0.466      0.895
+                  ``u_model_table``        298      230      0.124      0.008      0.132      0.209
+                  ``u_status_crossing``    530      2        0.094      0.001      0.094      0.094
+                  ``u_model_broadcast``    111      581      0.078      0.001      0.079      0.548
+                  ``u_control_crossing``   222      11       0.050      0.001      0.050      0.050
+                  ``u_register_file``      195      414      0.047      0.002      0.049      0.049
+                  ``u_status_counters``    135      340      0.045      0.000      0.045      0.687
+                  ``u_reset_distribution`` 5        2        0.026      0.000      0.026      0.026
+                  ``u_reg_reset_sync``     2        0        0.002      0.000      0.002      0.002
+   ============== ======================== ======== ======== ========== ========== ========== ==========
 
 The split is written by ``make power-split``, a step of ``make signoff``
 from release 1.3, which reads each level's sign-off folder. Clock tree
@@ -340,9 +359,9 @@ lifted its window by that gap. With 39 balance cells it delayed the
 tree's root (``top_clock_delay_1``) by 0.442 ns and 26 branches below it
 by 0.122 to 0.412 ns, 25 of them at the root of a gated clock, and
 expected the top's registers to spread over 0.238 ns at the slow corner
-and 0.138 ns at the fast corner on the flow's extraction. The sign-off's
-latencies of run 40 are not given here, and Section 3.3 gives those of
-run 29.
+and 0.138 ns at the fast corner on the flow's extraction. On the
+sign-off's extraction they spread over 0.229 ns and 0.123 ns
+(Section 3.3).
 
 3.3 Insertion delay and skew
 ----------------------------
@@ -352,32 +371,34 @@ with the budgets of the specification for their spread. They count flops
 only and leave out clock gates and banks. The figures come from the flat
 netlists of both levels with the sign-off's extraction and no derate.
 
-.. table:: Clock latency from the port, run 29
+.. table:: Clock latency from the port, run 40
 
    ===================== ======= ========= ================= ========= ================= ===========
    Registers             Flops   Slow mean Slow range        Fast mean Fast range        Spread
                                                                                          budget
    ===================== ======= ========= ================= ========= ================= ===========
-   Top, ``clk_dsp``      2,344   3.633 ns  3.462 to 3.758    1.531 ns  1.461 to 1.590    0.42 ns
-   ``u_slice0``          3,881   3.790 ns  3.547 to 4.110    1.601 ns  1.502 to 1.759    0.60 ns
-   ``u_slice1``          3,881   3.792 ns  3.548 to 4.112    1.602 ns  1.503 to 1.760    0.60 ns
-   ``u_slice2``          3,881   3.724 ns  3.481 to 4.045    1.577 ns  1.478 to 1.735    0.60 ns
-   ``u_slice3``          3,881   3.724 ns  3.481 to 4.044    1.576 ns  1.477 to 1.735    0.60 ns
-   All ``clk_dsp``       17,868  3.741 ns  3.462 to 4.112    1.581 ns  1.461 to 1.760    0.81 ns
-   Top, ``clk_reg``      573     1.255 ns  1.159 to 1.356    0.534 ns  0.490 to 0.592    2.50 ns
+   Top, ``clk_dsp``      2,344   4.263 ns  4.147 to 4.376    1.696 ns  1.623 to 1.746    0.42 ns
+   ``u_slice0``          3,881   4.363 ns  4.203 to 4.492    1.803 ns  1.713 to 1.867    0.42 ns
+   ``u_slice1``          3,881   4.367 ns  4.208 to 4.496    1.807 ns  1.716 to 1.871    0.42 ns
+   ``u_slice2``          3,881   4.344 ns  4.184 to 4.473    1.805 ns  1.715 to 1.869    0.42 ns
+   ``u_slice3``          3,881   4.337 ns  4.177 to 4.466    1.795 ns  1.705 to 1.859    0.42 ns
+   All ``clk_dsp``       17,868  4.341 ns  4.147 to 4.496    1.788 ns  1.623 to 1.871    0.63 ns
+   Top, ``clk_reg``      573     1.324 ns  1.204 to 1.389    0.567 ns  0.521 to 0.597    2.50 ns
    ===================== ======= ========= ================= ========= ================= ===========
 
-In run 29 the top's own ``clk_dsp`` registers spread over 0.296 ns at
-the slow corner against their budget of 0.42 ns. Each slice spreads over
-0.564 ns, every ``clk_dsp`` register over 0.650 ns and the ``clk_reg``
-registers over 0.197 ns, all within their budgets. The fast corner meets
-every budget, with 0.129 ns for the top's own registers. The slices'
-mean latency lies 0.09 to 0.16 ns after the top's at the slow corner and
-0.05 to 0.07 ns after it at the fast corner. In run 25 (release 1.0) the
-top's own registers spread over 0.566 ns and missed their budget. From
-release 1.2 the budgets are 0.42 ns for each slice and 0.63 ns for every
-``clk_dsp`` register (Meiktila-DTU Block Specification, Section 8.2), and
-the spreads of run 38 are given in Section 10.
+In run 40 the top's own ``clk_dsp`` registers spread over 0.229 ns at the
+slow corner against their budget of 0.42 ns. Each slice spreads over
+0.289 ns, every ``clk_dsp`` register over 0.350 ns and the ``clk_reg``
+registers over 0.185 ns, all within their budgets. The fast corner meets
+every budget, with 0.123 ns for the top's own registers, 0.154 ns for
+each slice and 0.248 ns for every ``clk_dsp`` register. The slices' mean
+latency lies 0.074 to 0.104 ns after the top's at the slow corner and
+0.099 to 0.110 ns after it at the fast corner. The budgets are those of
+release 1.2 (Meiktila-DTU Block Specification, Section 8.2). In run 29
+(release 1.1) each slice spread over 0.564 ns against the budget of
+0.60 ns of that release, and in run 25 (release 1.0) the top's own
+registers spread over 0.566 ns and missed their budget. The spreads of
+run 38 are given in Section 10.
 
 The chip's tree should deliver ``clk_dsp`` and ``clk_reg`` to the
 registers that talk to the block at about the mean latency of the top's
@@ -534,18 +555,18 @@ paths are bounded to 8.333 ns and have no hold check, because the
 release is timed by the synchronizers. In mode func ``scan_en`` and
 ``scan_mode`` are held at 0, and in mode shift at 1.
 
-In run 29 the references are the means of the rows "Top, ``clk_dsp``"
+In run 40 the references are the means of the rows "Top, ``clk_dsp``"
 and "Top, ``clk_reg``" in Section 3.3. The hand-off SDC names one
 register for each clock, the one nearest that mean at both corners, as
 listed below.
 
-.. table:: Reference registers of the hand-off SDC, run 29
+.. table:: Reference registers of the hand-off SDC, run 40
 
    =========== ============================================ =============== ===============
    Clock       Reference register                           Offset, slow    Offset, fast
    =========== ============================================ =============== ===============
-   ``clk_dsp`` ``u_output_merge.g_entry[5].word[27]``       -2 ps           -3 ps
-   ``clk_reg`` ``u_status_crossing.target_data[94]``        0 ps            -1 ps
+   ``clk_dsp`` ``u_model_evaluator.low_phase[4]``           0 ps            -2 ps
+   ``clk_reg`` ``u_register_file.interval_frames[2]``       0 ps            -2 ps
    =========== ============================================ =============== ===============
 
 6. Scan
@@ -629,27 +650,26 @@ Neither abstract carries antenna data. The views of the standard cells
 and of RM_IHPSG13_1P_512x64_c2_bm_bist come from the kit and are not in
 the hand-off.
 
-The hand-off of run 38 (``make handoff HANDOFF_RUN=38`` at commit
-``0a68155``) times as listed below in OpenSTA with the sign-off's SPEF,
+The hand-off of run 40 (``make handoff HANDOFF_RUN=40`` at commit
+``ef36218``) times as listed below in OpenSTA with the sign-off's SPEF,
 and its check ends with HANDOFF PASS.
 
-.. table:: Timing of the hand-off views of dtu_top, run 38
+.. table:: Timing of the hand-off views of dtu_top, run 40
 
    ======= ======= ============ ============
    Mode    Corner  Setup        Hold
    ======= ======= ============ ============
-   func    slow    +0.345 ns    +0.209 ns
-   func    fast    +3.063 ns    +0.073 ns
-   shift   slow    +1.923 ns    +0.209 ns
-   shift   fast    +5.997 ns    +0.073 ns
+   func    slow    +0.458 ns    +0.105 ns
+   func    fast    +3.207 ns    +0.079 ns
+   shift   slow    +2.132 ns    +0.105 ns
+   shift   fast    +6.061 ns    +0.079 ns
    ======= ======= ============ ============
 
 The views of ``dtu_slice`` pass in both modes at all three corners,
-with hold of at least +0.062 ns (run 38). The hand-off ships the
+with hold of at least +0.053 ns (run 40). The hand-off ships the
 sign-off's SPEF because a first hand-off of run 25, with the flow's own
 final extraction, read hold of -0.007 ns at the fast corner at a top
-bank input that the sign-off read at +0.019 ns. No hand-off of run 40
-has been built or timed for these notes.
+bank input that the sign-off read at +0.019 ns.
 
 8. Known Weaknesses
 ===================
@@ -661,62 +681,75 @@ The weaknesses known at sign-off are listed below.
    ============================== ==================================================== ==========
    Weakness                       Figure                                               Run
    ============================== ==================================================== ==========
-   Top's clock balance            sized in the ECO on the flow's extraction, which     28, 29
-                                  agreed with the sign-off's spread within 13 ps; a
-                                  new placement or tree of the top gives new cells
-   Hold at the fast corner        +0.064 ns in the top's sign-off and +0.023 ns in     29
+   Top's clock balance            sized in the ECO on the flow's extraction, which     40
+                                  agreed with the sign-off's spread within 15 ps
+                                  (0.238 against 0.229 ns slow, 0.138 against
+                                  0.123 ns fast), and a new placement or tree of
+                                  the top gives new cells
+   Hold at the fast corner        +0.079 ns in the top's sign-off and +0.053 ns in     40
                                   the flat timing, where the slices' own paths set
-                                  it; the ECO keeps its 0.08 ns margin
+                                  it (+0.053 ns in the slice's sign-off)
    FFT butterfly of the slice     least setup margin before final extraction,          19, 21
                                   +0.051 ns at global route, -0.316 ns with a
                                   smaller netlist that was reverted
-   Surviving mutants              four in the slice's draw and five in the top's,      29
-                                  answered in the Meiktila-DTU Simulation Checks
-                                  (Section 5), one of which (FRAME_COUNT bit 19)
-                                  needs 2^19 frames
-   Coupling-derated timing        setup -1.557 ns in the slice (186 endpoints) and     38
-                                  -0.904 ns at the top (16), hold -0.005 ns in the
-                                  slice (2), with both neighbours of every net
-                                  switching at the worst time (Section 9)
+   Surviving mutants              four in the slice's draw and four in the top's.      40
+                                  Seven match those answered in the Meiktila-DTU
+                                  Simulation Checks (Section 5.1). The top's
+                                  survivor 35, bit 107 of
+                                  ``u_slice2.u_control.phase_rate`` inverted at the
+                                  phase sum, is answered nowhere yet
+   Coupling-derated timing        setup -1.647 ns flat (206 endpoints) and -0.748 ns   40
+                                  at the top (49), hold -0.060 ns at the top and
+                                  flat (4), with both neighbours of every net
+                                  switching at the worst time. The slice alone was
+                                  not timed (Section 9)
    Unjoined VSS rails             four Metal1 rails of the west strip join the grid    29, 38,
                                   3,128 um from the west edge, 0.95 mV for every       40
-                                  1 uA drawn at their west end, and the buffer of
-                                  ``smp_valid`` sits on one in run 40 (Section 2.2)
+                                  1 uA drawn at their west end. Two buffers of
+                                  ``smp_valid`` on one of them give the top's VSS
+                                  drop of 0.61% in run 40 (Section 2.2)
    ============================== ==================================================== ==========
 
-One item is open at sign-off. The block has 156,565 routed cells
-(4 x 33,813 + 21,313) against the estimate of 85,000, of which 41,185
-are logic of synthesis above the estimate (run 29). The outline, power
+One item is open at sign-off. The block has 157,708 routed cells
+(4 x 33,980 + 21,788) against the estimate of 85,000, and its logic of
+synthesis alone (4 x 27,343 + 14,990 cells) lies 39,362 cells above the
+estimate (run 40). The outline, power
 and timing above are those of the design at this count.
 
 The coupling-derated estimate times setup at the slow corner with every
 coupling capacitor grounded at twice its value on both of its nets, and
 hold at the fast corner with every coupling capacitor removed. Its worst
-paths in run 38 are listed below with the plain slack of the same path.
+paths in run 40 are listed below. With the extraction as given, the
+same cases read +0.317 ns flat and +0.458 ns at the top for setup in
+mode func, +0.079 ns at the top for hold and +1.436 ns flat for setup in
+mode shift.
 
-.. table:: Worst coupling-derated paths, run 38
+.. table:: Worst coupling-derated paths, run 40
 
-   ========= ====== =========================================================== ========= =========
-   Level     Check  Path                                                        Plain     Derated
-   ========= ====== =========================================================== ========= =========
-   dtu_slice setup  ``u_fft.value_im[22]`` to                                   +0.826 ns -1.557 ns
-                    ``u_buffer.g_bank[1].pin_data[35]``
-   dtu_slice setup  ``u_interpolator.h0[7]`` to ``u_interpolator.scaled[10]``   +0.318 ns -1.489 ns
-   dtu_top   setup  ``u_model_evaluator.u_multiplier.product[33]`` to           +0.411 ns -0.904 ns
-                    ``u_model_evaluator.q_value[31]``
-   dtu_slice hold   ``u_rotator.lookup_active`` to ``u_rotator.phase[66]``      +0.104 ns -0.005 ns
-   ========= ====== =========================================================== ========= =========
+   ========= ====== ====== ===================================================== =========
+   Level     Check  Mode   Path                                                  Derated
+   ========= ====== ====== ===================================================== =========
+   flat      setup  func   ``u_fft.g_value[6].entry_im[4]`` to                   -1.647 ns
+                           ``u_buffer.g_bank[1].pin_data[34]``, in every slice
+   dtu_top   setup  func   ``u_status_counters.frame_seen`` to                   -0.748 ns
+                           ``u_output_merge.g_entry[10].word[30]``
+   dtu_top   hold   func   ``u_model_table.held_wdata[6]`` to the data input of  -0.060 ns
+                           ``u_model_table.g_bank[1]``
+   flat      setup  shift  recovery from ``rst_dsp_n`` to                        -0.224 ns
+                           ``u_slice0/u_buffer.g_bank[1].captured[58]``
+   ========= ====== ====== ===================================================== =========
 
-The slice's worst path loses most of its time in four stages with small
-drivers on long, coupled nets: ``_24605_`` (66.8% of 67.3 fF coupled),
-``net7389`` (53.7% of 160.5 fF), ``_17606_`` (63.2% of 48.8 fF) and
-``_17614_`` (62.7% of 67.9 fF). The top's worst path is the evaluator's
-carry chain, through ``_06582_``, ``_06564_`` and ``_06555_`` at 52% to 61%
-coupling. The flat block in mode shift also misses two recovery checks
-from ``rst_dsp_n`` into ``u_slice1``, by 3 ps and 2 ps. A miss needs both
-neighbours of a net switching against it in the same window, so the
-figures bound the loss and do not predict it. The analysis is given in
-the run record Run 38, Coupling-Derated Timing.
+The flat block's worst path is the slice's path from the FFT's values to
+the frame buffer's bank data, as in run 38 (-1.557 ns). At the top the
+worst setup path runs from the status counters into the output merge's
+entries, and four hold paths into the data inputs of the table's banks
+miss, by up to 60 ps. In mode shift the flat block misses eight checks,
+by up to 224 ps, and the worst five are recovery checks from
+``rst_dsp_n`` into the frame buffer of ``u_slice0`` (two such checks
+missed by 3 ps and 2 ps in run 38). A miss needs both neighbours of a
+net switching against it in the same window, so the figures bound the
+loss and do not predict it. The analysis of run 38 is given in the run
+record Run 38, Coupling-Derated Timing.
 
 9. What the Hand-off Does Not Analyze
 =====================================
@@ -733,31 +766,34 @@ measured.
    ======================= ============================ ================================================== ==========
    Item                    Analysis                     Nearest measured figure                            Run
    ======================= ============================ ================================================== ==========
-   Crosstalk               coupling-derated timing      derated setup -1.557 ns in the slice, -0.904 ns    38
-                           (``make coupling-timing``)   at the top and -1.557 ns flat, derated hold
-                           in OpenSTA, an estimate and  -0.006 ns flat (Section 8). No noise or glitch
-                           not a check. No noise        is computed
+   Crosstalk               coupling-derated timing      derated setup -0.748 ns at the top and -1.647 ns   40
+                           (``make coupling-timing``)   flat, derated hold -0.060 ns at the top and flat
+                           in OpenSTA, an estimate and  (Section 8). The slice alone was not timed. No
+                           not a check. No noise        noise or glitch is computed
                            analysis
-   Slew and coupling       worst signal slew and        worst signal slew 0.482 ns in the slice and        29
-                           coupling share of the        0.395 ns at the top (its limit 0.595 ns, slow
-                           sign-off's extraction        corner), clock slew 71 and 79 ps (limit 150 ps,
-                                                        typical corner). Coupling is 40.0% of the
-                                                        slice's net capacitance of 270.2 pF and 42.9% of
-                                                        the top's 284.7 pF. The largest share of one net
-                                                        of 10 fF or more is 85.7% (``net5226``, top)
-   Grid electromigration   analyze_power_grid           at most 18.8% of the limit (Metal1, 0.188 mA/um    29
-                           -enable_em on both nets of   on VSS of the slice), vias at most 2.3% (TopVia2),
-                           both levels, judged          TopMetal1 4.4% and TopMetal2 3.5% at the top
+   Slew and coupling       worst signal slew and        worst signal slew 0.564 ns in the slice and        40
+                           coupling share of the        0.430 ns at the top, both at bank data inputs
+                           sign-off's extraction        (limit 0.595 ns, slow corner), clock slew 64 and
+                                                        80 ps (limit 150 ps, typical corner). Coupling
+                                                        is 39.4% of the slice's net capacitance of
+                                                        276.9 pF and 42.1% of the top's 302.9 pF. The
+                                                        largest share of one net of 10 fF or more is
+                                                        84.1% (``clknet_3_2_0_u_buffer.capture_clk``,
+                                                        slice)
+   Grid electromigration   analyze_power_grid           at most 18.8% of the limit (Metal1, 0.188 mA/um    40
+                           -enable_em on both nets of   on VDD of the top, 15.0% in the slice), vias at
+                           both levels, judged          most 1.7% (TopVia2), TopMetal1 3.4% and
+                                                        TopMetal2 2.7% at the top
                            against DCCURRENTDENSITY
                            AVERAGE of the kit's
                            technology LEF
-   Signal electromigration not analyzed                 largest switching power of one driver 47.6 uW      29
-                                                        (``clkbuf_4_4_0_clk_dsp_regs`` of the slice, on
-                                                        a net of 269.7 fF), an average of 40 uA at
-                                                        1.2 V. No RMS or peak current is computed
-   Dynamic IR drop         not analyzed, the drop is    static drop 0.022% (VDD) and 0.024% (VSS) in the   29
-                           static only                  slice, 0.110% and 0.614% at the top. The power
-                                                        of 88.33 mW (19.96 mW a slice) is the workload's
+   Signal electromigration not analyzed                 largest switching power of one driver 43.3 uW      40
+                                                        (``clkbuf_3_1_2_clk_dsp`` of the slice, on a net
+                                                        of 199.0 fF), an average of 36 uA at 1.2 V. No
+                                                        RMS or peak current is computed
+   Dynamic IR drop         not analyzed, the drop is    static drop 0.016% (VDD) and 0.016% (VSS) in the   40
+                           static only                  slice, 0.094% and 0.608% at the top. The power
+                                                        of 67.29 mW (15.36 mW a slice) is the workload's
                                                         average at the typical corner, and no peak
                                                         power is computed
    ======================= ============================ ================================================== ==========
@@ -772,12 +808,20 @@ victim. For hold at the fast corner every coupling capacitor is removed,
 the bound of both switching with it. The step fails only when a case
 cannot run, and its negative slacks are reported and not judged.
 
+In run 40 the step failed, because the slice's four cases stopped at
+their annotation check. The slice's ``scan_mode`` input, which nothing
+in the slice reads from release 1.3, has no parasitics, and the check
+accepts only cell outputs without a load, so it counts that port as a
+loaded driver. The top's and the flat cases ran, and the flat cases
+time the slices' own paths inside the block.
+
 The grid was analyzed with the instance powers of the sign-off's power
 report at 1.2 V, the kit's layer resistances and the sign-off's feed
 points (the 54 strap ends at the top, the TopMetal1 supply pins in a
 slice). Each slice enters the top's analysis as a block that draws
-19.96 mW at its pins, and its own grid is covered by the slice's run. The
-drops of this run agree with the sign-off's within 0.02 mV. The solver
+15.36 mW at its pins, and its own grid is covered by the slice's run. In
+run 40 the drops of this analysis agree with the sign-off's within
+0.02 mV. The solver
 cuts overlapping shapes into pieces down to 5 nm wide, and these are
 counted at the minimum width (0.16 um on Metal1), so the Metal1 figure is
 an upper bound. The limits are taken from the LEF as given, with no
@@ -822,12 +866,15 @@ integrator sees differently is listed below.
    ============================== =========================== ==================================
    Item                           Release 1.2                 Release 1.3
    ============================== =========================== ==================================
-   Block workload power           88.76 mW, sign-off (run 38) at most 79.9 mW, checked by the
-                                                              ``power-target`` step
-   Slice, clock tree stage        20.09 mW (run 38)           15.89 mW, estimate of the tree
-                                                              chosen in the trials (run 39)
-   Top's own cells, clock tree    8.78 mW (run 38)            5.79 mW, estimate of the gated top
-   stage                                                      (run 39)
+   Block workload power           88.76 mW, sign-off (run 38) 67.29 mW, sign-off (run 40),
+                                                              within the target of 79.9 mW
+   Slice workload power           19.98 mW, sign-off (run 38) 15.36 mW, sign-off (run 40)
+   Top's own cells with banks     8.83 mW (run 38)            5.84 mW (run 40)
+   Top setup, slow                +0.348 ns (run 38)          +0.458 ns (run 40)
+   Flat timing                    setup +0.220 ns slow, hold  setup +0.317 ns slow, hold
+                                  +0.062 ns fast (run 38)     +0.053 ns fast (run 40)
+   Register clock spread, slow    top 0.294, slices 0.284,    top 0.229, slices 0.289,
+                                  block 0.356 ns (run 38)     block 0.350 ns (run 40)
    Slice clock gates in capture   held open by ``scan_mode``  run on their functional enables
    ID register                    0x44540001                  0x44540001
    Outline, pins, grid, spares    as release 1.1, with the    unchanged
