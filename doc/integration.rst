@@ -701,8 +701,8 @@ The weaknesses known at sign-off are listed below.
    Coupling-derated timing        setup -1.647 ns flat (206 endpoints) and -0.748 ns   40
                                   at the top (49), hold -0.060 ns at the top and
                                   flat (4), with both neighbours of every net
-                                  switching at the worst time. The slice alone was
-                                  not timed (Section 9)
+                                  switching at the worst time. The slice alone
+                                  reads -1.647 ns (35 endpoints) and hold +0.006 ns
    Unjoined VSS rails             four Metal1 rails of the west strip join the grid    29, 38,
                                   3,128 um from the west edge, 0.95 mV for every       40
                                   1 uA drawn at their west end. Two buffers of
@@ -768,8 +768,8 @@ measured.
    ======================= ============================ ================================================== ==========
    Crosstalk               coupling-derated timing      derated setup -0.748 ns at the top and -1.647 ns   40
                            (``make coupling-timing``)   flat, derated hold -0.060 ns at the top and flat
-                           in OpenSTA, an estimate and  (Section 8). The slice alone was not timed. No
-                           not a check. No noise        noise or glitch is computed
+                           in OpenSTA, an estimate and  (Section 8), and -1.647 ns and +0.006 ns for the
+                           not a check. No noise        slice alone. No noise or glitch is computed
                            analysis
    Slew and coupling       worst signal slew and        worst signal slew 0.564 ns in the slice and        40
                            coupling share of the        0.430 ns at the top, both at bank data inputs
@@ -811,9 +811,10 @@ cannot run, and its negative slacks are reported and not judged.
 In run 40 the step failed, because the slice's four cases stopped at
 their annotation check. The slice's ``scan_mode`` input, which nothing
 in the slice reads from release 1.3, has no parasitics, and the check
-accepts only cell outputs without a load, so it counts that port as a
-loaded driver. The top's and the flat cases ran, and the flat cases
-time the slices' own paths inside the block.
+accepted only cell outputs without a load, so it counted that port as a
+loaded driver. The check now counts a port whose net reaches no pin
+with the idle drivers, and the step run again in the same checkout gave
+every case, the slice's included.
 
 The grid was analyzed with the instance powers of the sign-off's power
 report at 1.2 V, the kit's layer resistances and the sign-off's feed

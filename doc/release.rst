@@ -7,12 +7,220 @@
 Meiktila-DTU Releases
 =====================================
 
-RELEASE13
+1. Release
+==========
 
-8. Release 1.2
+Release 1.3 of ``dtu_top`` is commit ``ef36218``. Its databases come
+from run 40, ``make signoff`` on commit ``e19fb7f`` from a clean checkout
+with an empty build folder (2 h 36 min), and ``make handoff
+HANDOFF_RUN=40`` was run in the same checkout on those databases. The
+run's slice sign-off failed one check, an unread input (``scan_mode``),
+which commit ``ef36218`` allows with its reason. That commit changes the
+slice's sign-off configuration only, so the checkout was brought to it,
+the slice's sign-off was run again on the same databases and passed, and
+``signoff run --release`` then passed on both levels. Every project check
+of the run passed except the coupling analysis step, which is not a check
+and was run again (Section 4). The run is
+recorded in ``runs/dtu_release_run40.rst`` and in the run table. Later
+commits change documents, recorded figures and the coupling analysis
+script, none of them an input of a flow stage.
+
+Release 1.3 lowers the block's workload power at the same function,
+timing, outline, pins, grid, spare cells and revision field. Release 1.2
+(commit ``0a68155``, Section 9) stays buildable: a clean checkout of that
+commit and ``make signoff`` rebuild it, since every stage's key is the
+content of its own inputs.
+
+2. Changes from Release 1.2
+===========================
+
+The changes of release 1.3 are listed below. The function, every port
+latency and every register of the interface document are unchanged, and
+the locked testbench passes with release 1.2's cases.
+
+=============================== ==================================================================
+Change                          Where
+=============================== ==================================================================
+Clock gates that follow the     slice RTL (55 gates against 12), top RTL (46 against 35),
+data                            specification Section 8.4, ``runs/dtu_power_fixes.rst``
+Phases advanced in place        ``rtl/slice/slice_control.sv``: one phase a cycle through the
+                                shared adder, rates clocked only at a commit
+Slice gates on ``scan_en``      capture in test mode runs every gate on its enable, as at the top
+Slice tree                      no insertion delay from the tree builder, balance below the gates
+                                at the tree stage, root buffer ``sg13g2_buf_8``
+                                (``flow/dtu_slice/cts.tcl``, ``flow/common/clock_balance.tcl``)
+Mirroring in its own session    placement and tree stages at both levels, so a rebuild repeats
+                                (``runs/dtu_top_grt_repeat.rst``)
+Case ``boundaries_rates``       ``boundaries`` followed by a segment that catches single rate bits,
+                                in the place of ``boundaries`` in the bench list
+Power estimate at the tree      ``make power-estimate`` (``runs/dtu_power_estimate.rst``)
+stage
+Power target, power split,      steps of ``make signoff`` (``scripts/power_target.py``,
+coupling-derated timing         ``scripts/power_split.py``, ``make coupling-timing``)
+=============================== ==================================================================
+
+3. Power
+========
+
+The block's workload power at the typical corner, on the bench's
+``workload`` run with the SDC's loads and drivers, is listed below by
+level against release 1.2. The split by unit and the measures behind it
+are in ``runs/dtu_power_fixes.rst``, and the split of run 40 is written
+by ``make power-split`` (``build/power_split``).
+
+================================== ========= ========= =========
+Figure (mW)                        Run 38    Run 40    Target
+================================== ========= ========= =========
+Block                              88.76     67.29     79.9 at most
+Each slice                         19.98     15.36     --
+Top's own cells and banks          8.83      5.84      --
+Slice clock tree and gates         5.87      4.28      --
+Slice flops                        7.83      4.97      --
+Slice logic and buffers            5.05      4.88      --
+Slice banks                        1.23      1.23      --
+================================== ========= ========= =========
+
+``make signoff`` checks the block's figure against its target
+(``scripts/power_target.py``, step ``power-target``).
+
+4. What Is Signed Off
+=====================
+
+The verdicts of run 40 are listed below. Every step is one of ``make
+signoff`` except the slice's second sign-off, the release bars, the
+coupling analysis run again and the hand-off, which followed in the same
+checkout.
+
+=================== ======== ==========================================================
+Step                Verdict  Figures
+=================== ======== ==========================================================
+Sign-off, dtu_slice fail,    first run: 28 checks pass, structure fails on the unread
+                    then     ``scan_mode``; second run with ``ef36218``: SIGNOFF PASS,
+                    pass     29 checks; setup +0.317 ns, hold +0.053 ns; DRC with the
+                             six extra decks (2,095 s)
+Sign-off, dtu_top   fail     29 checks pass, the level check fails on the slice's first
+                             verdict; setup +0.458 ns, hold +0.079 ns; DRC with the six
+                             extra decks (2,385 s)
+Release bars        pass     ``--release`` on both levels: slice SIGNOFF PASS (30 checks),
+                             top SIGNOFF PASS (31 checks, the level check and the record
+                             compared), no bar named
+Long frame count    pass     FRAME_COUNT after 2^19 frames equals the model
+Scan shift          pass     47 chains through both final netlists
+Four-state reset    pass     no unknown control output after reset
+Top floorplan       pass     TopMetal2 spacing, channels, pins, slices
+Strict antenna deck pass     no marker on the top GDS
+Flat timing, func   pass     setup +0.317 ns (slow), hold +0.053 ns (fast)
+Flat timing, shift  pass     setup +1.436 ns (slow), hold +0.053 ns (fast)
+IR-drop shares      pass     VDD 0.109%, VSS 0.623% of 3% (slice 0.016%, top 0.094% and
+                             0.608%)
+Clock latency, slow pass     top 0.229 ns, slices 0.289 ns, block 0.350 ns
+Clock latency, fast pass     top 0.123 ns, slices 0.154 ns, block 0.248 ns
+Cell kinds          pass     33,980 a slice, 21,788 top, 157,708 block
+Grid EM             pass     worst 15.0% of the LEF limit (slice), 18.8% (top)
+Power target        pass     block 67.29 mW against 79.9 mW
+Power split         pass     ``runs/dtu_power_run40_slice.txt``, ``runs/dtu_power_run40_top.txt``
+Coupling analysis   fail,    the first run lost the slice's cases when the slice's sign-off
+                    then     folder was replaced under it; run again: every case, slice setup -1.647 ns
+                             with coupling doubled (``runs/dtu_coupling_run40.rst``)
+                    done
+Hand-off check      pass     HANDOFF PASS, ten sessions; self-test 7 of 7
+=================== ======== ==========================================================
+
+5. Hand-off Views
+=================
+
+``make handoff HANDOFF_RUN=40`` wrote the views into ``build/handoff``
+with ``MANIFEST.json`` (5 min with the self-test), and its timing check
+read them alone in OpenSTA in ten sessions (HANDOFF PASS; top func setup
++0.458 ns slow, hold +0.079 ns fast). ``make handoff-self-test`` passed
+(HANDOFF SELF-TEST PASS). The SPEF of the slice is that of its second
+sign-off run. The SHA-256 checksums follow.
+
+.. code-block:: text
+
+   1483e56de7c786f917cc67dda5ad65d6d25869bcd19a5cc806f2613a60f85f04  ./MANIFEST.json
+   24174cc02e93847bd08d818d7a08979767939ab73801fd135f4946a273127ec6  ./gds/dtu_top.gds
+   997005bc50df7312c8f2a97524807b62c856017dd88a75e948c50bd59d28b87c  ./lef/dtu_slice.lef
+   f2616285814f66e80b535e8b141b5100a39fdf27d3e9129f09009d88b333bcea  ./lef/dtu_top.lef
+   304a7bd346a04510e4c6037399c0115ef087b29c1dafe15fba3d3c38f8919819  ./lib/dtu_slice_fast.lib
+   1e5d22c339802c8210786c32a5622c84304f5feb151be9620336c34639f2cec6  ./lib/dtu_slice_slow.lib
+   5eba1a1c73ebb9c3cd4ffdc90c6f0b3c34c0d9ea8c7d4f0e5e4404148b65b2f9  ./lib/dtu_slice_typ.lib
+   43ba5a7abd1af8fb6e6b4ef7d7cf36a30da2eeaaea78387ecfabca83abaa55c8  ./lib/dtu_top_fast.lib
+   36a87a114321ffef6f0a8d48e43994de191585e17712fc62148541419484a701  ./lib/dtu_top_slow.lib
+   3240495e7106750bc69693711a9c36564f1af30f86235644d42f7bfc351ba8ea  ./netlist/dtu_slice.v
+   d63633e605cb1d701c5d96898605c5579fc03c45dfdbebfe94687c10d00a14b8  ./netlist/dtu_top.v
+   37b8b92c08e09bad89a5c0f6913c9bb477e2ac5ddb9c953f583b7d0abdac83bb  ./sdc/dtu_slice_func.sdc
+   8c9cf677ea08666dd7ec64d446d8484393f080be8be6378eb75c879d6cbd3041  ./sdc/dtu_slice_shift.sdc
+   6d6711fbb03dda181ac62384933f1514882c613d291549f884724559a59f7be9  ./sdc/dtu_top_func.sdc
+   ce015a0ff034bd26afb2e295b42a6f69d27a5774d58ee8e72b70014a972af536  ./sdc/dtu_top_shift.sdc
+   f90113c86a8c5e48d8cd52f01b24ce3e22f7c2e19857c81ee73174e5a2f90154  ./spef/dtu_slice_fast.spef
+   2461eb6723157e1afe1210a8106f901f5039ae02d7507fd07f53f65e251ade53  ./spef/dtu_slice_slow.spef
+   b58802a8353f9677cf4c43dc690d666c0c7c4b978be9e10a2e1d40a97329676b  ./spef/dtu_slice_typ.spef
+   8efbc25e3cca074538afd1ca8ee607b18d1264178920a97e1d9f4c8841140754  ./spef/dtu_top_fast.spef
+   4d8f6e3c8cb96d414ad6ea0edfecac371aec415938b274611c17b50165d7f510  ./spef/dtu_top_slow.spef
+
+6. Open Items
+=============
+
+One item is not closed. It is listed below with its figure.
+
+================== ================================================ =====================================
+Item               Figure                                           Reason
+================== ================================================ =====================================
+Cell count         33,980 a slice, 21,788 top, 157,708 block        logic of synthesis above the original
+                   against 18,000, 13,000 and 85,000 (estimates),   estimate, not traceable to a unit;
+                   of which 325 a slice and 182 top are spares      spares added in release 1.2
+================== ================================================ =====================================
+
+7. Metal-Only Change Trial
+==========================
+
+The metal-only change stage was tried on run 40's top, in the trial
+variant that is never released (``runs/dtu_top_metal_trial.rst``), with
+release 1.2's change: the revision to 0x02, and STATUS bit 1 reading
+``model_running & model_enable`` through a spare NAND and inverter. The
+stage took 433 s, added, removed and moved no base-layer cell, left the
+fill identical and rerouted 7 nets. Its sign-off, run once with
+``--record``, gave SIGNOFF PASS (31 checks in 51 min at four jobs):
+frozen, equivalence against the changed RTL, the bench with the trial's
+cases, LVS, DRC with the six extra decks, and timing at both corners
+(func setup +0.457 ns slow), and it wrote its rows to
+``runs/signoff.csv``.
+
+8. Known Weaknesses
+===================
+
+The weaknesses that the checks pass but that an integrator should know
+are listed below, beside those of release 1.2 (Section 9.7), which
+still hold.
+
+===================================== ===================================================================
+Weakness                              Figure and run
+===================================== ===================================================================
+Crosstalk                             with every coupling capacitance counted twice to ground, setup at
+                                      the slow corner reads -1.647 ns at the slice and flat, -0.748 ns at the top, and hold
+                                      -0.060 ns at the fast corner (``make
+                                      coupling-timing``, an analysis bound and not a sign-off)
+Unjoined VSS rails of the west strip  four Metal1 rails join the grid only in the east column; a load
+                                      of about 12 uA on one reaches the top's 1.0% share
+                                      (``runs/dtu_top_ir_change.rst``); run 40's top reads 0.608% on VSS with ``input148`` on such a rail, within the 1.0% share
+Tree stage balance on estimates       the slice's chains are sized on placement parasitics and the ECO
+                                      only adds delay, so a branch that routes slow stays late; run 40's
+                                      slice spread 0.289 ns at the slow corner
+ID of release 1.2 and 1.3 parts       both read 0x44540001; the revision field counts metal-only
+                                      changes of one base-layer set (specification Section 8.3)
+Top's rate mutant survives            the top's draw inverted bit 11 of ``u_slice2``'s subchannel 3 phase
+                                      rate, which ``boundaries_rates`` does not reach (it sets up the
+                                      carry for bit 10); the top's bar still passes at 90%
+Repeatability rests on one tool step  ``optimize_mirroring`` repeats on a freshly read database, which
+                                      24 sessions showed and OpenROAD does not promise
+                                      (``runs/dtu_top_grt_repeat.rst``)
+===================================== ===================================================================
+
+9. Release 1.2
 ==============
 
-8.1 Release
+9.1 Release
 -----------
 
 Release 1.2 of ``dtu_top`` is commit ``0a68155``. Its databases come
@@ -24,7 +232,7 @@ so the release is signed off. The run is recorded in
 ``runs/dtu_release_run38.rst`` and in the run table. Later commits
 change documents and recorded figures only.
 
-8.2 Changes from Release 1.1
+9.2 Changes from Release 1.1
 ----------------------------
 
 The changes of release 1.2 are listed below. The RTL is that of release
@@ -51,7 +259,7 @@ Grid electromigration           ``make grid-em``, a step of ``make signoff``
 Stage keys                      built files named while missing, no ``cat`` errors
 =============================== ==================================================================
 
-8.3 What Is Signed Off
+9.3 What Is Signed Off
 ----------------------
 
 The verdicts of run 38 are listed below. Every step is one of ``make
@@ -98,9 +306,9 @@ record was written (21 min), and passed with the record compared:
 Each noted that the kit's extra DRC rules were not run under
 ``--release``, because the level holds over 10,000 cells. The normal
 sign-off of both levels ran them. The project's own pending items are
-not read by the command, and they stand in Section 5.
+not read by the command, and they stand in Section 9.5.
 
-8.4 Hand-off Views
+9.4 Hand-off Views
 ------------------
 
 ``make handoff HANDOFF_RUN=38`` wrote the views below into
@@ -134,7 +342,7 @@ renewed. The SHA-256 checksums follow.
    3e11ee8dc629defec37f99530b7656bf69611fd8690c00430cde186d8463e04f  ./spef/dtu_top_fast.spef
    4ae682529c8a17b71a83e650780aa8b761beac60fe217c32d7a5371a41b61465  ./spef/dtu_top_slow.spef
 
-8.5 Open Items
+9.5 Open Items
 --------------
 
 One item is not closed. It is listed below with its figure.
@@ -147,7 +355,7 @@ Cell count         34,220 a slice, 21,963 top, 158,843 block        logic of syn
                    of which 325 a slice and 182 top are spares      spares added in release 1.2
 ================== ================================================ =====================================
 
-8.6 Metal-Only Change Trial
+9.6 Metal-Only Change Trial
 ---------------------------
 
 The metal-only change stage was tried on run 38's top, in a trial
@@ -162,7 +370,7 @@ both corners (func setup +0.348 ns slow, hold +0.073 ns fast). Its
 record check failed, because the trial had never been run with
 ``--record``. Run again with ``--record`` in the same checkout (29 min at eight jobs), it gave SIGNOFF PASS (31 checks) and wrote its rows to ``runs/signoff.csv``.
 
-8.7 Known Weaknesses
+9.7 Known Weaknesses
 --------------------
 
 The weaknesses that the checks pass but that an integrator should know
@@ -190,11 +398,11 @@ Unreached logic                       the interpolator's saturation branches, wh
                                       reaches (specification, Section 3.7)
 ===================================== ===================================================================
 
-9. Release 1.1
-==============
+10. Release 1.1
+===============
 
-9.1 Release
------------
+10.1 Release
+------------
 
 Release 1.1 of ``dtu_top`` is commit ``0446e67``. Its databases come
 from run 29, ``make signoff`` on that commit from a clean checkout with
@@ -211,8 +419,8 @@ top's tree on the extracted layout (``runs/dtu_top_clock.rst``), and the
 name pattern of those cells in the cell count. The RTL, the constraints,
 the slice and every view of the slice are those of release 1.0.
 
-9.2 What Is Signed Off
-----------------------
+10.2 What Is Signed Off
+-----------------------
 
 The verdicts of run 29 are listed below.
 
@@ -241,15 +449,15 @@ gave SIGNOFF PASS (30 checks at the slice, 31 at the top, the record
 compared) and named no bar. Each noted that the kit's extra DRC rules
 were not run, because the level holds over 10,000 cells. The project's
 own pending items are not read by the command, and they stand in
-Section 8.4.
+Section 10.4.
 
 .. code-block:: text
 
    SIGNOFF PASS dtu_slice: 30 passed; not applicable: frozen, rebuilt, levels, faults
    SIGNOFF PASS dtu_top: 31 passed; not applicable: frozen, rebuilt, faults
 
-9.3 Hand-off Views
-------------------
+10.3 Hand-off Views
+-------------------
 
 ``make handoff HANDOFF_RUN=29`` wrote the views below into
 ``build/handoff`` with ``MANIFEST.json``, and its timing check read them
@@ -278,8 +486,8 @@ alone in OpenSTA (HANDOFF PASS). Their SHA-256 checksums follow.
    60e0d90a405becf3851ac840449648de3caa2aa1ea09ce23e3f06b3e07066346  ./spef/dtu_top_fast.spef
    264c5237a96d65a5ea966c41bfd229aa1da40a3989e517530764ec6e2c4de35e  ./spef/dtu_top_slow.spef
 
-9.4 Open Items
---------------
+10.4 Open Items
+---------------
 
 One item is not closed. It is listed below with its figure.
 
@@ -291,8 +499,8 @@ Cell count         33,813 a slice, 21,313 top, 156,565 block        logic of syn
                                                                     not traceable to a unit
 ================== ================================================ =====================================
 
-9.5 Known Weaknesses
---------------------
+10.5 Known Weaknesses
+---------------------
 
 The weaknesses that the checks pass but that an integrator should know
 are listed below.

@@ -131,7 +131,34 @@ Banks                   0.722     0.722     0.000
 Total                   8.781     5.788     -2.993
 ======================= ========= ========= =========
 
-4. Not Done
+4. Sign-off
+===========
+
+Run 40, the release run, gave the figures below at the sign-off's
+typical corner on the same workload, against run 38. Each slice's figure
+is its own run's, and the block's is the top's ``power_mw``, which adds
+the four slices to the top's own cells and banks.
+
+================================== ========= ========= =========
+Figure (mW)                        Run 38    Run 40    Change
+================================== ========= ========= =========
+Slice, total                       19.98     15.36     -4.62
+Slice, clock                       5.87      4.28      -1.59
+Slice, sequential                  7.83      4.97      -2.86
+Slice, combinational               5.05      4.88      -0.17
+Slice, banks                       1.23      1.23      0.00
+Slice, internal                    13.55     9.89      -3.66
+Slice, switching                   6.43      5.46      -0.96
+Top's own with its banks           8.83      5.84      -2.99
+Block                              88.76     67.29     -21.47
+================================== ========= ========= =========
+
+The block is 24.2% below run 38, against the 10% that the target asks.
+The full split of run 40 is in ``runs/dtu_power_run40_slice.txt`` and
+``runs/dtu_power_run40_top.txt``, written by ``make power-split``. The tree stage's estimate of the slice (15.89 mW in run 39 with the
+larger root buffers) came out 0.53 mW above the slice's sign-off.
+
+5. Not Done
 ===========
 
 ``repair_timing -recover_power`` and sizing at the ECO were not tried,

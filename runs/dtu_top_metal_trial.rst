@@ -110,3 +110,25 @@ database units), and the frozen check reported:
 
 Without the shift the same scratch change passed the frozen check (6 of
 6 items, 0 cells added, removed or moved) and took 489 s.
+
+5. Release 1.3
+==============
+
+The stage was run again on run 40's top (release 1.3) with the same
+change. It took 433 s for route and stream, added, removed and moved no
+base-layer cell, left the 72,144 fill cells identical and rerouted the
+same 7 nets:
+
+.. code-block:: text
+
+   metal eco: spare_column_4_nand2, 176.6 um from u_status_crossing.target_data[1]$_DFF_PN0_
+   metal eco: base layers: 0 cells added, 0 removed, 0 moved, fill identical (72144 fill cells)
+   metal eco: 0 base-layer cells added, 7 nets rerouted, 418 s
+
+Its sign-off, run once with ``--record`` (51 min at four jobs), gave
+SIGNOFF PASS with 31 checks, frozen and equivalence among them, and
+wrote the trial's rows to ``runs/signoff.csv``.
+
+.. code-block:: text
+
+   SIGNOFF PASS dtu_top_metal_trial: 31 passed; not applicable: rebuilt, faults, record

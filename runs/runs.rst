@@ -69,6 +69,9 @@ Run   Level      Stage reached  WNS (ns) TNS (ns)   Hold (ns) Overflow   DRC    
 39    dtu_slice  clock tree     +0.064   0          -0.020    --         --      --           dtu_power_fixes.rst, gated RTL, no insertion delay, own balance, 15.89 mW
 39    dtu_slice  global route   -0.005   -0.005     +0.081    0          --      --           dtu_power_fixes.rst, gated RTL, same result in run 40's first pass
 39    dtu_top    ECO            -0.171   -0.313     +0.063    0          --      --           dtu_power_fixes.rst, gated top on run 38's slice views, 26 repeaters removed
+40    dtu_slice  sign-off       +0.317   0          +0.053    0          0       545,138      dtu_release_run40.rst, release 1.3, SIGNOFF PASS on the second run, 15.36 mW
+40    dtu_top    sign-off       +0.458   0          +0.079    0          0       369,410      dtu_release_run40.rst, release 1.3, 29 checks pass, levels failed on the slice's first verdict, --release PASS, 67.29 mW block
+40    dtu_top    metal trial    +0.458   0          +0.079    0          0       369,410      dtu_top_metal_trial.rst, SIGNOFF PASS with --record, 7 nets rerouted, 433 s
 ===== ========== ============== ======== ========== ========= ========== ======= ============ ===================================
 
 Runs 11, 12, 15 to 19, 22, 25, 28 and 29 report sign-off's hold at the
