@@ -51,15 +51,22 @@ modes  = ["shift"]
 reason = "in test mode every internal reset comes straight from its port, and the synchronizers are bypassed"
 
 [[crossing]]
+scheme = "reset"
+from   = ["u_reset_distribution.slice_stages[7]"]
+modes  = ["func"]
+reason = "the DSP reset, asserted at once from the rst_dsp_n port, clears the register port's running flag on clk_reg, and only its release goes through the reset synchronizer u_running_sync; synthesis merges the top branch's last stage into slice 3's, which is this register"
+
+[[crossing]]
 scheme = "synchroniser"
 from   = ["u_control_crossing.request", "u_control_crossing.acknowledge",
+          "u_command_crossing.request", "u_command_crossing.acknowledge",
           "u_status_crossing.request", "u_status_crossing.acknowledge",
-          "u_reset_distribution.dsp_running"]
-reason = "four-phase request and acknowledge of the two register set crossings, and the DSP running flag to clk_reg"
+          "u_reg_reset_sync.stages"]
+reason = "four-phase request and acknowledge of the three register set crossings, and the synchronized host reset into the table's clk_dsp logic"
 
 [[crossing]]
 scheme = "qualified"
-from   = ["u_control_crossing.snapshot", "u_status_crossing.snapshot"]
+from   = ["u_control_crossing.snapshot", "u_command_crossing.snapshot", "u_status_crossing.snapshot"]
 reason = "held snapshot, loaded through the target clock gate that the synchronized request opens"
 
 # Timing

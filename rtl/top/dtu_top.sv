@@ -30,19 +30,15 @@ module dtu_top (
   output logic [38:0] scan_out
 );
 
-  localparam int CONTROL_WIDTH = 108;
+  localparam int CONTROL_WIDTH = 32;
+  localparam int COMMAND_WIDTH = 76;
   localparam int STATUS_WIDTH  = 262;
 
   localparam logic [CONTROL_WIDTH-1:0] CONTROL_RESET = {
     1'b0,
     16'd16,
     5'd0,
-    10'd64,
-    10'd0,
-    32'd0,
-    32'd0,
-    1'b0,
-    1'b0
+    10'd64
   };
 
   // --------------------------------------------------------------------
@@ -51,7 +47,14 @@ module dtu_top (
 
   logic [3:0] slice_rst_n;
   logic       reg_rst_n;
-  logic       dsp_running;
+  // The table banks' enable and write flops take the table reset
+  // synchronously.
+  /* verilator lint_off SYNCASYNCNET */
+  logic       table_rst_n;
+  /* verilator lint_on SYNCASYNCNET */
+  logic       host_rst_n;
+  logic       running_rst_n;
+  logic       dsp_running_synced;
 
   // The clock gates of the control copy and the output queue and the
   // assertions' disable iff sample the DSP reset, which lint reports as
@@ -63,10 +66,12 @@ module dtu_top (
   reset_distribution u_reset_distribution (
     .clk_dsp     (clk_dsp),
     .rst_dsp_n   (rst_dsp_n),
+    .reg_rst_n   (reg_rst_n),
     .scan_mode   (scan_mode),
     .slice_rst_n (slice_rst_n),
     .top_rst_n   (dsp_rst_n),
-    .dsp_running (dsp_running)
+    .table_rst_n (table_rst_n),
+    .host_rst_n  (host_rst_n)
   );
 
   reset_sync u_reg_reset_sync (
@@ -74,6 +79,18 @@ module dtu_top (
     .rst_n_in  (rst_reg_n),
     .scan_mode (scan_mode),
     .rst_n_out (reg_rst_n)
+  );
+
+  // The DSP reset clears the register port's running flag at once, and
+  // only its release goes through the synchronizer, so the port sees no
+  // request from the moment rst_dsp_n falls.
+  assign running_rst_n = reg_rst_n & dsp_rst_n;
+
+  reset_sync u_running_sync (
+    .clk       (clk_reg),
+    .rst_n_in  (running_rst_n),
+    .scan_mode (scan_mode),
+    .rst_n_out (dsp_running_synced)
   );
 
   // --------------------------------------------------------------------
@@ -100,6 +117,9 @@ module dtu_top (
   logic [3:0]   sts_strobe_error;
   logic [3:0]   sts_zero_frame;
   logic         control_load;
+  logic         command_start;
+  logic         command_done;
+  logic         command_load;
   logic         status_start;
   logic         status_done;
   /* verilator lint_on UNUSEDSIGNAL */
@@ -215,7 +235,6 @@ module dtu_top (
   // Register file
   // --------------------------------------------------------------------
 
-  logic        dsp_running_synced;
   logic        control_start;
   logic        control_done;
   logic        status_load;
@@ -250,7 +269,6 @@ module dtu_top (
     .reg_wdata          (reg_wdata),
     .reg_ack            (reg_ack),
     .reg_rdata          (reg_rdata),
-    .dsp_running        (dsp_running),
     .dsp_running_synced (dsp_running_synced),
     .control_start      (control_start),
     .control_done       (control_done),
@@ -286,22 +304,12 @@ module dtu_top (
   logic                     dsp_model_enable;
   logic [15:0]              dsp_interval_frames;
   logic [4:0]               dsp_active_record;
-  logic [9:0]               dsp_table_addr;
-  logic [31:0]              dsp_table_wdata_lo;
-  logic [31:0]              dsp_table_wdata_hi;
-  logic                     dsp_table_tag;
-  logic                     dsp_table_write;
 
   assign control_set = {
     model_enable,
     interval_frames,
     active_record,
-    threshold,
-    table_addr,
-    table_wdata_hi,
-    table_wdata_lo,
-    table_write,
-    table_tag
+    threshold
   };
 
   handshake_crossing #(
@@ -325,13 +333,56 @@ module dtu_top (
     dsp_model_enable,
     dsp_interval_frames,
     dsp_active_record,
-    dsp_threshold,
+    dsp_threshold
+  } = dsp_control_set;
+
+  // --------------------------------------------------------------------
+  // Row command crossing
+  // --------------------------------------------------------------------
+
+  // The row command reaches clk_dsp on a crossing of its own that only
+  // the host reset clears. A DSP reset alone then leaves the table's copy
+  // of TAG and its arguments as the host holds them, and the copy changes
+  // only at clk_dsp edges.
+  logic [COMMAND_WIDTH-1:0] command_set;
+  logic [COMMAND_WIDTH-1:0] dsp_command_set;
+  logic [9:0]               dsp_table_addr;
+  logic [31:0]              dsp_table_wdata_lo;
+  logic [31:0]              dsp_table_wdata_hi;
+  logic                     dsp_table_tag;
+  logic                     dsp_table_write;
+
+  assign command_set = {
+    table_addr,
+    table_wdata_hi,
+    table_wdata_lo,
+    table_write,
+    table_tag
+  };
+
+  handshake_crossing #(
+    .WIDTH (COMMAND_WIDTH)
+  ) u_command_crossing (
+    .scan_en      (scan_en),
+    .source_clk   (clk_reg),
+    .source_rst_n (reg_rst_n),
+    .source_allow (1'b1),
+    .source_data  (command_set),
+    .source_start (command_start),
+    .source_done  (command_done),
+    .target_clk   (clk_dsp),
+    .target_rst_n (host_rst_n),
+    .target_data  (dsp_command_set),
+    .target_load  (command_load)
+  );
+
+  assign {
     dsp_table_addr,
     dsp_table_wdata_hi,
     dsp_table_wdata_lo,
     dsp_table_write,
     dsp_table_tag
-  } = dsp_control_set;
+  } = dsp_command_set;
 
   // --------------------------------------------------------------------
   // Delay-model table
@@ -347,7 +398,8 @@ module dtu_top (
 
   model_table u_model_table (
     .clk            (clk_dsp),
-    .rst_n          (dsp_rst_n),
+    .rst_n          (table_rst_n),
+    .host_rst_n     (host_rst_n),
     .scan_en        (scan_en),
     .command_tag    (dsp_table_tag),
     .command_write  (dsp_table_write),
@@ -377,7 +429,7 @@ module dtu_top (
 
   model_evaluator u_model_evaluator (
     .clk            (clk_dsp),
-    .rst_n          (dsp_rst_n),
+    .rst_n          (table_rst_n),
     .scan_en        (scan_en),
     .start          (evaluation_start),
     .abort          (evaluation_abort),

@@ -6,6 +6,7 @@
 module model_table (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        host_rst_n,
   input  logic        scan_en,
 
   input  logic        command_tag,
@@ -26,7 +27,7 @@ module model_table (
   // Command capture
   // --------------------------------------------------------------------
 
-  logic        seen_tag;
+  logic        command_rst_n;
   logic        pending;
   logic [2:0]  in_flight;
   logic        new_command;
@@ -36,7 +37,11 @@ module model_table (
   logic [9:0]  held_addr;
   logic [63:0] held_wdata;
 
-  assign new_command = (command_tag != seen_tag) & ~pending & (in_flight == 3'b000);
+  // A command is posted while TAG differs from the last completed one.
+  // Both tags and the arguments are cleared only by the host reset, so a
+  // DSP reset alone drops a command in flight, and the command is posted
+  // again after the release and only then completes.
+  assign new_command = (command_tag != done_tag) & ~pending & (in_flight == 3'b000);
 
   clock_gate u_command_gate (
     .clk         (clk),
@@ -50,13 +55,16 @@ module model_table (
       held_tag   <= 1'b0;
       held_write <= 1'b0;
       held_addr  <= '0;
-      held_wdata <= '0;
     end else begin
       held_tag   <= command_tag;
       held_write <= command_write;
       held_addr  <= command_addr;
-      held_wdata <= command_wdata;
     end
+  end
+
+  // Drives the macros' data inputs, so it has no reset
+  always_ff @(posedge command_gated_clk) begin
+    held_wdata <= command_wdata;
   end
 
   // --------------------------------------------------------------------
@@ -83,25 +91,28 @@ module model_table (
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      seen_tag  <= 1'b0;
+  assign command_rst_n = rst_n & host_rst_n;
+
+  always_ff @(posedge clk or negedge command_rst_n) begin
+    if (!command_rst_n) begin
       pending   <= 1'b0;
       in_flight <= '0;
-      done_tag  <= 1'b0;
     end else begin
       if (new_command) begin
-        seen_tag <= command_tag;
-        pending  <= 1'b1;
+        pending <= 1'b1;
       end else if (grant) begin
         pending <= 1'b0;
       end
 
       in_flight <= {in_flight[1:0], grant};
+    end
+  end
 
-      if (in_flight[2]) begin
-        done_tag <= held_tag;
-      end
+  always_ff @(posedge clk or negedge host_rst_n) begin
+    if (!host_rst_n) begin
+      done_tag <= 1'b0;
+    end else if (in_flight[2]) begin
+      done_tag <= held_tag;
     end
   end
 
@@ -129,25 +140,30 @@ module model_table (
     .gated_clk   (address_clk)
   );
 
+  // The flops in front of the macros have no asynchronous reset, so a
+  // reset assertion never changes a macro input inside a cycle and a
+  // write at the macro edge happens whole or not at all.
   for (genvar b = 0; b < 2; b++) begin : g_bank
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        bank_enable[b] <= 1'b0;
+        bank_write[b]  <= 1'b0;
+      end else begin
+        bank_enable[b] <= evaluator_hit[b] | host_hit[b];
+        bank_write[b]  <= host_hit[b] & held_write;
+      end
+    end
+
     always_ff @(posedge clk or negedge rst_n) begin
       if (!rst_n) begin
-        bank_enable[b]  <= 1'b0;
-        bank_write[b]   <= 1'b0;
         bank_reading[b] <= 1'b0;
       end else begin
-        bank_enable[b]  <= evaluator_hit[b] | host_hit[b];
-        bank_write[b]   <= host_hit[b] & held_write;
         bank_reading[b] <= bank_enable[b] & ~bank_write[b];
       end
     end
 
-    always_ff @(posedge address_clk or negedge rst_n) begin
-      if (!rst_n) begin
-        bank_address[b] <= '0;
-      end else begin
-        bank_address[b] <= evaluator_hit[b] ? evaluator_row[8:0] : held_addr[8:0];
-      end
+    always_ff @(posedge address_clk) begin
+      bank_address[b] <= evaluator_hit[b] ? evaluator_row[8:0] : held_addr[8:0];
     end
 
     sram_512x64 u_sram (
@@ -192,8 +208,9 @@ module model_table (
     .gated_clk   (result_gated_clk)
   );
 
-  always_ff @(posedge result_gated_clk or negedge rst_n) begin
-    if (!rst_n) begin
+  // Kept through a DSP reset alone, like done_tag
+  always_ff @(posedge result_gated_clk or negedge host_rst_n) begin
+    if (!host_rst_n) begin
       read_result <= '0;
     end else begin
       read_result <= bank_capture[held_addr[9]];

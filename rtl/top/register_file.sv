@@ -15,8 +15,7 @@ module register_file (
   output logic        reg_ack,
   output logic [31:0] reg_rdata,
 
-  input  logic        dsp_running,
-  output logic        dsp_running_synced,
+  input  logic        dsp_running_synced,
   input  logic        control_start,
   input  logic        control_done,
   input  logic        status_load,
@@ -81,15 +80,6 @@ module register_file (
   logic status_fresh;
   logic ready;
 
-  sync_2ff #(
-    .WIDTH (1)
-  ) u_running_sync (
-    .clk   (clk),
-    .rst_n (rst_n),
-    .d     (dsp_running),
-    .q     (dsp_running_synced)
-  );
-
   // A transfer counts only if the DSP side was out of reset for all of
   // it, so the first request after a DSP reset sees the current set.
   always_ff @(posedge clk or negedge rst_n) begin
@@ -124,12 +114,20 @@ module register_file (
 
   logic [1:0]  stage;
   logic        seen;
+  logic        access_load;
   logic        access_gated_clk;
   logic        access_write;
   logic [11:0] access_addr;
   logic [31:0] access_wdata;
 
-  assign seen = reg_req & ready & ((stage == STAGE_IDLE) | (stage == STAGE_ACK));
+  // A request still high at edge 3, where the host samples reg_ack, ends
+  // its access. Only a request in the idle stage starts one.
+  assign seen = reg_req & ready & (stage == STAGE_IDLE);
+
+  // The access registers load on every idle request, with or without
+  // ready. ready falls asynchronously with a DSP reset, and only the
+  // stage then decides whether the request was seen.
+  assign access_load = reg_req & (stage == STAGE_IDLE);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -147,7 +145,7 @@ module register_file (
 
   clock_gate u_access_gate (
     .clk         (clk),
-    .enable      (seen),
+    .enable      (access_load),
     .test_enable (scan_en),
     .gated_clk   (access_gated_clk)
   );

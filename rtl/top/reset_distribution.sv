@@ -6,15 +6,19 @@
 module reset_distribution (
   input  logic       clk_dsp,
   input  logic       rst_dsp_n,
+  input  logic       reg_rst_n,
   input  logic       scan_mode,
   output logic [3:0] slice_rst_n,
   output logic       top_rst_n,
-  output logic       dsp_running
+  output logic       table_rst_n,
+  output logic       host_rst_n
 );
 
   logic       synced_rst_n;
   logic [1:0] slice_stages [4];
   logic [1:0] top_stages;
+  logic [1:0] table_stages;
+  logic [1:0] host_stages;
 
   reset_sync u_reset_sync (
     .clk       (clk_dsp),
@@ -59,15 +63,26 @@ module reset_distribution (
   assign top_rst_n = scan_mode ? rst_dsp_n : top_stages[1];
 
   // --------------------------------------------------------------------
-  // Out-of-reset flag for the host side
+  // Table branch
   // --------------------------------------------------------------------
 
-  always_ff @(posedge clk_dsp or negedge top_rst_n) begin
-    if (!top_rst_n) begin
-      dsp_running <= 1'b0;
-    end else begin
-      dsp_running <= 1'b1;
-    end
+  // The table's command path and the evaluator that reads it take the
+  // DSP reset through two plain flops, so it asserts and releases just
+  // after a clk_dsp edge. A reset assertion then never changes a table
+  // macro input, or the logic in front of one, inside a cycle. The
+  // release is on the same edge as the top branch's.
+  always_ff @(posedge clk_dsp) begin
+    table_stages <= {table_stages[0], synced_rst_n};
   end
+
+  assign table_rst_n = scan_mode ? rst_dsp_n : table_stages[1];
+
+  // The host reset reaches the table's copy of the row command the same
+  // way, through a two-flop synchronizer on clk_dsp
+  always_ff @(posedge clk_dsp) begin
+    host_stages <= {host_stages[0], reg_rst_n};
+  end
+
+  assign host_rst_n = scan_mode ? reg_rst_n : host_stages[1];
 
 endmodule
