@@ -598,8 +598,8 @@ module dtu_tb;
   endtask
 
   // Held request
-  // A read held high through its acknowledge is seen again at edge 3, so
-  // a second acknowledge is due in cycle 5.
+  // A read held high through its acknowledge ends its access at edge 3 and
+  // is seen again at edge 4, so a second acknowledge is due in cycle 6.
   task automatic hold_read(input logic [11:0] addr, input logic [31:0] expected);
     int edges;
     int acks;
@@ -616,7 +616,7 @@ module dtu_tb;
       if (reg_ack) begin
         acks_taken = acks_taken + 1;
         acks = acks + 1;
-        if (edges - 1 != 3 * acks - 1)
+        if (edges - 1 != 4 * acks - 2)
           fail($sformatf("held read of %03h: reg_ack %0d in cycle %0d", addr, acks, edges - 1));
         if (reg_rdata != expected)
           fail($sformatf("held read of %03h reads %08h, expected %08h", addr, reg_rdata, expected));
