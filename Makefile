@@ -61,7 +61,13 @@ long-frame-count: $(SIM_DIR)/Vdtu_tb
 formal:
 	python3 formal/run_formal.py --out build/formal
 
-.PHONY: long-frame-count formal
+# A reset must never change a table macro input inside a clk_dsp cycle
+# (block specification, Section 2.2), so every register in front of
+# those pins needs a synchronous reset or none.
+macro-inputs:
+	python3 scripts/macro_inputs.py --self-test && python3 scripts/macro_inputs.py
+
+.PHONY: long-frame-count formal macro-inputs
 
 # ======================================================================
 # Flow gates
@@ -489,4 +495,4 @@ handoff-self-test:
 
 .PHONY: slice-gates
 help:
-	@echo "targets: lint sim model-test cases slice-synth slice-place slice-final top-synth top-place top-final top-gds ci signoff handoff handoff-self-test coupling-timing"
+	@echo "targets: lint sim model-test cases macro-inputs slice-synth slice-place slice-final top-synth top-place top-final top-gds ci signoff handoff handoff-self-test coupling-timing"
