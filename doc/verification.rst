@@ -667,3 +667,95 @@ run:
    CLOCK slow  clk_dsp u_slice0   3881   3.547   3.790   4.110   0.564   0.420 FAIL
    CLOCK slow  clk_dsp block     17868   3.462   3.741   4.112   0.650   0.630 FAIL
    CLOCK FAIL 5 budgets missed at the slow corner
+
+8. Table Macro Inputs
+=====================
+
+8.1 Check
+---------
+
+The delay-model table of ``dtu_top`` has two banks of
+RM_IHPSG13_1P_512x64_c2_bm_bist (``u_model_table.g_bank[0]`` and
+``[1]``), clocked by the free-running clk_dsp. Their rows survive a reset
+of ``rst_dsp_n`` alone (block specification, Sections 2.2 and 4.3), so a
+reset assertion must not change a macro input within a cycle, and a write
+at the macro's clock edge is then made whole or not at all. The check is
+run with::
+
+    make macro-inputs
+
+``scripts/macro_inputs.py`` reads the design's RTL file list with Yosys
+and read_slang, with the macro (from its slow Liberty view) and
+``dtu_slice`` as black boxes and the kit cells from the bench's models,
+and flattens ``dtu_top``. From every bit of A_MEN, A_WEN, A_REN, A_ADDR
+and A_DIN of each bank it walks back through combinational cells and
+stops at the first flop or latch. The drivers are judged as listed below.
+
+====================================================================== ========
+Driver                                                                 Result
+====================================================================== ========
+Flop without reset or with a synchronous one (``$dff``, ``$dffe``,
+``$sdff``, ``$sdffe``, ``$sdffce``)                                    pass
+Constant 0 or 1                                                        pass
+Flop with an asynchronous set, reset or load (``$adff``, ``$adffe``,
+``$dffsr``, ``$dffsre``, ``$aldff``, ``$aldffe``)                      fail
+Latch                                                                  fail
+Input port, black box, undriven net, x or any other cell kind          fail
+====================================================================== ========
+
+The script prints one line for each failing register and pin, the
+instances covered and the registers checked by kind, and ends with
+``MACRO INPUTS PASS`` or ``MACRO INPUTS FAIL``. It also fails when Yosys
+fails, when a file is missing or when it does not find exactly two
+matching instances. ``--instances`` takes another pattern for the
+flattened instance names and ``--count`` the number expected.
+``--rtl-override FILE`` replaces the listed RTL file of the same name,
+for a trial of a change before it is committed.
+
+The self-test (``--self-test``) reads the two banks in
+``tests/cases/macro_inputs/``. It must fail on ``bad_table``, whose
+address flop is cleared asynchronously behind a mux, with only
+``bank_address`` flagged at A_ADDR. It must pass on ``good_table``,
+whose flops have a synchronous reset or none, and it must fail when no
+instance matches and when a source file is missing.
+
+8.2 Results
+-----------
+
+The results on release 1.3 and on a scratch copy of ``model_table.sv``
+with the asynchronous resets of ``bank_enable``, ``bank_write``,
+``bank_address`` and ``held_wdata`` removed are listed below. Each run
+takes about 1 s.
+
+============== ======================== ========================= =====================
+Design         Registers checked        Flagged                   Result
+============== ======================== ========================= =====================
+Release 1.3    7 (86 bits), ``$aldff``  7, in 10 lines            ``MACRO INPUTS FAIL``
+Scratch copy   7 (86 bits), ``$dff``    none                      ``MACRO INPUTS PASS``
+============== ======================== ========================= =====================
+
+On release 1.3 every register in front of the pins is flagged, at both
+banks, as in these lines of the report:
+
+.. code-block:: text
+
+   FAIL  u_model_table.bank_address[0][8:0]       $aldff   u_model_table.g_bank[0].u_sram.u_macro A_ADDR[8:0]
+   FAIL  u_model_table.bank_enable[0:0]           $aldff   u_model_table.g_bank[0].u_sram.u_macro A_MEN
+   FAIL  u_model_table.bank_write[0:0]            $aldff   u_model_table.g_bank[0].u_sram.u_macro A_REN
+   FAIL  u_model_table.bank_write[0:0]            $aldff   u_model_table.g_bank[0].u_sram.u_macro A_WEN
+   FAIL  u_model_table.held_wdata[63:0]           $aldff   u_model_table.g_bank[0].u_sram.u_macro A_DIN[63:0]
+
+Without its reset, ``bank_address`` is inferred by read_slang as a
+memory, which the walk does not know. The script therefore reads the
+RTL with ``--no-implicit-memories`` and maps any memory that is left to
+flops.
+
+8.3 Limits
+----------
+
+* Only the two table banks are covered. The slices' frame-buffer banks
+  share the wrapper, but a frame written before a reset is never read as
+  valid (block specification, Section 3.4).
+* A flop whose asynchronous control is tied inactive is still flagged.
+* The check reads the RTL only, never the synthesized or placed netlist,
+  and it does not look at the registers' clocks.
