@@ -510,7 +510,7 @@ after the request is seen.
    2     write TABLE_ADDR, TABLE_WDATA_LO,            one row of the record, for rows 0 to 2 and 8
          TABLE_WDATA_HI, then TABLE_CMD with WRITE    to 23, since the table is not defined at
          set and TAG changed                          power-up
-   3     read STATUS (0x101) until TABLE_DONE_TAG     before the next row's command
+   3     read STATUS (0x101) until TABLE_DONE_TAG     before the next row's TABLE_ADDR write
          equals TAG
    4     write ACTIVE_RECORD                          publish the record
    5     write INTERVAL_FRAMES and THRESHOLD          interval length and requantizer threshold

@@ -32,7 +32,7 @@ reg_write          in    1     clk_reg     south   1 write, 0 read, 20 ns
 reg_addr           in    12    clk_reg     south   Word address, 20 ns
 reg_wdata          in    32    clk_reg     south   Write data, 20 ns
 reg_ack            out   1     clk_reg     south   Access done, one cycle, 20 ns
-reg_rdata          out   32    clk_reg     south   Read data with reg_ack, zero otherwise, 20 ns
+reg_rdata          out   32    clk_reg     south   Read data with a read's reg_ack, else 0, 20 ns
 scan_en            in    1     both        west    Scan shift enable
 scan_mode          in    1     both        west    Test mode: resets from ports
 scan_in            in    39    both        west    [8s+7:8s] slice s chains, [38:32] top chains
@@ -48,13 +48,15 @@ their release are rules of the block specification (Section 2.2).
 
 The ports of ``dtu_slice`` are listed below. Every input except the clock,
 reset and scan ports is registered at the slice edge, and every output comes
-from a register.
+from a register. Cycles are numbered as in the block specification (Section
+2.1), and *e* is the ``clk_dsp`` edge that samples a strobe.
 
-=================== ===== ===== ======= ==================================================
+=================== ===== ===== ======= ==================================================================
 Port                Dir   Width Side    Description
-=================== ===== ===== ======= ==================================================
+=================== ===== ===== ======= ==================================================================
 clk_dsp             in    1     east    DSP clock
-rst_dsp_n           in    1     east    Reset, asynchronous assertion, synchronous release from the top
+rst_dsp_n           in    1     east    Reset, asynchronous assertion, synchronous release from the
+                                        top, a sample can be accepted from the first edge after it rises
 smp_valid           in    1     west    Sample strobe
 smp_data            in    16    west    Sample, I high byte
 frame_valid         out   1     east    Output frame strobe, cycle t_n + 106
@@ -62,21 +64,23 @@ frame_data          out   32    east    Output frame word, zero when frame_valid
 mdl_write           in    1     east    Shadow write
 mdl_addr            in    5     east    Shadow address
 mdl_wdata           in    32    east    Shadow data
-mdl_commit          in    1     east    Load all accumulators from their shadows
-mdl_epoch           in    1     east    Epoch strobe, two cycles after the top port
-cfg_threshold       in    10    east    Requantizer threshold, static
+mdl_commit          in    1     east    Load all accumulators from their shadows, allowed only in
+                                        cycle t_n + 67 of a frame (block specification, Section 6)
+mdl_epoch           in    1     east    Epoch strobe, cycle e + 1 for an epoch_strobe sampled at edge
+                                        e of the top port
+cfg_threshold       in    10    east    Requantizer threshold, may change in any cycle
 sts_frame_start     out   1     east    Frame flag, cycle t_n + 65
 sts_frame_zero      out   1     east    With the flag of model frame 0
 sts_epoch_valid     out   1     east    Epoch offset determined
 sts_epoch_offset    out   3     east    Samples from the epoch to frame 0
-sts_saturation      out   1     east    Filter or FFT saturated in a frame
-sts_strobe_error    out   1     east    Strobe ignored
-sts_zero_frame      out   1     east    Frame emitted with zero samples
+sts_saturation      out   1     east    Filter or FFT saturated in input frame n, cycle t_n + 24
+sts_strobe_error    out   1     east    Strobe ignored at edge e, cycle e + 1
+sts_zero_frame      out   1     east    Frame emitted with zero samples, cycle t_n + 106
 scan_en             in    1     west    Scan shift enable, opens every clock gate
 scan_mode           in    1     west    Test mode, unused inside the slice
 scan_in             in    8     west    Chain inputs
 scan_out            out   8     west    Chain outputs
-=================== ===== ===== ======= ==================================================
+=================== ===== ===== ======= ==================================================================
 
 3. Registers
 ============

@@ -78,8 +78,8 @@ progress without an acknowledge. The ``clk_dsp`` logic keeps running, and
 the reset values of the control registers reach ``clk_dsp`` in the first
 transfer after the release. The first ``clk_reg`` edge after ``rst_reg_n``
 rises is *r'*. A request can be seen no earlier than edge *r' + 2*, and only
-once the control register set has been sent to ``clk_dsp`` after the
-release.
+once the control register set has been sent to ``clk_dsp`` and a status
+snapshot has reached ``clk_reg`` after the release.
 
 As a rule of use, ``rst_dsp_n`` and ``rst_reg_n`` must each be held low
 for at least 200 ns (four ``clk_reg`` periods, 24 ``clk_dsp`` periods),
@@ -199,9 +199,9 @@ the same range. After reset every register and shadow is zero.
 
 A ``mdl_commit`` loads the delay, delay_rate and all sixteen phase
 registers from their shadows on one edge. With ``mdl_commit`` high in cycle
-C at the slice port (Section 6), the loaded values are the ones that the
-snapshot at edge C + 2 copies, and the accumulators advance from them at
-that snapshot.
+C at the slice port (Section 6), the accumulators hold the loaded values in
+cycle C + 2, and the snapshot at edge C + 3 copies them. The accumulators
+advance from them at that snapshot.
 
 3.6 Frame snapshot and window
 -----------------------------
@@ -270,7 +270,9 @@ sample is y x exp(-2 pi i p / 1024)::
 
 Each of rI and rQ is requantized against the threshold T = ``cfg_threshold``
 (10-bit unsigned) to the code 0 (r < -T), 1 (-T <= r < 0), 2 (0 <= r < T)
-or 3 (r >= T). A zero sample therefore gives code 2.
+or 3 (r >= T). A zero sample therefore gives code 2. The threshold may
+change in any cycle, and each code of a frame formed while it changes may
+use either the old or the new value.
 
 3.9 Slice output
 ----------------
@@ -293,7 +295,9 @@ edge and before frame 0's first sample (0 to 5). When frame 0's first
 sample is accepted at edge *a*, ``sts_epoch_valid`` is high for one cycle,
 in cycle *a + 2*, with ``sts_epoch_offset`` valid from then on, and
 ``sts_frame_zero`` is high with frame 0's ``sts_frame_start``. A later
-epoch strobe starts the time line again. The epoch never realigns frames.
+epoch strobe starts the time line again. An ``epoch_strobe`` held high for
+more than one cycle is an epoch at each edge that samples it high. The
+epoch never realigns frames.
 
 4. Top
 ======
@@ -317,6 +321,8 @@ cycle and zero otherwise, so the host samples both at edge 3. The port is
 idle again from edge 3, and a request still high at edge 3 is a new
 access. The latency is the same for every address.
 
+``reg_rdata`` is zero with the ``reg_ack`` of a write.
+
 4.2 Crossings
 -------------
 
@@ -324,9 +330,26 @@ The control registers reach ``clk_dsp`` as one set, by a four-phase
 request and acknowledge handshake through two-flop synchronizers, and the
 ``clk_dsp`` copy follows the host's values continuously, one transfer after
 another. The status registers reach ``clk_reg`` the same way as one
-snapshot, so fields in one snapshot are consistent. Counters and fields
-therefore appear to the host a few cycles after the event, and the order
-of host writes to different control registers is kept.
+snapshot, so fields in one snapshot are consistent. The order of host
+writes to different control registers is kept.
+
+At the rated clocks each crossing starts a transfer every six ``clk_reg``
+cycles, whatever the phase of the two clocks. A transfer takes the set as
+its source holds it at the start and loads it two to three cycles of the
+far side's clock later. The worst cases are listed below, with
+``clk_reg`` edges numbered as in Section 4.1.
+
+======================= ============================= ==================================================
+Figure                  Worst case                    Counted
+======================= ============================= ==================================================
+Control write in force  6.5 ``clk_reg`` cycles        from edge 1 of the write to the ``clk_dsp`` edge
+                        (325 ns)                      that loads the ``clk_dsp`` copy
+Status snapshot age     6.67 ``clk_reg`` cycles       from the ``clk_dsp`` edge that samples the status
+                        (333 ns)                      registers to edge 0 of the read that returns it
+======================= ============================= ==================================================
+
+A control value that another write replaces less than six ``clk_reg``
+cycles after edge 1 of its own write may never reach ``clk_dsp``.
 
 4.3 Delay-model table
 ---------------------
@@ -340,6 +363,12 @@ is carried out in ``clk_dsp`` with a whole 64-bit row. Completion shows as
 TABLE_DONE_TAG equal to TAG, with TABLE_RDATA_LO and TABLE_RDATA_HI holding
 a read's row in the same status snapshot. The host must wait for completion
 before it posts the next command.
+
+The host must also keep TABLE_ADDR, TABLE_WDATA_LO and TABLE_WDATA_HI
+unchanged until the command shows complete, so it polls for completion
+before it writes the next row's TABLE_ADDR. A TABLE_ADDR write soon after
+the post can reach ``clk_dsp`` in the same transfer as the TAG change
+(Section 4.2) and move the posted command to the new row.
 
 The evaluator reads only the record named by ACTIVE_RECORD, which it
 samples once at the start of each evaluation. The host publishes a record
@@ -371,10 +400,12 @@ Row      Bits            Field
 4.4 Model evaluation and commit
 -------------------------------
 
-Interval i starts at model frame F_i = i K, where K is INTERVAL_FRAMES
-(values below 8 act as 8). With MODEL_ENABLE set, each epoch starts the
-evaluation of interval 0 when slice 0 raises ``sts_epoch_valid``, and the
-commit of interval i starts the evaluation of interval i + 1. An evaluation
+Interval i starts at model frame F_i, with F_0 = 0 and F_(i+1) = F_i + K.
+K is INTERVAL_FRAMES (values below 8 act as 8) as the ``clk_dsp`` copy
+holds it in the cycle in which the commit of interval i leaves the top's
+register. With MODEL_ENABLE set, each epoch starts the evaluation of
+interval 0 when slice 0 raises ``sts_epoch_valid``, and the commit of
+interval i starts the evaluation of interval i + 1. An evaluation
 computes, in 32 x 32 products and a 64-bit accumulator (all mod 2^64,
 products exact)::
 
@@ -414,7 +445,14 @@ Evaluations start only at ``sts_epoch_valid`` with MODEL_ENABLE set, or at
 a commit with MODEL_ENABLE set. With MODEL_ENABLE clear no evaluation
 starts and the slices keep their values. An epoch during an evaluation or
 between an evaluation and its commit abandons that interval and starts the
-evaluation of interval 0 of the new time line.
+evaluation of interval 0 of the new time line. An ``epoch_strobe`` sampled
+at edge *t_n + 66* or earlier abandons the commit on frame n's flag, and
+one sampled later leaves it.
+
+A clear of MODEL_ENABLE that reaches ``clk_dsp`` during an evaluation or
+between an evaluation and its commit also abandons that interval, even if
+MODEL_ENABLE is set again before the interval's frame. The model then
+starts again at the next epoch with MODEL_ENABLE set.
 
 4.5 Output merge
 ----------------
@@ -437,7 +475,8 @@ The counters are 32 bits and wrap. FRAME_COUNT counts slice 0's output
 frames, INTERVAL_COUNT the commits since the last epoch, DROP_COUNT the
 dropped frames, SATURATION_COUNT the ``sts_saturation`` pulses of all four
 slices, and STROBE_ERROR_COUNT and ZERO_FRAME_COUNT
-slice 0's pulses. EPOCH_OFFSET holds the last epoch offset.
+slice 0's pulses. EPOCH_OFFSET holds the last epoch offset. A pulse in
+cycle c at a slice port is counted at edge c + 2.
 
 5. Ports
 ========
@@ -455,8 +494,9 @@ taken at 0 ns, drivers ``sg13g2_buf_4`` and loads of 10 fF.
 ``mdl_addr`` selects the shadow written by ``mdl_write``: 0 delay, 1
 delay_rate, 8 + k phase[k], 16 + k phase_rate[k]. Other addresses are
 ignored. A shadow write in cycle c at the slice port is held by edge c + 2.
-The evaluator's writes end before the commit, so a commit always loads a
-complete set.
+A commit in cycle C at the slice port loads the shadow writes of cycles up
+to C - 1. The evaluator's writes end before the commit, so a commit always
+loads a complete set.
 
 6. Frame Schedule
 =================
@@ -495,7 +535,7 @@ Event                                   Latency
 ======================================= ==========================================
 Output frame n of slice s on pkt_data   t_n + 108 + s, pkt_ready high, FIFO empty
 Content of output frame n               input frame time n - D - mu for the delay of frame n
-Model interval i                        every output frame from frame i K on, in all four slices
+Model interval i                        every output frame from frame F_i on, in all four slices
 Register port access                    reg_ack in cycle 2 after the request is seen
 ======================================= ==========================================
 
