@@ -8,7 +8,6 @@ export PROJECT_ROOT
 
 include flow/dtu_slice/flow.mk
 include flow/dtu_top/flow.mk
-include flow/dtu_top/metal_eco.mk
 
 # ======================================================================
 # Sources
@@ -123,7 +122,7 @@ ci:
 	echo "ci: $$(grep -c ' pass ' $(CI_LOGS)/summary.txt) passed, $$(grep -c ' FAIL ' $(CI_LOGS)/summary.txt) failed"; \
 	exit $$failed
 
-ci-flow: model-test
+ci-flow: model-test macro-inputs
 	$(MAKE) slice-place slice-gates slice-check
 	signoff run signoff/dtu_slice.toml --early build/dtu_slice/4_place.odb -j 4 --out build/signoff/early_slice
 	$(MAKE) slice-abstract top-synth
@@ -161,8 +160,10 @@ signoff:
 	@$(if $(filter 1,$(SIGNOFF_KEEP)),echo "signoff: keeping the stages of the last run",rm -rf $(SIGNOFF_CLEAN))
 	@rm -rf $(SIGNOFF_LOGS) && mkdir -p $(SIGNOFF_LOGS)
 
-# Slice, and beside it the long frame-count run, which needs only the RTL
-	@( $(call signoff_step,long-frame-count,$(SIGNOFF_MAKE) long-frame-count,^LONG FRAME COUNT PASS) ) & \
+# Slice, and beside it the RTL checks: the long frame-count run and the
+# table macro inputs' resets
+	@( $(call signoff_step,long-frame-count,$(SIGNOFF_MAKE) long-frame-count,^LONG FRAME COUNT PASS); \
+	   $(call signoff_step,macro-inputs,$(SIGNOFF_MAKE) macro-inputs,^MACRO INPUTS PASS) ) & \
 	$(call signoff_step,slice-final,$(SIGNOFF_MAKE) slice-final); \
 	wait
 

@@ -194,6 +194,8 @@ max delay 8.333 ns into ``*_sync.meta``, no     first stage of a sync_2ff, clock
 hold check
 max delay 8.333 ns into                         loads a snapshot that the four-phase handshake
 ``*_crossing.target_data``, no hold check       holds still
+max delay 8.333 ns into the clears of           the DSP reset clears the running flag at once,
+``u_running_sync.stages``, no hold check        and its two stages synchronize the release
 =============================================== ==================================================
 
 The flow times mode func with ``scan_en`` free, budgeted on both clocks

@@ -427,8 +427,9 @@ listed below (Meiktila-DTU Block Specification, Section 2.2).
    ======================= =============================================================
 
 The 200 ns covers the reset synchronizers, the two-stage reset
-distribution to the slices and the two-flop synchronizer that tells the
-``clk_reg`` side that ``clk_dsp`` is in reset.
+distribution to the slices, the two-flop synchronizers that take the host
+reset to the table's ``clk_dsp`` logic and the end of the DSP reset to the
+``clk_reg`` side, and the handshakes of the register crossings.
 
 4.2 Reset of one domain
 -----------------------
@@ -440,18 +441,27 @@ A reset of one domain alone acts as listed below.
    ============= ========================================== ==========================================
    Reset         Cleared                                    Kept
    ============= ========================================== ==========================================
-   ``rst_dsp_n`` every ``clk_dsp`` register: slices, frame  the host's control registers on
-                 buffer state, model evaluator, output      ``clk_reg``, and the contents of every
-                 merge and FIFO, status counters and the    bank, so the table keeps its rows (the
-                 ``clk_dsp`` copy of the control registers  frame buffer is never read as valid)
-   ``rst_reg_n`` every ``clk_reg`` register: the control    all ``clk_dsp`` logic, which keeps
+   ``rst_dsp_n`` the ``clk_dsp`` registers: slices, frame   the host's registers on ``clk_reg``, the
+                 buffer state, model evaluator, output      contents of every bank, so the table
+                 merge and FIFO, status counters and the    keeps its rows (the frame buffer is never
+                 ``clk_dsp`` copy of the control registers  read as valid), and the row command's
+                                                            ``clk_dsp`` state (TAG and arguments,
+                                                            TABLE_DONE_TAG, read result)
+   ``rst_reg_n`` every ``clk_reg`` register: the control    all other ``clk_dsp`` logic, which keeps
                  registers return to their reset values,    running and processing samples
                  and an access in progress is dropped
-                 without ``reg_ack``
+                 without ``reg_ack``. Also the row
+                 command's ``clk_dsp`` state
    ============= ========================================== ==========================================
 
 While ``rst_dsp_n`` is low, ``pkt_valid`` is low, samples and epoch
-strobes are ignored, and the register port sees no request. After
+strobes are ignored, and the register port sees no request from the
+moment ``rst_dsp_n`` falls. An access that the port saw before the fall
+completes with its ``reg_ack``. A row command in flight at ``rst_dsp_n``
+alone is posted again after the release with the arguments that the host
+keeps, and only then shows complete. After ``rst_reg_n`` alone TAG and
+TABLE_DONE_TAG are 0 on both sides and no row command is posted
+(Meiktila-DTU Block Specification, Section 4.3). After
 ``rst_reg_n`` alone the reset values of the control registers reach
 ``clk_dsp`` in the first transfer after the release. Note that this
 clears MODEL_ENABLE and returns THRESHOLD to 64 in the running sample
@@ -479,9 +489,14 @@ that each port accepts is listed below.
                                       *t_0* + 108, at the earliest *r* + 127, with
                                       ``pkt_ready`` high and the FIFO empty
    ``reg_*``                          no request seen until the control register set  request seen no earlier than edge
-                                      has been sent to ``clk_dsp`` again              *r'* + 2, and only once the control
-                                                                                      register set has been sent to
-                                                                                      ``clk_dsp``
+                                      has been sent to ``clk_dsp`` again and a        *r'* + 2, and only once the control
+                                      status snapshot has reached ``clk_reg``, at     register set has been sent to
+                                      the latest at the eleventh ``clk_reg`` edge     ``clk_dsp`` and a status snapshot
+                                      after the first one that follows the rise       has reached ``clk_reg``, at the
+                                                                                      latest at edge *r'* + 8
+   control set at ``clk_dsp``         loaded at edge *r* + 44 at the latest, and      reset values loaded in the first
+                                      MODEL_ENABLE 0 until then, so an epoch starts   transfer after the release
+                                      no evaluation
    ================================== =============================================== ===================================
 
 Here *t_0* is the edge that accepts the sixth sample of input frame 0,

@@ -27,7 +27,8 @@ pkt_valid          out   1     clk_dsp     east    Frame word valid, 3.3 ns
 pkt_data           out   32    clk_dsp     east    Frame word, zero when pkt_valid is low, 3.3 ns
 pkt_slice          out   2     clk_dsp     east    Slice of the frame word, 3.3 ns
 pkt_ready          in    1     clk_dsp     east    Packetizer ready, 3.3 ns
-reg_req            in    1     clk_reg     south   Access request, held until reg_ack, 20 ns
+reg_req            in    1     clk_reg     south   Access request, held until the host samples
+                                                   reg_ack at edge 3, which ends the access, 20 ns
 reg_write          in    1     clk_reg     south   1 write, 0 read, 20 ns
 reg_addr           in    12    clk_reg     south   Word address, 20 ns
 reg_wdata          in    32    clk_reg     south   Write data, 20 ns

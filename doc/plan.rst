@@ -60,33 +60,55 @@ Both resets are active low with asynchronous assertion. Each is
 synchronized inside the block by a two-flop reset synchronizer on its own
 clock.
 
-``rst_dsp_n`` alone resets every ``clk_dsp`` register: slices, frame
+``rst_dsp_n`` alone resets the ``clk_dsp`` registers: slices, frame
 buffer state, model evaluator, output merge and FIFO, status counters and
-the ``clk_dsp`` copy of the control registers. The contents of the SRAMs
-are kept but are never read as valid data (Section 3.4). While it is low,
-``pkt_valid`` is low, samples and epoch strobes are ignored, and the
-register port sees no request. Let *r* be the first ``clk_dsp`` edge
-after ``rst_dsp_n`` rises. The first sample that can be accepted is at
-edge *r + 4*, and it is sample 0 of input frame 0. All four slices leave
-reset on the same edge. After the release the ``clk_reg`` side of the
-control-register crossing sends the whole control register set to
-``clk_dsp`` again before the port sees another request.
+the ``clk_dsp`` copy of the control registers. The frame buffers keep
+their contents but are never read as valid data (Section 3.4). The
+delay-model table keeps its rows, and the row command's ``clk_dsp`` state
+(its copy of TABLE_ADDR, TABLE_WDATA_LO, TABLE_WDATA_HI and TABLE_CMD,
+TABLE_DONE_TAG and the read result) is cleared by ``rst_reg_n`` only
+(Section 4.3). The model evaluator and the table's command logic take the
+reset at the second ``clk_dsp`` edge after ``rst_dsp_n`` falls, so a
+reset never changes a table macro input inside a cycle, and a row write
+at the macro happens whole or not at all.
+
+While ``rst_dsp_n`` is low, ``pkt_valid`` is low, samples and epoch
+strobes are ignored, and the register port sees no request. The fall
+clears the port's ready state directly, and only the release passes
+through a synchronizer. An access that the port saw before the fall
+completes with its ``reg_ack``.
+
+Let *r* be the first ``clk_dsp`` edge after ``rst_dsp_n`` rises. The
+first sample that can be accepted is at edge *r + 4*, and it is sample 0
+of input frame 0. All four slices leave reset on the same edge. After the
+release the ``clk_reg`` side sends the whole control register set to
+``clk_dsp`` again, and the ``clk_dsp`` copy loads it at edge *r + 44* at
+the latest. Until then MODEL_ENABLE is 0 at ``clk_dsp``, so an epoch
+starts no evaluation. The port sees a request again once that transfer
+has completed and a status snapshot has reached ``clk_reg``, at the
+latest at the eleventh ``clk_reg`` edge after the first one that follows
+the rise of ``rst_dsp_n``. These figures hold for any phase of the two
+clocks, and each synchronizer that resolves one edge late adds one edge
+of its clock.
 
 ``rst_reg_n`` alone resets every ``clk_reg`` register: the control
 registers return to their reset values and the port drops any access in
 progress without an acknowledge. The ``clk_dsp`` logic keeps running, and
 the reset values of the control registers reach ``clk_dsp`` in the first
-transfer after the release. The first ``clk_reg`` edge after ``rst_reg_n``
-rises is *r'*. A request can be seen no earlier than edge *r' + 2*, and only
-once the control register set has been sent to ``clk_dsp`` and a status
-snapshot has reached ``clk_reg`` after the release.
+transfer after the release. The ``clk_dsp`` state of the row command is
+cleared with the host's TAG, so no row command is posted. The first
+``clk_reg`` edge after ``rst_reg_n`` rises is *r'*. A request can be seen
+no earlier than edge *r' + 2*, and only once the control register set has
+been sent to ``clk_dsp`` and a status snapshot has reached ``clk_reg``
+after the release, at the latest at edge *r' + 8*.
 
 As a rule of use, ``rst_dsp_n`` and ``rst_reg_n`` must each be held low
 for at least 200 ns (four ``clk_reg`` periods, 24 ``clk_dsp`` periods),
 alone or together, and both clocks must run while either is low. This
 covers the reset synchronizers, the two-stage reset distribution to the
-slices, and the two-flop synchronizer that tells the ``clk_reg`` side that
-``clk_dsp`` is in reset. A shorter reset, or one during which a clock
+slices, the two-flop synchronizers that take the host reset to the table's
+``clk_dsp`` logic and the end of the DSP reset to the ``clk_reg`` side,
+and the handshakes of the register crossings. A shorter reset, or one during which a clock
 stops, is outside this specification.
 
 In ``scan_mode`` every internal reset is driven from its reset port and the
@@ -318,20 +340,27 @@ samples ``reg_ack`` high. The port *sees* the request at the first
 port is ready (Section 2.2). Call that edge 0. A write takes effect at edge
 1. ``reg_ack`` is high in cycle 2 only, with ``reg_rdata`` valid in that
 cycle and zero otherwise, so the host samples both at edge 3. The port is
-idle again from edge 3, and a request still high at edge 3 is a new
-access. The latency is the same for every address.
+idle again from edge 4. A request that the host still holds at edge 3,
+where it samples ``reg_ack``, ends the access, and a request high at edge
+4 is a new access. Back-to-back accesses therefore take four ``clk_reg``
+cycles. The latency is the same for every address.
 
 ``reg_rdata`` is zero with the ``reg_ack`` of a write.
 
 4.2 Crossings
 -------------
 
-The control registers reach ``clk_dsp`` as one set, by a four-phase
-request and acknowledge handshake through two-flop synchronizers, and the
-``clk_dsp`` copy follows the host's values continuously, one transfer after
-another. The status registers reach ``clk_reg`` the same way as one
-snapshot, so fields in one snapshot are consistent. The order of host
-writes to different control registers is kept.
+The control registers MODEL_ENABLE, INTERVAL_FRAMES, ACTIVE_RECORD and
+THRESHOLD reach ``clk_dsp`` as one set, by a four-phase request and
+acknowledge handshake through two-flop synchronizers, and the ``clk_dsp``
+copy follows the host's values continuously, one transfer after another.
+The row command registers TABLE_ADDR, TABLE_WDATA_LO, TABLE_WDATA_HI and
+TABLE_CMD reach ``clk_dsp`` as a second set in the same way, on a crossing
+whose ``clk_dsp`` side only ``rst_reg_n`` clears. The status registers
+reach ``clk_reg`` the same way as one snapshot, so fields in one snapshot
+are consistent. The order of host writes to the registers of one set is
+kept. Between the two control sets it is not, so the host publishes a
+record only after its last row write shows complete.
 
 At the rated clocks each crossing starts a transfer every six ``clk_reg``
 cycles, whatever the phase of the two clocks. A transfer takes the set as
@@ -363,6 +392,24 @@ is carried out in ``clk_dsp`` with a whole 64-bit row. Completion shows as
 TABLE_DONE_TAG equal to TAG, with TABLE_RDATA_LO and TABLE_RDATA_HI holding
 a read's row in the same status snapshot. The host must wait for completion
 before it posts the next command.
+
+A reset of one domain leaves the two halves of this handshake consistent,
+as listed below.
+
+============== ================================ ================================= ==================================
+Reset          TAG                              TABLE_DONE_TAG                    Command in flight
+============== ================================ ================================= ==================================
+``rst_dsp_n``  kept by the host and at          kept                              dropped, then posted again after
+alone          ``clk_dsp``                                                        the release with the arguments
+                                                                                  the host keeps, and only then
+                                                                                  shown complete
+``rst_reg_n``  0 at ``clk_reg`` and at          0 at ``clk_dsp``, and 0 in the    dropped. A row write that
+alone          ``clk_dsp``                      host's status copy                reached its macro stays written
+Both           0                                0                                 dropped
+============== ================================ ================================= ==================================
+
+No row command is carried out that the host did not post. A row write
+reaches its macro whole or not at all.
 
 The host must also keep TABLE_ADDR, TABLE_WDATA_LO and TABLE_WDATA_HI
 unchanged until the command shows complete, so it polls for completion

@@ -108,11 +108,13 @@ set_false_path -hold -from $reset_ports
 # Crossings between clk_dsp and clk_reg
 # ======================================================================
 # The clocks are asynchronous. Every path between them ends on the first
-# stage (meta) of a sync_2ff or on the target_data register of a
+# stage (meta) of a sync_2ff, on the target_data register of a
 # handshake_crossing, which loads a snapshot that the handshake holds
-# still. Each is bounded to one clk_dsp period, and hold is not checked
-# on them because the two edges have no fixed relation.
-set crossing_patterns {*_sync.meta* *_crossing.target_data*}
+# still, or on the clear of the running flag's reset synchronizer
+# (u_running_sync), whose release passes through its own two stages.
+# Each is bounded to one clk_dsp period, and hold and removal are not
+# checked on them because the two edges have no fixed relation.
+set crossing_patterns {*_sync.meta* *_crossing.target_data* u_running_sync.stages*}
 
 foreach {launch capture} {clk_reg clk_dsp clk_dsp clk_reg} {
     set crossing_cells {}

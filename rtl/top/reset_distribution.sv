@@ -18,7 +18,6 @@ module reset_distribution (
   logic [1:0] slice_stages [4];
   logic [1:0] top_stages;
   logic [1:0] table_stages;
-  logic [1:0] host_stages;
 
   reset_sync u_reset_sync (
     .clk       (clk_dsp),
@@ -77,12 +76,19 @@ module reset_distribution (
 
   assign table_rst_n = scan_mode ? rst_dsp_n : table_stages[1];
 
-  // The host reset reaches the table's copy of the row command the same
-  // way, through a two-flop synchronizer on clk_dsp
-  always_ff @(posedge clk_dsp) begin
-    host_stages <= {host_stages[0], reg_rst_n};
-  end
+  // The host reset reaches the table's row command state the same way,
+  // through a two-flop synchronizer on clk_dsp without a reset of its own
+  logic host_synced_rst_n;
 
-  assign host_rst_n = scan_mode ? reg_rst_n : host_stages[1];
+  sync_2ff #(
+    .WIDTH (1)
+  ) u_host_reset_sync (
+    .clk   (clk_dsp),
+    .rst_n (1'b1),
+    .d     (reg_rst_n),
+    .q     (host_synced_rst_n)
+  );
+
+  assign host_rst_n = scan_mode ? reg_rst_n : host_synced_rst_n;
 
 endmodule
