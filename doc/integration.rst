@@ -461,18 +461,30 @@ completes with its ``reg_ack``. A row command in flight at ``rst_dsp_n``
 alone is posted again after the release with the arguments that the host
 keeps, and only then shows complete. After ``rst_reg_n`` alone TAG and
 TABLE_DONE_TAG are 0 on both sides and no row command is posted
-(Meiktila-DTU Block Specification, Section 4.3). After
-``rst_reg_n`` alone the reset values of the control registers reach
-``clk_dsp`` in the first transfer after the release. Note that this
-clears MODEL_ENABLE and returns THRESHOLD to 64 in the running sample
-path, so the host must write them again.
+(Meiktila-DTU Block Specification, Section 4.3).
+
+``rst_reg_n`` drops an access in progress, and the access is lost. A host
+that holds ``reg_req`` through ``rst_reg_n`` makes the access again after
+the release, against the reset values of the other registers, so a host
+that is not reset with ``rst_reg_n`` drops ``reg_req`` while it is low.
+After the release it writes every control register it uses again
+(MODEL_ENABLE last, after ACTIVE_RECORD, INTERVAL_FRAMES and THRESHOLD),
+reads TAG as 0, and posts again any row command whose completion it has
+not seen, starting from TABLE_ADDR. The reset values of the control
+registers reach ``clk_dsp`` in the first transfer after the release, so
+MODEL_ENABLE is cleared and THRESHOLD returns to 64 in the running sample
+path until then.
 
 4.3 First transfer after release
 --------------------------------
 
-Let *r* be the first ``clk_dsp`` edge after ``rst_dsp_n`` rises and *r'*
-the first ``clk_reg`` edge after ``rst_reg_n`` rises. The first transfer
-that each port accepts is listed below.
+Let *r* and *s* be the first ``clk_dsp`` and ``clk_reg`` edges after
+``rst_dsp_n`` rises, and *r'* the first ``clk_reg`` edge after
+``rst_reg_n`` rises. The first transfer that each port accepts is listed
+below. The figures hold for any phase of the two clocks, with the other
+reset high or released earlier, and each synchronizer that resolves one
+edge late adds one edge of its clock (Meiktila-DTU Block Specification,
+Section 2.2).
 
 .. table:: First transfer after a reset release
 
@@ -488,15 +500,13 @@ that each port accepts is listed below.
    ``pkt_*``                          first word of output frame 0 in cycle           unaffected
                                       *t_0* + 108, at the earliest *r* + 127, with
                                       ``pkt_ready`` high and the FIFO empty
-   ``reg_*``                          no request seen until the control register set  request seen no earlier than edge
-                                      has been sent to ``clk_dsp`` again and a        *r'* + 2, and only once the control
-                                      status snapshot has reached ``clk_reg``, at     register set has been sent to
-                                      the latest at the eleventh ``clk_reg`` edge     ``clk_dsp`` and a status snapshot
-                                      after the first one that follows the rise       has reached ``clk_reg``, at the
-                                                                                      latest at edge *r'* + 8
-   control set at ``clk_dsp``         loaded at edge *r* + 44 at the latest, and      reset values loaded in the first
+   ``reg_*``                          first request seen at edge *s* + 7 or *s* + 8   first request seen at edge *r'* + 7
+                                                                                      or *r'* + 8
+   control set at ``clk_dsp``         loaded at edge *r* + 26 at the latest, and      reset values loaded in the first
                                       MODEL_ENABLE 0 until then, so an epoch starts   transfer after the release
                                       no evaluation
+   row command                        one that the reset dropped is posted again and  none posted, TAG and TABLE_DONE_TAG
+                                      completes by edge *r* + 8                       0 on both sides
    ================================== =============================================== ===================================
 
 Here *t_0* is the edge that accepts the sixth sample of input frame 0,

@@ -68,39 +68,49 @@ delay-model table keeps its rows, and the row command's ``clk_dsp`` state
 (its copy of TABLE_ADDR, TABLE_WDATA_LO, TABLE_WDATA_HI and TABLE_CMD,
 TABLE_DONE_TAG and the read result) is cleared by ``rst_reg_n`` only
 (Section 4.3). The model evaluator and the table's command logic take the
-reset at the second ``clk_dsp`` edge after ``rst_dsp_n`` falls, so a
-reset never changes a table macro input inside a cycle, and a row write
-at the macro happens whole or not at all.
+DSP reset at the second or third ``clk_dsp`` edge after ``rst_dsp_n``
+falls, and the host reset likewise after ``rst_reg_n`` falls. The
+registers in front of the table's macro inputs have no asynchronous reset
+and load only from registers of that logic, so a reset never changes a
+macro input inside a cycle, and a row write at the macro happens whole or
+not at all.
 
 While ``rst_dsp_n`` is low, ``pkt_valid`` is low, samples and epoch
 strobes are ignored, and the register port sees no request. The fall
 clears the port's ready state directly, and only the release passes
-through a synchronizer. An access that the port saw before the fall
-completes with its ``reg_ack``.
+through a synchronizer. Whether a ``clk_reg`` edge sees a request is
+decided by one register, so a fall close to that edge either lets the
+access start or holds it off, and an access that the port saw completes
+with its ``reg_ack``.
 
-Let *r* be the first ``clk_dsp`` edge after ``rst_dsp_n`` rises. The
-first sample that can be accepted is at edge *r + 4*, and it is sample 0
-of input frame 0. All four slices leave reset on the same edge. After the
-release the ``clk_reg`` side sends the whole control register set to
-``clk_dsp`` again, and the ``clk_dsp`` copy loads it at edge *r + 44* at
-the latest. Until then MODEL_ENABLE is 0 at ``clk_dsp``, so an epoch
-starts no evaluation. The port sees a request again once that transfer
-has completed and a status snapshot has reached ``clk_reg``, at the
-latest at the eleventh ``clk_reg`` edge after the first one that follows
-the rise of ``rst_dsp_n``. These figures hold for any phase of the two
-clocks, and each synchronizer that resolves one edge late adds one edge
-of its clock.
+Let *r* be the first ``clk_dsp`` edge after ``rst_dsp_n`` rises and *s*
+the first ``clk_reg`` edge after it. The first sample that can be
+accepted is at edge *r + 4*, and it is sample 0 of input frame 0. All four
+slices, the evaluator and the table's command logic leave reset on the
+same edge, *r + 3*. A row command that the reset dropped is posted again
+at once and completes at ``clk_dsp`` by edge *r + 8*, ahead of the port.
+After the release the ``clk_reg`` side sends the whole control register
+set to ``clk_dsp`` again, in a transfer that starts after the release,
+and the ``clk_dsp`` copy loads it at edge *r + 26* at the latest. Until
+then MODEL_ENABLE is 0 at ``clk_dsp``, so an epoch starts no evaluation.
+The port is ready once the ``clk_reg`` side has seen the acknowledge of
+that transfer and has loaded a status snapshot sampled after the release.
+It sees a request at edge *s + 7* or *s + 8*.
 
 ``rst_reg_n`` alone resets every ``clk_reg`` register: the control
 registers return to their reset values and the port drops any access in
 progress without an acknowledge. The ``clk_dsp`` logic keeps running, and
 the reset values of the control registers reach ``clk_dsp`` in the first
 transfer after the release. The ``clk_dsp`` state of the row command is
-cleared with the host's TAG, so no row command is posted. The first
-``clk_reg`` edge after ``rst_reg_n`` rises is *r'*. A request can be seen
-no earlier than edge *r' + 2*, and only once the control register set has
-been sent to ``clk_dsp`` and a status snapshot has reached ``clk_reg``
-after the release, at the latest at edge *r' + 8*.
+cleared with the host's TAG, so no row command is posted, and the status
+crossing loads no snapshot sampled before the release. The first
+``clk_reg`` edge after ``rst_reg_n`` rises is *r'*. The port is ready, by
+the same rule as after ``rst_dsp_n``, and sees a request at edge *r' + 7*
+or *r' + 8*.
+
+These figures hold for any phase of the two clocks, with the other reset
+high or released earlier. Each synchronizer that resolves one edge late
+adds one edge of its clock.
 
 As a rule of use, ``rst_dsp_n`` and ``rst_reg_n`` must each be held low
 for at least 200 ns (four ``clk_reg`` periods, 24 ``clk_dsp`` periods),
@@ -108,8 +118,8 @@ alone or together, and both clocks must run while either is low. This
 covers the reset synchronizers, the two-stage reset distribution to the
 slices, the two-flop synchronizers that take the host reset to the table's
 ``clk_dsp`` logic and the end of the DSP reset to the ``clk_reg`` side,
-and the handshakes of the register crossings. A shorter reset, or one during which a clock
-stops, is outside this specification.
+and the handshakes of the register crossings. A shorter reset, or one
+during which a clock stops, is outside this specification.
 
 In ``scan_mode`` every internal reset is driven from its reset port and the
 synchronizers and the distribution pipeline are bypassed, so shifting never
@@ -343,7 +353,9 @@ cycle and zero otherwise, so the host samples both at edge 3. The port is
 idle again from edge 4. A request that the host still holds at edge 3,
 where it samples ``reg_ack``, ends the access, and a request high at edge
 4 is a new access. Back-to-back accesses therefore take four ``clk_reg``
-cycles. The latency is the same for every address.
+cycles. An access, once seen, completes with its ``reg_ack`` in cycle 2
+whether or not the host still holds ``reg_req``. The latency is the same
+for every address.
 
 ``reg_rdata`` is zero with the ``reg_ack`` of a write.
 
@@ -360,7 +372,10 @@ whose ``clk_dsp`` side only ``rst_reg_n`` clears. The status registers
 reach ``clk_reg`` the same way as one snapshot, so fields in one snapshot
 are consistent. The order of host writes to the registers of one set is
 kept. Between the two control sets it is not, so the host publishes a
-record only after its last row write shows complete.
+record only after its last row write shows complete. The far side of a
+crossing loads nothing during its reset and no transfer that started
+before it, and a source reset never changes a snapshot while the far side
+may be loading it.
 
 At the rated clocks each crossing starts a transfer every six ``clk_reg``
 cycles, whatever the phase of the two clocks. A transfer takes the set as

@@ -26,6 +26,7 @@ module handshake_crossing #(
   logic             request_synced;
   logic             acknowledge;
   logic             acknowledge_synced;
+  logic             snapshot_load;
   logic             source_gated_clk;
   logic             target_gated_clk;
   logic [WIDTH-1:0] snapshot;
@@ -60,9 +61,14 @@ module handshake_crossing #(
     end
   end
 
+  // A source reset clears request and sets acknowledge_synced at once,
+  // which can pass a short start pulse while the target samples the
+  // snapshot. The reset itself therefore also holds the load off.
+  assign snapshot_load = source_start & source_rst_n;
+
   clock_gate u_source_gate (
     .clk         (source_clk),
-    .enable      (source_start),
+    .enable      (snapshot_load),
     .test_enable (scan_en),
     .gated_clk   (source_gated_clk)
   );
@@ -77,8 +83,13 @@ module handshake_crossing #(
   // Target side
   // --------------------------------------------------------------------
 
+  // The target side resets busy, with request and acknowledge seen high,
+  // so after a target reset it never loads a transfer that started
+  // before the reset. It loads again once the source has seen the
+  // acknowledge and dropped its request.
   sync_2ff #(
-    .WIDTH (1)
+    .WIDTH       (1),
+    .RESET_VALUE (1'b1)
   ) u_request_sync (
     .clk   (target_clk),
     .rst_n (target_rst_n),
@@ -90,7 +101,7 @@ module handshake_crossing #(
 
   always_ff @(posedge target_clk or negedge target_rst_n) begin
     if (!target_rst_n) begin
-      acknowledge <= 1'b0;
+      acknowledge <= 1'b1;
     end else begin
       acknowledge <= request_synced;
     end
