@@ -121,8 +121,11 @@ plan, and the specification and design were changed at the cause.
      - high
      - The port sees no request while ``clk_dsp`` is in reset, and after
        the release the whole control set is sent again before the next
-       request is seen. The latency counts from the seen request.
-     - Bench run ``resets``
+       request is seen. The latency counts from the seen request. Up to
+       release 1.3 the port learned of the reset through a plain
+       two-flop synchronizer and saw requests for up to two ``clk_reg``
+       edges after the fall (Section 6, Q1).
+     - Bench run ``resets``, host port bench rule 1
    * - S3
      - The offset between the epoch and frame 0 changes with each reset
        and is not reported, so two stations differ by up to five samples.
@@ -308,7 +311,137 @@ below.
      - The sentence is dated to release 1.2.
      - Specification Section 8.3
 
-6. Open Changes
+6. Release 1.4 Repair
+=====================
+
+Simulation of the release 1.3 RTL at its rated clocks against the
+specification's rules showed the faults Q1 to Q4, and the bank-mapping
+note still gave release 1.1's figures (Q5). The repair was then read by
+a reader who had only the requirements and the specification, and the
+cases V1 to V8 are that reading's.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - Q1
+     - A request at the first or second ``clk_reg`` edge after
+       ``rst_dsp_n`` falls is acknowledged while the DSP side is in
+       reset, and a row write posted so is lost (4 of 12).
+     - high
+     - The DSP reset clears the port's running flag directly, and only
+       the release passes its reset synchronizer.
+     - Host port bench rule 1
+   * - Q2
+     - ``rst_dsp_n`` alone clears the table's seen and done tags while
+       the host keeps TAG, so a kept TAG 1 posts an unasked write, and a
+       command in flight shows complete without being written. After
+       ``rst_reg_n`` alone the reset TAG 0 posts a read of row 0.
+     - high
+     - The row command crosses on a crossing of its own whose ``clk_dsp``
+       side, TABLE_DONE_TAG and the read result only ``rst_reg_n``
+       clears. A command is posted while TAG differs from
+       TABLE_DONE_TAG, so a command that ``rst_dsp_n`` dropped is posted
+       again after the release.
+     - Host port bench rule 2
+   * - Q3
+     - A registered host holds ``reg_req`` until edge 3, where the port
+       took it as a new access, so 56 of 60 reads returned another
+       access's data.
+     - high
+     - The port sees a request only in its idle stage, so a request held
+       at edge 3 ends the access and back-to-back accesses take four
+       cycles.
+     - Host port bench rule 3, bench run ``registers`` (held read)
+   * - Q4
+     - The asynchronous clear of the flops in front of the table's macro
+       inputs reaches the macro around the edge after the fall, so a
+       write can take a partly cleared address or data.
+     - medium
+     - The evaluator and the table's command logic take each reset at a
+       ``clk_dsp`` edge, and the flops at the macro inputs have no
+       asynchronous reset.
+     - ``make macro-inputs`` (fails on release 1.3)
+   * - Q5
+     - The bank-mapping note gave the port latencies of release 1.1.
+     - low
+     - Measured again on the repaired release.
+     - Bank-mapping note
+   * - V1
+     - A host that holds ``reg_req`` through ``rst_reg_n`` makes its
+       TABLE_CMD write again after the release, against the reset
+       TABLE_ADDR and data, and writes zeros to row 0.
+     - high
+     - None in the design, since the access is the host's. The
+       integration notes state that an access dropped by ``rst_reg_n``
+       is lost and that a host not reset with it drops ``reg_req``.
+     - Integration notes Section 4.2
+   * - V2
+     - After ``rst_reg_n`` alone a host that kept its own copy of TAG,
+       or of the control registers, posts nothing or runs with
+       ACTIVE_RECORD 0 and K = 16.
+     - high
+     - The integration notes list the registers to write again, in
+       order, and state that TAG reads 0 and that a command whose
+       completion was not seen is posted again.
+     - Integration notes Section 4.2, host port bench rule 2
+   * - V3
+     - After ``rst_reg_n`` alone the status crossing loads a snapshot
+       sampled before the reset, so STATUS shows TABLE_DONE_TAG 1
+       against TAG 0, and a post right after the release reads as
+       complete at once.
+     - medium
+     - The target side of every crossing resets busy, so it loads no
+       transfer that started before its reset.
+     - Host port bench rule 2
+   * - V4
+     - A row command crossing that loads as ``rst_reg_n`` falls could
+       give the table the reset values while its logic still runs.
+     - medium
+     - None needed. The snapshot has no reset, so such a load gives the
+       host's values of before the reset, and the synchronized host
+       reset clears the command fields, TABLE_DONE_TAG and the command
+       state on one edge.
+     - Specification Sections 2.2 and 4.2
+   * - V5
+     - A source reset clears the request and sets the acknowledge
+       synchronizer at once, which can pass a start pulse and reload the
+       snapshot while the far side samples it.
+     - medium
+     - The source reset also holds the snapshot load off.
+     - Structure only. An RTL simulation does not show the pulse.
+   * - V6
+     - With ``rst_dsp_n`` falling just before a ``clk_reg`` edge, two
+       registers could decide differently whether the request was seen.
+     - medium
+     - One register decides. The access registers load on every idle
+       request, and only the stage register takes the ready state.
+     - Host port bench rule 1 (falls at random phases)
+   * - V7
+     - The evaluator samples the control copy and the commit logic,
+       which ``rst_dsp_n`` clears at once, so the registers behind the
+       macro input flops can capture a changing value.
+     - low
+     - None needed. Those registers change only at ``clk_dsp`` edges, so
+       the macro input flops still load a whole set, and a wrong but
+       whole access is a read or the posted write.
+     - ``make macro-inputs`` covers the flops at the pins only
+   * - V8
+     - The release figures assumed the other reset high, and several
+       sentences of 2.2, 4.1 and 4.2 gave no edge or order.
+     - low
+     - The figures count from the later release, with the edges at
+       which the table logic takes and leaves each reset, the
+       completion of a re-posted command and the end of a dropped
+       request.
+     - Specification Sections 2.2, 4.1 and 4.2
+
+7. Open Changes
 ===============
 
 One change to the floorplan came from the implementation and has not had
