@@ -1,0 +1,1098 @@
+// ----------------------------------------------------------------------
+// host_port_tb.sv
+// Register port rules of dtu_top under resets
+// ----------------------------------------------------------------------
+
+`timescale 1ns/1ps
+
+module host_port_tb;
+
+  // ====================================================================
+  // Registers and host timing
+  // ====================================================================
+
+  localparam logic [11:0] ADDR_CTRL            = 12'h000;
+  localparam logic [11:0] ADDR_INTERVAL_FRAMES = 12'h001;
+  localparam logic [11:0] ADDR_ACTIVE_RECORD   = 12'h002;
+  localparam logic [11:0] ADDR_THRESHOLD       = 12'h003;
+  localparam logic [11:0] ADDR_TABLE_ADDR      = 12'h004;
+  localparam logic [11:0] ADDR_TABLE_WDATA_LO  = 12'h005;
+  localparam logic [11:0] ADDR_TABLE_WDATA_HI  = 12'h006;
+  localparam logic [11:0] ADDR_TABLE_CMD       = 12'h007;
+  localparam logic [11:0] ADDR_ID              = 12'h100;
+  localparam logic [11:0] ADDR_STATUS          = 12'h101;
+  localparam logic [11:0] ADDR_TABLE_RDATA_LO  = 12'h102;
+  localparam logic [11:0] ADDR_TABLE_RDATA_HI  = 12'h103;
+
+  localparam logic [31:0] ID_VALUE = 32'h4454_0001;
+
+  localparam real DSP_HIGH    = 4.167;
+  localparam real DSP_LOW     = 4.166;
+  localparam real REG_HALF    = 25.0;
+  localparam real DRIVE_DELAY = 1.0;
+
+  // Limits in clk_reg edges and STATUS reads
+  localparam int ACK_EDGE    = 3;
+  localparam int READY_LIMIT = 200;
+  localparam int POLL_LIMIT  = 50;
+  localparam int PRINT_LIMIT = 400;
+
+  // Rules 1 and 2 leave this many idle edges after every access, so that
+  // their verdicts do not depend on how the port treats a held request.
+  localparam int SPACING = 4;
+
+  // ====================================================================
+  // Design
+  // ====================================================================
+
+  logic        clk_dsp;
+  logic        clk_reg;
+  logic        rst_dsp_n;
+  logic        rst_reg_n;
+  logic        pkt_valid;
+  logic [31:0] pkt_data;
+  logic [1:0]  pkt_slice;
+  logic        reg_req;
+  logic        reg_write;
+  logic [11:0] reg_addr;
+  logic [31:0] reg_wdata;
+  logic        reg_ack;
+  logic [31:0] reg_rdata;
+  logic [38:0] scan_out;
+
+  dtu_top dut (
+    .clk_dsp      (clk_dsp),
+    .clk_reg      (clk_reg),
+    .rst_dsp_n    (rst_dsp_n),
+    .rst_reg_n    (rst_reg_n),
+    .smp_valid    (1'b0),
+    .smp_data     (64'd0),
+    .epoch_strobe (1'b0),
+    .pkt_valid    (pkt_valid),
+    .pkt_data     (pkt_data),
+    .pkt_slice    (pkt_slice),
+    .pkt_ready    (1'b1),
+    .reg_req      (reg_req),
+    .reg_write    (reg_write),
+    .reg_addr     (reg_addr),
+    .reg_wdata    (reg_wdata),
+    .reg_ack      (reg_ack),
+    .reg_rdata    (reg_rdata),
+    .scan_en      (1'b0),
+    .scan_mode    (1'b0),
+    .scan_in      (39'd0),
+    .scan_out     (scan_out)
+  );
+
+  // ====================================================================
+  // Verdict
+  // ====================================================================
+
+  int    rule     = 0;
+  int    failures = 0;
+  string trial    = "power-up";
+
+  task automatic fail(input string reason);
+    failures = failures + 1;
+    if (failures <= PRINT_LIMIT) begin
+      $display("RULE %0d FAIL %s: %s", rule, trial, reason);
+    end
+  endtask
+
+  task automatic note(input string text);
+    $display("RULE %0d INFO %s", rule, text);
+  endtask
+
+  // ====================================================================
+  // Seeded draws
+  // ====================================================================
+
+  logic [31:0] random_state = 32'h2545_f491;
+
+  function automatic logic [31:0] draw();
+    random_state = random_state ^ (random_state << 13);
+    random_state = random_state ^ (random_state >> 17);
+    random_state = random_state ^ (random_state << 5);
+    return random_state;
+  endfunction
+
+  function automatic int pick(input int low, input int high);
+    return low + int'(draw() % 32'(high - low + 1));
+  endfunction
+
+  // In steps of 1 ps
+  function automatic real pick_ns(input real low, input real high);
+    return low + real'(pick(0, int'((high - low) * 1000.0))) / 1000.0;
+  endfunction
+
+  // ====================================================================
+  // Edge samples
+  // ====================================================================
+
+  // Host state, read by the monitors
+  bit          holding       = 1'b0;
+  bit          count_strays  = 1'b0;
+  int          accesses      = 0;
+
+  // The host reads these at its drive point, 1 ns after the edge
+  realtime     edge_time     = 0.0;
+  logic        ack_sampled   = 1'b0;
+  logic [31:0] rdata_sampled = 32'd0;
+  int          ack_count     = 0;
+
+  // rst_dsp_n low at the last three edges (bit 0 newest) and their times
+  logic [2:0]  dsp_low_edges = 3'b000;
+  realtime     edge_times [3];
+  realtime     dsp_fall      = 0.0;
+  realtime     dsp_rise      = 0.0;
+  int          dsp_resets    = 0;
+
+  always @(negedge rst_dsp_n) begin
+    dsp_fall   = $realtime;
+    dsp_resets = dsp_resets + 1;
+  end
+
+  always @(posedge rst_dsp_n) begin
+    dsp_rise = $realtime;
+  end
+
+  // A ternary of two strings pads the shorter one in Verilator, so the
+  // texts are chosen with if
+  function automatic string waiting_text();
+    if (holding) begin
+      return "the host waits for it";
+    end
+    return "no host access waits for it";
+  endfunction
+
+  function automatic string release_text();
+    if (rst_dsp_n === 1'b1) begin
+      return $sformatf("released at %0.1f ns", dsp_rise);
+    end
+    return "still low";
+  endfunction
+
+  // Every access has its reg_ack sampled at its edge 3, so an acknowledge
+  // names the edge that saw its request. That edge must not lie inside a
+  // clk_dsp reset.
+  always @(posedge clk_reg) begin
+    if (reg_ack === 1'b1) begin
+      ack_count = ack_count + 1;
+      if (dsp_low_edges[2]) begin
+        fail($sformatf("reg_ack sampled at edge %0.1f ns (%s) answers a request seen at edge %0.1f ns, while rst_dsp_n was low (fell at %0.1f ns, %s). Expected no request seen before the release",
+                       $realtime, waiting_text(), edge_times[2], dsp_fall, release_text()));
+      end
+    end
+    ack_sampled   <= reg_ack;
+    rdata_sampled <= reg_rdata;
+    edge_time     <= $realtime;
+    dsp_low_edges <= {dsp_low_edges[1:0], rst_dsp_n !== 1'b1};
+    edge_times[2] <= edge_times[1];
+    edge_times[1] <= edge_times[0];
+    edge_times[0] <= $realtime;
+  end
+
+  // ====================================================================
+  // Registered host
+  // ====================================================================
+
+  function automatic string name_of(input logic [11:0] address);
+    case (address)
+      12'h000: return "CTRL";
+      12'h001: return "INTERVAL_FRAMES";
+      12'h002: return "ACTIVE_RECORD";
+      12'h003: return "THRESHOLD";
+      12'h004: return "TABLE_ADDR";
+      12'h005: return "TABLE_WDATA_LO";
+      12'h006: return "TABLE_WDATA_HI";
+      12'h007: return "TABLE_CMD";
+      12'h100: return "ID";
+      12'h101: return "STATUS";
+      12'h102: return "TABLE_RDATA_LO";
+      12'h103: return "TABLE_RDATA_HI";
+      12'h104: return "FRAME_COUNT";
+      12'h105: return "INTERVAL_COUNT";
+      12'h106: return "DROP_COUNT";
+      12'h107: return "SATURATION_COUNT";
+      12'h108: return "STROBE_ERROR_COUNT";
+      12'h109: return "ZERO_FRAME_COUNT";
+      12'h10a: return "EPOCH_OFFSET";
+      default: return "unmapped";
+    endcase
+  endfunction
+
+  function automatic string access_text(input bit write, input logic [11:0] address, input logic [31:0] data);
+    if (write) begin
+      return $sformatf("write %s (0x%03h) = 0x%08h", name_of(address), address, data);
+    end
+    return $sformatf("read %s (0x%03h)", name_of(address), address);
+  endfunction
+
+  // Next clk_reg edge, then the drive point
+  task automatic step();
+    @(posedge clk_reg);
+    #(DRIVE_DELAY);
+    if (count_strays && !holding && ack_sampled === 1'b1) begin
+      fail($sformatf("reg_ack sampled at edge %0.1f ns with no request held", edge_time));
+    end
+  endtask
+
+  task automatic idle(input int edges);
+    repeat (edges) step();
+  endtask
+
+  task automatic raise(input bit write, input logic [11:0] address, input logic [31:0] data);
+    reg_req   = 1'b1;
+    reg_write = write;
+    reg_addr  = address;
+    reg_wdata = write ? data : 32'd0;
+    holding   = 1'b1;
+  endtask
+
+  task automatic drop();
+    reg_req   = 1'b0;
+    reg_write = 1'b0;
+    reg_addr  = 12'd0;
+    reg_wdata = 32'd0;
+  endtask
+
+  // Edge 0 is the first edge after the raise. The request stays up, so
+  // the caller either raises the next one or drops it.
+  task automatic await_ack(input int limit, output logic [31:0] rdata, output int ack_edge);
+    ack_edge = -1;
+    rdata    = 32'd0;
+    for (int count = 0; count < limit; count++) begin
+      step();
+      if (ack_sampled === 1'b1) begin
+        ack_edge = count;
+        rdata    = rdata_sampled;
+        break;
+      end
+    end
+    holding  = 1'b0;
+    accesses = accesses + 1;
+  endtask
+
+  function automatic string ack_text(input int ack_edge, input int limit);
+    if (ack_edge < 0) begin
+      return $sformatf("no reg_ack within %0d edges", limit);
+    end
+    return $sformatf("reg_ack sampled at edge %0d of the access", ack_edge);
+  endfunction
+
+  function automatic string join_text(input string first, input string second);
+    if (first == "") begin
+      return second;
+    end
+    return {first, ", and ", second};
+  endfunction
+
+  // A strict access is raised while the port is idle and ready, so its
+  // acknowledge is due at edge 3. A checked read must return expected.
+  task automatic access(input bit write, input logic [11:0] address, input logic [31:0] data,
+                        input bit strict, input bit check, input logic [31:0] expected,
+                        output logic [31:0] rdata);
+    int      ack_edge;
+    realtime first_edge;
+    string   problems;
+    first_edge = $realtime - DRIVE_DELAY + 2.0 * REG_HALF;
+    raise(write, address, data);
+    await_ack(strict ? 8 : READY_LIMIT, rdata, ack_edge);
+    if (ack_edge < 0) begin
+      fail($sformatf("%s raised for the edge at %0.1f ns got no reg_ack within %0d edges",
+                     access_text(write, address, data), first_edge, strict ? 8 : READY_LIMIT));
+      return;
+    end
+
+    problems = "";
+    if (strict && ack_edge != ACK_EDGE) begin
+      problems = $sformatf("reg_ack sampled at edge %0d of the access (%0.1f ns), expected edge %0d",
+                           ack_edge, edge_time, ACK_EDGE);
+    end
+    if (write && rdata !== 32'd0) begin
+      problems = join_text(problems, $sformatf("reg_rdata 0x%08h with its reg_ack, expected zero", rdata));
+    end
+    if (!write && check && rdata !== expected) begin
+      problems = join_text(problems, $sformatf("reg_rdata 0x%08h, expected 0x%08h", rdata, expected));
+    end
+    if (problems != "") begin
+      fail($sformatf("%s first high at edge %0.1f ns: %s", access_text(write, address, data), first_edge, problems));
+    end
+  endtask
+
+  // Spaced accesses of rules 1 and 2
+  task automatic write_register(input logic [11:0] address, input logic [31:0] data);
+    logic [31:0] unused;
+    access(1'b1, address, data, 1'b1, 1'b0, 32'd0, unused);
+    drop();
+    idle(SPACING);
+  endtask
+
+  task automatic read_register(input logic [11:0] address, output logic [31:0] data);
+    access(1'b0, address, 32'd0, 1'b1, 1'b0, 32'd0, data);
+    drop();
+    idle(SPACING);
+  endtask
+
+  task automatic check_register(input logic [11:0] address, input logic [31:0] expected, input string when);
+    logic [31:0] value;
+    read_register(address, value);
+    if (value !== expected) begin
+      fail($sformatf("read %s (0x%03h) %s returned 0x%08h, expected 0x%08h",
+                     name_of(address), address, when, value, expected));
+    end
+  endtask
+
+  // The port is ready once a read of ID is acknowledged
+  task automatic wait_ready(input string after);
+    logic [31:0] value;
+    access(1'b0, ADDR_ID, 32'd0, 1'b0, 1'b0, 32'd0, value);
+    if (value !== ID_VALUE) begin
+      fail($sformatf("first read of ID after %s returned 0x%08h, expected 0x%08h", after, value, ID_VALUE));
+    end
+    drop();
+    idle(SPACING);
+  endtask
+
+  task automatic wait_until(input realtime moment);
+    while ($realtime < moment) begin
+      step();
+    end
+  endtask
+
+  // ====================================================================
+  // Resets
+  // ====================================================================
+
+  // The moment of release, known when the pulse is forked
+  realtime release_at = 0.0;
+
+  task automatic pulse_dsp_reset(input real delay, input real length);
+    #(delay);
+    rst_dsp_n = 1'b0;
+    #(length);
+    rst_dsp_n = 1'b1;
+  endtask
+
+  task automatic pulse_reg_reset(input real delay, input real length);
+    #(delay);
+    rst_reg_n = 1'b0;
+    #(length);
+    rst_reg_n = 1'b1;
+  endtask
+
+  // ====================================================================
+  // Table commands and macro monitor
+  // ====================================================================
+
+  // Host copies of TABLE_ADDR, TABLE_WDATA and TAG, and of the rows written
+  logic        host_tag   = 1'b0;
+  logic [9:0]  host_row   = 10'd0;
+  logic [63:0] host_wdata = 64'd0;
+  logic [63:0] table_model [int];
+
+  // The command posted and not yet shown complete. The monitor judges
+  // only in rule 2, so that rule 1 fails on its own rule alone.
+  bit          watch_macros     = 1'b0;
+  bit          command_open     = 1'b0;
+  bit          command_write    = 1'b0;
+  logic [9:0]  command_row      = 10'd0;
+  logic [63:0] command_data     = 64'd0;
+  int          command_accesses = 0;
+  int          command_resets   = 0;
+  int          macro_writes     = 0;
+  int          macro_reads      = 0;
+  int          posted_writes    = 0;
+  int          posted_reads     = 0;
+
+  function automatic string command_text(input bit write, input logic [9:0] row, input logic [63:0] data);
+    if (write) begin
+      return $sformatf("row write of row 0x%03h = 0x%016h", row, data);
+    end
+    return $sformatf("row read of row 0x%03h", row);
+  endfunction
+
+  task automatic macro_check(input int bank, input logic enable, input logic write,
+                             input logic [8:0] address, input logic [63:0] data);
+    logic [9:0] row;
+    if (enable === 1'b1) begin
+      row = {bank[0], address};
+      if (write === 1'b1) begin
+        macro_writes = macro_writes + 1;
+      end else begin
+        macro_reads = macro_reads + 1;
+      end
+      if (watch_macros && !command_open) begin
+        fail($sformatf("unasked macro %s at %0.1f ns, with no host command open",
+                       command_text(write === 1'b1, row, data), $realtime));
+      end else if (watch_macros && ((write === 1'b1) != command_write || row != command_row
+                                    || (command_write && data !== command_data))) begin
+        fail($sformatf("macro %s at %0.1f ns, while the host posted a %s",
+                       command_text(write === 1'b1, row, data), $realtime,
+                       command_text(command_write, command_row, command_data)));
+      end else begin
+        command_accesses = command_accesses + 1;
+      end
+    end
+  endtask
+
+  always @(posedge clk_dsp) begin
+    macro_check(0, dut.u_model_table.g_bank[0].u_sram.u_macro.A_MEN,
+                dut.u_model_table.g_bank[0].u_sram.u_macro.A_WEN,
+                dut.u_model_table.g_bank[0].u_sram.u_macro.A_ADDR,
+                dut.u_model_table.g_bank[0].u_sram.u_macro.A_DIN);
+    macro_check(1, dut.u_model_table.g_bank[1].u_sram.u_macro.A_MEN,
+                dut.u_model_table.g_bank[1].u_sram.u_macro.A_WEN,
+                dut.u_model_table.g_bank[1].u_sram.u_macro.A_ADDR,
+                dut.u_model_table.g_bank[1].u_sram.u_macro.A_DIN);
+  end
+
+  // The command is open from the raise of its TABLE_CMD write, because
+  // the macro access can come before that write's acknowledge.
+  task automatic raise_command(input bit write);
+    host_tag         = ~host_tag;
+    command_open     = 1'b1;
+    command_write    = write;
+    command_row      = host_row;
+    command_data     = host_wdata;
+    command_accesses = 0;
+    command_resets   = dsp_resets;
+    if (write) begin
+      posted_writes = posted_writes + 1;
+    end else begin
+      posted_reads = posted_reads + 1;
+    end
+    raise(1'b1, ADDR_TABLE_CMD, {30'd0, write, host_tag});
+  endtask
+
+  // A command carried out again after a clk_dsp reset that cut it short
+  // is accepted, because it repeats the host's own arguments.
+  task automatic await_completion();
+    logic [31:0] status;
+    int          polls;
+    polls = 0;
+    read_register(ADDR_STATUS, status);
+    while (status[0] !== host_tag && polls < POLL_LIMIT) begin
+      read_register(ADDR_STATUS, status);
+      polls = polls + 1;
+    end
+    if (status[0] !== host_tag) begin
+      fail($sformatf("%s with TAG %0d never shown complete, TABLE_DONE_TAG still %0d after %0d STATUS reads",
+                     command_text(command_write, command_row, command_data), host_tag, status[0], polls + 1));
+    end else if (watch_macros && command_accesses == 0) begin
+      fail($sformatf("%s with TAG %0d shown complete (TABLE_DONE_TAG %0d) at %0.1f ns, but the macro was never accessed",
+                     command_text(command_write, command_row, command_data), host_tag, status[0], edge_time));
+    end else if (watch_macros && command_accesses > 1 && command_resets == dsp_resets) begin
+      fail($sformatf("%s carried out %0d times", command_text(command_write, command_row, command_data),
+                     command_accesses));
+    end
+    command_open = 1'b0;
+  endtask
+
+  task automatic post_command(input bit write);
+    logic [31:0] unused;
+    int          ack_edge;
+    raise_command(write);
+    await_ack(8, unused, ack_edge);
+    if (ack_edge != ACK_EDGE) begin
+      fail($sformatf("write TABLE_CMD (0x007) = 0x%08h: %s, expected edge %0d",
+                     {30'd0, write, host_tag}, ack_text(ack_edge, 8), ACK_EDGE));
+    end
+    drop();
+    idle(SPACING);
+    await_completion();
+  endtask
+
+  task automatic set_row(input logic [9:0] row);
+    if (row != host_row) begin
+      write_register(ADDR_TABLE_ADDR, {22'd0, row});
+      host_row = row;
+    end
+  endtask
+
+  logic [9:0] last_written = 10'd0;
+
+  task automatic table_write(input logic [9:0] row, input logic [63:0] data);
+    set_row(row);
+    write_register(ADDR_TABLE_WDATA_LO, data[31:0]);
+    write_register(ADDR_TABLE_WDATA_HI, data[63:32]);
+    host_wdata = data;
+    post_command(1'b1);
+    table_model[int'(row)] = data;
+    last_written = row;
+  endtask
+
+  task automatic table_read(input logic [9:0] row, output logic [63:0] data);
+    logic [31:0] low;
+    logic [31:0] high;
+    set_row(row);
+    post_command(1'b0);
+    read_register(ADDR_TABLE_RDATA_LO, low);
+    read_register(ADDR_TABLE_RDATA_HI, high);
+    data = {high, low};
+  endtask
+
+  task automatic check_row(input logic [9:0] row, input string when);
+    logic [63:0] value;
+    table_read(row, value);
+    if (value !== table_model[int'(row)]) begin
+      fail($sformatf("row 0x%03h read back %s returns 0x%016h, expected 0x%016h",
+                     row, when, value, table_model[int'(row)]));
+    end
+  endtask
+
+  // Posts a read of a written row if needed, so that the last command
+  // shown complete carries TAG 1
+  task automatic make_tag_one(input logic [9:0] row);
+    if (host_tag == 1'b0) begin
+      check_row(row, "to set TAG 1");
+    end
+  endtask
+
+  // ====================================================================
+  // Rule 1, register port during a clk_dsp reset
+  // ====================================================================
+
+  // The reset falls 0.1 to 48.9 ns after the drive point, so 1.1 to 49.9
+  // ns after an edge. A request raised now is first high at the first
+  // edge after the fall, one raised a cycle later at the second.
+  task automatic held_request(input bit write, input logic [11:0] address, input logic [31:0] data,
+                              output logic [31:0] rdata, output bit acked);
+    real fall_delay;
+    real length;
+    int  which;
+    int  ack_edge;
+    fall_delay = pick_ns(0.1, 48.9);
+    length     = pick_ns(200.0, 300.0);
+    which      = pick(1, 2);
+    release_at = $realtime + fall_delay + length;
+    fork
+      pulse_dsp_reset(fall_delay, length);
+    join_none
+    if (which == 2) begin
+      step();
+    end
+    raise(write, address, data);
+    await_ack(READY_LIMIT, rdata, ack_edge);
+    acked = ack_edge >= 0;
+    if (!acked) begin
+      fail($sformatf("%s first high at edge %0d after rst_dsp_n fell (%0.1f ns, low %0.1f ns) got no reg_ack within %0d edges",
+                     access_text(write, address, data), which, dsp_fall, length, READY_LIMIT));
+    end else if (write && rdata !== 32'd0) begin
+      fail($sformatf("%s returned reg_rdata 0x%08h with its reg_ack, expected zero",
+                     access_text(write, address, data), rdata));
+    end
+    drop();
+    wait_until(release_at);
+    idle(SPACING);
+    wait_ready("the clk_dsp reset");
+  endtask
+
+  task automatic rule1_held(input int number, input bit write);
+    logic [31:0] value;
+    logic [31:0] data;
+    bit          acked;
+    logic [11:0] address;
+    address = write ? ADDR_THRESHOLD : ADDR_ID;
+    data    = write ? 32'(pick(1, 1023)) : 32'd0;
+    trial   = $sformatf("held trial %0d, %s", number, access_text(write, address, data));
+    idle(pick(0, 3));
+    held_request(write, address, data, value, acked);
+    if (acked && !write && value !== ID_VALUE) begin
+      fail($sformatf("read ID held over the reset returned 0x%08h, expected 0x%08h", value, ID_VALUE));
+    end
+    if (write) begin
+      check_register(ADDR_THRESHOLD, data, "after the release");
+    end
+  endtask
+
+  // The request is seen at the next edge, and the reset falls 0.5 to
+  // 149.5 ns after that edge, before the acknowledge is sampled.
+  task automatic rule1_seen_before(input int number, input bit write);
+    logic [31:0] value;
+    logic [31:0] data;
+    real         fall_delay;
+    real         length;
+    logic [11:0] address;
+    address    = write ? ADDR_INTERVAL_FRAMES : ADDR_ID;
+    data       = write ? 32'(pick(8, 65535)) : 32'd0;
+    trial      = $sformatf("seen-before trial %0d, %s", number, access_text(write, address, data));
+    idle(pick(0, 3));
+    fall_delay = 2.0 * REG_HALF - DRIVE_DELAY + pick_ns(0.5, 149.5);
+    length     = pick_ns(200.0, 300.0);
+    release_at = $realtime + fall_delay + length;
+    fork
+      pulse_dsp_reset(fall_delay, length);
+    join_none
+    access(write, address, data, 1'b1, 1'b1, ID_VALUE, value);
+    drop();
+    wait_until(release_at);
+    idle(SPACING);
+    wait_ready("the clk_dsp reset");
+    if (write) begin
+      check_register(ADDR_INTERVAL_FRAMES, data, "after the release");
+    end
+  endtask
+
+  task automatic rule1_table(input int number, input logic [9:0] row, output bit written);
+    logic [31:0] unused;
+    logic [63:0] data;
+    logic [63:0] value;
+    data  = {draw(), draw()};
+    trial = $sformatf("table trial %0d, row write of row 0x%03h posted over a clk_dsp reset", number, row);
+    make_tag_one(last_written);
+    set_row(row);
+    write_register(ADDR_TABLE_WDATA_LO, data[31:0]);
+    write_register(ADDR_TABLE_WDATA_HI, data[63:32]);
+    host_wdata = data;
+    idle(pick(0, 3));
+
+    // TABLE_CMD = 0x2, WRITE with TAG 0
+    begin
+      real fall_delay;
+      real length;
+      int  which;
+      int  ack_edge;
+      fall_delay = pick_ns(0.1, 48.9);
+      length     = pick_ns(200.0, 300.0);
+      which      = pick(1, 2);
+      release_at = $realtime + fall_delay + length;
+      fork
+        pulse_dsp_reset(fall_delay, length);
+      join_none
+      if (which == 2) begin
+        step();
+      end
+      raise_command(1'b1);
+      await_ack(READY_LIMIT, unused, ack_edge);
+      if (ack_edge < 0) begin
+        fail($sformatf("write TABLE_CMD (0x007) = 0x00000002 got no reg_ack within %0d edges", READY_LIMIT));
+      end
+      drop();
+      wait_until(release_at);
+    end
+    idle(SPACING);
+    wait_ready("the clk_dsp reset");
+    await_completion();
+    table_model[int'(row)] = data;
+    last_written = row;
+
+    table_read(row, value);
+    written = value === data;
+    if (!written) begin
+      fail($sformatf("row 0x%03h reads 0x%016h after its write, expected 0x%016h", row, value, data));
+    end
+  endtask
+
+  task automatic run_rule1();
+    bit         written;
+    int         rows_written;
+    logic [9:0] rows [12];
+    for (int index = 0; index < 12; index++) begin
+      rows[index] = 10'(64 * index + pick(0, 63));
+    end
+
+    for (int number = 0; number < 12; number++) begin
+      rule1_held(number, number % 2 == 1);
+    end
+    for (int number = 0; number < 4; number++) begin
+      rule1_seen_before(number, number % 2 == 1);
+    end
+
+    // TAG 1 shown complete before the first table trial
+    trial = "table set-up";
+    table_write(rows[0], {draw(), draw()});
+    make_tag_one(last_written);
+    rows_written = 0;
+    for (int number = 0; number < 12; number++) begin
+      rule1_table(number, rows[number], written);
+      rows_written = rows_written + int'(written);
+    end
+    note($sformatf("rows written over a clk_dsp reset: %0d of 12", rows_written));
+  endtask
+
+  // ====================================================================
+  // Rule 2, TABLE_CMD handshake across each reset alone
+  // ====================================================================
+
+  // A: a clk_dsp reset with TAG 1 shown complete and TABLE_ADDR moved
+  task automatic rule2_unasked(input int record);
+    logic [9:0]  rows [$];
+    logic [9:0]  target;
+    logic [63:0] value;
+    real         fall_delay;
+    real         length;
+    int          count;
+    trial = $sformatf("2A unasked write, record %0d set-up", record);
+    count = host_tag == 1'b0 ? 9 : 8;
+    for (int index = 0; index < count; index++) begin
+      rows.push_back(10'(32 * record + (index < 3 ? index : index + 5)));
+    end
+    foreach (rows[index]) begin
+      table_write(rows[index], {draw(), draw()});
+    end
+    if (host_tag != 1'b1) begin
+      fail("set-up ends with TAG 0");
+    end
+
+    target = rows[pick(0, count - 2)];
+    set_row(target);
+    idle(pick(0, 3));
+    length     = pick_ns(200.0, 360.0);
+    fall_delay = pick_ns(0.1, 48.9);
+    trial      = $sformatf("2A unasked write, read of row 0x%03h of record %0d after a clk_dsp reset of %0.1f ns",
+                           target, record, length);
+    release_at = $realtime + fall_delay + length;
+    fork
+      pulse_dsp_reset(fall_delay, length);
+    join_none
+    wait_until(release_at);
+    idle(SPACING);
+    wait_ready("the clk_dsp reset");
+
+    post_command(1'b0);
+    read_register(ADDR_TABLE_RDATA_LO, value[31:0]);
+    read_register(ADDR_TABLE_RDATA_HI, value[63:32]);
+    if (value !== table_model[int'(target)]) begin
+      fail($sformatf("read of row 0x%03h after the reset returns 0x%016h, expected 0x%016h (last TABLE_WDATA 0x%016h)",
+                     target, value, table_model[int'(target)], host_wdata));
+    end
+
+    trial = $sformatf("2A unasked write, rows of record %0d read back", record);
+    foreach (rows[index]) begin
+      check_row(rows[index], "after the clk_dsp reset");
+    end
+  endtask
+
+  // B: a clk_dsp reset just after a row write is posted
+  task automatic rule2_lost(input int number);
+    logic [63:0] data;
+    logic [63:0] value;
+    real         fall_delay;
+    real         length;
+    trial = $sformatf("2B lost command, trial %0d set-up", number);
+    make_tag_one(last_written);
+    data = {draw(), draw()};
+    set_row(10'h12e);
+    write_register(ADDR_TABLE_WDATA_LO, data[31:0]);
+    write_register(ADDR_TABLE_WDATA_HI, data[63:32]);
+    host_wdata = data;
+    idle(pick(0, 3));
+
+    // rst_dsp_n falls 1 to 150 ns after the acknowledge edge
+    begin
+      logic [31:0] unused;
+      int          ack_edge;
+      raise_command(1'b1);
+      await_ack(8, unused, ack_edge);
+      if (ack_edge != ACK_EDGE) begin
+        fail($sformatf("write TABLE_CMD (0x007) = 0x00000002: %s, expected edge %0d", ack_text(ack_edge, 8), ACK_EDGE));
+      end
+      drop();
+    end
+    fall_delay = pick_ns(0.0, 149.0);
+    length     = pick_ns(200.0, 300.0);
+    trial      = $sformatf("2B lost command, trial %0d, row write of row 0x12e, rst_dsp_n low %0.1f ns after the acknowledge for %0.1f ns",
+                           number, fall_delay + DRIVE_DELAY, length);
+    release_at = $realtime + fall_delay + length;
+    fork
+      pulse_dsp_reset(fall_delay, length);
+    join_none
+    wait_until(release_at);
+    idle(SPACING);
+    wait_ready("the clk_dsp reset");
+    await_completion();
+    table_model[int'(10'h12e)] = data;
+    last_written = 10'h12e;
+
+    table_read(10'h12e, value);
+    if (value !== data) begin
+      fail($sformatf("row 0x12e reads 0x%016h after the reset, expected the posted 0x%016h", value, data));
+    end
+  endtask
+
+  // C: a clk_reg reset after TAG 1 has been shown complete
+  task automatic rule2_host_reset();
+    logic [9:0]  rows [4];
+    logic [31:0] status;
+    real         fall_delay;
+    real         length;
+    int          polls;
+    int          reads_before;
+    int          writes_before;
+    trial   = "2C host reset, set-up";
+    rows[0] = 10'h0a0 + 10'(pick(0, 31));
+    rows[1] = 10'h3e0 + 10'(pick(0, 31));
+    rows[2] = 10'h000;
+    rows[3] = 10'h200 + 10'(pick(1, 31));
+    foreach (rows[index]) begin
+      table_write(rows[index], {draw(), draw()});
+    end
+    make_tag_one(last_written);
+
+    idle(pick(0, 3));
+    length = pick_ns(200.0, 300.0);
+    trial  = $sformatf("2C host reset, rst_reg_n low %0.1f ns after TAG 1 shown complete", length);
+    reads_before  = macro_reads;
+    writes_before = macro_writes;
+    fall_delay    = pick_ns(0.1, 48.9);
+    release_at    = $realtime + fall_delay + length;
+    fork
+      pulse_reg_reset(fall_delay, length);
+    join_none
+    wait_until(release_at);
+    host_tag   = 1'b0;
+    host_row   = 10'd0;
+    host_wdata = 64'd0;
+    idle(SPACING);
+    wait_ready("the clk_reg reset");
+
+    polls = 0;
+    read_register(ADDR_STATUS, status);
+    while (status[0] !== host_tag && polls < POLL_LIMIT) begin
+      read_register(ADDR_STATUS, status);
+      polls = polls + 1;
+    end
+    if (status[0] !== host_tag) begin
+      fail($sformatf("TABLE_DONE_TAG reads %0d after the clk_reg reset, expected TAG %0d", status[0], host_tag));
+    end
+    check_register(ADDR_TABLE_CMD, 32'd0, "after the clk_reg reset");
+    idle(40);
+    if (macro_reads != reads_before || macro_writes != writes_before) begin
+      fail($sformatf("%0d macro reads and %0d writes after the clk_reg reset, with no command posted",
+                     macro_reads - reads_before, macro_writes - writes_before));
+    end
+
+    trial = "2C host reset, rows read back";
+    foreach (rows[index]) begin
+      check_row(rows[index], "after the clk_reg reset");
+    end
+  endtask
+
+  task automatic run_rule2();
+    int record;
+    watch_macros = 1'b1;
+    record       = pick(16, 30);
+    rule2_unasked(record);
+    for (int number = 0; number < 12; number++) begin
+      rule2_lost(number);
+    end
+    rule2_host_reset();
+    note($sformatf("row commands posted: %0d writes, %0d reads; macro accesses: %0d writes, %0d reads",
+                   posted_writes, posted_reads, macro_writes, macro_reads));
+  endtask
+
+  // ====================================================================
+  // Rule 3, held request
+  // ====================================================================
+
+  logic [31:0] control_model [8];
+
+  function automatic logic [31:0] field_mask(input logic [11:0] address);
+    case (address)
+      ADDR_CTRL:            return 32'h0000_0001;
+      ADDR_INTERVAL_FRAMES: return 32'h0000_ffff;
+      ADDR_ACTIVE_RECORD:   return 32'h0000_001f;
+      ADDR_THRESHOLD:       return 32'h0000_03ff;
+      ADDR_TABLE_ADDR:      return 32'h0000_03ff;
+      ADDR_TABLE_CMD:       return 32'h0000_0003;
+      default:              return 32'hffff_ffff;
+    endcase
+  endfunction
+
+  // Status registers read zero here: no samples, no model and TAG 0
+  function automatic logic [31:0] expected_value(input logic [11:0] address);
+    if (address[11:3] == 9'd0) begin
+      return control_model[address[2:0]];
+    end
+    if (address == ADDR_ID) begin
+      return ID_VALUE;
+    end
+    return 32'd0;
+  endfunction
+
+  // A new value, non-zero and unlike every other register's
+  function automatic logic [31:0] fresh_value(input logic [11:0] address);
+    logic [31:0] value;
+    bit          clash;
+    do begin
+      value = draw() & field_mask(address);
+      clash = value == 32'd0 || value == ID_VALUE;
+      for (int index = 0; index < 8; index++) begin
+        clash = clash || value == control_model[index];
+      end
+    end while (clash);
+    return value;
+  endfunction
+
+  task automatic run_rule3();
+    logic [11:0] written [6];
+    logic [11:0] readable [$];
+    logic [11:0] candidates [$];
+    logic [11:0] address;
+    logic [31:0] value;
+    logic [31:0] returned;
+    logic [31:0] expected;
+    logic [31:0] last_return;
+    int          acks_before;
+    int          accesses_before;
+    int          gap;
+    int          reads;
+    int          writes;
+    bit          write;
+
+    written  = '{ADDR_INTERVAL_FRAMES, ADDR_ACTIVE_RECORD, ADDR_THRESHOLD,
+                 ADDR_TABLE_ADDR, ADDR_TABLE_WDATA_LO, ADDR_TABLE_WDATA_HI};
+    readable = '{ADDR_CTRL, ADDR_INTERVAL_FRAMES, ADDR_ACTIVE_RECORD, ADDR_THRESHOLD,
+                 ADDR_TABLE_ADDR, ADDR_TABLE_WDATA_LO, ADDR_TABLE_WDATA_HI, ADDR_TABLE_CMD,
+                 ADDR_ID, ADDR_ID, ADDR_ID, ADDR_STATUS, ADDR_TABLE_RDATA_LO, 12'h008, 12'h10b, 12'hfff};
+    control_model = '{32'd0, 32'd16, 32'd0, 32'd64, 32'd0, 32'd0, 32'd0, 32'd0};
+
+    // Known values, spaced
+    trial = "3 set-up";
+    foreach (written[index]) begin
+      value = fresh_value(written[index]);
+      write_register(written[index], value);
+      control_model[written[index][2:0]] = value;
+    end
+    foreach (written[index]) begin
+      check_register(written[index], control_model[written[index][2:0]], "after set-up");
+    end
+
+    // 60 accesses, back to back or one or two edges apart. Each read
+    // follows an access that returned a different value, so data taken
+    // from a neighbour shows.
+    count_strays    = 1'b1;
+    acks_before     = ack_count;
+    accesses_before = accesses;
+    last_return     = 32'd0;
+    reads           = 0;
+    writes          = 0;
+    for (int number = 0; number < 60; number++) begin
+      write = pick(0, 4) == 0;
+      if (write) begin
+        address = written[pick(0, 5)];
+        value   = fresh_value(address);
+      end else begin
+        candidates.delete();
+        foreach (readable[index]) begin
+          if (expected_value(readable[index]) != last_return) begin
+            candidates.push_back(readable[index]);
+          end
+        end
+        address = candidates[pick(0, candidates.size() - 1)];
+        value   = 32'd0;
+      end
+      expected = write ? 32'd0 : expected_value(address);
+
+      // Three in five back to back, the others after one or two idle edges
+      gap = pick(0, 4);
+      gap = gap < 3 ? 0 : gap - 2;
+      if (number == 0) begin
+        trial = "3 first access";
+      end else if (gap == 0) begin
+        trial = $sformatf("3 back to back, access %0d raised right after edge 3 of access %0d", number, number - 1);
+      end else begin
+        trial = $sformatf("3 two idle edges, access %0d", number);
+        if (gap == 1) begin
+          trial = $sformatf("3 one idle edge, access %0d", number);
+        end
+        drop();
+        idle(gap);
+      end
+
+      access(write, address, value, 1'b1, 1'b1, expected, returned);
+      if (write) begin
+        control_model[address[2:0]] = value;
+        writes = writes + 1;
+      end else begin
+        reads = reads + 1;
+      end
+      last_return = expected;
+    end
+    drop();
+    idle(8);
+    count_strays = 1'b0;
+
+    trial = "3 totals";
+    if (ack_count - acks_before != accesses - accesses_before) begin
+      fail($sformatf("%0d acknowledges for %0d accesses (%0d reads, %0d writes)",
+                     ack_count - acks_before, accesses - accesses_before, reads, writes));
+    end
+    note($sformatf("%0d accesses (%0d reads, %0d writes), %0d acknowledges",
+                   accesses - accesses_before, reads, writes, ack_count - acks_before));
+
+    trial = "3 read-back";
+    foreach (written[index]) begin
+      check_register(written[index], control_model[written[index][2:0]], "after the sequence");
+    end
+  endtask
+
+  // ====================================================================
+  // Sequence
+  // ====================================================================
+
+  int  seed = 1;
+  real reg_phase;
+  real power_up;
+
+  initial begin
+    if (!$value$plusargs("rule=%d", rule) || rule < 1 || rule > 3) begin
+      $display("RULE %0d FAIL no +rule=1, 2 or 3 given", rule);
+      $finish;
+    end
+    if ($value$plusargs("seed=%d", seed)) begin
+    end
+    random_state = 32'h2545_f491 ^ (32'(seed) * 32'h9e37_79b9) ^ (32'(rule) << 24);
+    repeat (8) begin
+      void'(draw());
+    end
+    reg_phase = pick_ns(0.0, 49.999);
+    power_up  = pick_ns(200.0, 300.0);
+    $display("RULE %0d INFO seed %0d, clk_reg phase %0.3f ns, clk_dsp 8.333 ns, clk_reg 50 ns", rule, seed, reg_phase);
+
+    // Clocks
+    clk_dsp = 1'b0;
+    clk_reg = 1'b0;
+    fork
+      forever begin
+        #(DSP_LOW) clk_dsp = 1'b1;
+        #(DSP_HIGH) clk_dsp = 1'b0;
+      end
+      begin
+        #(reg_phase);
+        forever #(REG_HALF) clk_reg = ~clk_reg;
+      end
+    join_none
+
+    // Power-up with both resets low
+    rst_dsp_n = 1'b0;
+    rst_reg_n = 1'b0;
+    drop();
+    #(power_up);
+    rst_dsp_n = 1'b1;
+    rst_reg_n = 1'b1;
+    step();
+    wait_ready("power-up");
+
+    case (rule)
+      1: run_rule1();
+      2: run_rule2();
+      default: run_rule3();
+    endcase
+
+    if (failures == 0) begin
+      $display("RULE %0d PASS", rule);
+    end else begin
+      $display("RULE %0d FAIL %0d checks", rule, failures);
+    end
+    $finish;
+  end
+
+  initial begin
+    #3ms;
+    $display("RULE %0d FAIL watchdog at %0.1f ns in %s", rule, $realtime, trial);
+    $finish;
+  end
+
+endmodule
