@@ -57,11 +57,15 @@ long-frame-count: $(SIM_DIR)/Vdtu_tb
 	if [ $$status -eq 0 ] && [ "$$(grep '^BENCH ' $(SIM_DIR)/frame_count.log | tail -1)" = "BENCH PASS" ]; \
 	then echo "LONG FRAME COUNT PASS"; else echo "LONG FRAME COUNT FAIL"; exit 1; fi
 
+# Register port rules under resets, three rules on eight seeds
+host-port:
+	python3 scripts/host_port_sim.py
+
 # Equivalence proofs of surviving mutants (SBY, not run in CI)
 formal:
 	python3 formal/run_formal.py --out build/formal
 
-.PHONY: long-frame-count formal
+.PHONY: long-frame-count host-port formal
 
 # ======================================================================
 # Flow gates
@@ -489,4 +493,4 @@ handoff-self-test:
 
 .PHONY: slice-gates
 help:
-	@echo "targets: lint sim model-test cases slice-synth slice-place slice-final top-synth top-place top-final top-gds ci signoff handoff handoff-self-test coupling-timing"
+	@echo "targets: lint sim host-port model-test cases slice-synth slice-place slice-final top-synth top-place top-final top-gds ci signoff handoff handoff-self-test coupling-timing"
