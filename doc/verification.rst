@@ -667,3 +667,163 @@ run:
    CLOCK slow  clk_dsp u_slice0   3881   3.547   3.790   4.110   0.564   0.420 FAIL
    CLOCK slow  clk_dsp block     17868   3.462   3.741   4.112   0.650   0.630 FAIL
    CLOCK FAIL 5 budgets missed at the slow corner
+
+8. Host Port Testbench
+======================
+
+``tests/host_port/host_port_tb.sv`` drives ``dtu_top`` from a registered
+host at the rated clocks and checks three rules of the register port
+around resets. It is built once with Verilator (``-DFUNCTIONAL``), with the
+kit's RM_IHPSG13_1P_512x64_c2_bm_bist model and the cell models of the
+top-level testbench, and each rule runs alone (``+rule=N``) for seeds 1 to 8
+(``+seed=N``). The run is started with::
+
+    make host-port
+
+which calls ``scripts/host_port_sim.py``. The script prints one line for
+each run, the first failure of each kind of trial for the first failing
+run of a rule, and ends with ``HOST PORT PASS`` or ``HOST PORT FAIL`` and
+the matching exit code. A failed build, a missing source, a run longer than
+120 s or a run without its own ``RULE N PASS`` line fails the target. Logs
+are written to ``build/checks/host_port/``.
+
+8.1 Host model
+--------------
+
+``clk_dsp`` runs at 8.333 ns and ``clk_reg`` at 50 ns, with a phase between
+them drawn from the seed. Every reset time, length and data word is drawn
+from the seed as well. The host changes ``reg_req``, ``reg_write``,
+``reg_addr`` and ``reg_wdata`` 1 ns after a rising edge of ``clk_reg`` and
+samples ``reg_ack`` and ``reg_rdata`` at the edge. It holds a request until
+it samples ``reg_ack``, then drops it or drives the next request at once.
+
+Edge 0 of an access is the first edge at which the port can see it, and
+``reg_ack`` is due at edge 3. The bench holds the port to the corrected
+form of the rule, in which a request still high at edge 3 ends its own
+access and the port is idle from edge 4, so that back-to-back accesses
+take four ``clk_reg`` cycles. The text of the block specification, Section
+4.1, in release 1.3 makes that request a new access.
+
+After every reset the host reads ID and waits up to 200 edges for its
+acknowledge before any other access. Rules 1 and 2 leave four idle edges
+after every access, so their verdicts do not depend on rule 3.
+MODEL_ENABLE stays clear and no sample or epoch is driven, so only host
+commands reach the table macros.
+
+8.2 Rules and checks
+--------------------
+
+The rules, their stimulus and their checks are listed below. The rules
+are those of the block specification, Sections 2.2 (rules 1 and 2), 4.3
+(rule 2) and 4.1 (rule 3).
+
+======== ================================================== ==============================================
+Trial    Stimulus                                           Check
+======== ================================================== ==============================================
+1 held   12 requests (reads of ID, writes of THRESHOLD)     No ``reg_ack`` answers a request seen while
+         first high at the first or second edge after a     ``rst_dsp_n`` is low, and each request is
+         fall of ``rst_dsp_n``, which stays low 200 to      carried out after the release
+         300 ns
+1 seen   4 accesses seen at edge 0, with the fall 0.5 to    ``reg_ack`` at edge 3, and the write in effect
+         149.5 ns later                                     after the release
+1 table  12 row writes whose TABLE_CMD write (0x2) is held  Every row reads back with its new value
+         over a reset as above, with TAG 1 shown complete
+         before each
+2A       9 rows of a record written, TAG 1 shown complete,  The read returns the row's own value, and
+         TABLE_ADDR moved to one of them, ``rst_dsp_n``     every row of the record reads back unchanged
+         low 200 to 360 ns, then a READ with TAG 0
+2B       12 writes of row 0x12E, with ``rst_dsp_n`` low     TABLE_DONE_TAG reaches TAG within 50 STATUS
+         200 to 300 ns from 1 to 150 ns after the           reads, and the row holds the new value
+         TABLE_CMD acknowledge
+2C       4 rows written (row 0 among them), TAG 1 shown     TABLE_DONE_TAG and TABLE_CMD read 0, no macro
+         complete, ``rst_reg_n`` low 200 to 300 ns          access follows, and the rows read back
+                                                            unchanged
+3        6 control registers written with distinct values,  ``reg_ack`` at edge 3 of every access, each
+         then 60 accesses, one in five a write. Three in    read returns its own register's value, a
+         five are driven right after edge 3 of the          write returns zero, one acknowledge per
+         previous access, the others after one or two idle  access and none while no request is held, and
+         edges. Each read follows an access that returned   the registers read back afterwards
+         a different value
+======== ================================================== ==============================================
+
+In rule 2 a monitor watches both table macros (``A_MEN``, ``A_WEN``,
+``A_ADDR`` and ``A_DIN`` of the SRAM instances under ``u_model_table``).
+Every macro access must match the command that the host has posted and
+not yet seen complete, in kind, row and data. A command shown complete
+must have reached its macro, and it may be carried out twice only when a
+``clk_dsp`` reset fell while it was open.
+
+A failure is printed as ``RULE N FAIL`` with the trial, the access, the
+edge or time and the expected and seen values. The last line of a run is
+``RULE N PASS`` or ``RULE N FAIL`` with the number of failed checks.
+
+8.3 Results
+-----------
+
+On the RTL of release 1.3 every run fails (0 of 24 pass) in 110 s, of
+which the build takes 106 s and each run below 0.2 s. The failures by
+rule over the eight seeds are listed below.
+
+======== ============================================= ============================================
+Rule     Trials that fail                              Cause
+======== ============================================= ============================================
+1        12 of 12 held requests, 1 to 4 of 4 accesses  The port sees requests for two edges after
+         seen before the fall, 6 to 8 of 12 row writes ``rst_dsp_n`` falls, and the seen-before
+         lost                                          access is seen again at edge 3
+2        A in every seed, 6 to 11 of 12 in B, C in     An unasked row write after ``rst_dsp_n``
+         every seed                                    (the last TABLE_WDATA into the new
+                                                       TABLE_ADDR), a lost write shown complete,
+                                                       and an unasked read of row 0 after
+                                                       ``rst_reg_n``
+3        Every access after the first, and the totals  A request still high at edge 3 is seen
+         (61 acknowledges for 60 accesses)             again, so each read returns its
+                                                       neighbour's data
+======== ============================================= ============================================
+
+The first failures of seed 1 are shown below.
+
+.. code-block:: text
+
+   RULE 1 FAIL held trial 0, read ID (0x100): reg_ack sampled at edge 1309.8 ns (the host waits for it)
+     answers a request seen at edge 1159.8 ns, while rst_dsp_n was low (fell at 1122.1 ns, still low).
+     Expected no request seen before the release
+   RULE 1 FAIL table trial 0, row write of row 0x038 posted over a clk_dsp reset: row 0x038 reads
+     0xb58203ec4a00db73 after its write, expected 0x7cbceb44db576e6e
+   RULE 2 FAIL 2A unasked write, read of row 0x369 of record 27 after a clk_dsp reset of 290.4 ns:
+     unasked macro row write of row 0x369 = 0xa705f4e12aa2dd8d at 23586.6 ns, with no host command open
+   RULE 2 FAIL 2B lost command, trial 1, row write of row 0x12e, rst_dsp_n low 72.6 ns after the
+     acknowledge for 280.8 ns: row write of row 0x12e = 0x461b65dd7ebac12d with TAG 0 shown complete
+     (TABLE_DONE_TAG 0) at 55287.9 ns, but the macro was never accessed
+   RULE 2 FAIL 2C host reset, rst_reg_n low 238.1 ns after TAG 1 shown complete: unasked macro row
+     read of row 0x000 at 113133.0 ns, with no host command open
+   RULE 3 FAIL 3 back to back, access 2 raised right after edge 3 of access 1: read THRESHOLD (0x003)
+     first high at edge 6178.4 ns: reg_ack sampled at edge 2 of the access (6278.4 ns), expected
+     edge 3, and reg_rdata 0x8099ba48, expected 0x00000188
+   RULE 3 FAIL 3 totals: 61 acknowledges for 60 accesses (46 reads, 14 writes)
+
+The bench was also run on modified copies of ``rtl/`` given with
+``--rtl-root``, each with some of three trial changes. The port sees a
+request only when idle (rule 3). The ``clk_reg`` copy of the DSP running
+flag is cleared at once by the ``clk_dsp`` reset (rule 1). The table keeps
+its tag state over a ``clk_dsp`` reset, grants again a command that the
+reset cut short, and takes TAG without a command from the first transfer
+after a ``clk_reg`` reset (rule 2). Each rule passes exactly when its own
+change is present, as listed below. With all three changes the rules also
+passed for seeds 1 to 40.
+
+==================================== ========== ========== ==========
+Changes in the copy                  Rule 1     Rule 2     Rule 3
+==================================== ========== ========== ==========
+none (release 1.3)                   fail       fail       fail
+rule 3 only                          fail       fail       pass
+rule 1 only                          pass       fail       fail
+rule 2 only                          fail       pass       fail
+rules 1 and 3                        pass       fail       pass
+all three                            pass       pass       pass
+==================================== ========== ========== ==========
+
+The bench does not cover a reset of both domains at once with a command
+open, a ``rst_reg_n`` during an access or a command, or the table while
+the evaluator reads it. The release of ``rst_dsp_n`` is judged only by the
+acknowledge and the read data, not by the exact edge at which the port
+becomes ready.
