@@ -126,7 +126,7 @@ ci:
 	echo "ci: $$(grep -c ' pass ' $(CI_LOGS)/summary.txt) passed, $$(grep -c ' FAIL ' $(CI_LOGS)/summary.txt) failed"; \
 	exit $$failed
 
-ci-flow: model-test macro-inputs
+ci-flow: model-test macro-inputs host-port
 	$(MAKE) slice-place slice-gates slice-check
 	signoff run signoff/dtu_slice.toml --early build/dtu_slice/4_place.odb -j 4 --out build/signoff/early_slice
 	$(MAKE) slice-abstract top-synth
@@ -164,10 +164,11 @@ signoff:
 	@$(if $(filter 1,$(SIGNOFF_KEEP)),echo "signoff: keeping the stages of the last run",rm -rf $(SIGNOFF_CLEAN))
 	@rm -rf $(SIGNOFF_LOGS) && mkdir -p $(SIGNOFF_LOGS)
 
-# Slice, and beside it the RTL checks: the long frame-count run and the
-# table macro inputs' resets
+# Slice, and beside it the RTL checks: the long frame-count run, the
+# table macro inputs' resets and the host port bench
 	@( $(call signoff_step,long-frame-count,$(SIGNOFF_MAKE) long-frame-count,^LONG FRAME COUNT PASS); \
-	   $(call signoff_step,macro-inputs,$(SIGNOFF_MAKE) macro-inputs,^MACRO INPUTS PASS) ) & \
+	   $(call signoff_step,macro-inputs,$(SIGNOFF_MAKE) macro-inputs,^MACRO INPUTS PASS); \
+	   $(call signoff_step,host-port,$(SIGNOFF_MAKE) host-port,^HOST PORT PASS) ) & \
 	$(call signoff_step,slice-final,$(SIGNOFF_MAKE) slice-final); \
 	wait
 
