@@ -360,7 +360,10 @@ module four_state_tb;
     write_register(12'h000, 32'd1);
     $display("FOUR-STATE table written at %0t", $time);
 
-    // Record 0 from the first epoch, D = 508 over frames never written
+    // Record 0 from the first epoch, D = 508 over frames never written.
+    // The epoch waits until MODEL_ENABLE is in force at clk_dsp, at most
+    // 6.5 clk_reg cycles after edge 1 of its write.
+    repeat (7) @(posedge clk_reg);
     expect_zero   = 1'b1;
     epoch_pending = 1'b1;
     traffic       = 1'b1;
