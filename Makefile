@@ -66,7 +66,8 @@ formal:
 
 # A reset must never change a table macro input inside a clk_dsp cycle
 # (block specification, Section 2.2), so every register in front of
-# those pins needs a synchronous reset or none.
+# those pins needs a synchronous reset or none, and the registers behind
+# them an asynchronous reset only from flops without one.
 macro-inputs:
 	python3 scripts/macro_inputs.py --self-test && python3 scripts/macro_inputs.py
 

@@ -4,7 +4,8 @@
 # Reset check of the delay-model table macro inputs
 # ----------------------------------------------------------------------
 """Fails when a register feeding a delay-model table macro of dtu_top has
-an asynchronous set, reset or load."""
+an asynchronous set, reset or load, or when a register one level further
+back has an asynchronous reset that flops without one do not drive."""
 
 import argparse
 import json
@@ -24,6 +25,12 @@ MACRO       = "RM_IHPSG13_1P_512x64_c2_bm_bist"
 TABLE_BANKS = r"u_model_table\.g_bank\[\d+\]\.u_sram\.u_macro"
 BANK_COUNT  = 2
 PINS        = ("A_MEN", "A_WEN", "A_REN", "A_ADDR", "A_DIN")
+CLOCK       = "clk_dsp"
+TEST_PORTS  = ("scan_mode", "scan_en")
+
+# The kit's clock gate cell is read as a box. Its enable counts as an
+# input of every flop that it clocks.
+CLOCK_GATE = "sg13g2_slgcp_1"
 
 # The slices are hardened on their own, so the top sees them as black
 # boxes. Their frame-buffer banks are left out because a frame written
@@ -82,8 +89,9 @@ def bit_ranges(indices):
 # ======================================================================
 # Elaboration
 # ======================================================================
-def elaborate(files, top, macro, liberty, black_boxes, work):
-    """The flattened top module of the design, as written by write_json."""
+def elaborate(files, top, macro, liberty, black_boxes, test_ports, work):
+    """The flattened top module as written by write_json, and its copy in
+    functional mode with the test ports tied to 0."""
     missing = [str(path) for path in files if not Path(path).is_file()]
     if liberty is not None and not Path(liberty).is_file():
         missing.append(str(liberty))
@@ -92,10 +100,12 @@ def elaborate(files, top, macro, liberty, black_boxes, work):
 
     work.mkdir(parents=True, exist_ok=True)
     netlist = work / f"{top}.json"
+    functional = work / f"{top}_functional.json"
     log = work / "yosys.log"
     netlist.unlink(missing_ok=True)
+    functional.unlink(missing_ok=True)
 
-    boxes = " ".join(f"--blackboxed-module {name}" for name in (macro, *black_boxes))
+    boxes = " ".join(f"--blackboxed-module {name}" for name in (macro, CLOCK_GATE, *black_boxes))
     commands = [f"read_liberty -lib {liberty}"] if liberty else []
     commands += [
         f"read_slang --threads 4 --no-implicit-memories --top {top} {boxes} "
@@ -108,19 +118,41 @@ def elaborate(files, top, macro, liberty, black_boxes, work):
         "opt_clean",
         f"write_json {netlist}",
     ]
+
+    # Functional mode
+    # A port keeps its outside driver, so each test port is made an
+    # internal wire first and then tied. opt_expr folds the scan muxes,
+    # and -mux_undef drops the x inputs that proc leaves in mux chains.
+    for port in test_ports:
+        commands += [
+            f"select -assert-count 1 {top}/i:{port}",
+            f"delete -port {top}/{port}",
+            f"cd {top}",
+            f"connect -set {port} 1'b0",
+            "cd ..",
+        ]
+    commands += [
+        "opt_expr -mux_undef",
+        "opt_clean",
+        f"write_json {functional}",
+    ]
+
     try:
         result = subprocess.run(["yosys", "-q", "-l", str(log), "-p", "; ".join(commands)],
                                 capture_output=True, text=True, timeout=600)
     except (OSError, subprocess.TimeoutExpired) as error:
         raise Failure(f"yosys did not run ({error})")
-    if result.returncode != 0 or not netlist.is_file():
+    if result.returncode != 0 or not functional.is_file():
         lines = (result.stderr or result.stdout).strip().splitlines()[-8:]
         raise Failure(f"yosys failed (exit {result.returncode}), log {log}\n  " + "\n  ".join(lines))
 
-    modules = json.loads(netlist.read_text()).get("modules", {})
-    if top not in modules:
-        raise Failure(f"no module {top} in {netlist}")
-    return modules[top]
+    modules = []
+    for path in (netlist, functional):
+        module = json.loads(path.read_text()).get("modules", {}).get(top)
+        if module is None:
+            raise Failure(f"no module {top} in {path}")
+        modules.append(module)
+    return modules
 
 
 # ======================================================================
@@ -198,16 +230,213 @@ class Netlist:
                     problems.add(f"cell {name} of unknown kind {kind}")
         return registers, problems
 
+    def clock_tree(self, bit):
+        """Ports, clock gates and problems behind one clock pin."""
+        ports, gates, problems = set(), set(), set()
+        pending, seen = [bit], set()
+        while pending:
+            bit = pending.pop()
+            if bit in seen:
+                continue
+            seen.add(bit)
+            if bit in ("0", "1"):
+                continue
+            if not isinstance(bit, int):
+                problems.add(f"constant {bit} on a clock")
+                continue
+            if bit not in self.drivers:
+                problems.add(f"no driver on clock {self.net_text(bit)}")
+                continue
+
+            for name, pin, index in self.drivers[bit]:
+                if name is None:
+                    ports.add(pin)
+                    continue
+                cell = self.cells[name]
+                kind = cell["type"]
+                if kind == CLOCK_GATE and pin == "GCLK":
+                    gates.add(name)
+                    pending += cell["connections"]["CLK"]
+                elif kind in COMBINATIONAL:
+                    for input_pin, bits in cell["connections"].items():
+                        if cell["port_directions"].get(input_pin) == "input":
+                            pending.extend(bits)
+                else:
+                    problems.add(f"{kind} {name} on a clock")
+        return ports, gates, problems
+
+    def asynchronous_controls(self, name, index):
+        """Asynchronous control and load data bits of one flop bit that are
+        not tied to a constant."""
+        cell = self.cells[name]
+        kind = cell["type"]
+        connections = cell["connections"]
+        if kind in ("$adff", "$adffe"):
+            controls = [connections["ARST"][0]]
+        elif kind in ("$aldff", "$aldffe"):
+            controls = [connections["ALOAD"][0]]
+        elif kind in ("$dffsr", "$dffsre"):
+            controls = [connections["SET"][index], connections["CLR"][index]]
+        else:
+            return []
+        live = [bit for bit in controls if bit not in ("0", "1")]
+
+        # The load value passes to Q for as long as the load is asserted
+        if live and kind in ("$aldff", "$aldffe") and connections["AD"][index] not in ("0", "1"):
+            live.append(connections["AD"][index])
+        return live
+
+    def register_text(self, name, index):
+        register, bit = self.register_bit(name, index)
+        return register if bit is None else f"{register}[{bit}]"
+
+
+# ======================================================================
+# Second level
+# ======================================================================
+def second_level(netlist, pattern, macro, clock, test_ports):
+    """Failing lines, failures and summary lines of the registers whose
+    outputs reach the inputs of the first-level registers."""
+    lines, failures, summary = [], [], []
+    cones = {}
+    clocks = {}
+
+    def sources(bit):
+        if bit not in cones:
+            cones[bit] = netlist.sources(bit)
+        return cones[bit]
+
+    def clock_tree(name):
+        if name not in clocks:
+            connections = netlist.cells[name]["connections"]
+            clocks[name] = netlist.clock_tree(connections["CLK"][0]) if "CLK" in connections else None
+        return clocks[name]
+
+    # First-level flop bits in functional mode
+    banks = [name for name, cell in netlist.cells.items()
+             if cell["type"] == macro and re.fullmatch(pattern, name)]
+    first = {}
+    for bank in banks:
+        connections = netlist.cells[bank]["connections"]
+        for pin in PINS:
+            for bit in connections.get(pin, []):
+                for name, index in sources(bit)[0]:
+                    first.setdefault(name, set()).add(index)
+
+    # Their D, enable, synchronous reset and clock gate enable cones
+    behind = {}
+    ports = set()
+    unknown = {}
+    gates = set()
+    for name, indices in first.items():
+        connections = netlist.cells[name]["connections"]
+        target = netlist.register_bit(name, min(indices))[0]
+        inputs = connections.get("EN", []) + connections.get("SRST", [])
+        inputs += [connections["D"][index] for index in indices if "D" in connections]
+        tree = clock_tree(name)
+        if tree:
+            for gate in tree[1]:
+                gates.add(gate)
+                inputs += netlist.cells[gate]["connections"]["GATE"] + netlist.cells[gate]["connections"]["SCE"]
+
+        for bit in inputs:
+            registers, problems = sources(bit)
+            for register in registers:
+                behind.setdefault(register, set()).add(target)
+            for problem in problems:
+                if problem.startswith("input port "):
+                    ports.add(problem[len("input port "):])
+                else:
+                    unknown.setdefault(problem, set()).add(target)
+
+    # Reset source of every second-level bit
+    groups = {}
+    for (name, index), targets in behind.items():
+        kind = netlist.cells[name]["type"]
+        register, bit = netlist.register_bit(name, index)
+        if kind in LATCHES:
+            source, good = "latch", False
+        else:
+            labels, good = set(), True
+            for control in netlist.asynchronous_controls(name, index):
+                registers, problems = sources(control)
+                for reset_name, reset_index in registers:
+                    reset_kind = netlist.cells[reset_name]["type"]
+                    text = netlist.register_text(reset_name, reset_index)
+                    if reset_kind in LATCHES or netlist.asynchronous_controls(reset_name, reset_index):
+                        text += f" ({reset_kind}, asynchronous)"
+                        good = False
+                    labels.add(text)
+                for problem in problems:
+                    labels.add(problem)
+                    good = False
+            source = ", ".join(sorted(labels)) or "none"
+        entry = groups.setdefault((source, good), {}).setdefault(register, [kind, set(), set()])
+        entry[1].add(bit)
+        entry[2].update(targets)
+
+    # Clocks of both levels
+    wrong_clocks = {}
+    for name in {name for name in first} | {name for name, _ in behind}:
+        tree = clock_tree(name)
+        if tree is None:
+            continue
+        roots, _, problems = tree
+        found = sorted(f"input port {port}" for port in roots if port != clock) + sorted(problems)
+        if clock not in roots:
+            found.append(f"no path to {clock}")
+        if found:
+            wrong_clocks[netlist.register_bit(name, 0)[0]] = found
+
+    # Failing lines
+    for (source, good), registers in sorted(groups.items()):
+        if good:
+            continue
+        for register, (kind, bits, targets) in sorted(registers.items()):
+            indices = [bit for bit in bits if bit is not None]
+            label = register + (bit_ranges(indices) if indices else "")
+            lines.append(f"FAIL  {label:40} {kind:8} reset from {source}")
+            lines.append(f"      in front of {', '.join(sorted(targets))}")
+            failures += [(label, register, target) for target in sorted(targets)]
+    for problem, targets in sorted(unknown.items()):
+        lines.append(f"FAIL  {problem}")
+        lines.append(f"      in front of {', '.join(sorted(targets))}")
+        failures.append((problem, None, None))
+    for register, found in sorted(wrong_clocks.items()):
+        lines.append(f"FAIL  clock of {register} from {', '.join(found)}")
+        failures.append((f"clock of {register}", None, None))
+
+    # Summary by reset source
+    registers = sum(len(entries) for entries in groups.values())
+    bit_count = sum(len(entry[1]) for entries in groups.values() for entry in entries.values())
+    first_count = len({netlist.register_bit(name, 0)[0] for name in first})
+    tied = " and ".join(test_ports) + " tied to 0" if test_ports else "no test port tied"
+    summary.append(f"macro_inputs: second level, {tied}")
+    summary.append(f"macro_inputs: {registers} registers ({bit_count} bits) in front of "
+                   f"{first_count} first-level registers and {len(gates)} clock gates")
+    for (source, good), entries in sorted(groups.items(), key=lambda item: (item[0][0] != "none", item[0])):
+        bits = sum(len(entry[1]) for entry in entries.values())
+        summary.append("  no asynchronous reset" if source == "none" else f"  reset from {source}")
+        summary.append(f"    {len(entries)} registers, {bits} bits, {'pass' if good else 'fail'}")
+        for register, (kind, register_bits, _) in sorted(entries.items()):
+            indices = [bit for bit in register_bits if bit is not None]
+            summary.append(f"      {register + (bit_ranges(indices) if indices else ''):44} {kind}")
+    if ports:
+        summary.append(f"macro_inputs: input ports in front of first-level registers, not judged: "
+                       f"{', '.join(sorted(ports))}")
+    return lines, failures, summary
+
 
 # ======================================================================
 # Check
 # ======================================================================
 def check(files, work, top=TOP, macro=MACRO, pattern=TABLE_BANKS, count=BANK_COUNT,
-          liberty=None, black_boxes=BLACK_BOXES):
-    """Report lines, failures as (text, register or None, pin), and the verdict."""
+          liberty=None, black_boxes=BLACK_BOXES, clock=CLOCK, test_ports=TEST_PORTS):
+    """Report lines, failures as (text, register or None, pin or first-level
+    register), and the verdict."""
     lines, failures = [], []
     try:
-        module = elaborate(files, top, macro, liberty, black_boxes, work)
+        module, functional = elaborate(files, top, macro, liberty, black_boxes, test_ports, work)
     except Failure as error:
         return [f"macro_inputs: {error}", "MACRO INPUTS FAIL"], [(str(error), None, None)], False
 
@@ -256,6 +485,7 @@ def check(files, work, top=TOP, macro=MACRO, pattern=TABLE_BANKS, count=BANK_COU
         failures.append((label, source, pin))
 
     # Summary
+    summary_start = len(lines)
     kinds = {}
     for (register, kind), indices in checked.items():
         registers, bits = kinds.get(kind, (0, 0))
@@ -269,18 +499,25 @@ def check(files, work, top=TOP, macro=MACRO, pattern=TABLE_BANKS, count=BANK_COU
         verdict = "synchronous" if kind in SYNCHRONOUS else "asynchronous" if kind in ASYNCHRONOUS else "latch"
         lines.append(f"  {kind:8} {registers:4} registers {bits:6} bits  {verdict}")
 
+    # Second level, with its failures ahead of both summaries
+    second_lines, second_failures, second_summary = second_level(
+        Netlist(functional), pattern, macro, clock, test_ports)
+    lines[summary_start:summary_start] = second_lines
+    lines += second_summary
+    failures += second_failures
+
     passed = not failures and bool(banks)
     lines.append("MACRO INPUTS PASS" if passed else "MACRO INPUTS FAIL")
     return lines, failures, passed
 
 
-def design_files(overrides):
+def design_files(overrides, root=PROJECT):
     try:
         listing = subprocess.run([sys.executable, str(PROJECT / "scripts/design_files.py"), "rtl"],
                                  capture_output=True, text=True, check=True, cwd=PROJECT).stdout.split()
     except (OSError, subprocess.CalledProcessError) as error:
         raise Failure(f"no RTL file list ({error})")
-    files = [PROJECT / name for name in listing]
+    files = [root / name for name in listing]
     if not files:
         raise Failure("the RTL file list is empty")
 
@@ -301,21 +538,29 @@ def design_files(overrides):
 # ======================================================================
 def self_test(work):
     shell = FIXTURE / "table_macro.sv"
+    gate = CELL_MODELS / f"{CLOCK_GATE}.v"
+    scan = ("scan_mode", "scan_en")
     cases = [
-        ("bad", "bad_table", "u_macro", False, {("bank_address", "A_ADDR")}),
-        ("good", "good_table", "u_macro", True, set()),
-        ("no macro", "good_table", "u_table", False, None),
-        ("no source", "other_table", "u_macro", False, None),
+        ("bad", "bad_table", "u_macro", "clk", (), False, {("bank_address", "A_ADDR")}),
+        ("good", "good_table", "u_macro", "clk", (), True, set()),
+        ("no macro", "good_table", "u_table", "clk", (), False, None),
+        ("no source", "other_table", "u_macro", "clk", (), False, None),
+        ("bad reset", "bad_reset_table", "u_macro", "clk", scan, False,
+         {("held_row", "bank_address"), ("address_load", "bank_address")}),
+        ("good reset", "good_reset_table", "u_macro", "clk", scan, True, set()),
+        ("not tied", "good_reset_table", "u_macro", "clk", (), False, None),
+        ("clock", "good_reset_table", "u_macro", "clk_dsp", scan, False, set()),
     ]
 
     wrong = 0
-    for name, top, pattern, clean, flagged in cases:
-        lines, failures, passed = check([shell, FIXTURE / f"{top}.sv"], work / name.replace(" ", "_"),
-                                        top=top, pattern=pattern, count=1, black_boxes=())
+    for name, top, pattern, clock, ports, clean, flagged in cases:
+        lines, failures, passed = check([shell, gate, FIXTURE / f"{top}.sv"], work / name.replace(" ", "_"),
+                                        top=top, pattern=pattern, count=1, black_boxes=(),
+                                        clock=clock, test_ports=ports)
         registers = {(register, pin) for _, register, pin in failures if register}
         ok = passed == clean and (flagged is None or registers == flagged)
         wrong += not ok
-        print(f"{'ok' if ok else 'WRONG':5} {name:9} {top:11} {lines[-1]}")
+        print(f"{'ok' if ok else 'WRONG':5} {name:10} {top:16} {lines[-1]}")
         for text, _, pin in failures:
             print(f"      {text}" + (f" {pin}" if pin else ""))
     print(f"macro_inputs self-test: {len(cases) - wrong} of {len(cases)} as expected")
@@ -336,6 +581,8 @@ def main():
     parser.add_argument("--count", type=int, default=BANK_COUNT, help="number of instances that must match")
     parser.add_argument("--rtl-override", type=Path, action="append", default=[],
                         help="file that replaces the RTL file of the same name")
+    parser.add_argument("--rtl-root", type=Path, default=PROJECT,
+                        help="tree holding the rtl/ folder to read in place of the worktree's")
     parser.add_argument("--work", type=Path, default=PROJECT / "build/macro_inputs",
                         help="folder for the netlist and the Yosys log")
     parser.add_argument("--self-test", action="store_true", help="check the fixture's bad and good banks")
@@ -345,7 +592,7 @@ def main():
         return self_test(args.work / "self_test")
 
     try:
-        files = design_files(args.rtl_override)
+        files = design_files(args.rtl_override, args.rtl_root.resolve())
     except Failure as error:
         print(f"macro_inputs: {error}")
         print("MACRO INPUTS FAIL")
@@ -356,6 +603,8 @@ def main():
         print("MACRO INPUTS FAIL")
         return 1
 
+    if args.rtl_root.resolve() != PROJECT:
+        print(f"macro_inputs: RTL taken from {args.rtl_root}")
     for override in args.rtl_override:
         print(f"macro_inputs: {override.name} taken from {override}")
     lines, _, passed = check(files, args.work, pattern=args.instances, count=args.count, liberty=liberty)

@@ -1,0 +1,110 @@
+// ----------------------------------------------------------------------
+// good_reset_table.sv
+// Table bank loaded from registers on a synchronized reset
+// ----------------------------------------------------------------------
+
+module good_reset_table (
+  input  logic        clk,
+  input  logic        rst_n,
+  input  logic        scan_mode,
+  input  logic        scan_en,
+  input  logic        request,
+  input  logic        write,
+  input  logic [8:0]  row,
+  input  logic [63:0] command_wdata,
+  output logic [63:0] read_data
+);
+
+  // --------------------------------------------------------------------
+  // Reset synchronizer
+  // --------------------------------------------------------------------
+
+  logic [1:0] reset_stages;
+  logic       table_rst_n;
+
+  always_ff @(posedge clk) begin
+    reset_stages <= {reset_stages[0], rst_n};
+  end
+
+  assign table_rst_n = scan_mode ? rst_n : reset_stages[1];
+
+  // --------------------------------------------------------------------
+  // Command registers
+  // --------------------------------------------------------------------
+
+  logic       pending;
+  logic       held_write;
+  logic [8:0] held_row;
+  logic       address_load;
+
+  // Cleared asynchronously, but only from the synchronizer's last flop
+  always_ff @(posedge clk or negedge table_rst_n) begin
+    if (!table_rst_n) begin
+      pending      <= 1'b0;
+      held_write   <= 1'b0;
+      held_row     <= '0;
+      address_load <= 1'b0;
+    end else begin
+      pending      <= request;
+      held_write   <= write;
+      held_row     <= row;
+      address_load <= request;
+    end
+  end
+
+  // --------------------------------------------------------------------
+  // Macro inputs
+  // --------------------------------------------------------------------
+
+  logic        bank_enable;
+  logic        bank_write;
+  logic [8:0]  bank_address;
+  logic [63:0] held_wdata;
+  logic        address_clk;
+
+  always_ff @(posedge clk) begin
+    if (!table_rst_n) begin
+      bank_enable <= 1'b0;
+      bank_write  <= 1'b0;
+    end else begin
+      bank_enable <= pending;
+      bank_write  <= pending & held_write;
+    end
+  end
+
+  sg13g2_slgcp_1 u_address_gate (
+    .GCLK (address_clk),
+    .GATE (address_load),
+    .CLK  (clk),
+    .SCE  (scan_en)
+  );
+
+  always_ff @(posedge address_clk) begin
+    bank_address <= held_row;
+  end
+
+  always_ff @(posedge clk) begin
+    held_wdata <= command_wdata;
+  end
+
+  RM_IHPSG13_1P_512x64_c2_bm_bist u_macro (
+    .A_CLK       (clk),
+    .A_MEN       (bank_enable),
+    .A_WEN       (bank_write),
+    .A_REN       (~bank_write),
+    .A_ADDR      (bank_address),
+    .A_DIN       (held_wdata),
+    .A_DLY       (1'b1),
+    .A_DOUT      (read_data),
+    .A_BM        ({64{1'b1}}),
+    .A_BIST_CLK  (1'b0),
+    .A_BIST_EN   (1'b0),
+    .A_BIST_MEN  (1'b0),
+    .A_BIST_WEN  (1'b0),
+    .A_BIST_REN  (1'b0),
+    .A_BIST_ADDR (9'd0),
+    .A_BIST_DIN  (64'd0),
+    .A_BIST_BM   (64'd0)
+  );
+
+endmodule
