@@ -685,11 +685,12 @@ run with::
     make macro-inputs
 
 ``scripts/macro_inputs.py`` reads the design's RTL file list with Yosys
-and read_slang, with the macro (from its slow Liberty view) and
-``dtu_slice`` as black boxes and the kit cells from the bench's models,
-and flattens ``dtu_top``. From every bit of A_MEN, A_WEN, A_REN, A_ADDR
-and A_DIN of each bank it walks back through combinational cells and
-stops at the first flop or latch. The drivers are judged as listed below.
+and read_slang, with the macro (from its slow Liberty view), the clock
+gate cell sg13g2_slgcp_1 and ``dtu_slice`` as black boxes and the other
+kit cells from the bench's models, and flattens ``dtu_top``. From every
+bit of A_MEN, A_WEN, A_REN, A_ADDR and A_DIN of each bank it walks back
+through combinational cells and stops at the first flop or latch. The
+drivers at this first level are judged as listed below.
 
 ====================================================================== ========
 Driver                                                                 Result
@@ -703,52 +704,132 @@ Latch                                                                  fail
 Input port, black box, undriven net, x or any other cell kind          fail
 ====================================================================== ========
 
-The script prints one line for each failing register and pin, the
-instances covered and the registers checked by kind, and ends with
-``MACRO INPUTS PASS`` or ``MACRO INPUTS FAIL``. It also fails when Yosys
-fails, when a file is missing or when it does not find exactly two
-matching instances. ``--instances`` takes another pattern for the
-flattened instance names and ``--count`` the number expected.
-``--rtl-override FILE`` replaces the listed RTL file of the same name,
-for a trial of a change before it is committed.
+The flops of the first level must also load only at clk_dsp edges, so
+the registers behind them are checked as a second level in functional
+mode. Yosys writes a second netlist in which ``scan_mode`` and
+``scan_en`` are made internal wires (``delete -port``), tied to 0
+(``connect -set``) and folded with ``opt_expr -mux_undef``, and the
+check fails if either port is missing. From the D input, enable and
+synchronous reset of every first-level flop, and from the enable of each
+clock gate on its clock, the walk goes back through combinational cells
+to the next registers. Their asynchronous controls are judged as listed
+below.
 
-The self-test (``--self-test``) reads the two banks in
-``tests/cases/macro_inputs/``. It must fail on ``bad_table``, whose
-address flop is cleared asynchronously behind a mux, with only
-``bank_address`` flagged at A_ADDR. It must pass on ``good_table``,
-whose flops have a synchronous reset or none, and it must fail when no
-instance matches and when a source file is missing.
+======== ======================================================================
+Result   Second-level register
+======== ======================================================================
+pass     Flop without asynchronous control, or with its controls tied to a
+         constant (``u_reset_distribution.u_host_reset_sync``)
+pass     Flop whose asynchronous reset is driven, through combinational cells,
+         only by flops of the kind above (``table_stages``,
+         ``u_host_reset_sync``)
+fail     Flop whose asynchronous reset is reached by an input port, a flop with
+         an asynchronous control, a latch or a black box
+fail     Latch
+======== ======================================================================
+
+The load value of a ``$aldff`` counts as part of its reset. A black box
+or undriven net in front of a first-level flop fails, while input ports
+there are listed and not judged. The clock of every register of both
+levels must come from the ``clk_dsp`` port through combinational cells
+and clock gates only.
+
+The script prints one line for each failing register and pin, and for a
+failing second-level register the reset source and the first-level
+registers that it feeds. It then lists the instances covered, the
+first-level registers by kind and the second-level registers grouped by
+reset source, and ends with ``MACRO INPUTS PASS`` or ``MACRO INPUTS
+FAIL``. It also fails when Yosys fails, when a file is missing or when it
+does not find exactly two matching instances. ``--instances`` takes
+another pattern for the flattened instance names and ``--count`` the
+number expected. ``--rtl-override FILE`` replaces the listed RTL file of
+the same name, and ``--rtl-root DIR`` reads the whole list from the
+``rtl/`` tree under DIR, for a trial or an older release.
+
+The self-test (``--self-test``) reads the banks in
+``tests/cases/macro_inputs/``, with the clock named ``clk`` unless
+listed otherwise. The cases are listed below.
+
+======================== ============ =========================================================
+Case                     Expected     Reason
+======================== ============ =========================================================
+``bad_table``            fail         Address flop cleared asynchronously behind a mux, only
+                                      ``bank_address`` flagged at A_ADDR
+``good_table``           pass         Flops with a synchronous reset or none
+No matching instance     fail         Pattern ``u_table``
+Missing source           fail         ``other_table.sv`` does not exist
+``bad_reset_table``      fail         ``held_row`` (into the address D) and ``address_load``
+                                      (into its clock gate) cleared from ``rst_n``, only those
+                                      two flagged
+``good_reset_table``     pass         The same registers cleared from the last flop of a
+                                      two-flop synchronizer, through a ``scan_mode`` mux
+``good_reset_table``     fail         Test ports not tied, so ``rst_n`` reaches the resets
+``good_reset_table``     fail         Clock named ``clk_dsp``
+======================== ============ =========================================================
 
 8.2 Results
 -----------
 
-The results on release 1.3 and on a scratch copy of ``model_table.sv``
-with the asynchronous resets of ``bank_enable``, ``bank_write``,
-``bank_address`` and ``held_wdata`` removed are listed below. Each run
-takes about 1 s.
+The check was run on the repaired RTL (``rtl/`` of commit ``e0cb0ba``)
+and on release 1.3, whose tree was written to ``build/release_1.3`` with
+``git archive 7df7237 rtl`` and read with ``--rtl-root``. A scratch copy
+of release 1.3 with the asynchronous resets of ``bank_enable``,
+``bank_write``, ``bank_address`` and ``held_wdata`` removed from
+``model_table.sv`` was run as well. Each run takes about 1 s, and
+``make macro-inputs`` with its self-test about 6 s. The results are
+listed below.
 
-============== ======================== ========================= =====================
-Design         Registers checked        Flagged                   Result
-============== ======================== ========================= =====================
-Release 1.3    7 (86 bits), ``$aldff``  7, in 10 lines            ``MACRO INPUTS FAIL``
-Scratch copy   7 (86 bits), ``$dff``    none                      ``MACRO INPUTS PASS``
-============== ======================== ========================= =====================
+============== ========================== =========================== ======================
+Design         First level                Second level                Result
+============== ========================== =========================== ======================
+Repaired RTL   7 (86 bits), ``$dff``      10 (94 bits), none flagged  ``MACRO INPUTS PASS``
+Release 1.3    7 (86 bits), all flagged   9 (93 bits), all flagged    ``MACRO INPUTS FAIL``
+Scratch copy   7 (86 bits), ``$dff``      10 (94 bits), all flagged   ``MACRO INPUTS FAIL``
+============== ========================== =========================== ======================
 
-On release 1.3 every register in front of the pins is flagged, at both
-banks, as in these lines of the report:
+On the repaired RTL the second-level registers fall into four groups by
+reset source, as listed below.
+
+=============================================== ============================================ =====
+Reset source                                    Registers                                    Bits
+=============================================== ============================================ =====
+None                                            ``u_reset_distribution.table_stages[1]``     1
+``table_stages[1]`` (``table_rst_n``)           ``busy``, ``step`` and ``record`` of the     23
+                                                evaluator, ``held_addr``, ``held_write``
+``table_stages[1]`` and ``u_host_reset_sync``   ``pending``, ``in_flight``                   4
+``u_host_reset_sync`` (``host_rst_n``)          ``u_command_crossing.target_data[65:2,0]``,  66
+                                                ``done_tag``
+=============================================== ============================================ =====
+
+On release 1.3 every first-level register is flagged at both banks, as
+in these lines of the report:
 
 .. code-block:: text
 
    FAIL  u_model_table.bank_address[0][8:0]       $aldff   u_model_table.g_bank[0].u_sram.u_macro A_ADDR[8:0]
    FAIL  u_model_table.bank_enable[0:0]           $aldff   u_model_table.g_bank[0].u_sram.u_macro A_MEN
-   FAIL  u_model_table.bank_write[0:0]            $aldff   u_model_table.g_bank[0].u_sram.u_macro A_REN
    FAIL  u_model_table.bank_write[0:0]            $aldff   u_model_table.g_bank[0].u_sram.u_macro A_WEN
    FAIL  u_model_table.held_wdata[63:0]           $aldff   u_model_table.g_bank[0].u_sram.u_macro A_DIN[63:0]
 
-Without its reset, ``bank_address`` is inferred by read_slang as a
-memory, which the walk does not know. The script therefore reads the
-RTL with ``--no-implicit-memories`` and maps any memory that is left to
-flops.
+Its nine second-level registers are all cleared by ``top_rst_n``, whose
+last stage is itself cleared from ``rst_dsp_n``. ``held_write`` feeds
+the write flops, and ``seen_tag`` the enable of the command's clock
+gate:
+
+.. code-block:: text
+
+   FAIL  u_model_table.held_write                 $aldff   reset from u_reset_distribution.top_stages[1] ($aldff, asynchronous)
+         in front of u_model_table.bank_write[0:0], u_model_table.bank_write[1:1]
+   FAIL  u_model_table.seen_tag                   $aldff   reset from u_reset_distribution.top_stages[1] ($aldff, asynchronous)
+         in front of u_model_table.held_wdata
+
+The scratch copy passes the first level but fails the same nine
+registers, and ``top_stages[1]`` as well, because it drives the
+synchronous reset of ``bank_enable`` and ``bank_write`` and is cleared
+straight from the port. Without its reset, ``bank_address`` is inferred
+by read_slang as a memory, which the walk does not know. The script
+therefore reads the RTL with ``--no-implicit-memories`` and maps any
+memory that is left to flops.
 
 8.3 Limits
 ----------
@@ -756,9 +837,17 @@ flops.
 * Only the two table banks are covered. The slices' frame-buffer banks
   share the wrapper, but a frame written before a reset is never read as
   valid (block specification, Section 3.4).
-* A flop whose asynchronous control is tied inactive is still flagged.
-* The check reads the RTL only, never the synthesized or placed netlist,
-  and it does not look at the registers' clocks.
+* At the first level a flop whose asynchronous control is tied inactive
+  is still flagged, while the second level takes it as a flop without
+  one.
+* The walk stops at the second level. A register further back may still
+  be cleared at once by ``rst_dsp_n`` (the control copy read by the
+  evaluator, for example).
+* Functional mode is ``scan_mode`` and ``scan_en`` at 0 only. Any other
+  test input is taken as live.
+* The check reads the RTL only, never the synthesized or placed netlist.
+  Clock gates are known by the cell name sg13g2_slgcp_1 only, so a clock
+  gated in other logic fails the clock rule.
 
 9. Host Port Testbench
 ======================
