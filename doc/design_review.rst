@@ -430,7 +430,8 @@ cases V1 to V8 are that reading's.
      - None needed. Those registers change only at ``clk_dsp`` edges, so
        the macro input flops still load a whole set, and a wrong but
        whole access is a read or the posted write.
-     - ``make macro-inputs`` covers the flops at the pins only
+     - ``make macro-inputs``, which checks the flops at the pins and the
+       registers behind them. Registers further back are not checked.
    * - V8
      - The release figures assumed the other reset high, and several
        sentences of 2.2, 4.1 and 4.2 gave no edge or order.
