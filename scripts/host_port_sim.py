@@ -18,8 +18,9 @@ from pathlib import Path
 PROJECT = Path(__file__).resolve().parent.parent
 SRAM_MODEL = Path(os.environ.get("PDK_ROOT", "/opt/pdk")) / "ihp-sg13g2/libs.ref/sg13g2_sram/verilog"
 BENCH = PROJECT / "tests/host_port/host_port_tb.sv"
-RULES = (1, 2, 3)
+RULES = (1, 2, 3, 4, 5, 6, 7)
 SHOWN = 8
+READY = re.compile(r"RULE 7 INFO ready edge after (.+): ([0-9]+) at \+7, ([0-9]+) at \+8, ([0-9]+) outside$")
 
 
 def digest(rule, failures):
@@ -46,9 +47,13 @@ def build(work, rtl_root, jobs):
         print("host_port_sim: missing " + ", ".join(missing))
         return None
 
+    # The bench's initial process becomes one coroutine of several MB of
+    # C++, which g++ took over nine minutes to compile at Verilator's -Os.
+    # It is built at -O0, because the runs are short.
     command = [
         "verilator", "--binary", "--timing", "-j", str(jobs), "-Wno-fatal", "-Wno-lint", "-Wno-style",
         "-DFUNCTIONAL", "--Mdir", str(work / "obj"), "--top-module", "host_port_tb", "-o", "../host_port_tb",
+        "-MAKEFLAGS", "OPT_FAST=-O0", "-MAKEFLAGS", "OPT_SLOW=-O0",
         *map(str, sources),
     ]
     (work / "host_port_tb").unlink(missing_ok=True)
@@ -131,6 +136,16 @@ def main():
                 for line in digest(rule, failures):
                     print(f"  {line}")
                 print(f"  log {work}/rule{rule}_seed{seed}.log")
+
+    # Ready edges of rule 7 over all its seeds
+    ready = {}
+    for rule, seed, passed, lines, seconds in results:
+        for match in filter(None, map(READY.match, lines)):
+            counts = ready.setdefault(match.group(1), [0, 0, 0])
+            for index in range(3):
+                counts[index] += int(match.group(index + 2))
+    for label, counts in ready.items():
+        print(f"host_port_sim: ready edge after {label}: {counts[0]} at +7, {counts[1]} at +8, {counts[2]} outside")
 
     print(f"host_port_sim: {len(results) - failed} of {len(results)} runs passed in {time.time() - started:.0f} s")
     print("HOST PORT PASS" if failed == 0 else "HOST PORT FAIL")

@@ -147,13 +147,32 @@ module host_port_tb;
   realtime     dsp_rise      = 0.0;
   int          dsp_resets    = 0;
 
+  // clk_reg edges are counted from the start, and each release notes the
+  // number of the first edge after it (s and r')
+  int          reg_edges        = 0;
+  longint      reg_edge_ps      = 0;
+  int          ack_number       = 0;
+  int          dsp_release_edge = 0;
+  int          reg_release_edge = 0;
+  logic        reg_low_sampled  = 1'b0;
+  realtime     reg_fall         = 0.0;
+
   always @(negedge rst_dsp_n) begin
     dsp_fall   = $realtime;
     dsp_resets = dsp_resets + 1;
   end
 
   always @(posedge rst_dsp_n) begin
-    dsp_rise = $realtime;
+    dsp_rise         = $realtime;
+    dsp_release_edge = reg_edges + 1;
+  end
+
+  always @(negedge rst_reg_n) begin
+    reg_fall = $realtime;
+  end
+
+  always @(posedge rst_reg_n) begin
+    reg_release_edge = reg_edges + 1;
   end
 
   // A ternary of two strings pads the shorter one in Verilator, so the
@@ -176,20 +195,26 @@ module host_port_tb;
   // names the edge that saw its request. That edge must not lie inside a
   // clk_dsp reset.
   always @(posedge clk_reg) begin
+    realtime now;
+    now         = $realtime;
+    reg_edges   = reg_edges + 1;
+    reg_edge_ps = longint'(now * 1000.0);
     if (reg_ack === 1'b1) begin
-      ack_count = ack_count + 1;
+      ack_count  = ack_count + 1;
+      ack_number = reg_edges;
       if (dsp_low_edges[2]) begin
         fail($sformatf("reg_ack sampled at edge %0.1f ns (%s) answers a request seen at edge %0.1f ns, while rst_dsp_n was low (fell at %0.1f ns, %s). Expected no request seen before the release",
                        $realtime, waiting_text(), edge_times[2], dsp_fall, release_text()));
       end
     end
-    ack_sampled   <= reg_ack;
-    rdata_sampled <= reg_rdata;
-    edge_time     <= $realtime;
-    dsp_low_edges <= {dsp_low_edges[1:0], rst_dsp_n !== 1'b1};
-    edge_times[2] <= edge_times[1];
-    edge_times[1] <= edge_times[0];
-    edge_times[0] <= $realtime;
+    ack_sampled     <= reg_ack;
+    rdata_sampled   <= reg_rdata;
+    reg_low_sampled <= rst_reg_n !== 1'b1;
+    edge_time       <= $realtime;
+    dsp_low_edges   <= {dsp_low_edges[1:0], rst_dsp_n !== 1'b1};
+    edge_times[2]   <= edge_times[1];
+    edge_times[1]   <= edge_times[0];
+    edge_times[0]   <= $realtime;
   end
 
   // ====================================================================
@@ -392,7 +417,8 @@ module host_port_tb;
   logic [63:0] table_model [int];
 
   // The command posted and not yet shown complete. The monitor judges
-  // only in rule 2, so that rule 1 fails on its own rule alone.
+  // only in rules 2, 4, 5 and 6, so that rules 1 and 7 fail on their own
+  // rule alone.
   bit          watch_macros     = 1'b0;
   bit          command_open     = 1'b0;
   bit          command_write    = 1'b0;
@@ -404,6 +430,17 @@ module host_port_tb;
   int          macro_reads      = 0;
   int          posted_writes    = 0;
   int          posted_reads     = 0;
+
+  // First macro access of the open command, and its drop by rst_reg_n
+  realtime     command_reached  = 0.0;
+  bit          command_dropped  = 1'b0;
+  int          dsp_edges        = 0;
+  int          drop_edge        = 0;
+
+  // The command logic takes the reset at the second or third clk_dsp edge
+  // after the fall, and the flops at the macro pins load from it, so a
+  // dropped command can still reach its macro at the fourth edge.
+  localparam int DROP_EDGES = 4;
 
   function automatic string command_text(input bit write, input logic [9:0] row, input logic [63:0] data);
     if (write) begin
@@ -430,13 +467,32 @@ module host_port_tb;
         fail($sformatf("macro %s at %0.1f ns, while the host posted a %s",
                        command_text(write === 1'b1, row, data), $realtime,
                        command_text(command_write, command_row, command_data)));
+      end else if (watch_macros && command_dropped && command_accesses > 0) begin
+        fail($sformatf("macro %s at %0.1f ns, again after rst_reg_n fell at %0.1f ns and dropped it",
+                       command_text(write === 1'b1, row, data), $realtime, reg_fall));
       end else begin
+        if (watch_macros && command_dropped && dsp_edges - drop_edge > DROP_EDGES) begin
+          fail($sformatf("macro %s at %0.1f ns, clk_dsp edge %0d after rst_reg_n fell at %0.1f ns and dropped it, expected edge %0d at the latest",
+                         command_text(write === 1'b1, row, data), $realtime, dsp_edges - drop_edge,
+                         reg_fall, DROP_EDGES));
+        end
+        if (command_accesses == 0) begin
+          command_reached = $realtime;
+        end
         command_accesses = command_accesses + 1;
       end
     end
   endtask
 
+  always @(negedge rst_reg_n) begin
+    if (command_open) begin
+      command_dropped = 1'b1;
+      drop_edge       = dsp_edges;
+    end
+  end
+
   always @(posedge clk_dsp) begin
+    dsp_edges = dsp_edges + 1;
     macro_check(0, dut.u_model_table.g_bank[0].u_sram.u_macro.A_MEN,
                 dut.u_model_table.g_bank[0].u_sram.u_macro.A_WEN,
                 dut.u_model_table.g_bank[0].u_sram.u_macro.A_ADDR,
@@ -457,6 +513,7 @@ module host_port_tb;
     command_data     = host_wdata;
     command_accesses = 0;
     command_resets   = dsp_resets;
+    command_dropped  = 1'b0;
     if (write) begin
       posted_writes = posted_writes + 1;
     end else begin
@@ -1029,16 +1086,628 @@ module host_port_tb;
   endtask
 
   // ====================================================================
+  // Trial resets
+  // ====================================================================
+
+  realtime dsp_release = 0.0;
+  realtime reg_release = 0.0;
+
+  function automatic longint picoseconds(input realtime moment);
+    return longint'(moment * 1000.0);
+  endfunction
+
+  // clk_dsp rises at 4.166 ns and every 8.333 ns after it, clk_reg every
+  // 50 ns after its last edge while no stretch is pending
+  function automatic bit on_clock_edge(input longint moment);
+    return (moment - 4166) % 8333 == 0 || (moment - reg_edge_ps) % 50000 == 0;
+  endfunction
+
+  // A release on a clock edge is a race in a simulation without delays,
+  // so it is moved 1 ps later until it clears both clocks.
+  function automatic realtime clear_of_edges(input realtime moment);
+    longint moment_ps;
+    moment_ps = picoseconds(moment);
+    while (on_clock_edge(moment_ps)) begin
+      moment_ps = moment_ps + 1;
+    end
+    return real'(moment_ps) / 1000.0;
+  endfunction
+
+  task automatic hold_reset(input bit host, input realtime fall_at, input realtime rise_at);
+    realtime now;
+    now = $realtime;
+    #(fall_at - now);
+    if (host) begin
+      rst_reg_n = 1'b0;
+    end else begin
+      rst_dsp_n = 1'b0;
+    end
+    now = $realtime;
+    #(rise_at - now);
+    if (host) begin
+      rst_reg_n = 1'b1;
+    end else begin
+      rst_dsp_n = 1'b1;
+    end
+  endtask
+
+  // rst_dsp_n, rst_reg_n or both fall at fall_at, each rising after its
+  // own length. release_at is the later release.
+  task automatic start_resets(input bit dsp, input bit host, input realtime fall_at,
+                              input real dsp_length, input real reg_length);
+    release_at = 0.0;
+    if (dsp) begin
+      dsp_release = clear_of_edges(fall_at + dsp_length);
+      release_at  = dsp_release;
+      fork
+        hold_reset(1'b0, fall_at, dsp_release);
+      join_none
+    end
+    if (host) begin
+      reg_release = clear_of_edges(fall_at + reg_length);
+      if (reg_release > release_at) begin
+        release_at = reg_release;
+      end
+      fork
+        hold_reset(1'b1, fall_at, reg_release);
+      join_none
+    end
+  endtask
+
+  // Both fall together. The first rises 200 to 360 ns later, the other up
+  // to 500 ns after it.
+  task automatic start_both(input realtime fall_at, input bit dsp_first, output real gap);
+    real first;
+    first = pick_ns(200.0, 360.0);
+    gap   = pick_ns(0.0, 500.0);
+    if (dsp_first) begin
+      start_resets(1'b1, 1'b1, fall_at, first, first + gap);
+    end else begin
+      start_resets(1'b1, 1'b1, fall_at, first + gap, first);
+    end
+  endtask
+
+  function automatic string first_text(input bit dsp_first);
+    if (dsp_first) begin
+      return "rst_dsp_n";
+    end
+    return "rst_reg_n";
+  endfunction
+
+  // The host's copies after a clk_reg reset, and the command it dropped,
+  // written at its macro or not
+  task automatic forget_host_state();
+    if (command_open && command_write && command_accesses > 0) begin
+      table_model[int'(command_row)] = command_data;
+      last_written = command_row;
+    end
+    command_open    = 1'b0;
+    command_dropped = 1'b0;
+    host_tag        = 1'b0;
+    host_row        = 10'd0;
+    host_wdata      = 64'd0;
+  endtask
+
+  task automatic check_status_tag(input string when);
+    logic [31:0] status;
+    read_register(ADDR_STATUS, status);
+    if (status[0] !== host_tag) begin
+      fail($sformatf("STATUS read %s (reg_ack at %0.1f ns) shows TABLE_DONE_TAG %0d, expected TAG %0d",
+                     when, edge_time, status[0], host_tag));
+    end
+  endtask
+
+  task automatic check_rows(input logic [9:0] rows [$], input string when);
+    foreach (rows[index]) begin
+      check_row(rows[index], when);
+    end
+  endtask
+
+  // Rows of known contents, row 0 among them
+  logic [9:0] kept_rows [$];
+
+  task automatic write_kept_rows(input int count);
+    logic [9:0] row;
+    bit         taken [int];
+    kept_rows.delete();
+    kept_rows.push_back(10'd0);
+    taken[0] = 1'b1;
+    for (int index = 1; index < count; index++) begin
+      do begin
+        row = 10'(pick(1, 1023));
+      end while (taken.exists(int'(row)));
+      kept_rows.push_back(row);
+      taken[int'(row)] = 1'b1;
+    end
+    foreach (kept_rows[index]) begin
+      table_write(kept_rows[index], {draw(), draw()});
+    end
+  endtask
+
+  // The command row, row 0 and one more kept row
+  function automatic void pick_rows(input logic [9:0] row, output logic [9:0] rows [$]);
+    logic [9:0] other;
+    rows.delete();
+    rows.push_back(row);
+    if (row != 10'd0) begin
+      rows.push_back(10'd0);
+    end
+    other = kept_rows[pick(1, kept_rows.size() - 1)];
+    if (other != row) begin
+      rows.push_back(other);
+    end
+  endfunction
+
+  // ====================================================================
+  // Rule 4, STATUS after a clk_reg reset
+  // ====================================================================
+
+  // Coverage only: a status transfer whose snapshot is taken and not yet
+  // loaded, held while both resets are high so that a fall leaves it as
+  // it was just before
+  bit status_in_flight = 1'b0;
+  bit status_busy_fall = 1'b0;
+
+  always @(dut.u_status_crossing.request, dut.u_status_crossing.acknowledge) begin
+    if (rst_reg_n === 1'b1 && rst_dsp_n === 1'b1) begin
+      status_in_flight = dut.u_status_crossing.request === 1'b1 && dut.u_status_crossing.acknowledge === 1'b0;
+    end
+  end
+
+  always @(negedge rst_reg_n) begin
+    status_busy_fall = status_in_flight;
+  end
+
+  // Posts the next command and polls STATUS back to back from its
+  // acknowledge. A read that shows the new TAG must come after the
+  // command's macro access.
+  task automatic post_and_poll(input bit write);
+    logic [31:0] unused;
+    logic [31:0] status;
+    realtime     first_edge;
+    int          ack_edge;
+    int          polls;
+    bit          shown;
+    raise_command(write);
+    await_ack(8, unused, ack_edge);
+    if (ack_edge != ACK_EDGE) begin
+      fail($sformatf("write TABLE_CMD (0x007) = 0x%08h: %s, expected edge %0d",
+                     {30'd0, write, host_tag}, ack_text(ack_edge, 8), ACK_EDGE));
+    end
+
+    polls = 0;
+    shown = 1'b0;
+    while (!shown && polls < POLL_LIMIT) begin
+      first_edge = $realtime - DRIVE_DELAY + 2.0 * REG_HALF;
+      access(1'b0, ADDR_STATUS, 32'd0, 1'b1, 1'b0, 32'd0, status);
+      polls = polls + 1;
+      shown = status[0] === host_tag;
+    end
+    drop();
+    idle(SPACING);
+
+    if (!shown) begin
+      fail($sformatf("%s with TAG %0d never shown complete in %0d back-to-back STATUS reads",
+                     command_text(command_write, command_row, command_data), host_tag, polls));
+    end else if (command_accesses == 0) begin
+      fail($sformatf("STATUS read %0d, seen at edge %0.1f ns, shows TABLE_DONE_TAG %0d equal to TAG, but the %s has not reached its macro",
+                     polls, first_edge, status[0], command_text(command_write, command_row, command_data)));
+    end else if (command_reached >= first_edge) begin
+      fail($sformatf("STATUS read %0d, seen at edge %0.1f ns, shows TABLE_DONE_TAG %0d equal to TAG, but the %s reached its macro only at %0.1f ns",
+                     polls, first_edge, status[0], command_text(command_write, command_row, command_data),
+                     command_reached));
+    end
+    command_open = 1'b0;
+  endtask
+
+  task automatic rule4_trial(input int number, input bit both, output bit in_flight);
+    logic [31:0] status;
+    logic [63:0] data;
+    logic [63:0] value;
+    logic [9:0]  row;
+    realtime     fall_at;
+    real         gap;
+    bit          at_once;
+    bit          write;
+    trial = $sformatf("4 trial %0d set-up", number);
+    make_tag_one(last_written);
+
+    // Any point of the status crossing's six-cycle round
+    idle(pick(0, 5));
+    fall_at = $realtime + pick_ns(0.1, 48.9);
+    if (both) begin
+      start_both(fall_at, number % 4 < 2, gap);
+      trial = $sformatf("4 trial %0d, both resets at %0.1f ns, %s released first, the other %0.1f ns later",
+                        number, fall_at, first_text(number % 4 < 2), gap);
+    end else begin
+      start_resets(1'b0, 1'b1, fall_at, 0.0, pick_ns(200.0, 360.0));
+      trial = $sformatf("4 trial %0d, rst_reg_n low from %0.1f ns to %0.1f ns", number, fall_at, reg_release);
+    end
+
+    // The first STATUS read is raised once rst_reg_n is high again
+    wait_until(reg_release);
+    in_flight = status_busy_fall;
+    forget_host_state();
+    access(1'b0, ADDR_STATUS, 32'd0, 1'b0, 1'b0, 32'd0, status);
+    if (status[0] !== 1'b0) begin
+      fail($sformatf("first STATUS read after the release (reg_ack at %0.1f ns) shows TABLE_DONE_TAG %0d, expected TAG 0",
+                     edge_time, status[0]));
+    end
+
+    // Either a read of row 0 posted right after it, or more reads first
+    at_once = number % 2 == 1;
+    write   = 1'b0;
+    row     = 10'd0;
+    if (!at_once) begin
+      drop();
+      for (int count = 0; count < 6; count++) begin
+        idle(pick(0, 2));
+        access(1'b0, ADDR_STATUS, 32'd0, 1'b1, 1'b0, 32'd0, status);
+        drop();
+        if (status[0] !== 1'b0) begin
+          fail($sformatf("STATUS read %0d after the release (reg_ack at %0.1f ns) shows TABLE_DONE_TAG %0d, expected TAG 0",
+                         count + 2, edge_time, status[0]));
+        end
+      end
+      idle(SPACING);
+      check_register(ADDR_TABLE_CMD, 32'd0, "after the release");
+      row   = kept_rows[pick(0, kept_rows.size() - 1)];
+      write = pick(0, 1) == 1;
+      set_row(row);
+      if (write) begin
+        data = {draw(), draw()};
+        write_register(ADDR_TABLE_WDATA_LO, data[31:0]);
+        write_register(ADDR_TABLE_WDATA_HI, data[63:32]);
+        host_wdata = data;
+      end
+    end
+    post_and_poll(write);
+
+    if (write) begin
+      table_model[int'(row)] = data;
+      last_written = row;
+    end else begin
+      read_register(ADDR_TABLE_RDATA_LO, value[31:0]);
+      read_register(ADDR_TABLE_RDATA_HI, value[63:32]);
+      if (value !== table_model[int'(row)]) begin
+        fail($sformatf("read of row 0x%03h posted after the release returns 0x%016h, expected 0x%016h",
+                       row, value, table_model[int'(row)]));
+      end
+    end
+  endtask
+
+  task automatic run_rule4();
+    int falls;
+    int in_flight;
+    bit busy;
+    watch_macros = 1'b1;
+    trial        = "4 set-up";
+    write_kept_rows(6);
+    falls     = 0;
+    in_flight = 0;
+    for (int number = 0; number < 16; number++) begin
+      rule4_trial(number, number >= 8, busy);
+      falls     = falls + 1;
+      in_flight = in_flight + int'(busy);
+    end
+    trial = "4 rows read back";
+    check_rows(kept_rows, "at the end");
+    note($sformatf("status transfer in flight at %0d of %0d falls of rst_reg_n", in_flight, falls));
+  endtask
+
+  // ====================================================================
+  // Rule 5, both resets with a row command open
+  // ====================================================================
+
+  task automatic rule5_trial(input int number, inout int reached);
+    logic [31:0] unused;
+    logic [63:0] data;
+    logic [9:0]  row;
+    logic [9:0]  rows [$];
+    realtime     fall_at;
+    real         gap;
+    int          ack_edge;
+    bit          write;
+    bit          dsp_first;
+    trial = $sformatf("5 trial %0d set-up", number);
+    if (pick(0, 1) == 1) begin
+      make_tag_one(last_written);
+    end
+    row   = kept_rows[pick(0, kept_rows.size() - 1)];
+    write = pick(0, 3) != 0;
+    data  = {draw(), draw()};
+    set_row(row);
+    if (write) begin
+      write_register(ADDR_TABLE_WDATA_LO, data[31:0]);
+      write_register(ADDR_TABLE_WDATA_HI, data[63:32]);
+      host_wdata = data;
+    end
+    idle(pick(0, 3));
+
+    raise_command(write);
+    await_ack(8, unused, ack_edge);
+    if (ack_edge != ACK_EDGE) begin
+      fail($sformatf("write TABLE_CMD (0x007): %s, expected edge %0d", ack_text(ack_edge, 8), ACK_EDGE));
+    end
+    drop();
+
+    // Both fall up to 300 ns after the acknowledge, while the command may
+    // or may not have reached clk_dsp
+    dsp_first = number % 2 == 0;
+    fall_at   = $realtime + pick_ns(0.1, 299.9);
+    start_both(fall_at, dsp_first, gap);
+    trial = $sformatf("5 trial %0d, %s open, both resets %0.1f ns after its acknowledge, %s released first, the other %0.1f ns later",
+                      number, command_text(write, row, data), fall_at - $realtime + DRIVE_DELAY,
+                      first_text(dsp_first), gap);
+    wait_until(release_at);
+    reached = reached + int'(command_accesses > 0);
+    forget_host_state();
+    idle(SPACING);
+    wait_ready("both resets");
+
+    check_status_tag("after both resets");
+    check_register(ADDR_TABLE_CMD, 32'd0, "after both resets");
+    idle(40);
+    pick_rows(row, rows);
+    check_rows(rows, "after both resets");
+  endtask
+
+  task automatic run_rule5();
+    int reached;
+    watch_macros = 1'b1;
+    trial        = "5 set-up";
+    write_kept_rows(8);
+    reached = 0;
+    for (int number = 0; number < 12; number++) begin
+      rule5_trial(number, reached);
+    end
+    trial = "5 rows read back";
+    check_rows(kept_rows, "at the end");
+    note($sformatf("open commands that reached their macro before both resets: %0d of 12", reached));
+  endtask
+
+  // ====================================================================
+  // Rule 6, rst_reg_n during an access or an open row command
+  // ====================================================================
+
+  function automatic logic [31:0] reset_value(input logic [11:0] address);
+    case (address)
+      ADDR_INTERVAL_FRAMES: return 32'd16;
+      ADDR_THRESHOLD:       return 32'd64;
+      default:              return 32'd0;
+    endcase
+  endfunction
+
+  // After the release: ready, TAG and TABLE_DONE_TAG 0, the control
+  // registers at their reset values, no command posted, and the rows
+  task automatic after_host_reset(input logic [9:0] row);
+    logic [9:0] rows [$];
+    wait_until(release_at);
+    forget_host_state();
+    idle(SPACING);
+    count_strays = 1'b0;
+    wait_ready("the clk_reg reset");
+    check_status_tag("after the clk_reg reset");
+    for (int index = 0; index < 8; index++) begin
+      check_register(12'(index), reset_value(12'(index)), "after the clk_reg reset");
+    end
+    idle(40);
+    pick_rows(row, rows);
+    check_rows(rows, "after the clk_reg reset");
+  endtask
+
+  // The reset falls in the cycle before edge 0, 1, 2 or 3 of the access,
+  // and the host drops the request at the first edge that samples it low
+  task automatic rule6_access(input int number);
+    logic [11:0] address;
+    logic [31:0] data;
+    logic [63:0] row_data;
+    logic [9:0]  row;
+    realtime     fall_at;
+    int          kind;
+    int          low_edge;
+    bit          write;
+    trial = $sformatf("6 access trial %0d set-up", number);
+    make_tag_one(last_written);
+    kind     = pick(0, 3);
+    low_edge = number % 4;
+    row      = kept_rows[pick(0, kept_rows.size() - 1)];
+    if (kind == 3) begin
+      row_data = {draw(), draw()};
+      set_row(row);
+      write_register(ADDR_TABLE_WDATA_LO, row_data[31:0]);
+      write_register(ADDR_TABLE_WDATA_HI, row_data[63:32]);
+      host_wdata = row_data;
+    end
+    idle(pick(0, 3));
+
+    case (kind)
+      0: begin write = 1'b0; address = ADDR_ID;        data = 32'd0; end
+      1: begin write = 1'b0; address = ADDR_STATUS;    data = 32'd0; end
+      2: begin write = 1'b1; address = ADDR_THRESHOLD; data = 32'(pick(1, 1023)); end
+      default: begin write = 1'b1; address = ADDR_TABLE_CMD; data = {30'd0, 1'b1, ~host_tag}; end
+    endcase
+    fall_at = $realtime + real'(low_edge) * 2.0 * REG_HALF + pick_ns(0.1, 48.9);
+    start_resets(1'b0, 1'b1, fall_at, 0.0, pick_ns(200.0, 360.0));
+    trial = $sformatf("6 access trial %0d, %s, rst_reg_n low at edge %0d of the access (%0.1f ns to %0.1f ns)",
+                      number, access_text(write, address, data), low_edge, fall_at, reg_release);
+
+    // A TABLE_CMD write is posted only if it reached edge 1
+    if (kind == 3) begin
+      raise_command(1'b1);
+      command_open = low_edge >= 2;
+    end else begin
+      raise(write, address, data);
+    end
+    for (int count = 0; count < 8; count++) begin
+      step();
+      if (ack_sampled === 1'b1) begin
+        fail($sformatf("reg_ack sampled at edge %0d of the access (%0.1f ns), after rst_reg_n fell at %0.1f ns",
+                       count, edge_time, reg_fall));
+      end
+      if (reg_low_sampled) begin
+        break;
+      end
+    end
+    drop();
+    holding      = 1'b0;
+    accesses     = accesses + 1;
+    count_strays = 1'b1;
+    after_host_reset(row);
+  endtask
+
+  // The reset falls up to 300 ns after the acknowledge of a row write
+  task automatic rule6_command(input int number, inout int reached);
+    logic [31:0] unused;
+    logic [63:0] data;
+    logic [9:0]  row;
+    realtime     fall_at;
+    int          ack_edge;
+    trial = $sformatf("6 command trial %0d set-up", number);
+    if (pick(0, 1) == 1) begin
+      make_tag_one(last_written);
+    end
+    row  = kept_rows[pick(0, kept_rows.size() - 1)];
+    data = {draw(), draw()};
+    set_row(row);
+    write_register(ADDR_TABLE_WDATA_LO, data[31:0]);
+    write_register(ADDR_TABLE_WDATA_HI, data[63:32]);
+    host_wdata = data;
+    idle(pick(0, 3));
+
+    raise_command(1'b1);
+    await_ack(8, unused, ack_edge);
+    if (ack_edge != ACK_EDGE) begin
+      fail($sformatf("write TABLE_CMD (0x007): %s, expected edge %0d", ack_text(ack_edge, 8), ACK_EDGE));
+    end
+    drop();
+    count_strays = 1'b1;
+    fall_at      = $realtime + pick_ns(0.1, 299.9);
+    start_resets(1'b0, 1'b1, fall_at, 0.0, pick_ns(200.0, 360.0));
+    trial = $sformatf("6 command trial %0d, %s open, rst_reg_n low %0.1f ns after its acknowledge until %0.1f ns",
+                      number, command_text(1'b1, row, data), fall_at - $realtime + DRIVE_DELAY, reg_release);
+    wait_until(release_at);
+    reached = reached + int'(command_accesses > 0);
+    after_host_reset(row);
+  endtask
+
+  task automatic run_rule6();
+    int reached;
+    watch_macros = 1'b1;
+    trial        = "6 set-up";
+    write_kept_rows(8);
+    for (int number = 0; number < 16; number++) begin
+      rule6_access(number);
+    end
+    reached = 0;
+    for (int number = 0; number < 12; number++) begin
+      rule6_command(number, reached);
+    end
+    trial = "6 rows read back";
+    check_rows(kept_rows, "at the end");
+    note($sformatf("open row writes that reached their macro before rst_reg_n: %0d of 12", reached));
+  endtask
+
+  // ====================================================================
+  // Rule 7, first request seen after each release
+  // ====================================================================
+
+  // Seen edges counted from s or r', by case: rst_dsp_n alone, rst_reg_n
+  // alone, both with rst_dsp_n last, both with rst_reg_n last
+  int ready_counts [4][3];
+
+  function automatic string case_text(input int category);
+    case (category)
+      0: return "rst_dsp_n alone";
+      1: return "rst_reg_n alone";
+      2: return "both, rst_dsp_n last";
+      default: return "both, rst_reg_n last";
+    endcase
+  endfunction
+
+  task automatic rule7_trial(input int number);
+    logic [31:0] value;
+    realtime     fall_at;
+    realtime     raised_at;
+    int          kind;
+    int          category;
+    int          first;
+    int          offset;
+    int          ack_edge;
+
+    // clk_reg holds one low phase longer, so every trial starts from a
+    // new phase of the two clocks
+    reg_stretch = pick_ns(0.0, 8.332);
+    step();
+    idle(pick(0, 3));
+
+    kind    = number % 3;
+    fall_at = $realtime + pick_ns(0.1, 48.9);
+    start_resets(kind != 1, kind != 0, fall_at, pick_ns(200.0, 360.0), pick_ns(200.0, 360.0));
+    if (kind == 0 || (kind == 2 && dsp_release >= reg_release)) begin
+      category = kind == 0 ? 0 : 2;
+    end else begin
+      category = kind == 1 ? 1 : 3;
+    end
+    trial = $sformatf("7 trial %0d, %s, low from %0.1f ns, released at %0.1f ns", number, case_text(category),
+                      fall_at, release_at);
+
+    // A read of ID raised at the first, second or third drive point
+    // after the fall, before either release
+    wait_until(fall_at);
+    idle(pick(0, 2));
+    raised_at = $realtime;
+    raise(1'b0, ADDR_ID, 32'd0);
+    await_ack(READY_LIMIT, value, ack_edge);
+    drop();
+
+    if (ack_edge < 0) begin
+      ready_counts[category][2]++;
+      fail($sformatf("read of ID raised at %0.1f ns got no reg_ack within %0d edges", raised_at, READY_LIMIT));
+    end else if (edge_time < release_at) begin
+      ready_counts[category][2]++;
+      fail($sformatf("read of ID raised at %0.1f ns has its reg_ack sampled at %0.1f ns, before the release",
+                     raised_at, edge_time));
+    end else begin
+      first  = category == 0 || category == 2 ? dsp_release_edge : reg_release_edge;
+      offset = ack_number - ACK_EDGE - first;
+      if (offset == 7 || offset == 8) begin
+        ready_counts[category][offset - 7]++;
+      end else begin
+        ready_counts[category][2]++;
+        fail($sformatf("read of ID raised at %0.1f ns seen at edge s + %0d, where s is the edge at %0.1f ns (reg_ack sampled at %0.1f ns), expected s + 7 or s + 8",
+                       raised_at, offset, edge_time - real'(ack_number - first) * 2.0 * REG_HALF, edge_time));
+      end
+    end
+    if (ack_edge >= 0 && value !== ID_VALUE) begin
+      fail($sformatf("read of ID held over the release returned 0x%08h, expected 0x%08h", value, ID_VALUE));
+    end
+    idle(SPACING);
+  endtask
+
+  task automatic run_rule7();
+    for (int number = 0; number < 96; number++) begin
+      rule7_trial(number);
+    end
+    for (int category = 0; category < 4; category++) begin
+      note($sformatf("ready edge after %s: %0d at +7, %0d at +8, %0d outside", case_text(category),
+                     ready_counts[category][0], ready_counts[category][1], ready_counts[category][2]));
+    end
+  endtask
+
+  // ====================================================================
   // Sequence
   // ====================================================================
 
   int  seed = 1;
   real reg_phase;
   real power_up;
+  real reg_stretch = 0.0;
+  real stretch_now = 0.0;
 
   initial begin
-    if (!$value$plusargs("rule=%d", rule) || rule < 1 || rule > 3) begin
-      $display("RULE %0d FAIL no +rule=1, 2 or 3 given", rule);
+    if (!$value$plusargs("rule=%d", rule) || rule < 1 || rule > 7) begin
+      $display("RULE %0d FAIL no +rule=1 to 7 given", rule);
       $finish;
     end
     if ($value$plusargs("seed=%d", seed)) begin
@@ -1059,9 +1728,15 @@ module host_port_tb;
         #(DSP_LOW) clk_dsp = 1'b1;
         #(DSP_HIGH) clk_dsp = 1'b0;
       end
+      // A stretch set during a high phase lengthens the next low phase
       begin
         #(reg_phase);
-        forever #(REG_HALF) clk_reg = ~clk_reg;
+        forever begin
+          stretch_now = reg_stretch;
+          reg_stretch = 0.0;
+          #(REG_HALF + stretch_now);
+          clk_reg = ~clk_reg;
+        end
       end
     join_none
 
@@ -1078,7 +1753,11 @@ module host_port_tb;
     case (rule)
       1: run_rule1();
       2: run_rule2();
-      default: run_rule3();
+      3: run_rule3();
+      4: run_rule4();
+      5: run_rule5();
+      6: run_rule6();
+      default: run_rule7();
     endcase
 
     if (failures == 0) begin
