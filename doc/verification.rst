@@ -764,7 +764,7 @@ flops.
 ======================
 
 ``tests/host_port/host_port_tb.sv`` drives ``dtu_top`` from a registered
-host at the rated clocks and checks three rules of the register port
+host at the rated clocks and checks seven rules of the register port
 around resets. It is built once with Verilator (``-DFUNCTIONAL``), with the
 kit's RM_IHPSG13_1P_512x64_c2_bm_bist model and the cell models of the
 top-level testbench, and each rule runs alone (``+rule=N``) for seeds 1 to 8
@@ -774,10 +774,13 @@ top-level testbench, and each rule runs alone (``+rule=N``) for seeds 1 to 8
 
 which calls ``scripts/host_port_sim.py``. The script prints one line for
 each run, the first failure of each kind of trial for the first failing
-run of a rule, and ends with ``HOST PORT PASS`` or ``HOST PORT FAIL`` and
-the matching exit code. A failed build, a missing source, a run longer than
-120 s or a run without its own ``RULE N PASS`` line fails the target. Logs
-are written to ``build/checks/host_port/``.
+run of a rule and the ready edges of rule 7 summed over its seeds. It ends
+with ``HOST PORT PASS`` or ``HOST PORT FAIL`` and the matching exit code.
+A failed build, a missing source, a run longer than 120 s or a run without
+its own ``RULE N PASS`` line fails the target. Logs are written to
+``build/checks/host_port/``. The bench's C++ is compiled at ``-O0``,
+because its single initial process becomes one coroutine that took over
+nine minutes to compile at Verilator's default ``-Os``.
 
 9.1 Host model
 --------------
@@ -786,28 +789,39 @@ are written to ``build/checks/host_port/``.
 them drawn from the seed. Every reset time, length and data word is drawn
 from the seed as well. The host changes ``reg_req``, ``reg_write``,
 ``reg_addr`` and ``reg_wdata`` 1 ns after a rising edge of ``clk_reg`` and
-samples ``reg_ack`` and ``reg_rdata`` at the edge. It holds a request until
-it samples ``reg_ack``, then drops it or drives the next request at once.
+samples ``reg_ack``, ``reg_rdata`` and ``rst_reg_n`` at the edge. It holds
+a request until it samples ``reg_ack``, then drops it or drives the next
+request at once. A host that is not reset with ``rst_reg_n`` drops
+``reg_req`` while the reset is low (Meiktila-DTU Integration, Section
+4.2), and in rule 6 the host drops its request at the first edge that
+samples ``rst_reg_n`` low.
 
 Edge 0 of an access is the first edge at which the port can see it, and
-``reg_ack`` is due at edge 3. The bench holds the port to the corrected
-form of the rule, in which a request still high at edge 3 ends its own
-access and the port is idle from edge 4, so that back-to-back accesses
-take four ``clk_reg`` cycles. The text of the block specification, Section
-4.1, in release 1.3 makes that request a new access.
+``reg_ack`` is due at edge 3. A request still high at edge 3 ends its own
+access and the port is idle from edge 4, so back-to-back accesses take four
+``clk_reg`` cycles (Meiktila-DTU Block Specification, Section 4.1).
 
 After every reset the host reads ID and waits up to 200 edges for its
-acknowledge before any other access. Rules 1 and 2 leave four idle edges
-after every access, so their verdicts do not depend on rule 3.
-MODEL_ENABLE stays clear and no sample or epoch is driven, so only host
-commands reach the table macros.
+acknowledge before any other access. In rules 4 and 7 the access under
+test takes the place of that read. Rules 1, 2 and 5 to 7 leave four idle
+edges after every access, so their verdicts do not depend on rule 3. Rule
+4 reads STATUS back to back and relies on it. MODEL_ENABLE stays clear and
+no sample or epoch is driven, so only host commands reach the table
+macros.
+
+In rules 4 to 7 a reset release that lands exactly on an edge of either
+clock is moved 1 ps later, because such a release is a race in a
+simulation without delays. Before each trial of rule 7 one low phase of
+``clk_reg`` is lengthened by 0 to 8.332 ns, so that every trial starts from
+a new phase of the two clocks.
 
 9.2 Rules and checks
 --------------------
 
 The rules, their stimulus and their checks are listed below. The rules
-are those of the block specification, Sections 2.2 (rules 1 and 2), 4.3
-(rule 2) and 4.1 (rule 3).
+are those of the block specification, Sections 2.2 (rules 1, 2 and 4 to
+7), 4.1 (rule 3), 4.2 (rule 4) and 4.3 (rules 2, 4, 5 and 6), and of
+Meiktila-DTU Integration, Sections 4.2 and 4.3 (rules 6 and 7).
 
 ======== ================================================== ==============================================
 Trial    Stimulus                                           Check
@@ -836,14 +850,63 @@ Trial    Stimulus                                           Check
          previous access, the others after one or two idle  access and none while no request is held, and
          edges. Each read follows an access that returned   the registers read back afterwards
          a different value
+4 host   8 trials with TAG 1 shown complete and             The first STATUS read and every later one
+         ``rst_reg_n`` alone low 200 to 360 ns, falling at  before the post show TABLE_DONE_TAG 0,
+         a random point of six consecutive ``clk_reg``      TABLE_CMD reads 0, no macro access comes
+         cycles, so at any point of the status crossing's   before the post, and no STATUS read seen
+         round. The first access after the release is a     before the command's macro access shows the
+         STATUS read. In half the trials a read of row 0    new TAG
+         (TAG 1) is posted right after it, in the others a
+         read or write of a kept row follows six more
+         STATUS reads and a read of TABLE_CMD. STATUS is
+         polled back to back from the acknowledge of the
+         post
+4 both   8 trials as 4 host with both resets falling        As 4 host
+         together. One rises 200 to 360 ns after the fall
+         and the other 0 to 500 ns later, each order in
+         four trials
+5        12 row commands (three in four writes) to kept     TAG and TABLE_DONE_TAG read 0, no macro access
+         rows, with TAG 0 or 1, and both resets falling     comes until the host posts again, and the
+         0.1 to 300 ns after the TABLE_CMD acknowledge and  command's row, row 0 and one more kept row
+         released as in 4 both, each order in six trials    read back with their old contents, or with the
+                                                            new word if the write reached its macro
+6A       16 accesses (reads of ID and STATUS, writes of     No ``reg_ack`` from the raise until the next
+         THRESHOLD and of TABLE_CMD posting a row write),   request after the release, TAG and
+         with ``rst_reg_n`` low 200 to 360 ns from a fall   TABLE_DONE_TAG read 0, every control register
+         in the cycle before edge 0, 1, 2 or 3 of the       holds its reset value, no macro access comes
+         access, four trials for each edge                  until the host posts again, and rows as in 5
+6B       12 row writes with ``rst_reg_n`` low 200 to 360    As 6A
+         ns from 0.1 to 300 ns after the TABLE_CMD
+         acknowledge
+7        96 trials, a third each of ``rst_dsp_n`` alone,    The read is seen at edge *s* + 7 or *s* + 8
+         ``rst_reg_n`` alone and both falling together,     after ``rst_dsp_n``, at *r'* + 7 or *r'* + 8
+         each reset low 200 to 360 ns. A read of ID is      after ``rst_reg_n``, counted from the later
+         raised at the first, second or third edge after    release with both, and returns ID
+         the fall and held over the release
 ======== ================================================== ==============================================
 
-In rule 2 a monitor watches both table macros (``A_MEN``, ``A_WEN``,
-``A_ADDR`` and ``A_DIN`` of the SRAM instances under ``u_model_table``).
-Every macro access must match the command that the host has posted and
-not yet seen complete, in kind, row and data. A command shown complete
-must have reached its macro, and it may be carried out twice only when a
-``clk_dsp`` reset fell while it was open.
+The kept rows of rules 4 to 6 are row 0 and five or seven random rows,
+written before the first trial and read back after the last.
+
+In rules 2, 4, 5 and 6 a monitor watches both table macros (``A_MEN``,
+``A_WEN``, ``A_ADDR`` and ``A_DIN`` of the SRAM instances under
+``u_model_table``). Every macro access must match the command that the
+host has posted and not yet seen complete, in kind, row and data. A command
+shown complete must have reached its macro, and it may be carried out twice
+only when a ``clk_dsp`` reset fell while it was open. A command that is
+open when ``rst_reg_n`` falls may reach its macro once, whole and with its
+own data, up to the fourth ``clk_dsp`` edge after the fall. The command
+logic takes the reset at the second or third edge, and the flops at the
+macro pins load from it one edge later. After the release the host counts
+the command as lost, and any macro access before its next post fails.
+
+Rule 7 numbers the ``clk_reg`` edges. The edge that saw the held read is
+the one three edges before the edge that samples its acknowledge, and *s*
+and *r'* are the first edges after ``rst_dsp_n`` and ``rst_reg_n`` rise.
+Rule 4 also counts the falls of ``rst_reg_n`` that come while a status
+transfer is in flight, with its snapshot taken and not yet loaded. That
+count reads the request and acknowledge flops of the status crossing and
+serves as coverage only.
 
 A failure is printed as ``RULE N FAIL`` with the trial, the access, the
 edge or time and the expected and seen values. The last line of a run is
@@ -852,9 +915,33 @@ edge or time and the expected and seen values. The last line of a run is
 9.3 Results
 -----------
 
-On the RTL of release 1.3 every run fails (0 of 24 pass) in 110 s, of
-which the build takes 106 s and each run below 0.2 s. The failures by
-rule over the eight seeds are listed below.
+On the repaired RTL all 56 runs pass (rules 1 to 7, seeds 1 to 8) in 65 s,
+of which the build takes 53 s and each run 0.1 to 2.7 s. The whole
+``make host-port`` takes 70 s. In rule 4 a status transfer was in flight
+at 5 to 11 of the 16 falls of ``rst_reg_n`` in each seed. Of the open
+commands, 6 to 11 of 12 reached their macro before both resets in rule 5,
+and 5 to 9 of 12 before ``rst_reg_n`` in rule 6, so both outcomes occur in
+every seed.
+
+The edges at which rule 7 saw the held read are listed below, for the
+eight seeds of ``make host-port`` and for seeds 1 to 64 run alone.
+
+==================================== ============ ============= ===============
+Reset                                Counted from Seeds 1 to 8  Seeds 1 to 64
+                                                  (+7 / +8)     (+7 / +8)
+==================================== ============ ============= ===============
+``rst_dsp_n`` alone                  *s*          233 / 23      1,893 / 155
+``rst_reg_n`` alone                  *r'*         0 / 256       0 / 2,048
+Both, ``rst_dsp_n`` released last    *s*          102 / 42      698 / 336
+Both, ``rst_reg_n`` released last    *r'*         0 / 112       0 / 1,014
+==================================== ============ ============= ===============
+
+No read was seen outside the two edges. After ``rst_reg_n`` the port
+always took the read at *r'* + 8.
+
+On the RTL of release 1.3, 8 of the 56 runs pass (rule 5 in every seed) in
+60 s, of which the build takes 50 s. The failures by rule over the eight
+seeds are listed below.
 
 ======== ============================================= ============================================
 Rule     Trials that fail                              Cause
@@ -870,9 +957,27 @@ Rule     Trials that fail                              Cause
 3        Every access after the first, and the totals  A request still high at edge 3 is seen
          (61 acknowledges for 60 accesses)             again, so each read returns its
                                                        neighbour's data
+4        All 8 trials with ``rst_reg_n`` alone in      The first STATUS read shows
+         every seed, and every back-to-back STATUS     TABLE_DONE_TAG 1 against TAG 0, and the
+         poll                                          table posts an unasked read of row 0.
+                                                       The polls fail on the fault of rule 3
+5        None                                          Both resets together clear the command
+                                                       state on both sides
+6        23 to 27 of 28 trials in each seed            An unasked read of row 0 after the
+                                                       release (159 trials), dropped row writes
+                                                       that reached their macro at the fifth
+                                                       ``clk_dsp`` edge after the fall (4), and
+                                                       acknowledges with no request held (47,
+                                                       the fault of rule 3)
+7        163 of 256 trials with ``rst_dsp_n`` alone    The read is seen before the release (77),
+         and 13 of 144 with both and ``rst_dsp_n``     at *s* - 3 (14), *s* + 6 (40), *s* + 10
+         released last. None after ``rst_reg_n``       (39) or *s* + 11 (6). The reads seen before
+         alone or released last                        the release are those of rule 1, and the
+                                                       other edges were not traced to a cause
 ======== ============================================= ============================================
 
-The first failures of seed 1 are shown below.
+The first failures of seed 1 are shown below, with one rule 6 line from
+seed 2.
 
 .. code-block:: text
 
@@ -892,30 +997,34 @@ The first failures of seed 1 are shown below.
      first high at edge 6178.4 ns: reg_ack sampled at edge 2 of the access (6278.4 ns), expected
      edge 3, and reg_rdata 0x8099ba48, expected 0x00000188
    RULE 3 FAIL 3 totals: 61 acknowledges for 60 accesses (46 reads, 14 writes)
+   RULE 4 FAIL 4 trial 0, rst_reg_n low from 16729.1 ns to 17070.6 ns: unasked macro row read of
+     row 0x000 at 17320.1 ns, with no host command open
+   RULE 4 FAIL 4 trial 0, rst_reg_n low from 16729.1 ns to 17070.6 ns: first STATUS read after the
+     release (reg_ack at 17627.7 ns) shows TABLE_DONE_TAG 1, expected TAG 0
+   RULE 6 FAIL 6 access trial 0, read STATUS (0x101), rst_reg_n low at edge 0 of the access
+     (21456.2 ns to 21756.9 ns): unasked macro row read of row 0x000 at 22045.0 ns, with no host
+     command open
+   RULE 6 FAIL 6 command trial 9, row write of row 0x181 = 0x0146aa695577edec open, rst_reg_n low
+     12.0 ns after its acknowledge until 383274.2 ns: macro row write of row 0x181 =
+     0x0146aa695577edec at 382988.8 ns, clk_dsp edge 5 after rst_reg_n fell at 382953.8 ns and
+     dropped it, expected edge 4 at the latest
+   RULE 7 FAIL 7 trial 0, rst_dsp_n alone, low from 1175.1 ns, released at 1502.0 ns: read of ID
+     raised at 1178.4 ns has its reg_ack sampled at 1377.4 ns, before the release
+   RULE 7 FAIL 7 trial 15, rst_dsp_n alone, low from 18454.6 ns, released at 18770.5 ns: read of ID
+     raised at 18575.0 ns seen at edge s + 11, where s is the edge at 18774.0 ns (reg_ack sampled at
+     19474.0 ns), expected s + 7 or s + 8
 
-The bench was also run on modified copies of ``rtl/`` given with
-``--rtl-root``, each with some of three trial changes. The port sees a
-request only when idle (rule 3). The ``clk_reg`` copy of the DSP running
-flag is cleared at once by the ``clk_dsp`` reset (rule 1). The table keeps
-its tag state over a ``clk_dsp`` reset, grants again a command that the
-reset cut short, and takes TAG without a command from the first transfer
-after a ``clk_reg`` reset (rule 2). Each rule passes exactly when its own
-change is present, as listed below. With all three changes the rules also
-passed for seeds 1 to 40.
-
-==================================== ========== ========== ==========
-Changes in the copy                  Rule 1     Rule 2     Rule 3
-==================================== ========== ========== ==========
-none (release 1.3)                   fail       fail       fail
-rule 3 only                          fail       fail       pass
-rule 1 only                          pass       fail       fail
-rule 2 only                          fail       pass       fail
-rules 1 and 3                        pass       fail       pass
-all three                            pass       pass       pass
-==================================== ========== ========== ==========
-
-The bench does not cover a reset of both domains at once with a command
-open, a ``rst_reg_n`` during an access or a command, or the table while
-the evaluator reads it. The release of ``rst_dsp_n`` is judged only by the
-acknowledge and the read data, not by the exact edge at which the port
-becomes ready.
+The bench does not cover the table while the evaluator reads it, resets
+that fall at different times (the two resets of rules 4, 5 and 7 fall
+together), or a host that holds an access in progress through
+``rst_reg_n``, which the integration datasheet rules out. A
+synchronizer that resolves an edge late cannot occur in this simulation,
+and a release exactly on a clock edge is not simulated. No read was seen
+at *r'* + 7, so that figure is untested. The check against a false
+completion in rule 4 has not failed on any RTL run here, because on
+release 1.3 the unasked read of row 0 returns TABLE_DONE_TAG to 0 before
+the host can post. The limit of the fourth ``clk_dsp`` edge for a dropped
+command is derived from Section 2.2 of the block specification, which
+gives no such figure itself. The in-flight count of rule 4 reads two flops
+inside the status crossing, so it depends on the RTL's names, while the
+checks do not.
