@@ -398,7 +398,7 @@ cases V1 to V8 are that reading's.
      - medium
      - The target side of every crossing resets busy, so it loads no
        transfer that started before its reset.
-     - Host port bench rule 2
+     - Host port bench rules 2 and 4
    * - V4
      - A row command crossing that loads as ``rst_reg_n`` falls could
        give the table the reset values while its logic still runs.
@@ -421,7 +421,7 @@ cases V1 to V8 are that reading's.
      - medium
      - One register decides. The access registers load on every idle
        request, and only the stage register takes the ready state.
-     - Host port bench rule 1 (falls at random phases)
+     - Host port bench rules 1 and 7 (falls at random phases)
    * - V7
      - The evaluator samples the control copy and the commit logic,
        which ``rst_dsp_n`` clears at once, so the registers behind the

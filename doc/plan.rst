@@ -73,7 +73,8 @@ falls, and the host reset likewise after ``rst_reg_n`` falls. The
 registers in front of the table's macro inputs have no asynchronous reset
 and load only from registers of that logic, so a reset never changes a
 macro input inside a cycle, and a row write at the macro happens whole or
-not at all.
+not at all. A row write in flight at the fall of either reset reaches its
+macro by the fourth ``clk_dsp`` edge after the fall or not at all.
 
 While ``rst_dsp_n`` is low, ``pkt_valid`` is low, samples and epoch
 strobes are ignored, and the register port sees no request. The fall
