@@ -33,12 +33,12 @@ evaluator reads the other. Neither mapping adds a cycle at the ports.
 Every latency at the top's ports that the block specification states
 (Sections 2.2, 4.1, 4.4, 4.5, 6 and 7) is measured by the bench run
 ``test=workload`` against the reference model, which compares every
-output cycle. The figures are those of the sign-off's bench in run 29
-(``make signoff`` on commit ``0446e67``, release 1.1), whose
-``test=workload`` log prints every line below, as run 25's did, and the
-RTL is that of the frozen commit ``0ac40f5``. Here t_n is the ``clk_dsp`` edge that accepts the sixth
-sample of input frame n, r and r' are the first ``clk_dsp`` and
-``clk_reg`` edges after a reset rises, and K is INTERVAL_FRAMES. The
+output cycle. The figures are those of the top's sign-off bench in run 41
+(``make signoff`` on commit ``978d193``, release 1.4), whose
+``test=workload`` log prints every line below, and the RTL is that of the
+release. Here t_n is the ``clk_dsp`` edge that accepts the sixth sample of
+input frame n, r and r' are the first ``clk_dsp`` and ``clk_reg`` edges
+after a reset rises, and F_i is the first frame of interval i. The
 latencies are listed below with the bench's line for each.
 
 ============================== ======================== ======================== ================================
@@ -48,10 +48,10 @@ Sample to output, slice 0      t_n + 108                t_n + 108               
 Sample to output, slice 1      t_n + 109                t_n + 109                ``output_frame_slice1 109``
 Sample to output, slice 2      t_n + 110                t_n + 110                ``output_frame_slice2 110``
 Sample to output, slice 3      t_n + 111                t_n + 111                ``output_frame_slice3 111``
-Interval i to its first frame  frame i K                frame i K                ``interval_first_frame 0``
+Interval i to its first frame  frame F_i                frame F_i                ``interval_first_frame 0``
 Epoch to first commit          output frame 0 of the    output frame 0           ``epoch_first_commit_frame 0``
                                epoch
-Epoch to EPOCH_OFFSET          not fixed (status        71 clk_dsp edges to the  ``epoch_to_epoch_offset_read 71``
+Epoch to EPOCH_OFFSET          not fixed (status        70 clk_dsp edges to the  ``epoch_to_epoch_offset_read 70``
                                crossing)                first read of the value
 Control read and write         reg_ack in cycle 2       cycle 2                  ``register_control_read 2``,
                                                                                  ``register_control_write 2``
@@ -62,16 +62,15 @@ Unmapped read and write        reg_ack in cycle 2       cycle 2                 
 pkt_ready low to held word     the FIFO head stays on   held in the cycle that   ``ready_low_hold 0``
                                pkt_data                 the edge starts
 rst_dsp_n to first sample      edge r + 4               edge r + 4               ``dsp_release_first_sample 4``
-rst_dsp_n to first request     after the control set    edge r' + 10             ``dsp_release_to_request 10``
-                               is sent again
-rst_reg_n to first request     edge r' + 2 at the       edge r' + 8              ``reg_release_to_request 8``
-                               earliest, after the
-                               control set is sent
+rst_dsp_n to first request     edge r' + 7 or r' + 8    edge r' + 7              ``dsp_release_to_request 7``
+rst_reg_n to first request     edge r' + 7 or r' + 8    edge r' + 8              ``reg_release_to_request 8``
 Sustained frame interval       18 cycles a slice        18 cycles                ``FIGURE frame_cycles 18``
 ============================== ======================== ======================== ================================
 
 The bench fails when a fixed latency differs from its specified value or
-when a request is seen before r' + 2. The output latencies count only
+when a request is seen before r' + 2. The host port bench checks the
+first request after each release against the range r' + 7 to r' + 8
+(Meiktila-DTU Simulation Checks, Section 9). The output latencies count only
 frames that leave an empty FIFO, since six pkt_ready stalls of one to six
 cycles hold a word in each of their 21 cycles. The epoch offset is polled with strict reads,
 so its figure has the resolution of one read (four ``clk_reg`` cycles).
