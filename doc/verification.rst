@@ -470,6 +470,20 @@ simulation for the twelve runs. The gate-level group (``--only
 gatesim``) also passed at both levels with the twelve runs, 24 of 24
 items at each level.
 
+Run 41, release 1.4 (``make signoff`` on commit ``978d193``), drew again
+from the top's repaired RTL. The slice, whose RTL is unchanged, gave run
+40's figures and survivors. The top caught 27 of 30 and 19 of 20, with
+98.96% of lines and 95.61% of branches covered. Its survivors are the
+evaluator's u bit 21 on the hold path (proved equivalent, Section 5.4),
+the broadcast's epoch flag and the evaluator's issue kind without reset
+(as top 18 and 109 above), and one new mutant, the output of the command
+crossing's acknowledge synchronizer without reset. That register is
+equivalent under the minimum reset length, because the reset holds the
+synchronizer's first stage at one and the output takes that value at the
+first ``clk_reg`` edge of the reset. A copy of the RTL in which no
+sync_2ff output has a reset passed the twelve runs of the sign-off's
+list and the 56 runs of the host port bench (Section 9).
+
 5.7 Rate Registers
 ------------------
 
