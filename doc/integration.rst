@@ -16,36 +16,27 @@ the ends of its TopMetal2 straps and clocks it with two asynchronous
 clocks. The register map and the port protocols are given in the
 Meiktila-DTU Interface.
 
-These notes describe release 1.3 (commit ``ef36218``, run 40), and its
-hand-off views are the ones to integrate. Release 1.3 keeps release
-1.2's outline, pins, grid, spare cells, port protocols and ID register.
-It lowers the workload power, and its changes for an integrator are
-listed in Section 11. Those of release 1.2 are kept in Section 10, and
-the Meiktila-DTU Releases document gives the verdicts and checksums.
+These notes describe release 1.4 (commit ``RELEASE_COMMIT``, run 41), and
+its hand-off views are the ones to integrate. Release 1.4 repairs the
+top's register port, its response to each reset and the row command of
+the delay-model table. It keeps release 1.3's outline, pins, grid, spare
+cells, slice and ID register, and its changes for an integrator are
+listed in Section 12. Those of releases 1.3 and 1.2 are kept in Sections
+11 and 10, and the Meiktila-DTU Releases document gives the verdicts and
+checksums.
 
-Every figure names the run that made it. Run 40 is the release run of
-1.3, ``make signoff`` from a clean checkout of commit ``e19fb7f``.
-Commit ``ef36218`` adds only the slice sign-off's allowance for its
-unread ``scan_mode`` input and a run table entry, so its flow inputs are
-those of ``e19fb7f``.
+Every figure names the run that made it. Run 41 is the release run of
+1.4, ``make signoff`` from a clean checkout of commit ``978d193``. Both
+sign-offs ended with SIGNOFF PASS in the run itself, with 29 checks
+passed in the slice and 30 at the top, and every other step of ``make
+signoff`` passed. The figures of run 41 in these notes come from both
+sign-offs and the steps that follow them.
 
-In run 40 the slice's sign-off ended with SIGNOFF FAIL on its structure
-check alone, because nothing in the slice reads ``scan_mode`` from
-release 1.3 and the input was not yet listed as allowed. With the
-allowance of ``ef36218`` it was run again on the same databases and
-ended with SIGNOFF PASS (29 checks passed), with the same figures. The
-top's sign-off of run 40 ended with SIGNOFF FAIL on its levels check
-alone, because that check read the slice's first verdict, and its other
-29 checks passed. The release runs (``--release``) of both levels then
-read the slice's passing verdict and ended with SIGNOFF PASS, with 30
-checks passed in the slice and 31 at the top, and with the figures of
-the sign-offs. The figures of run 40 in these notes come from both
-sign-offs and the steps of ``make signoff`` that follow them.
-
-Run 38 is the release run of 1.2 (commit ``0a68155``) and run 29 that of
-1.1 (commit ``0446e67``). Figures that name them were not taken again
-where release 1.3 does not change them. The outline, the pins and the
-grid are those of run 25 (release 1.0).
+Run 40 is the release run of 1.3 (commit ``ef36218``), run 38 that of
+1.2 (commit ``0a68155``) and run 29 that of 1.1 (commit ``0446e67``).
+Figures that name them were not taken again where release 1.4 does not
+change them. The outline, the pins and the grid are those of run 25
+(release 1.0).
 
 1. Outline and Pins
 ===================
@@ -54,10 +45,10 @@ grid are those of run 25 (release 1.0).
 -----------
 
 The outline is listed below. The figures are read from the final DEF of
-run 40, whose die, pins and TopMetal2 straps are those of runs 29 and 38
-to the last coordinate.
+run 41, and its die, pins and TopMetal2 straps give the figures of
+run 40 unchanged.
 
-.. table:: Outline, run 40
+.. table:: Outline, run 41
 
    ===================== =====================================================
    Item                  Value
@@ -87,7 +78,7 @@ none. The pins are listed below by edge, south to north on the west and
 east edges and west to east on the south edge. Positions are pin
 centres. Every pin is 0.30 um wide and reaches 1.00 um into the die.
 
-.. table:: Signal pins by edge, run 40
+.. table:: Signal pins by edge, run 41
 
    ======= ======= ======================================== =============================== ======================================
    Edge    Layer   Ports                                    Position (um)                   Placement
@@ -123,7 +114,7 @@ higher, which is the slice pitch. ``smp_data`` runs at a pitch of
 0.84 um with bit 0 at the top of each group. The scan pins of slice 0
 are listed below. Each ``scan_out`` lies 0.84 um above its ``scan_in``.
 
-.. table:: Scan pins of slice 0, run 40
+.. table:: Scan pins of slice 0, run 41
 
    ======= =========================== ======= ===========================
    Chain   ``scan_in`` y (um)          Chain   ``scan_in`` y (um)
@@ -143,9 +134,9 @@ are listed below. Each ``scan_out`` lies 0.84 um above its ``scan_in``.
 The block has no ring of its own. It is fed from the chip's core ring at
 the west and east ends of its horizontal TopMetal2 straps, which run from
 die edge to die edge. The straps are listed below, as they stand in the
-final DEF of run 40 and in the sign-off's feed points.
+final DEF of run 41 and in the sign-off's feed points.
 
-.. table:: Supply straps on TopMetal2, run 40
+.. table:: Supply straps on TopMetal2, run 41
 
    ====== ======= ======== ============================== ======== ===========
    Rail   Straps  Width    Centres (y)                    Pitch    Feed points
@@ -160,12 +151,13 @@ to its core ring on TopMetal2, or carry the straps on to the ring. The
 Metal1 rail ends on the west and east edges are not feed points, and the
 abstract leaves them under its obstruction.
 
-The sign-off's power analysis of run 40 gives 67.29 mW for the block at
+The sign-off's power analysis of run 41 gives 64.01 mW for the block at
 the sustained workload and the typical corner, of which each slice takes
-15.36 mW (88.76 mW and 19.98 mW in run 38). This is about 56 mA a rail at
-1.2 V, and the straps are sized for 160 mA a rail. TopMetal2 covers
-16.2% of the block's area (27 straps of 12 um over a height of
-2003.40 um), so the chip's fill must bring the layer to its 25% minimum.
+14.56 mW (67.29 mW and 15.36 mW in run 40, Section 2.3). This is about
+53 mA a rail at 1.2 V, and the straps are sized for 160 mA a rail.
+TopMetal2 covers 16.2% of the block's area (27 straps of 12 um over a
+height of 2003.40 um), so the chip's fill must bring the layer to its
+25% minimum.
 
 2.2 Static IR drop
 ------------------
@@ -174,10 +166,10 @@ The specification's limit is 3% a rail, shared as 1.0% for the top's
 grid and 2.0% inside a slice, because the two drops add. The top's share
 is counted from ideal supplies at the 54 feed points, and each slice's
 from ideal supplies at its own TopMetal1 supply pins. The figures of
-runs 29, 38 and 40 are listed below as shares of the 1.2 V supply, as
-the ``ir-shares`` step of each run gives them.
+runs 29, 38, 40 and 41 are listed below as shares of the 1.2 V supply,
+as the ``ir-shares`` step of each run gives them.
 
-.. table:: Static IR drop, runs 29, 38 and 40
+.. table:: Static IR drop, runs 29, 38, 40 and 41
 
    ============ ============ ============ ============
    Rail, run    Slice        Top          Together
@@ -189,14 +181,16 @@ the ``ir-shares`` step of each run gives them.
    VSS, 38      0.0228%      0.0983%      0.1212%
    VDD, 40      0.0155%      0.0938%      0.1092%
    VSS, 40      0.0159%      0.6075%      0.6234%
+   VDD, 41      0.0147%      0.0933%      0.1081%
+   VSS, 41      0.0158%      0.0837%      0.0994%
    ============ ============ ============ ============
 
 The 3% is the block's own limit, and its two shares cover the whole
 path from the feed points to the cells. No part of it is left to the
 chip. The chip must therefore deliver the supply at every feed point,
 with the drop of its own ring and grid counted in its own budget. The
-2.38% that run 40 leaves unused on VSS (2.88% in run 38 and 2.36% in
-run 29) is the block's margin and is not an allowance for the chip.
+2.90% that run 41 leaves unused on VSS (2.38% in run 40) is the block's
+margin and is not an allowance for the chip.
 
 Four VSS Metal1 rails of the west strip join the grid only in the east
 column. They lie at y = 491.40 and 498.96 um, in the channel between
@@ -209,29 +203,32 @@ drawn at the west end of one of these rails therefore adds about 0.95 mV
 would take the drop to the top's 1.0% share by itself. Every other rail
 is joined within 100 um of the west edge.
 
-The top's VSS drop changed between releases because of cell placement
-on these rails, with the same grid. In run 29 (release 1.1) the input
-buffer of ``smp_valid`` was placed on the rail at y = 997.92 um, and its
-6.80 uA gave 0.614%. In run 38 (release 1.2) the spare cluster
-``spare_strip_0`` took those rows, the buffer moved to a joined rail,
-and the drop was 0.098% at a node in the east column. Both figures are
-right for their layouts. In the final layout of run 40 the buffer
-(``input148``, now ``sg13g2_buf_1``) is placed at (10.08, 994.14) um,
-flipped, with its VSS pin on the rail at y = 997.92 um again. The
-buffer that it drives (``place6343``, ``sg13g2_buf_2``) sits on the same
-rail at x = 17.76 um. The top's power report of run 40 gives them
-0.41 uW and 7.92 uW, about 6.9 uA together. The top's sign-off of run 40
-reads 7.29 mV (0.6075%) on VSS, with its worst node at ``place6343``
-(18.90, 997.61 um), and every cell at the west end of that rail, with
-``input148``, reads the same 7.29 mV. The drop is within the top's 1.0%
-share, and that rail alone takes most of it.
+The top's VSS drop depends on the cells that placement puts on these
+rails, with the same grid. In runs 29 and 40 the input buffer of
+``smp_valid`` (``input148``) and the buffer that it drives sat at the
+west end of the rail at y = 997.92 um, and their 6.8 and 6.9 uA gave
+0.614% and 0.608%. In run 38 the buffer sat on a joined rail, and the
+drop was 0.098% at a node in the east column. In the final layout of
+run 41 ``input148`` (``sg13g2_buf_1``) is placed at (10.08, 990.36) um,
+unflipped, with its VSS pin on the joined rail at y = 990.36 um, and the
+buffer that it drives (``place6294``, ``sg13g2_buf_2``) sits beside it
+at x = 17.76 um. The top's sign-off of run 41 reads 1.00 mV (0.0837%) on
+VSS, with its worst node at x = 3108 to 3120 um and y = 748.44 um,
+beside the east edge of ``u_slice1``. The west ends of the four rails
+read 0.61 to 0.75 mV.
 
-A metal-only change that uses the cells of ``spare_strip_0`` puts its
-load on two of these rails, so its sign-off must be read for the top's
-VSS drop. A new cell on one of them must draw well below 11.6 uA, and
-on the rail at y = 997.92 um the two buffers of run 40 already draw
-6.9 uA. The figures of runs 29 and 38 are given in the run record Top VSS
-Drop, Runs 29 and 38.
+In run 41 the west parts of these rails carry, besides the cells of the
+spare cluster ``spare_strip_0``, the input buffer of ``scan_en``
+(``input51``, on the rail at y = 997.92 um) and four scan chain
+repeaters (``wire8812``, ``wire8813``, ``wire8815`` and ``wire8817``,
+``sg13g2_buf_8``). On the workload they draw only leakage. They switch
+in shift, which no drop analysis covers. A new placement can put a
+switching cell on these rails again, and a metal-only change that uses
+the cells of ``spare_strip_0`` puts its load on the rails at y = 997.92
+and 1005.48 um, so the sign-off of either must be read for the top's VSS
+drop. A new cell on one of these rails must draw well below 11.6 uA. The
+figures of runs 29 and 38 are given in the run record Top VSS Drop, Runs
+29 and 38.
 
 2.3 Power by level and unit
 ---------------------------
@@ -241,61 +238,74 @@ typical corner on the sign-off's workload. Clock is the clock tree with
 the clock gates, sequential the scan flops, and combinational the logic
 with its hold and repair buffers, spare cells and ties. At the top, the
 four slices enter as macros at the power of the slice's own sign-off.
-The figures are those of run 40, with the totals of run 38 (release 1.2)
-beside them. Release 1.3 takes most of its saving from the clock and
-sequential rows (run record Workload Power Fixes, Runs 39 and 40).
+The figures are those of run 41, with the totals of run 40 (release 1.3)
+beside them.
 
-.. table:: Workload power by kind of cell, runs 40 and 38
+.. table:: Workload power by kind of cell, runs 41 and 40
 
    ============== ============= ========== ========== ========== ========== ==========
    Level          Kind          Internal   Switching  Leakage    Total      Total,
-                                                                            run 38
+                                                                            run 40
    ============== ============= ========== ========== ========== ========== ==========
-   dtu_slice      Clock         2.601      1.683      0.0010     4.285      5.870
-                  Sequential    4.453      0.514      0.0027     4.969      7.831
-                  Combinational 1.614      3.264      0.0036     4.882      5.053
-                  SRAM banks    1.225      0.002      0.0008     1.227      1.227
-                  Slice         9.893      5.463      0.0081     15.363     19.981
-   dtu_top        Clock         1.485      1.144      0.0008     2.629      3.831
-                  Sequential    1.530      0.158      0.0020     1.690      3.511
-                  Combinational 0.274      0.521      0.0020     0.797      0.771
-                  SRAM banks    0.720      0.000      0.0008     0.721      0.721
-                  Own cells     4.009      1.823      0.0056     5.837      8.834
-                  Four slices                                    61.453     79.926
-                  Block                                          67.290     88.759
+   dtu_slice      Clock         2.516      1.630      0.0010     4.147      4.285
+                  Sequential    4.239      0.478      0.0027     4.720      4.969
+                  Combinational 1.502      3.038      0.0036     4.543      4.882
+                  SRAM banks    1.147      0.001      0.0008     1.150      1.227
+                  Slice         9.404      5.147      0.0081     14.559     15.363
+   dtu_top        Clock         1.522      1.185      0.0008     2.708      2.629
+                  Sequential    1.490      0.150      0.0020     1.642      1.690
+                  Combinational 0.252      0.493      0.0021     0.747      0.797
+                  SRAM banks    0.676      0.000      0.0008     0.677      0.721
+                  Own cells     3.940      1.828      0.0057     5.775      5.837
+                  Four slices                                    58.237     61.453
+                  Block                                          64.012     67.290
    ============== ============= ========== ========== ========== ========== ==========
+
+The slice has the RTL and flow of release 1.3, and run 41 gives it the
+same cells, wire length and slacks as run 40. Its power is lower because
+the workload, with the same stimulus, averages 3.758 M frames a second
+against 4.038 M in run 40. The bench starts the stimulus only after the
+host's register writes, which take longer on the repaired register port
+(Section 12), so the same frames are spread over a longer run. The
+slice's total falls by about 5% for this reason alone, and the fall is
+not a saving of the design.
 
 The flops and logic of each level are split below by unit, in mW. A cell
 that synthesis left without a unit in its name takes the unit that its
 output cone reaches. At the top, 226 cells whose cones reach no unit are
-left out of this table (156 in run 38). The unit ``dtu_slice`` is the
-slice's own port registers.
+left out of this table, as in run 40. The unit ``dtu_slice`` is the
+slice's own port registers. The row command's crossing
+(``u_command_crossing``) and the running flag's reset synchronizer
+(``u_running_sync``) are new in release 1.4, and the row command
+registers have left ``u_control_crossing``.
 
-.. table:: Workload power of flops and logic by unit, runs 40 and 38
+.. table:: Workload power of flops and logic by unit, runs 41 and 40
 
    ============== ======================== ======== ======== ========== ========== ========== ==========
    Level          Unit                     Flops    Logic    Flops      Logic      Total      Total,
-                                                    cells    (mW)       (mW)       (mW)       run 38
+                                                    cells    (mW)       (mW)       (mW)       run 40
    ============== ======================== ======== ======== ========== ========== ========== ==========
-   dtu_slice      ``u_interpolator``       738      6,198    1.381      1.114      2.495      2.498
-                  ``u_filter``             806      5,323    1.192      0.654      1.846      2.393
-                  ``u_fft``                345      4,081    0.692      0.784      1.476      1.774
-                  ``u_rotator``            220      2,505    0.645      0.607      1.252      1.496
-                  ``u_control``            1,334    3,932    0.487      0.170      0.657      2.135
-                  ``u_buffer``             269      1,067    0.152      0.047      0.199      0.188
-                  ``u_requantizer``        72       236      0.140      0.025      0.164      0.407
-                  ``u_writer``             30       65       0.142      0.001      0.143      0.153
-                  ``dtu_slice``            67       0        0.138      0.000      0.138      0.388
-   dtu_top        ``u_model_evaluator``    677      9,399    0.810      0.455      1.265      1.478
-                  ``u_output_merge``       742      1,048    0.416      0.050      0.466      0.895
-                  ``u_model_table``        298      230      0.124      0.008      0.132      0.209
-                  ``u_status_crossing``    530      2        0.094      0.001      0.094      0.094
-                  ``u_model_broadcast``    111      581      0.078      0.001      0.079      0.548
-                  ``u_control_crossing``   222      11       0.050      0.001      0.050      0.050
-                  ``u_register_file``      195      414      0.047      0.002      0.049      0.049
-                  ``u_status_counters``    135      340      0.045      0.000      0.045      0.687
-                  ``u_reset_distribution`` 5        2        0.026      0.000      0.026      0.026
+   dtu_slice      ``u_interpolator``       738      6,198    1.310      1.037      2.347      2.495
+                  ``u_filter``             806      5,323    1.119      0.609      1.728      1.846
+                  ``u_fft``                345      4,081    0.653      0.729      1.382      1.476
+                  ``u_rotator``            220      2,505    0.609      0.565      1.174      1.252
+                  ``u_control``            1,334    3,932    0.474      0.158      0.632      0.657
+                  ``u_buffer``             269      1,067    0.146      0.044      0.190      0.199
+                  ``u_requantizer``        72       236      0.133      0.023      0.156      0.164
+                  ``u_writer``             30       65       0.142      0.001      0.143      0.143
+                  ``dtu_slice``            67       0        0.133      0.000      0.133      0.138
+   dtu_top        ``u_model_evaluator``    677      9,316    0.767      0.424      1.192      1.265
+                  ``u_output_merge``       743      1,027    0.398      0.047      0.445      0.466
+                  ``u_model_table``        297      229      0.114      0.008      0.122      0.132
+                  ``u_status_crossing``    530      3        0.093      0.001      0.094      0.094
+                  ``u_model_broadcast``    111      585      0.077      0.001      0.077      0.079
+                  ``u_register_file``      193      405      0.046      0.002      0.047      0.049
+                  ``u_reset_distribution`` 8        1        0.042      0.000      0.042      0.026
+                  ``u_command_crossing``   158      8        0.039      0.000      0.039      new
+                  ``u_status_counters``    134      312      0.037      0.000      0.038      0.045
+                  ``u_control_crossing``   70       19       0.026      0.001      0.027      0.050
                   ``u_reg_reset_sync``     2        0        0.002      0.000      0.002      0.002
+                  ``u_running_sync``       2        1        0.002      0.000      0.002      new
    ============== ======================== ======== ======== ========== ========== ========== ==========
 
 The split is written by ``make power-split``, a step of ``make signoff``
@@ -351,17 +361,16 @@ without the tree builder's insertion delay, and early branches are
 delayed below their gates, where the delay cells switch only while the
 gate is enabled.
 
-In run 40 two delay stages at the root (one ``sg13g2_dlygate4sd3_1``
-and one ``sg13g2_dlygate4sd1_1``) aligned the latest registers at clock
-tree synthesis. On the routed extraction the top's latest register lay
-0.502 ns before the slices' latest (0.35 ns in run 29), and the ECO
-lifted its window by that gap. With 39 balance cells it delayed the
-tree's root (``top_clock_delay_1``) by 0.442 ns and 26 branches below it
-by 0.122 to 0.412 ns, 25 of them at the root of a gated clock, and
-expected the top's registers to spread over 0.238 ns at the slow corner
-and 0.138 ns at the fast corner on the flow's extraction. On the
-sign-off's extraction they spread over 0.229 ns and 0.123 ns
-(Section 3.3).
+In run 41 two delay stages at the root (two ``sg13g2_dlygate4sd3_1``)
+aligned the latest registers at clock tree synthesis. On the routed
+extraction the top's latest register lay 0.253 ns before the slices'
+latest (0.502 ns in run 40), and the ECO lifted its window by that gap.
+With 27 balance cells it delayed the tree's root (``top_clock_delay_1``)
+by 0.155 ns and 16 branches below it by 0.123 to 0.417 ns, each at the
+root of a gated clock, and expected the top's registers to spread over
+0.218 ns at the slow corner and 0.098 ns at the fast corner on the
+flow's extraction. On the sign-off's extraction they spread over
+0.206 ns and 0.098 ns (Section 3.3).
 
 3.3 Insertion delay and skew
 ----------------------------
@@ -371,34 +380,34 @@ with the budgets of the specification for their spread. They count flops
 only and leave out clock gates and banks. The figures come from the flat
 netlists of both levels with the sign-off's extraction and no derate.
 
-.. table:: Clock latency from the port, run 40
+.. table:: Clock latency from the port, run 41
 
    ===================== ======= ========= ================= ========= ================= ===========
    Registers             Flops   Slow mean Slow range        Fast mean Fast range        Spread
                                                                                          budget
    ===================== ======= ========= ================= ========= ================= ===========
-   Top, ``clk_dsp``      2,344   4.263 ns  4.147 to 4.376    1.696 ns  1.623 to 1.746    0.42 ns
-   ``u_slice0``          3,881   4.363 ns  4.203 to 4.492    1.803 ns  1.713 to 1.867    0.42 ns
-   ``u_slice1``          3,881   4.367 ns  4.208 to 4.496    1.807 ns  1.716 to 1.871    0.42 ns
-   ``u_slice2``          3,881   4.344 ns  4.184 to 4.473    1.805 ns  1.715 to 1.869    0.42 ns
-   ``u_slice3``          3,881   4.337 ns  4.177 to 4.466    1.795 ns  1.705 to 1.859    0.42 ns
-   All ``clk_dsp``       17,868  4.341 ns  4.147 to 4.496    1.788 ns  1.623 to 1.871    0.63 ns
-   Top, ``clk_reg``      573     1.324 ns  1.204 to 1.389    0.567 ns  0.521 to 0.597    2.50 ns
+   Top, ``clk_dsp``      2,349   4.222 ns  4.101 to 4.307    1.697 ns  1.649 to 1.747    0.42 ns
+   ``u_slice0``          3,881   4.404 ns  4.245 to 4.533    1.822 ns  1.732 to 1.886    0.42 ns
+   ``u_slice1``          3,881   4.409 ns  4.249 to 4.538    1.826 ns  1.735 to 1.890    0.42 ns
+   ``u_slice2``          3,881   4.388 ns  4.229 to 4.517    1.814 ns  1.724 to 1.879    0.42 ns
+   ``u_slice3``          3,881   4.390 ns  4.230 to 4.519    1.816 ns  1.726 to 1.880    0.42 ns
+   All ``clk_dsp``       17,873  4.375 ns  4.101 to 4.538    1.803 ns  1.649 to 1.890    0.63 ns
+   Top, ``clk_reg``      576     1.396 ns  1.222 to 1.517    0.598 ns  0.521 to 0.652    2.50 ns
    ===================== ======= ========= ================= ========= ================= ===========
 
-In run 40 the top's own ``clk_dsp`` registers spread over 0.229 ns at the
+In run 41 the top's own ``clk_dsp`` registers spread over 0.206 ns at the
 slow corner against their budget of 0.42 ns. Each slice spreads over
-0.289 ns, every ``clk_dsp`` register over 0.350 ns and the ``clk_reg``
-registers over 0.185 ns, all within their budgets. The fast corner meets
-every budget, with 0.123 ns for the top's own registers, 0.154 ns for
-each slice and 0.248 ns for every ``clk_dsp`` register. The slices' mean
-latency lies 0.074 to 0.104 ns after the top's at the slow corner and
-0.099 to 0.110 ns after it at the fast corner. The budgets are those of
+0.289 ns, every ``clk_dsp`` register over 0.437 ns and the ``clk_reg``
+registers over 0.295 ns, all within their budgets. The fast corner meets
+every budget, with 0.098 ns for the top's own registers, 0.154 ns for
+each slice and 0.241 ns for every ``clk_dsp`` register. The slices' mean
+latency lies 0.166 to 0.187 ns after the top's at the slow corner and
+0.118 to 0.129 ns after it at the fast corner. The budgets are those of
 release 1.2 (Meiktila-DTU Block Specification, Section 8.2). In run 29
 (release 1.1) each slice spread over 0.564 ns against the budget of
 0.60 ns of that release, and in run 25 (release 1.0) the top's own
 registers spread over 0.566 ns and missed their budget. The spreads of
-run 38 are given in Section 10.
+runs 38 and 40 are given in Sections 10 and 12.
 
 The chip's tree should deliver ``clk_dsp`` and ``clk_reg`` to the
 registers that talk to the block at about the mean latency of the top's
@@ -524,7 +533,8 @@ internal reset again and the first sample is accepted at edge *r* + 4.
 
 The first register accesses after both resets are listed below. Each
 access is a level request, held until ``reg_ack``, which comes in cycle 2
-after the request is seen.
+after the request is seen. The next access is seen at edge 4 at the
+earliest (Meiktila-DTU Block Specification, Section 4.1).
 
 .. table:: First register accesses
 
@@ -580,29 +590,29 @@ paths are bounded to 8.333 ns and have no hold check, because the
 release is timed by the synchronizers. In mode func ``scan_en`` and
 ``scan_mode`` are held at 0, and in mode shift at 1.
 
-In run 40 the references are the means of the rows "Top, ``clk_dsp``"
+In run 41 the references are the means of the rows "Top, ``clk_dsp``"
 and "Top, ``clk_reg``" in Section 3.3. The hand-off SDC names one
 register for each clock, the one nearest that mean at both corners, as
 listed below.
 
-.. table:: Reference registers of the hand-off SDC, run 40
+.. table:: Reference registers of the hand-off SDC, run 41
 
-   =========== ============================================ =============== ===============
-   Clock       Reference register                           Offset, slow    Offset, fast
-   =========== ============================================ =============== ===============
-   ``clk_dsp`` ``u_model_evaluator.low_phase[4]``           0 ps            -2 ps
-   ``clk_reg`` ``u_register_file.interval_frames[2]``       0 ps            -2 ps
-   =========== ============================================ =============== ===============
+   =========== ============================================ =================== ===================
+   Clock       Reference register                           Offset, slow        Offset, fast
+   =========== ============================================ =================== ===================
+   ``clk_dsp`` ``HANDOFF_PENDING``                          ``HANDOFF_PENDING`` ``HANDOFF_PENDING``
+   ``clk_reg`` ``HANDOFF_PENDING``                          ``HANDOFF_PENDING`` ``HANDOFF_PENDING``
+   =========== ============================================ =================== ===================
 
 6. Scan
 =======
 
 Every flop of the block is a scan flop on one of 39 chains, and no chain
 mixes the clocks. The chains are listed below, with their lengths traced
-through the final netlists of run 40 by the scan shift simulation of
+through the final netlists of run 41 by the scan shift simulation of
 ``make signoff``, which shifts every chain of both levels and passed.
 
-.. table:: Scan chains, run 40
+.. table:: Scan chains, run 41
 
    ============== ================= ========== ============== ====================
    Chains         Location          Clock      Flops          Ports
@@ -611,15 +621,14 @@ through the final netlists of run 40 by the scan shift simulation of
                                                               slice *s*
    8s + 7         ``u_slice`` *s*   clk_dsp    486            west, level with
                                                               slice *s*
-   32             top               clk_dsp    468            west, channel 0-1
-   33 to 36       top               clk_dsp    469 each       west, channels 1-2
+   32             top               clk_dsp    469            west, channel 0-1
+   33 to 36       top               clk_dsp    470 each       west, channels 1-2
                                                               and 2-3
-   37             top               clk_reg    286            west, channel 0-1
-   38             top               clk_reg    287            west, channel 0-1
+   37, 38         top               clk_reg    288 each       west, channel 0-1
    ============== ================= ========== ============== ====================
 
-The block holds 18,441 scan flops, which are 3,881 in each slice and
-2,917 at the top. The longest chain has 486 flops, so one load takes
+The block holds 18,449 scan flops, which are 3,881 in each slice and
+2,925 at the top. The longest chain has 486 flops, so one load takes
 486 shift cycles (24.3 us at 20 MHz).
 
 Shifting runs with ``scan_mode`` and ``scan_en`` high and both clocks at
@@ -675,26 +684,26 @@ Neither abstract carries antenna data. The views of the standard cells
 and of RM_IHPSG13_1P_512x64_c2_bm_bist come from the kit and are not in
 the hand-off.
 
-The hand-off of run 40 (``make handoff HANDOFF_RUN=40`` at commit
-``ef36218``) times as listed below in OpenSTA with the sign-off's SPEF,
-and its check ends with HANDOFF PASS.
+The hand-off of run 41 (``make handoff HANDOFF_RUN=41`` at commit
+``RELEASE_COMMIT``) times as listed below in OpenSTA with the sign-off's
+SPEF, and its check ends with ``HANDOFF_PENDING``.
 
-.. table:: Timing of the hand-off views of dtu_top, run 40
+.. table:: Timing of the hand-off views of dtu_top, run 41
 
-   ======= ======= ============ ============
-   Mode    Corner  Setup        Hold
-   ======= ======= ============ ============
-   func    slow    +0.458 ns    +0.105 ns
-   func    fast    +3.207 ns    +0.079 ns
-   shift   slow    +2.132 ns    +0.105 ns
-   shift   fast    +6.061 ns    +0.079 ns
-   ======= ======= ============ ============
+   ======= ======= =================== ===================
+   Mode    Corner  Setup               Hold
+   ======= ======= =================== ===================
+   func    slow    ``HANDOFF_PENDING`` ``HANDOFF_PENDING``
+   func    fast    ``HANDOFF_PENDING`` ``HANDOFF_PENDING``
+   shift   slow    ``HANDOFF_PENDING`` ``HANDOFF_PENDING``
+   shift   fast    ``HANDOFF_PENDING`` ``HANDOFF_PENDING``
+   ======= ======= =================== ===================
 
-The views of ``dtu_slice`` pass in both modes at all three corners,
-with hold of at least +0.053 ns (run 40). The hand-off ships the
-sign-off's SPEF because a first hand-off of run 25, with the flow's own
-final extraction, read hold of -0.007 ns at the fast corner at a top
-bank input that the sign-off read at +0.019 ns.
+The views of ``dtu_slice`` give ``HANDOFF_PENDING`` in both modes at all
+three corners (run 41). The hand-off ships the sign-off's SPEF because a
+first hand-off of run 25, with the flow's own final extraction, read
+hold of -0.007 ns at the fast corner at a top bank input that the
+sign-off read at +0.019 ns.
 
 8. Known Weaknesses
 ===================
@@ -706,75 +715,79 @@ The weaknesses known at sign-off are listed below.
    ============================== ==================================================== ==========
    Weakness                       Figure                                               Run
    ============================== ==================================================== ==========
-   Top's clock balance            sized in the ECO on the flow's extraction, which     40
-                                  agreed with the sign-off's spread within 15 ps
-                                  (0.238 against 0.229 ns slow, 0.138 against
-                                  0.123 ns fast), and a new placement or tree of
+   Top's clock balance            sized in the ECO on the flow's extraction, which     41
+                                  agreed with the sign-off's spread within 12 ps
+                                  (0.218 against 0.206 ns slow, 0.098 against
+                                  0.098 ns fast), and a new placement or tree of
                                   the top gives new cells
-   Hold at the fast corner        +0.079 ns in the top's sign-off and +0.053 ns in     40
+   Hold at the fast corner        +0.083 ns in the top's sign-off and +0.053 ns in     41
                                   the flat timing, where the slices' own paths set
                                   it (+0.053 ns in the slice's sign-off)
    FFT butterfly of the slice     least setup margin before final extraction,          19, 21
                                   +0.051 ns at global route, -0.316 ns with a
                                   smaller netlist that was reverted
-   Surviving mutants              four in the slice's draw and four in the top's.      40
+   Surviving mutants              four in the slice's draw and four in the top's.      41
                                   Seven match those answered in the Meiktila-DTU
                                   Simulation Checks (Section 5.1). The top's
-                                  survivor 35, bit 107 of
-                                  ``u_slice2.u_control.phase_rate`` inverted at the
-                                  phase sum, is answered nowhere yet
-   Coupling-derated timing        setup -1.647 ns flat (206 endpoints) and -0.748 ns   40
-                                  at the top (49), hold -0.060 ns at the top and
-                                  flat (4), with both neighbours of every net
+                                  survivor 20, ``u_command_crossing``'s
+                                  ``u_acknowledge_sync.q`` never reset, is
+                                  answered nowhere yet
+   Coupling-derated timing        setup -1.647 ns flat (225 endpoints) and -0.708 ns   41
+                                  at the top (85), hold -0.035 ns at the top and
+                                  flat (3), with both neighbours of every net
                                   switching at the worst time. The slice alone
                                   reads -1.647 ns (35 endpoints) and hold +0.006 ns
    Unjoined VSS rails             four Metal1 rails of the west strip join the grid    29, 38,
-                                  3,128 um from the west edge, 0.95 mV for every       40
-                                  1 uA drawn at their west end. Two buffers of
-                                  ``smp_valid`` on one of them give the top's VSS
-                                  drop of 0.61% in run 40 (Section 2.2)
+                                  3,128 um from the west edge, 0.95 mV for every       40, 41
+                                  1 uA drawn at their west end. No cell that
+                                  switches on the workload sits on their west
+                                  parts in run 41 (top VSS drop 0.084%), where
+                                  run 40 had two buffers of ``smp_valid`` (0.61%,
+                                  Section 2.2)
+   ID register                    0x44540001 in releases 1.2, 1.3 and 1.4, so the      41
+                                  ID does not tell them apart (Section 12)
    ============================== ==================================================== ==========
 
-One item is open at sign-off. The block has 157,708 routed cells
-(4 x 33,980 + 21,788) against the estimate of 85,000, and its logic of
-synthesis alone (4 x 27,343 + 14,990 cells) lies 39,362 cells above the
-estimate (run 40). The outline, power
-and timing above are those of the design at this count.
+One item is open at sign-off. The block has 157,770 routed cells
+(4 x 33,980 + 21,850) against the estimate of 85,000, and its logic of
+synthesis alone (4 x 27,343 + 14,879 cells) lies 39,251 cells above the
+estimate (run 41). The outline, power and timing above are those of the
+design at this count.
 
 The coupling-derated estimate times setup at the slow corner with every
 coupling capacitor grounded at twice its value on both of its nets, and
 hold at the fast corner with every coupling capacitor removed. Its worst
-paths in run 40 are listed below. With the extraction as given, the
-same cases read +0.317 ns flat and +0.458 ns at the top for setup in
-mode func, +0.079 ns at the top for hold and +1.436 ns flat for setup in
-mode shift.
+paths in run 41 are listed below. With the extraction as given, the
+same cases read +0.227 ns flat and +0.232 ns at the top for setup in
+mode func, +0.083 ns at the top for hold and +1.729 ns flat for setup in
+mode shift. The top's case takes its port reference 5 ps earlier than
+the top's sign-off, which reads +0.227 ns on the same path.
 
-.. table:: Worst coupling-derated paths, run 40
+.. table:: Worst coupling-derated paths, run 41
 
    ========= ====== ====== ===================================================== =========
    Level     Check  Mode   Path                                                  Derated
    ========= ====== ====== ===================================================== =========
    flat      setup  func   ``u_fft.g_value[6].entry_im[4]`` to                   -1.647 ns
                            ``u_buffer.g_bank[1].pin_data[34]``, in every slice
-   dtu_top   setup  func   ``u_status_counters.frame_seen`` to                   -0.748 ns
-                           ``u_output_merge.g_entry[10].word[30]``
-   dtu_top   hold   func   ``u_model_table.held_wdata[6]`` to the data input of  -0.060 ns
-                           ``u_model_table.g_bank[1]``
-   flat      setup  shift  recovery from ``rst_dsp_n`` to                        -0.224 ns
-                           ``u_slice0/u_buffer.g_bank[1].captured[58]``
+   dtu_top   setup  func   ``u_status_counters.frame_count[0]`` to               -0.708 ns
+                           ``u_status_counters.frame_count[31]``
+   dtu_top   hold   func   ``u_model_table.held_wdata[20]`` to the data input    -0.035 ns
+                           of ``u_model_table.g_bank[1]``
+   flat      setup  shift  recovery from ``rst_dsp_n`` to                        +0.020 ns
+                           ``u_slice1/u_buffer.g_bank[1].captured[58]``
    ========= ====== ====== ===================================================== =========
 
 The flat block's worst path is the slice's path from the FFT's values to
-the frame buffer's bank data, as in run 38 (-1.557 ns). At the top the
-worst setup path runs from the status counters into the output merge's
-entries, and four hold paths into the data inputs of the table's banks
-miss, by up to 60 ps. In mode shift the flat block misses eight checks,
-by up to 224 ps, and the worst five are recovery checks from
-``rst_dsp_n`` into the frame buffer of ``u_slice0`` (two such checks
-missed by 3 ps and 2 ps in run 38). A miss needs both neighbours of a
-net switching against it in the same window, so the figures bound the
-loss and do not predict it. The analysis of run 38 is given in the run
-record Run 38, Coupling-Derated Timing.
+the frame buffer's bank data, as in run 40 (-1.647 ns). At the top the
+worst setup path is the carry of the status counters' FRAME_COUNT, and
+three hold paths into the data inputs of the table's bank 1 miss, by up
+to 35 ps. In mode shift every derated check is met in setup, where run 40
+missed eight by up to 224 ps, and hold misses the same three paths as in
+mode func. A miss needs both neighbours of a net switching against it
+in the same window, so the figures bound the loss and do not predict
+it. The analysis of run 40 is given in the run record Run 40,
+Coupling-Derated Timing.
 
 9. What the Hand-off Does Not Analyze
 =====================================
@@ -791,34 +804,34 @@ measured.
    ======================= ============================ ================================================== ==========
    Item                    Analysis                     Nearest measured figure                            Run
    ======================= ============================ ================================================== ==========
-   Crosstalk               coupling-derated timing      derated setup -0.748 ns at the top and -1.647 ns   40
-                           (``make coupling-timing``)   flat, derated hold -0.060 ns at the top and flat
+   Crosstalk               coupling-derated timing      derated setup -0.708 ns at the top and -1.647 ns   41
+                           (``make coupling-timing``)   flat, derated hold -0.035 ns at the top and flat
                            in OpenSTA, an estimate and  (Section 8), and -1.647 ns and +0.006 ns for the
                            not a check. No noise        slice alone. No noise or glitch is computed
                            analysis
-   Slew and coupling       worst signal slew and        worst signal slew 0.564 ns in the slice and        40
-                           coupling share of the        0.430 ns at the top, both at bank data inputs
-                           sign-off's extraction        (limit 0.595 ns, slow corner), clock slew 64 and
-                                                        80 ps (limit 150 ps, typical corner). Coupling
-                                                        is 39.4% of the slice's net capacitance of
-                                                        276.9 pF and 42.1% of the top's 302.9 pF. The
-                                                        largest share of one net of 10 fF or more is
-                                                        84.1% (``clknet_3_2_0_u_buffer.capture_clk``,
-                                                        slice)
-   Grid electromigration   analyze_power_grid           at most 18.8% of the limit (Metal1, 0.188 mA/um    40
-                           -enable_em on both nets of   on VDD of the top, 15.0% in the slice), vias at
-                           both levels, judged          most 1.7% (TopVia2), TopMetal1 3.4% and
-                                                        TopMetal2 2.7% at the top
+   Slew and coupling       worst signal slew and        worst signal slew 0.564 ns in the slice, at a      41
+                           coupling share of the        bank data input, and 0.422 ns at the top, at a
+                           sign-off's extraction        bank write enable (limit 0.595 ns, slow corner),
+                                                        clock slew 64 and 84 ps (limit 150 ps, typical
+                                                        corner). Coupling is 39.4% of the slice's net
+                                                        capacitance of 276.9 pF and 41.8% of the top's
+                                                        310.4 pF. The largest share of one net of 10 fF
+                                                        or more is 84.1%
+                                                        (``clknet_3_2_0_u_buffer.capture_clk``, slice)
+   Grid electromigration   analyze_power_grid           at most 15.0% of the limit (Metal1, 0.150 mA/um    41
+                           -enable_em on both nets of   on VSS of the slice, 13.5% at the top), vias at
+                           both levels, judged          most 1.6% (TopVia2), TopMetal1 3.2% and
+                                                        TopMetal2 2.6% at the top
                            against DCCURRENTDENSITY
                            AVERAGE of the kit's
                            technology LEF
-   Signal electromigration not analyzed                 largest switching power of one driver 43.3 uW      40
+   Signal electromigration not analyzed                 largest switching power of one driver 43.3 uW      41
                                                         (``clkbuf_3_1_2_clk_dsp`` of the slice, on a net
                                                         of 199.0 fF), an average of 36 uA at 1.2 V. No
                                                         RMS or peak current is computed
-   Dynamic IR drop         not analyzed, the drop is    static drop 0.016% (VDD) and 0.016% (VSS) in the   40
-                           static only                  slice, 0.094% and 0.608% at the top. The power
-                                                        of 67.29 mW (15.36 mW a slice) is the workload's
+   Dynamic IR drop         not analyzed, the drop is    static drop 0.015% (VDD) and 0.016% (VSS) in the   41
+                           static only                  slice, 0.093% and 0.084% at the top. The power
+                                                        of 64.01 mW (14.56 mW a slice) is the workload's
                                                         average at the typical corner, and no peak
                                                         power is computed
    ======================= ============================ ================================================== ==========
@@ -833,27 +846,18 @@ victim. For hold at the fast corner every coupling capacitor is removed,
 the bound of both switching with it. The step fails only when a case
 cannot run, and its negative slacks are reported and not judged.
 
-In run 40 the step failed, because the slice's four cases stopped at
-their annotation check. The slice's ``scan_mode`` input, which nothing
-in the slice reads from release 1.3, has no parasitics, and the check
-accepted only cell outputs without a load, so it counted that port as a
-loaded driver. The check now counts a port whose net reaches no pin
-with the idle drivers, and the step run again in the same checkout gave
-every case, the slice's included.
-
 The grid was analyzed with the instance powers of the sign-off's power
 report at 1.2 V, the kit's layer resistances and the sign-off's feed
 points (the 54 strap ends at the top, the TopMetal1 supply pins in a
 slice). Each slice enters the top's analysis as a block that draws
-15.36 mW at its pins, and its own grid is covered by the slice's run. In
-run 40 the drops of this analysis agree with the sign-off's within
-0.02 mV. The solver
-cuts overlapping shapes into pieces down to 5 nm wide, and these are
-counted at the minimum width (0.16 um on Metal1), so the Metal1 figure is
-an upper bound. The limits are taken from the LEF as given, with no
-derating for temperature or lifetime. From release 1.3 this analysis is
-the ``grid-em`` step of ``make signoff``, and Section 10 gives the
-current density of run 38.
+14.56 mW at its pins, and its own grid is covered by the slice's run. In
+run 41 the drops of this analysis agree with the sign-off's within
+0.02 mV. The solver cuts overlapping shapes into pieces down to 5 nm
+wide, and these are counted at the minimum width (0.16 um on Metal1), so
+the Metal1 figure is an upper bound. The limits are taken from the LEF
+as given, with no derating for temperature or lifetime. From release 1.3
+this analysis is the ``grid-em`` step of ``make signoff``. Section 10
+gives the current density of run 38, and Section 12 that of run 40.
 
 10. Release 1.2
 ===============
@@ -927,8 +931,97 @@ release 1.3 therefore read the same ID, and the first metal-only change
 of either would read 0x44540002. The ID does not tell the two releases
 apart.
 
-The flow runs ``optimize_mirroring`` in a session of its own, so that a
+The flow runs ``optimize_mirroring`` in a session of its own, so that
 the layout of one commit repeats from one checkout to the next, and the
 sign-off's bench adds the case ``boundaries_rates``
 (Meiktila-DTU Simulation Checks, Section 5.8). Neither is seen at the
 pins.
+
+12. Release 1.4
+===============
+
+Release 1.4 repairs the top's register port, its response to each reset
+and the row command of the delay-model table. The outline, the pins, the
+supply grid, the spare cells, the slice and the ID register are those of
+release 1.3, and so are the protocols of every port but the register
+port. What an integrator sees differently is listed below.
+
+.. table:: Changes of release 1.4
+
+   ============================== ================================== ========================================
+   Item                           Release 1.3                        Release 1.4
+   ============================== ================================== ========================================
+   Register port access           a request held at edge 3 is seen   a request held at edge 3 ends its
+                                  as a new access, back-to-back      access, back-to-back accesses take four
+                                  accesses take three ``clk_reg``    ``clk_reg`` cycles
+                                  cycles
+   Register port at ``rst_dsp_n`` a request at the first or second   no request seen from the fall, an access
+                                  edge after the fall is             seen before it completes
+                                  acknowledged
+   Row command registers          cross with the control set         cross on a crossing of their own, whose
+                                                                     ``clk_dsp`` side, TABLE_DONE_TAG and
+                                                                     read result only ``rst_reg_n`` clears
+   Row command, ``rst_dsp_n``     a kept TAG posts an unasked        dropped, posted again after the release
+   alone                          command, one in flight shows       and only then shown complete
+                                  complete unwritten
+   Row command, ``rst_reg_n``     TAG 0 posts a read of row 0        none posted, TAG and TABLE_DONE_TAG 0
+   alone                                                             on both sides
+   Evaluator and table command    asynchronous reset, also at the    each reset taken at a ``clk_dsp`` edge,
+   logic                          table macro inputs                 no asynchronous reset at the macro inputs
+   Crossing targets at reset      reset idle, can load a transfer    reset busy, load no transfer that
+                                  that started before the reset      started before the reset
+   Block workload power           67.29 mW, sign-off (run 40)        64.01 mW, sign-off (run 41), within the
+                                                                     target of 79.9 mW
+   Slice workload power           15.36 mW, sign-off (run 40)        14.56 mW, sign-off (run 41)
+   Top's own cells with banks     5.84 mW (run 40)                   5.77 mW (run 41)
+   Top setup, slow                +0.458 ns (run 40)                 +0.227 ns (run 41)
+   Top hold, fast                 +0.079 ns (run 40)                 +0.083 ns (run 41)
+   Flat timing, func              setup +0.317 ns slow, hold         setup +0.227 ns slow, hold +0.053 ns
+                                  +0.053 ns fast (run 40)            fast (run 41)
+   Flat timing, shift             setup +1.436 ns slow (run 40)      setup +1.729 ns slow (run 41)
+   Register clock spread, slow    top 0.229, slices 0.289, block     top 0.206, slices 0.289, block
+                                  0.350 ns (run 40)                  0.437 ns (run 41)
+   Register clock spread, fast    top 0.123, slices 0.154, block     top 0.098, slices 0.154, block
+                                  0.248 ns (run 40)                  0.241 ns (run 41)
+   Slice mean minus top mean      +0.074 to +0.104 ns slow, +0.099   +0.166 to +0.187 ns slow, +0.118 to
+                                  to +0.110 ns fast (run 40)         +0.129 ns fast (run 41)
+   Top's static VSS drop          0.608% (run 40)                    0.084% (run 41)
+   Supply grid current density    worst 18.8% of the LEF limit       worst 15.0% (slice), 13.5% (top)
+                                  (top, run 40)                      (run 41)
+   Top's scan chains 32 to 38     468, 469 each, 286 and 287 flops   469, 470 each, 288 and 288 flops
+                                  (run 40)                           (run 41)
+   ID register                    0x44540001                         0x44540001
+   ============================== ================================== ========================================
+
+A request that the host still holds at edge 3, where it samples
+``reg_ack``, ends its access, and the port sees a new request from edge
+4. Back-to-back accesses therefore take four ``clk_reg`` cycles, and a
+host that drops ``reg_req`` one cycle after it samples ``reg_ack`` no
+longer starts a second access. From the fall of ``rst_dsp_n`` the port
+sees no request, and an access that it saw before the fall completes
+with its ``reg_ack`` (Section 4.2).
+
+The row command registers TABLE_ADDR, TABLE_WDATA_LO, TABLE_WDATA_HI and
+TABLE_CMD cross to ``clk_dsp`` on a crossing of their own, separate from
+the control set. Only ``rst_reg_n`` clears its ``clk_dsp`` side,
+TABLE_DONE_TAG and the read result, so the TAG handshake survives each
+reset alone (Sections 4.2 and 4.3). The model evaluator and the table's
+command logic take each reset at a ``clk_dsp`` edge, and the registers
+at the table macro inputs have no asynchronous reset, so a reset cannot
+give a bank a partly cleared address or data. The target side of every
+crossing resets busy.
+
+The top was placed and routed again for the new RTL, with a new clock
+tree (Section 3.2). Its setup margin falls to +0.227 ns, on the path from
+``pkt_ready`` to a clock gate of the output merge. The slices' registers
+now lie later against the top's, which widens the spread of every
+``clk_dsp`` register to 0.437 ns, within its budget of 0.63 ns. The
+input buffer of ``smp_valid`` has left the unjoined VSS rail (Section
+2.2). The lower workload power comes mostly from a longer bench run on
+the same stimulus (Section 2.3).
+
+The ID register still reads 0x44540001. The revision field counts only
+metal-only changes of one set of base layers, and release 1.4 changes
+the base layers. Parts of releases 1.2, 1.3 and 1.4 therefore read the
+same ID, and a host cannot tell from it which register port protocol a
+part follows. This is listed as a known weakness in Section 8.
