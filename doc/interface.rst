@@ -118,7 +118,7 @@ Address   Name                 Kind   Reset      Fields
 MODEL_RUNNING is set from the first epoch with MODEL_ENABLE set until
 MODEL_ENABLE is cleared. EVALUATING is high while an evaluation runs.
 
-REVISION is 0x01 in releases 1.2 and 1.3. Each of its bits is taken from one of a
-pair of tie cells placed side by side, so a metal-only change can set it
+REVISION is 0x01 in releases 1.2, 1.3 and 1.4. Each of its bits is taken
+from one of a pair of tie cells placed side by side, so a metal-only change can set it
 without a base-layer edit, and every metal-only change moves it. Parts
 that share the base layers are told apart by reading ID.

@@ -980,10 +980,9 @@ check keeps, so such a fix lists the flop among the check's exceptions
 with its reason, and the new bit is on no scan chain. The trial change
 of release 1.2 uses gates only.
 
-Release 1.3 changes the base layers and keeps the revision field at
-0x01, because the field counts metal-only changes of one base-layer set
-and the registers and their function are unchanged. A part of release
-1.2 and one of release 1.3 therefore read the same ID.
+Releases 1.3 and 1.4 change the base layers and keep the revision field
+at 0x01, because the field counts metal-only changes of one base-layer
+set. Parts of releases 1.2, 1.3 and 1.4 therefore read the same ID.
 
 8.4 Clock Gating and Workload Power
 -----------------------------------
