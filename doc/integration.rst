@@ -16,7 +16,7 @@ the ends of its TopMetal2 straps and clocks it with two asynchronous
 clocks. The register map and the port protocols are given in the
 Meiktila-DTU Interface.
 
-These notes describe release 1.4 (commit ``RELEASE_COMMIT``, run 41), and
+These notes describe release 1.4 (commit ``978d193``, run 41), and
 its hand-off views are the ones to integrate. Release 1.4 repairs the
 top's register port, its response to each reset and the row command of
 the delay-model table. It keeps release 1.3's outline, pins, grid, spare
@@ -597,12 +597,12 @@ listed below.
 
 .. table:: Reference registers of the hand-off SDC, run 41
 
-   =========== ============================================ =================== ===================
-   Clock       Reference register                           Offset, slow        Offset, fast
-   =========== ============================================ =================== ===================
-   ``clk_dsp`` ``HANDOFF_PENDING``                          ``HANDOFF_PENDING`` ``HANDOFF_PENDING``
-   ``clk_reg`` ``HANDOFF_PENDING``                          ``HANDOFF_PENDING`` ``HANDOFF_PENDING``
-   =========== ============================================ =================== ===================
+   =========== ================================================== =============== ===============
+   Clock       Reference register                                 Offset, slow    Offset, fast
+   =========== ================================================== =============== ===============
+   ``clk_dsp`` ``u_model_evaluator.u_multiplier.partial_sum[51]`` +2 ps           -1 ps
+   ``clk_reg`` ``u_register_file.access_addr[8]``                 -3 ps           -6 ps
+   =========== ================================================== =============== ===============
 
 6. Scan
 =======
@@ -685,22 +685,23 @@ and of RM_IHPSG13_1P_512x64_c2_bm_bist come from the kit and are not in
 the hand-off.
 
 The hand-off of run 41 (``make handoff HANDOFF_RUN=41`` at commit
-``RELEASE_COMMIT``) times as listed below in OpenSTA with the sign-off's
-SPEF, and its check ends with ``HANDOFF_PENDING``.
+``978d193``) times as listed below in OpenSTA with the sign-off's SPEF,
+and its check ends with HANDOFF PASS.
 
 .. table:: Timing of the hand-off views of dtu_top, run 41
 
    ======= ======= =================== ===================
    Mode    Corner  Setup               Hold
    ======= ======= =================== ===================
-   func    slow    ``HANDOFF_PENDING`` ``HANDOFF_PENDING``
-   func    fast    ``HANDOFF_PENDING`` ``HANDOFF_PENDING``
-   shift   slow    ``HANDOFF_PENDING`` ``HANDOFF_PENDING``
-   shift   fast    ``HANDOFF_PENDING`` ``HANDOFF_PENDING``
+   func    slow    +0.227 ns           +0.237 ns
+   func    fast    +3.075 ns           +0.083 ns
+   shift   slow    +2.089 ns           +0.237 ns
+   shift   fast    +6.047 ns           +0.083 ns
    ======= ======= =================== ===================
 
-The views of ``dtu_slice`` give ``HANDOFF_PENDING`` in both modes at all
-three corners (run 41). The hand-off ships the sign-off's SPEF because a
+The views of ``dtu_slice`` give setup +0.317 ns and hold +0.053 ns in
+func, and +34.244 ns and +0.053 ns in shift, as the worst of the three
+corners (run 41). The hand-off ships the sign-off's SPEF because a
 first hand-off of run 25, with the flow's own final extraction, read
 hold of -0.007 ns at the fast corner at a top bank input that the
 sign-off read at +0.019 ns.

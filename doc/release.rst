@@ -10,6 +10,214 @@ Meiktila-DTU Releases
 1. Release
 ==========
 
+Release 1.4 of ``dtu_top`` is commit ``978d193``. Its databases come
+from run 41, ``make signoff`` on that commit from a clean checkout with
+an empty build folder (1 h 30 min), in which both levels gave SIGNOFF
+PASS and every project step passed. ``signoff run --release`` then
+passed on both levels, and ``make handoff HANDOFF_RUN=41`` was run in the
+same checkout on those databases. The run is recorded in
+``runs/dtu_release_run41.rst`` and in the run table. Later commits add
+checks to the host port bench and the table macro input check, and
+change documents and recorded figures, none of them an input of a flow
+stage. Both checks pass on the latest commit.
+
+Release 1.4 repairs the top's register port and delay-model table. The
+slice, the outline, the pins, the grid, the spare cells and the ID
+register are those of release 1.3. Releases 1.3 (commit ``ef36218``,
+Section 9) and 1.2 (commit ``0a68155``, Section 10) stay buildable: a
+clean checkout of either commit and ``make signoff`` rebuild it, since
+every stage's key is the content of its own inputs.
+
+2. Changes from Release 1.3
+===========================
+
+The changes of release 1.4 are listed below. The locked testbench
+passes with its held read acknowledged again in cycle 6, and every other
+port latency is unchanged (bank-mapping note).
+
+=============================== ==================================================================
+Change                          Where
+=============================== ==================================================================
+Port blocked at a DSP reset     ``u_running_sync``, a reset synchronizer that the DSP reset clears
+                                at once (``rtl/top/dtu_top.sv``)
+End of an access                a request is seen only in the idle stage, so a request held at
+                                edge 3 ends the access (``rtl/top/register_file.sv``)
+Row command crossing            TABLE_ADDR, TABLE_WDATA_LO, TABLE_WDATA_HI and TABLE_CMD cross on
+                                ``u_command_crossing``, whose ``clk_dsp`` side only the host reset
+                                clears
+TAG handshake                   a command is posted while TAG differs from TABLE_DONE_TAG, which
+                                with the read result only the host reset clears
+                                (``rtl/top/model_table.sv``)
+Table and evaluator resets      ``table_rst_n`` and ``host_rst_n`` assert and release at
+                                ``clk_dsp`` edges (``rtl/top/reset_distribution.sv``), and the
+                                flops at the table macro inputs have no asynchronous reset
+Crossings                       the far side resets busy and the source reset holds the snapshot
+                                load off (``rtl/top/handshake_crossing.sv``)
+Constraints                     the clears of ``u_running_sync`` take the crossings' bound
+Checks                          ``make host-port`` and ``make macro-inputs``, steps of ``make
+                                signoff`` and CI; the four-state run's epoch waits until
+                                MODEL_ENABLE is in force
+Metal-only change stage         no longer included by the Makefile (Section 8)
+=============================== ==================================================================
+
+3. Power
+========
+
+The block's workload power at the typical corner, on the bench's
+``workload`` run, is listed below against release 1.3. The run is 167.9
+us long in run 41 and about 156 us in run 40, because its register
+accesses take four ``clk_reg`` cycles and its table commands wait on the
+crossings' phases, with the same sample traffic. The averages therefore
+fall while the energy of the run rises about 2.4%, and the fall is not a
+gain of the repair.
+
+================================== ========= ========= =========
+Figure (mW)                        Run 40    Run 41    Target
+================================== ========= ========= =========
+Block                              67.29     64.01     79.9 at most
+Each slice                         15.36     14.56     --
+Top's own cells and banks          5.84      5.77      --
+================================== ========= ========= =========
+
+The split of run 41 is in ``runs/dtu_power_run41_slice.txt`` and
+``runs/dtu_power_run41_top.txt``.
+
+4. What Is Signed Off
+=====================
+
+The verdicts of run 41 are listed below. Every step is one of ``make
+signoff`` except the release bars and the hand-off, which followed in
+the same checkout.
+
+=================== ======== ==========================================================
+Step                Verdict  Figures
+=================== ======== ==========================================================
+Sign-off, dtu_slice pass     SIGNOFF PASS, 29 checks; setup +0.317 ns, hold +0.053 ns;
+                             DRC with the six extra decks (1,365 s)
+Sign-off, dtu_top   pass     SIGNOFF PASS, 30 checks; setup +0.227 ns, hold +0.083 ns;
+                             DRC with the six extra decks (1,223 s)
+Release bars        pass     ``--release`` on both levels: slice SIGNOFF PASS (30 checks),
+                             top SIGNOFF PASS (31 checks, the level check and the record
+                             compared), no bar named
+Host port bench     pass     24 of 24 runs in the run; 56 of 56 with rules 4 to 7 on the
+                             latest commit
+Table macro inputs  pass     flops at the pins without asynchronous reset; the registers
+                             behind them on the latest commit
+Long frame count    pass     FRAME_COUNT after 2^19 frames equals the model
+Scan shift          pass     47 chains through both final netlists
+Four-state reset    pass     no unknown control output after reset
+Top floorplan       pass     TopMetal2 spacing, channels, pins, slices
+Strict antenna deck pass     no marker on the top GDS
+Flat timing, func   pass     setup +0.227 ns (slow), hold +0.053 ns (fast)
+Flat timing, shift  pass     setup +1.729 ns (slow), hold +0.053 ns (fast)
+IR-drop shares      pass     VDD 0.108%, VSS 0.099% of 3% (slice 0.015% and 0.016%, top
+                             0.093% and 0.084%)
+Clock latency, slow pass     top 0.206 ns, slices 0.289 ns, block 0.437 ns
+Clock latency, fast pass     top 0.098 ns, slices 0.154 ns, block 0.241 ns
+Cell kinds          pass     33,980 a slice, 21,850 top, 157,770 block
+Grid EM             pass     worst 15.0% of the LEF limit (slice), 13.5% (top)
+Power target        pass     block 64.01 mW against 79.9 mW
+Power split         pass     ``runs/dtu_power_run41_slice.txt``, ``runs/dtu_power_run41_top.txt``
+Coupling analysis   done     slice and flat setup -1.647 ns, top -0.708 ns, hold -0.035 ns
+                             with coupling doubled (an analysis, not a check)
+Hand-off check      pass     HANDOFF PASS, ten sessions; self-test 7 of 7
+=================== ======== ==========================================================
+
+5. Hand-off Views
+=================
+
+``make handoff HANDOFF_RUN=41`` wrote the views into ``build/handoff``
+with ``MANIFEST.json`` (2 min 12 s, and 52 s for the self-test), and its
+timing check read them alone in OpenSTA in ten sessions (HANDOFF PASS;
+top func setup +0.227 ns slow, hold +0.083 ns fast). ``make
+handoff-self-test`` passed (HANDOFF SELF-TEST PASS, 7 of 7). The slice's
+LEF, Liberty views and netlist are byte for byte those of release 1.3.
+The SHA-256 checksums follow.
+
+.. code-block:: text
+
+   35e92e101300f0c30f7b612b955150ec7408b166d8e915073e1ac215bdb6db00  ./MANIFEST.json
+   6e033a74a5bd11880057a8d7246aac2a9fd0b1438da0a114a5d7fea44498f888  ./gds/dtu_top.gds
+   997005bc50df7312c8f2a97524807b62c856017dd88a75e948c50bd59d28b87c  ./lef/dtu_slice.lef
+   f2616285814f66e80b535e8b141b5100a39fdf27d3e9129f09009d88b333bcea  ./lef/dtu_top.lef
+   304a7bd346a04510e4c6037399c0115ef087b29c1dafe15fba3d3c38f8919819  ./lib/dtu_slice_fast.lib
+   1e5d22c339802c8210786c32a5622c84304f5feb151be9620336c34639f2cec6  ./lib/dtu_slice_slow.lib
+   5eba1a1c73ebb9c3cd4ffdc90c6f0b3c34c0d9ea8c7d4f0e5e4404148b65b2f9  ./lib/dtu_slice_typ.lib
+   e14db76690c1d8a6490068fb765595d0d95b834f7c1eb102efc5faa42aa89586  ./lib/dtu_top_fast.lib
+   4310878d63828935774dbd8352a6b867e27551c4aa7e6cd8205e02e972264009  ./lib/dtu_top_slow.lib
+   3240495e7106750bc69693711a9c36564f1af30f86235644d42f7bfc351ba8ea  ./netlist/dtu_slice.v
+   d8bcebeff9c49ba0ec86eec3c7a908c718912c7f0fa628f5f300919663a3b86f  ./netlist/dtu_top.v
+   efc4ad16155ccdd618fce521c39f90cadd2eb0359a35235c9b56e9c9b1eacbb3  ./sdc/dtu_slice_func.sdc
+   e88da4df26cd722b24ac7ad227f7ce88f9943a9199bb57f9a1c7e3fa1b26c38c  ./sdc/dtu_slice_shift.sdc
+   0b07b03b5712a575f7c728b4fb6db0554af01320a8845b652e0f513e675a8473  ./sdc/dtu_top_func.sdc
+   b22430230ffdcd3a11e3a5febc0fe1a32df37546adcfec780497094b92bc20df  ./sdc/dtu_top_shift.sdc
+   81eb1c30124243ade2da4e1b3efa6f8e1f0efc47715ed845fac4c9a919f800d4  ./spef/dtu_slice_fast.spef
+   975417476d4dd015d3c90f46ca6f8b9f7e69f08d7f140898b28d63f71d62e2c4  ./spef/dtu_slice_slow.spef
+   3477b0f8a947908f5c7ee94af03d19b1c75d6fd72c6a87cf3c0778650221e340  ./spef/dtu_slice_typ.spef
+   c50df22f9660974b8f0f5d6715a7bcae6b99067b97455b0d6b9c973f927350bb  ./spef/dtu_top_fast.spef
+   4db8f01a9775ca7f835be74cd37f4aecce61d2f2158389564a543992afde57d9  ./spef/dtu_top_slow.spef
+
+6. Open Items
+=============
+
+One item is not closed. It is listed below with its figure.
+
+================== ================================================ =====================================
+Item               Figure                                           Reason
+================== ================================================ =====================================
+Cell count         33,980 a slice, 21,850 top, 157,770 block        logic of synthesis above the original
+                   against 18,000, 13,000 and 85,000 (estimates),   estimate, not traceable to a unit;
+                   of which 325 a slice and 182 top are spares      spares added in release 1.2
+================== ================================================ =====================================
+
+7. Known Weaknesses
+===================
+
+The weaknesses that the checks pass but that an integrator should know
+are listed below, beside those of releases 1.3 and 1.2 (Sections 9.8 and
+10.7), which still hold unless a row here replaces them.
+
+===================================== ===================================================================
+Weakness                              Figure and run
+===================================== ===================================================================
+Crosstalk                             with every coupling capacitance counted twice to ground, setup at
+                                      the slow corner reads -1.647 ns at the slice and flat, -0.708 ns
+                                      at the top, and hold -0.035 ns at the fast corner (run 41, an
+                                      analysis bound and not a sign-off)
+Unjoined VSS rails of the west strip  four Metal1 rails join the grid only in the east column; run 41
+                                      placed no port buffer of the workload on one (top VSS 0.084%),
+                                      but the ``scan_en`` input buffer and four scan repeaters sit on
+                                      their west ends and switch in shift, which no IR analysis covers
+ID of release 1.2, 1.3 and 1.4 parts  all read 0x44540001; the revision field counts metal-only
+                                      changes of one base-layer set (specification Section 8.3)
+Clock offsets                         the slices' mean latency lies 0.166 to 0.187 ns after the top's
+                                      at the slow corner (run 40: 0.074 to 0.104 ns), and the block's
+                                      spread is 0.437 ns against its budget of 0.63 ns
+Reset hazards below the first level   ``make macro-inputs`` checks the flops at the table macro inputs
+                                      and the registers behind them; registers further back are
+                                      covered by the structure of Section 2.2 of the specification and
+                                      not by a check
+Crossing snapshot hold-off            the source reset holds the snapshot load off by logic ahead of
+                                      the flop's own clear, which no timing check bounds and no RTL
+                                      simulation shows
+===================================== ===================================================================
+
+8. Metal-Only Change Stage
+==========================
+
+The metal-only change stage (``flow/dtu_top/metal_eco.mk``,
+``flow/dtu_top/metal_eco.tcl``, ``eco/metal_trial`` and
+``signoff/dtu_top_metal_trial.toml``) was built for release 1.3's layout
+and tried on run 40 (Section 9.7). Release 1.4's layout does not need it,
+so the files stay in the tree outside the build and CI, and ``make
+metal-trial`` runs at commit ``7df7237`` on that commit's build.
+
+9. Release 1.3
+==============
+
+9.1 Release
+-----------
+
 Release 1.3 of ``dtu_top`` is commit ``ef36218``. Its databases come
 from run 40, ``make signoff`` on commit ``e19fb7f`` from a clean checkout
 with an empty build folder (2 h 36 min), and ``make handoff
@@ -20,19 +228,19 @@ slice's sign-off configuration only, so the checkout was brought to it,
 the slice's sign-off was run again on the same databases and passed, and
 ``signoff run --release`` then passed on both levels. Every project check
 of the run passed except the coupling analysis step, which is not a check
-and was run again (Section 4). The run is
+and was run again (Section 9.4). The run is
 recorded in ``runs/dtu_release_run40.rst`` and in the run table. Later
 commits change documents, recorded figures and the coupling analysis
 script, none of them an input of a flow stage.
 
 Release 1.3 lowers the block's workload power at the same function,
 timing, outline, pins, grid, spare cells and revision field. Release 1.2
-(commit ``0a68155``, Section 9) stays buildable: a clean checkout of that
+(commit ``0a68155``, Section 10) stays buildable: a clean checkout of that
 commit and ``make signoff`` rebuild it, since every stage's key is the
 content of its own inputs.
 
-2. Changes from Release 1.2
-===========================
+9.2 Changes from Release 1.2
+----------------------------
 
 The changes of release 1.3 are listed below. The function, every port
 latency and every register of the interface document are unchanged, and
@@ -59,8 +267,8 @@ Power target, power split,      steps of ``make signoff`` (``scripts/power_targe
 coupling-derated timing         ``scripts/power_split.py``, ``make coupling-timing``)
 =============================== ==================================================================
 
-3. Power
-========
+9.3 Power
+---------
 
 The block's workload power at the typical corner, on the bench's
 ``workload`` run with the SDC's loads and drivers, is listed below by
@@ -83,8 +291,8 @@ Slice banks                        1.23      1.23      --
 ``make signoff`` checks the block's figure against its target
 (``scripts/power_target.py``, step ``power-target``).
 
-4. What Is Signed Off
-=====================
+9.4 What Is Signed Off
+----------------------
 
 The verdicts of run 40 are listed below. Every step is one of ``make
 signoff`` except the slice's second sign-off, the release bars, the
@@ -126,8 +334,8 @@ Coupling analysis   fail,    the first run lost the slice's cases when the slice
 Hand-off check      pass     HANDOFF PASS, ten sessions; self-test 7 of 7
 =================== ======== ==========================================================
 
-5. Hand-off Views
-=================
+9.5 Hand-off Views
+------------------
 
 ``make handoff HANDOFF_RUN=40`` wrote the views into ``build/handoff``
 with ``MANIFEST.json`` (5 min with the self-test), and its timing check
@@ -159,8 +367,8 @@ sign-off run. The SHA-256 checksums follow.
    8efbc25e3cca074538afd1ca8ee607b18d1264178920a97e1d9f4c8841140754  ./spef/dtu_top_fast.spef
    4d8f6e3c8cb96d414ad6ea0edfecac371aec415938b274611c17b50165d7f510  ./spef/dtu_top_slow.spef
 
-6. Open Items
-=============
+9.6 Open Items
+--------------
 
 One item is not closed. It is listed below with its figure.
 
@@ -172,8 +380,8 @@ Cell count         33,980 a slice, 21,788 top, 157,708 block        logic of syn
                    of which 325 a slice and 182 top are spares      spares added in release 1.2
 ================== ================================================ =====================================
 
-7. Metal-Only Change Trial
-==========================
+9.7 Metal-Only Change Trial
+---------------------------
 
 The metal-only change stage was tried on run 40's top, in the trial
 variant that is never released (``runs/dtu_top_metal_trial.rst``), with
@@ -187,11 +395,11 @@ cases, LVS, DRC with the six extra decks, and timing at both corners
 (func setup +0.457 ns slow), and it wrote its rows to
 ``runs/signoff.csv``.
 
-8. Known Weaknesses
-===================
+9.8 Known Weaknesses
+--------------------
 
 The weaknesses that the checks pass but that an integrator should know
-are listed below, beside those of release 1.2 (Section 9.7), which
+are listed below, beside those of release 1.2 (Section 10.7), which
 still hold.
 
 ===================================== ===================================================================
@@ -217,11 +425,11 @@ Repeatability rests on one tool step  ``optimize_mirroring`` repeats on a freshl
                                       (``runs/dtu_top_grt_repeat.rst``)
 ===================================== ===================================================================
 
-9. Release 1.2
-==============
+10. Release 1.2
+===============
 
-9.1 Release
------------
+10.1 Release
+------------
 
 Release 1.2 of ``dtu_top`` is commit ``0a68155``. Its databases come
 from run 38, ``make signoff`` on that commit from a clean checkout with
@@ -232,8 +440,8 @@ so the release is signed off. The run is recorded in
 ``runs/dtu_release_run38.rst`` and in the run table. Later commits
 change documents and recorded figures only.
 
-9.2 Changes from Release 1.1
-----------------------------
+10.2 Changes from Release 1.1
+-----------------------------
 
 The changes of release 1.2 are listed below. The RTL is that of release
 1.1 except for the revision field, whose reason is the review of run 29.
@@ -259,8 +467,8 @@ Grid electromigration           ``make grid-em``, a step of ``make signoff``
 Stage keys                      built files named while missing, no ``cat`` errors
 =============================== ==================================================================
 
-9.3 What Is Signed Off
-----------------------
+10.3 What Is Signed Off
+-----------------------
 
 The verdicts of run 38 are listed below. Every step is one of ``make
 signoff`` except the release bars and the hand-off, which followed in
@@ -306,10 +514,10 @@ record was written (21 min), and passed with the record compared:
 Each noted that the kit's extra DRC rules were not run under
 ``--release``, because the level holds over 10,000 cells. The normal
 sign-off of both levels ran them. The project's own pending items are
-not read by the command, and they stand in Section 9.5.
+not read by the command, and they stand in Section 10.5.
 
-9.4 Hand-off Views
-------------------
+10.4 Hand-off Views
+-------------------
 
 ``make handoff HANDOFF_RUN=38`` wrote the views below into
 ``build/handoff`` with ``MANIFEST.json`` in 205 s, and its timing check
@@ -342,8 +550,8 @@ renewed. The SHA-256 checksums follow.
    3e11ee8dc629defec37f99530b7656bf69611fd8690c00430cde186d8463e04f  ./spef/dtu_top_fast.spef
    4ae682529c8a17b71a83e650780aa8b761beac60fe217c32d7a5371a41b61465  ./spef/dtu_top_slow.spef
 
-9.5 Open Items
---------------
+10.5 Open Items
+---------------
 
 One item is not closed. It is listed below with its figure.
 
@@ -355,8 +563,8 @@ Cell count         34,220 a slice, 21,963 top, 158,843 block        logic of syn
                    of which 325 a slice and 182 top are spares      spares added in release 1.2
 ================== ================================================ =====================================
 
-9.6 Metal-Only Change Trial
----------------------------
+10.6 Metal-Only Change Trial
+----------------------------
 
 The metal-only change stage was tried on run 38's top, in a trial
 variant that is never released (``runs/dtu_top_metal_trial.rst``). It
@@ -370,8 +578,8 @@ both corners (func setup +0.348 ns slow, hold +0.073 ns fast). Its
 record check failed, because the trial had never been run with
 ``--record``. Run again with ``--record`` in the same checkout (29 min at eight jobs), it gave SIGNOFF PASS (31 checks) and wrote its rows to ``runs/signoff.csv``.
 
-9.7 Known Weaknesses
---------------------
+10.7 Known Weaknesses
+---------------------
 
 The weaknesses that the checks pass but that an integrator should know
 are listed below.
@@ -398,10 +606,10 @@ Unreached logic                       the interpolator's saturation branches, wh
                                       reaches (specification, Section 3.7)
 ===================================== ===================================================================
 
-10. Release 1.1
+11. Release 1.1
 ===============
 
-10.1 Release
+11.1 Release
 ------------
 
 Release 1.1 of ``dtu_top`` is commit ``0446e67``. Its databases come
@@ -419,7 +627,7 @@ top's tree on the extracted layout (``runs/dtu_top_clock.rst``), and the
 name pattern of those cells in the cell count. The RTL, the constraints,
 the slice and every view of the slice are those of release 1.0.
 
-10.2 What Is Signed Off
+11.2 What Is Signed Off
 -----------------------
 
 The verdicts of run 29 are listed below.
@@ -449,14 +657,14 @@ gave SIGNOFF PASS (30 checks at the slice, 31 at the top, the record
 compared) and named no bar. Each noted that the kit's extra DRC rules
 were not run, because the level holds over 10,000 cells. The project's
 own pending items are not read by the command, and they stand in
-Section 10.4.
+Section 11.4.
 
 .. code-block:: text
 
    SIGNOFF PASS dtu_slice: 30 passed; not applicable: frozen, rebuilt, levels, faults
    SIGNOFF PASS dtu_top: 31 passed; not applicable: frozen, rebuilt, faults
 
-10.3 Hand-off Views
+11.3 Hand-off Views
 -------------------
 
 ``make handoff HANDOFF_RUN=29`` wrote the views below into
@@ -486,7 +694,7 @@ alone in OpenSTA (HANDOFF PASS). Their SHA-256 checksums follow.
    60e0d90a405becf3851ac840449648de3caa2aa1ea09ce23e3f06b3e07066346  ./spef/dtu_top_fast.spef
    264c5237a96d65a5ea966c41bfd229aa1da40a3989e517530764ec6e2c4de35e  ./spef/dtu_top_slow.spef
 
-10.4 Open Items
+11.4 Open Items
 ---------------
 
 One item is not closed. It is listed below with its figure.
@@ -499,7 +707,7 @@ Cell count         33,813 a slice, 21,313 top, 156,565 block        logic of syn
                                                                     not traceable to a unit
 ================== ================================================ =====================================
 
-10.5 Known Weaknesses
+11.5 Known Weaknesses
 ---------------------
 
 The weaknesses that the checks pass but that an integrator should know

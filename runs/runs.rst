@@ -72,6 +72,8 @@ Run   Level      Stage reached  WNS (ns) TNS (ns)   Hold (ns) Overflow   DRC    
 40    dtu_slice  sign-off       +0.317   0          +0.053    0          0       545,138      dtu_release_run40.rst, release 1.3, SIGNOFF PASS on the second run, 15.36 mW
 40    dtu_top    sign-off       +0.458   0          +0.079    0          0       369,410      dtu_release_run40.rst, release 1.3, 29 checks pass, levels failed on the slice's first verdict, --release PASS, 67.29 mW block
 40    dtu_top    metal trial    +0.458   0          +0.079    0          0       369,410      dtu_top_metal_trial.rst, SIGNOFF PASS with --record, 7 nets rerouted, 433 s
+41    dtu_slice  sign-off       +0.317   0          +0.053    0          0       545,138      dtu_release_run41.rst, release 1.4, SIGNOFF PASS, --release PASS, slice of release 1.3
+41    dtu_top    sign-off       +0.227   0          +0.083    0          0       371,241      dtu_release_run41.rst, release 1.4, SIGNOFF PASS, --release PASS, 64.01 mW block over a longer workload run
 ===== ========== ============== ======== ========== ========= ========== ======= ============ ===================================
 
 Runs 11, 12, 15 to 19, 22, 25, 28 and 29 report sign-off's hold at the
@@ -112,4 +114,10 @@ clock tree. Run 39 is the set of trials of release 1.3's power changes at the
 slice's tree stage and a check of the gated top through its fix stage on
 run 38's slice views (``runs/dtu_power_fixes.rst``). Run 40 is ``make
 signoff`` of release 1.3 from a clean checkout, after two passes that
-stopped at the slice (``runs/dtu_release_run40.rst``).
+stopped at the slice (``runs/dtu_release_run40.rst``). Run 41 is ``make
+signoff`` of release 1.4 on commit ``978d193`` from a clean checkout (1 h
+30 min), after a pass on ``af2b6ca`` that was stopped in the slice's ECO
+stage when the four-state run failed in the working build
+(``runs/dtu_release_run41.rst``). Its top global route repaired to +0.044
+ns at the slow corner, as a build of the same commit in the working
+folder did.

@@ -7,25 +7,25 @@ dtu_slice,excepted_endpoints,0
 dtu_slice,exceptions,4
 dtu_slice,hold_slack_ns,0.052824
 dtu_slice,period_ns,8.333
-dtu_slice,power_mw,15.3633
+dtu_slice,power_mw,14.5592
 dtu_slice,setup_slack_ns,0.316576
 dtu_slice,synth_cells,35093
 dtu_slice,timed_endpoints,23800
 dtu_slice,wire_length_um,1.57735e+06
 dtu_top,bench_frame_cycles,18
-dtu_top,cell_area_um2,369410
+dtu_top,cell_area_um2,371241
 dtu_top,core_area_um2,7.89981e+06
 dtu_top,die_area_um2,7.89981e+06
-dtu_top,excepted_endpoints,3998
+dtu_top,excepted_endpoints,4056
 dtu_top,exceptions,12
-dtu_top,hold_slack_ns,0.078956
+dtu_top,hold_slack_ns,0.083279
 dtu_top,max_delays_ns,8.333
 dtu_top,period_ns,8.333
-dtu_top,power_mw,67.2901
-dtu_top,setup_slack_ns,0.457709
-dtu_top,synth_cells,16798
-dtu_top,timed_endpoints,15328
-dtu_top,wire_length_um,1.64345e+06
+dtu_top,power_mw,64.0117
+dtu_top,setup_slack_ns,0.22696
+dtu_top,synth_cells,16697
+dtu_top,timed_endpoints,15208
+dtu_top,wire_length_um,1.69075e+06
 dtu_top_metal_trial,bench_frame_cycles,18
 dtu_top_metal_trial,cell_area_um2,369410
 dtu_top_metal_trial,core_area_um2,7.89981e+06

@@ -11,78 +11,85 @@ evaluator, the output merge to the packetizer and the host register file.
 The block has ten RM_IHPSG13_1P_512x64_c2_bm_bist macros and no instance
 of the withdrawn 1024x64 macro.
 
-![Top after detailed routing and ECO, run 40](runs/dtu_top_route.png)
+![Top after detailed routing and ECO, run 41](runs/dtu_top_route.png)
 
 ## Status
 
-The block is signed off at release 1.3, commit `ef36218` (run 40,
-`doc/release.rst`). `make signoff` from a clean checkout built both
-levels and passed every project check but one analysis step. Its slice
-sign-off failed one check, an unread `scan_mode` input that `ef36218`
-allows with its reason, so the slice's sign-off was run again in the same
-checkout on the same databases and gave **SIGNOFF PASS**, and `signoff
-run --release` then gave **SIGNOFF PASS** on both levels. `make handoff
-HANDOFF_RUN=40` and its check passed. The coupling analysis step failed
-on the same port and was run again after a fix to the analysis
-(`runs/dtu_release_run40.rst`). Release 1.3 lowers the block's workload power from
-88.76 mW (release 1.2, run 38) to 67.29 mW at the same function,
-timing, outline, pins and grid: clock gates that follow the data at
-both levels, the slice's phases advanced in place, and a slice clock
-tree without the tree builder's insertion delay, balanced below the
-gates (`runs/dtu_power_fixes.rst`). The flow now repeats from one
-checkout to the next (`runs/dtu_top_grt_repeat.rst`). The figures below
-are run 40's, except where a row names another run.
+The block is signed off at release 1.4, commit `978d193` (run 41,
+`doc/release.rst`). `make signoff` from a clean checkout of that commit
+built both levels in 1 h 30 min, gave **SIGNOFF PASS** on each and passed
+every project step, and `signoff run --release` then gave **SIGNOFF
+PASS** on both levels (30 checks at the slice, 31 at the top). `make
+handoff HANDOFF_RUN=41` gave HANDOFF PASS and its self-test 7 of 7. Later
+commits add checks to the host port bench and the table macro input
+check and change documents and records, none of them an input of a flow
+stage, and both checks pass on them (`runs/dtu_release_run41.rst`).
 
-Release 1.2 (commit `0a68155`, run 38) stays buildable: `git checkout
-0a68155` in a clean clone and `make signoff` rebuild it, since every
-stage's key is the content of its own inputs.
+Release 1.4 repairs the top's register port and delay-model table. The
+port sees no request from the moment `rst_dsp_n` falls, a request held
+until the host samples `reg_ack` at edge 3 ends its access, so
+back-to-back accesses take four `clk_reg` cycles, and the TABLE_CMD
+handshake survives each reset alone: the row command crosses on a
+crossing of its own that only `rst_reg_n` clears, and a command that
+`rst_dsp_n` drops is posted again after the release. The evaluator and
+the table's command logic take each reset at a `clk_dsp` edge and the
+flops at the table macro inputs have no asynchronous reset, so a reset
+never writes a wrong row (`doc/design_review.rst` Section 6). The slice
+is that of release 1.3. The figures below are run 41's, except where a
+row names another run.
+
+Releases 1.3 (commit `ef36218`) and 1.2 (commit `0a68155`) stay
+buildable: a clean clone of either commit and `make signoff` rebuild it,
+since every stage's key is the content of its own inputs. The metal-only
+change stage and its trial (`flow/dtu_top/metal_eco.mk`,
+`flow/dtu_top/metal_eco.tcl`, `eco/metal_trial`,
+`signoff/dtu_top_metal_trial.toml`) belong to release 1.3's layout. They
+stay in the tree outside the build and CI, and run at commit `7df7237`
+with `make metal-trial` on that commit's build.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Workload power | at most 79.9 mW, typical corner, bench `workload` | 67.29 mW block, 15.36 mW a slice (88.76 and 19.98 in run 38) | 40 |
-| Clock clk_dsp, slice | 120 MHz, slow corner, 5% OCV | setup +0.317 ns, hold +0.053 ns (sign-off) | 40 |
-| Clock clk_dsp, top | 120 MHz, slow corner, 5% OCV | setup +0.458 ns, hold +0.079 ns (sign-off) | 40 |
-| Flat timing, both levels | no negative slack, both modes, slow and fast | func setup +0.317 ns (slow), hold +0.053 ns (fast); shift setup +1.436 ns, hold +0.053 ns | 40 |
-| Clock latency spread | top 0.42 ns, slice 0.42 ns, block 0.63 ns (Section 8.2) | top 0.229 ns, slices 0.289 ns, block 0.350 ns at the slow corner; 0.123, 0.154 and 0.248 ns at the fast corner | 40 |
-| Throughput | one frame every 18 cycles a slice | 18 cycles (`bench_frame_cycles`) | 40, bench `workload` |
-| Port latencies | pre-release specification | every latency equal (`doc/bank_mapping.rst`) | 40, bench `workload` |
-| Content, intervals | pre-release specification | every output cycle equal to the model | 40, twelve bench runs |
-| Slice utilization | 56% | 55.7% placed without spares, 56.0% with, 58.6% routed | 40 |
+| Workload power | at most 79.9 mW, typical corner, bench `workload` | 64.01 mW block, 14.56 mW a slice; the run is 168 us long against about 156 us in run 40, so the energy rose 2.4% while the average fell | 41 |
+| Clock clk_dsp, slice | 120 MHz, slow corner, 5% OCV | setup +0.317 ns, hold +0.053 ns (sign-off) | 41 |
+| Clock clk_dsp, top | 120 MHz, slow corner, 5% OCV | setup +0.227 ns, hold +0.083 ns (sign-off) | 41 |
+| Flat timing, both levels | no negative slack, both modes, slow and fast | func setup +0.227 ns (slow), hold +0.053 ns (fast); shift setup +1.729 ns, hold +0.053 ns | 41 |
+| Clock latency spread | top 0.42 ns, slice 0.42 ns, block 0.63 ns (Section 8.2) | top 0.206 ns, slices 0.289 ns, block 0.437 ns at the slow corner; 0.098, 0.154 and 0.241 ns at the fast corner | 41 |
+| Throughput | one frame every 18 cycles a slice | 18 cycles (`bench_frame_cycles`) | 41, bench `workload` |
+| Port latencies | pre-release specification | every latency equal (`doc/bank_mapping.rst`) | 41, bench `workload` |
+| Content, intervals | pre-release specification | every output cycle equal to the model | 41, twelve bench runs |
+| Register port and resets | specification Sections 2.2, 4.1 and 4.3 | host port bench, 56 of 56 runs; table macro inputs without asynchronous reset | release commit |
+| Slice utilization | 56% | 55.7% placed without spares, 56.0% with, 58.9% routed | 40 (placement), 41 (routed) |
 | Channels | at most 25 um | 22.68 um | 29, floorplan unchanged |
-| Top outline | about 2:1, at most 7,900,000 um2 | 3943.20 x 2003.40 um, 1.97:1 | 29, floorplan unchanged |
-| Static IR drop | 3% a rail, 1.0% top and 2.0% slice | slice 0.016%, top 0.094% (VDD) and 0.608% (VSS), 0.623% together on VSS | 40 |
-| Routing and layout | slice Metal1 to Metal5, top up to TopMetal1 | 0 router violations, antennas clean, strict antenna deck clean; DRC with the kit's extra rules and LVS pass at both levels | 40 |
-| Spare cells | about 1% of each region's logic (Section 8.3) | 325 a slice, 182 top, 1,482 in all | 40 |
-| Cells, slice | about 18,000 (estimate) | 33,980 | 40 |
-| Cells, block | about 85,000 (estimate) | 4 x 33,980 + 21,788 = 157,708 | 40 |
+| Top outline | about 2:1, at most 7,900,000 um2 | 3943.20 x 2003.40 um, 1.97:1 | 41 |
+| Static IR drop | 3% a rail, 1.0% top and 2.0% slice | slice 0.016%, top 0.093% (VDD) and 0.084% (VSS), 0.108% together on VDD | 41 |
+| Routing and layout | slice Metal1 to Metal5, top up to TopMetal1 | 0 router violations, antennas clean, strict antenna deck clean; DRC with the kit's extra rules and LVS pass at both levels | 41 |
+| Spare cells | about 1% of each region's logic (Section 8.3) | 325 a slice, 182 top, 1,482 in all | 40, unchanged |
+| Cells, slice | about 18,000 (estimate) | 33,980 | 41 |
+| Cells, block | about 85,000 (estimate) | 4 x 33,980 + 21,850 = 157,770 | 41 |
 | SRAMs | ten 512x64, no 1024x64 | ten 512x64; a 1024x64 instance fails synthesis | `runs/platform_1024x64_removed.rst` |
-| Coverage and mutants | 90% of lines and branches | top 99.0% lines, 95.6% branches; slice 98.1%, 92.1%; mutants: slice 90% (95% in control), top 90% (95%) | 40 |
+| Coverage and mutants | 90% of lines and branches | top 99.0% lines, 95.6% branches; slice 98.1%, 92.1%; mutants: slice 90% (95% in control), top 90% (95%) | 41 |
 
 ## Closed and open
 
-Closed in release 1.3: the workload power target (checked by `make
-signoff`'s power step), both levels' sign-off and release bars, the
-register clock latency budgets at both corners, the hand-off, and the
-metal-only change stage, whose trial on run 40's top moved no
-base-layer cell, rerouted 7 nets and gave SIGNOFF PASS with `--record`
-(31 checks). The review
-of release 1.2 is answered in `doc/design_review.rst` Section 4: the
-top's global route now repeats (two builds from one database give
-byte-identical databases), the change of the top's VSS drop between
-runs 29 and 38 came from a port buffer on one of four west-strip rails
-that join the grid only in the east column (`runs/dtu_top_ir_change.rst`),
-a coupling-derated timing estimate runs in `make signoff`, and the
-integration notes give release 1.3's figures.
+Closed in release 1.4: the register port during and after a reset of
+either domain, the end of an access at edge 3, the TABLE_CMD handshake
+across each reset alone, the table macro inputs at a reset assertion,
+and the bank-mapping note's latencies, measured again on this release.
+Each fault has a test that fails on release 1.3: `make host-port` and
+`make macro-inputs`, both steps of `make signoff` and CI. Both levels'
+sign-off and release bars, the power target, the register clock latency
+budgets at both corners and the hand-off are closed again on run 41.
 
 Open, listed in `signoff/pending` and in `doc/release.rst` Section 6:
 
 - `cells`: the synthesized logic is above the original estimate.
 
 Known weaknesses are listed with their figures in `doc/release.rst`
-Section 8 and `doc/integration.rst`. The largest is crosstalk: with every
+Section 7 and `doc/integration.rst`. The largest is crosstalk: with every
 coupling capacitance counted twice to ground, setup at the slow corner
-reads -1.647 ns at the slice and flat and -0.748 ns at the top, an analysis bound and not a sign-off
-(`runs/dtu_coupling_run40.rst`).
+reads -1.647 ns at the slice and flat and -0.708 ns at the top, an
+analysis bound and not a sign-off (`runs/dtu_release_run41.rst`). Parts
+of releases 1.2, 1.3 and 1.4 read the same ID.
 
 ## Use
 
@@ -108,8 +115,8 @@ CI does not reach, the slice's sign-off configuration and documents.
 
 | Target | Does |
 |---|---|
-| `make signoff` | both levels from a clean build to GDS, `signoff --record` on each, and every project check (2 h 30 min on 15 cores in run 40) |
-| `make metal-trial` | the metal-only change stage on the top's final database, with `metal-trial-synth` and `metal-trial-cases` for its sign-off |
+| `make signoff` | both levels from a clean build to GDS, `signoff --record` on each, and every project check (1 h 30 min on 15 cores in run 41) |
+| `make host-port`, `make macro-inputs` | the register port bench around resets and the table macro input check (steps of `make signoff` and CI) |
 | `make grid-em` | supply grid current density against the technology LEF |
 | `make handoff HANDOFF_RUN=N` | hand-off views of run N into `build/handoff`, with `MANIFEST.json`, `SHA256SUMS` and the plain-OpenSTA timing check |
 | `make sim`, `make model-test`, `make cases` | bench runs, model tests, cases regenerated from the model |
