@@ -108,10 +108,9 @@ The test command, run by `.ci/run`, is
 It runs `signoff run --only lock,design,bench,mutants,coverage` on both
 levels beside the slice flow through placement with its gates, the
 floorplan check, `signoff run --early` on both levels and the self-tests
-of the project's checks. `.ci/run` passed in 15 min 13 s on commit
-`0638611`, whose RTL and bench list are those of release 1.3 (three lanes
-pass, empty HOME); later commits changed the slice's tree stage, which
-CI does not reach, the slice's sign-off configuration and documents.
+of the project's checks, the host port bench and the table macro input
+check. `.ci/run` passed in 11 min 24 s on commit `bc27a2d`, the release
+records of 1.4 (three lanes pass, empty HOME).
 
 | Target | Does |
 |---|---|
