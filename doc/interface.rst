@@ -118,7 +118,13 @@ Address   Name                 Kind   Reset      Fields
 MODEL_RUNNING is set from the first epoch with MODEL_ENABLE set until
 MODEL_ENABLE is cleared. EVALUATING is high while an evaluation runs.
 
-REVISION is 0x01 in releases 1.2, 1.3 and 1.4. Each of its bits is taken
+Writes to the control registers take effect at ``clk_dsp`` in the order
+in which the host makes them, whichever registers they address, so a row
+command that STATUS shows complete has every earlier control write in
+force. The times are given in Sections 2.2, 4.2 and 4.3 of the block
+specification.
+
+REVISION is 0x01 in releases 1.2 to 1.5. Each of its bits is taken
 from one of a pair of tie cells placed side by side, so a metal-only change can set it
 without a base-layer edit, and every metal-only change moves it. Parts
 that share the base layers are told apart by reading ID.

@@ -62,7 +62,8 @@ clock.
 
 ``rst_dsp_n`` alone resets the ``clk_dsp`` registers: slices, frame
 buffer state, model evaluator, output merge and FIFO, status counters and
-the ``clk_dsp`` copy of the control registers. The frame buffers keep
+the ``clk_dsp`` copy of MODEL_ENABLE, INTERVAL_FRAMES, ACTIVE_RECORD and
+THRESHOLD. The frame buffers keep
 their contents but are never read as valid data (Section 3.4). The
 delay-model table keeps its rows, and the row command's ``clk_dsp`` state
 (its copy of TABLE_ADDR, TABLE_WDATA_LO, TABLE_WDATA_HI and TABLE_CMD,
@@ -88,12 +89,14 @@ Let *r* be the first ``clk_dsp`` edge after ``rst_dsp_n`` rises and *s*
 the first ``clk_reg`` edge after it. The first sample that can be
 accepted is at edge *r + 4*, and it is sample 0 of input frame 0. All four
 slices, the evaluator and the table's command logic leave reset on the
-same edge, *r + 3*. A row command that the reset dropped is posted again
-at once and completes at ``clk_dsp`` by edge *r + 8*, ahead of the port.
-After the release the ``clk_reg`` side sends the whole control register
-set to ``clk_dsp`` again, in a transfer that starts after the release,
-and the ``clk_dsp`` copy loads it at edge *r + 26* at the latest. Until
-then MODEL_ENABLE is 0 at ``clk_dsp``, so an epoch starts no evaluation.
+same edge, *r + 3*. After the release the ``clk_reg`` side sends the
+whole control register set to ``clk_dsp`` again, in a transfer that starts
+after the release, and the ``clk_dsp`` copy loads it at edge *r + 26* at
+the latest. Until then MODEL_ENABLE is 0 at ``clk_dsp``, so an epoch
+starts no evaluation. A row command that the reset dropped is posted again
+at once and completes at ``clk_dsp`` by edge *r + 8*, ahead of the port. A
+TAG change that had not reached ``clk_dsp`` at the fall arrives with that
+transfer, and its command completes by edge *r + 31*.
 The port is ready once the ``clk_reg`` side has seen the acknowledge of
 that transfer and has loaded a status snapshot sampled after the release.
 It sees a request at edge *s + 7* or *s + 8*.
@@ -363,17 +366,18 @@ for every address.
 4.2 Crossings
 -------------
 
-The control registers MODEL_ENABLE, INTERVAL_FRAMES, ACTIVE_RECORD and
-THRESHOLD reach ``clk_dsp`` as one set, by a four-phase request and
+The eight control registers (MODEL_ENABLE, INTERVAL_FRAMES,
+ACTIVE_RECORD, THRESHOLD, TABLE_ADDR, TABLE_WDATA_LO, TABLE_WDATA_HI and
+TABLE_CMD) reach ``clk_dsp`` as one set, by a four-phase request and
 acknowledge handshake through two-flop synchronizers, and the ``clk_dsp``
 copy follows the host's values continuously, one transfer after another.
-The row command registers TABLE_ADDR, TABLE_WDATA_LO, TABLE_WDATA_HI and
-TABLE_CMD reach ``clk_dsp`` as a second set in the same way, on a crossing
-whose ``clk_dsp`` side only ``rst_reg_n`` clears. The status registers
-reach ``clk_reg`` the same way as one snapshot, so fields in one snapshot
-are consistent. The order of host writes to the registers of one set is
-kept. Between the two control sets it is not, so the host publishes a
-record only after its last row write shows complete. The far side of a
+Every transfer carries all eight, so the order of host writes to
+different control registers is kept, and a row command that the host sees
+complete has every control write made before it in force at ``clk_dsp``.
+``rst_dsp_n`` clears the ``clk_dsp`` copy of the first four. The copy of
+the row command registers is cleared only by ``rst_reg_n`` (Section 4.3).
+The status registers reach ``clk_reg`` the same way as one snapshot, so
+fields in one snapshot are consistent. The far side of a
 crossing loads nothing during its reset and no transfer that started
 before it, and a source reset never changes a snapshot while the far side
 may be loading it.
@@ -435,8 +439,10 @@ the post can reach ``clk_dsp`` in the same transfer as the TAG change
 
 The evaluator reads only the record named by ACTIVE_RECORD, which it
 samples once at the start of each evaluation. The host publishes a record
-by writing ACTIVE_RECORD after writing the record, and writes only to
-records that are not published. In addition, the bank that holds the
+by writing ACTIVE_RECORD after the last row write of the record shows
+complete, and writes only to records that are not published. The wait is
+needed because a commit can start an evaluation between a row write's post
+and its write at the macro. In addition, the bank that holds the
 record being evaluated is locked from the first read of the evaluation to
 its last, and a host command to that bank waits until the lock ends. When
 the evaluator and a host command need one bank on the same cycle, the

@@ -59,14 +59,13 @@ reason = "the DSP reset, asserted at once from the rst_dsp_n port, clears the re
 [[crossing]]
 scheme = "synchroniser"
 from   = ["u_control_crossing.request", "u_control_crossing.acknowledge",
-          "u_command_crossing.request", "u_command_crossing.acknowledge",
           "u_status_crossing.request", "u_status_crossing.acknowledge",
           "u_reg_reset_sync.stages"]
-reason = "four-phase request and acknowledge of the three register set crossings, and the synchronized host reset into the table's clk_dsp logic"
+reason = "four-phase request and acknowledge of the two register set crossings, and the synchronized host reset into the table's clk_dsp logic"
 
 [[crossing]]
 scheme = "qualified"
-from   = ["u_control_crossing.snapshot", "u_command_crossing.snapshot", "u_status_crossing.snapshot"]
+from   = ["u_control_crossing.snapshot", "u_status_crossing.snapshot"]
 reason = "held snapshot, loaded through the target clock gate that the synchronized request opens"
 
 # Timing

@@ -117,9 +117,6 @@ module dtu_top (
   logic [3:0]   sts_strobe_error;
   logic [3:0]   sts_zero_frame;
   logic         control_load;
-  logic         command_start;
-  logic         command_done;
-  logic         command_load;
   logic         status_start;
   logic         status_done;
   /* verilator lint_on UNUSEDSIGNAL */
@@ -299,11 +296,22 @@ module dtu_top (
   // Control crossing
   // --------------------------------------------------------------------
 
+  // All eight control registers cross as one set, so host writes reach
+  // clk_dsp in the order written. The row command bits are held bits
+  // that only the host reset clears, so a DSP reset alone leaves the
+  // table's copy of TAG and its arguments as they were.
   logic [CONTROL_WIDTH-1:0] control_set;
+  logic [COMMAND_WIDTH-1:0] command_set;
   logic [CONTROL_WIDTH-1:0] dsp_control_set;
+  logic [COMMAND_WIDTH-1:0] dsp_command_set;
   logic                     dsp_model_enable;
   logic [15:0]              dsp_interval_frames;
   logic [4:0]               dsp_active_record;
+  logic [9:0]               dsp_table_addr;
+  logic [31:0]              dsp_table_wdata_lo;
+  logic [31:0]              dsp_table_wdata_hi;
+  logic                     dsp_table_tag;
+  logic                     dsp_table_write;
 
   assign control_set = {
     model_enable,
@@ -311,46 +319,6 @@ module dtu_top (
     active_record,
     threshold
   };
-
-  handshake_crossing #(
-    .WIDTH       (CONTROL_WIDTH),
-    .RESET_VALUE (CONTROL_RESET)
-  ) u_control_crossing (
-    .scan_en      (scan_en),
-    .source_clk   (clk_reg),
-    .source_rst_n (reg_rst_n),
-    .source_allow (dsp_running_synced),
-    .source_data  (control_set),
-    .source_start (control_start),
-    .source_done  (control_done),
-    .target_clk   (clk_dsp),
-    .target_rst_n (dsp_rst_n),
-    .target_data  (dsp_control_set),
-    .target_load  (control_load)
-  );
-
-  assign {
-    dsp_model_enable,
-    dsp_interval_frames,
-    dsp_active_record,
-    dsp_threshold
-  } = dsp_control_set;
-
-  // --------------------------------------------------------------------
-  // Row command crossing
-  // --------------------------------------------------------------------
-
-  // The row command reaches clk_dsp on a crossing of its own that only
-  // the host reset clears. A DSP reset alone then leaves the table's copy
-  // of TAG and its arguments as the host holds them, and the copy changes
-  // only at clk_dsp edges.
-  logic [COMMAND_WIDTH-1:0] command_set;
-  logic [COMMAND_WIDTH-1:0] dsp_command_set;
-  logic [9:0]               dsp_table_addr;
-  logic [31:0]              dsp_table_wdata_lo;
-  logic [31:0]              dsp_table_wdata_hi;
-  logic                     dsp_table_tag;
-  logic                     dsp_table_write;
 
   assign command_set = {
     table_addr,
@@ -361,20 +329,30 @@ module dtu_top (
   };
 
   handshake_crossing #(
-    .WIDTH (COMMAND_WIDTH)
-  ) u_command_crossing (
-    .scan_en      (scan_en),
-    .source_clk   (clk_reg),
-    .source_rst_n (reg_rst_n),
-    .source_allow (1'b1),
-    .source_data  (command_set),
-    .source_start (command_start),
-    .source_done  (command_done),
-    .target_clk   (clk_dsp),
-    .target_rst_n (host_rst_n),
-    .target_data  (dsp_command_set),
-    .target_load  (command_load)
+    .WIDTH       (COMMAND_WIDTH + CONTROL_WIDTH),
+    .RESET_VALUE ({{COMMAND_WIDTH{1'b0}}, CONTROL_RESET}),
+    .HELD_WIDTH  (COMMAND_WIDTH)
+  ) u_control_crossing (
+    .scan_en           (scan_en),
+    .source_clk        (clk_reg),
+    .source_rst_n      (reg_rst_n),
+    .source_allow      (dsp_running_synced),
+    .source_data       ({command_set, control_set}),
+    .source_start      (control_start),
+    .source_done       (control_done),
+    .target_clk        (clk_dsp),
+    .target_rst_n      (dsp_rst_n),
+    .target_held_rst_n (host_rst_n),
+    .target_data       ({dsp_command_set, dsp_control_set}),
+    .target_load       (control_load)
   );
+
+  assign {
+    dsp_model_enable,
+    dsp_interval_frames,
+    dsp_active_record,
+    dsp_threshold
+  } = dsp_control_set;
 
   assign {
     dsp_table_addr,
@@ -536,17 +514,18 @@ module dtu_top (
   handshake_crossing #(
     .WIDTH (STATUS_WIDTH)
   ) u_status_crossing (
-    .scan_en      (scan_en),
-    .source_clk   (clk_dsp),
-    .source_rst_n (dsp_rst_n),
-    .source_allow (1'b1),
-    .source_data  (status_set),
-    .source_start (status_start),
-    .source_done  (status_done),
-    .target_clk   (clk_reg),
-    .target_rst_n (reg_rst_n),
-    .target_data  (reg_status_set),
-    .target_load  (status_load)
+    .scan_en           (scan_en),
+    .source_clk        (clk_dsp),
+    .source_rst_n      (dsp_rst_n),
+    .source_allow      (1'b1),
+    .source_data       (status_set),
+    .source_start      (status_start),
+    .source_done       (status_done),
+    .target_clk        (clk_reg),
+    .target_rst_n      (reg_rst_n),
+    .target_held_rst_n (1'b1),
+    .target_data       (reg_status_set),
+    .target_load       (status_load)
   );
 
   assign {

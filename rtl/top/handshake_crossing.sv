@@ -5,7 +5,9 @@
 
 module handshake_crossing #(
   parameter int               WIDTH       = 8,
-  parameter logic [WIDTH-1:0] RESET_VALUE = '0
+  parameter logic [WIDTH-1:0] RESET_VALUE = '0,
+  // Top bits of the set that only target_held_rst_n clears
+  parameter int               HELD_WIDTH  = 0
 ) (
   input  logic             scan_en,
 
@@ -18,6 +20,10 @@ module handshake_crossing #(
 
   input  logic             target_clk,
   input  logic             target_rst_n,
+  // Unused by a set without held bits
+  /* verilator lint_off UNUSEDSIGNAL */
+  input  logic             target_held_rst_n,
+  /* verilator lint_on UNUSEDSIGNAL */
   output logic [WIDTH-1:0] target_data,
   output logic             target_load
 );
@@ -116,12 +122,40 @@ module handshake_crossing #(
     .gated_clk   (target_gated_clk)
   );
 
+  logic [WIDTH-HELD_WIDTH-1:0] target_copy;
+
   always_ff @(posedge target_gated_clk or negedge target_rst_n) begin
     if (!target_rst_n) begin
-      target_data <= RESET_VALUE;
+      target_copy <= RESET_VALUE[WIDTH-HELD_WIDTH-1:0];
     end else begin
-      target_data <= snapshot;
+      target_copy <= snapshot[WIDTH-HELD_WIDTH-1:0];
     end
+  end
+
+  // The held bits load with the rest of the set, but only their own
+  // reset clears them, so they keep their value through a target reset.
+  if (HELD_WIDTH > 0) begin : g_held
+    logic                  held_gated_clk;
+    logic [HELD_WIDTH-1:0] held_copy;
+
+    clock_gate u_held_gate (
+      .clk         (target_clk),
+      .enable      (target_load | ~target_held_rst_n),
+      .test_enable (scan_en),
+      .gated_clk   (held_gated_clk)
+    );
+
+    always_ff @(posedge held_gated_clk or negedge target_held_rst_n) begin
+      if (!target_held_rst_n) begin
+        held_copy <= RESET_VALUE[WIDTH-1:WIDTH-HELD_WIDTH];
+      end else begin
+        held_copy <= snapshot[WIDTH-1:WIDTH-HELD_WIDTH];
+      end
+    end
+
+    assign target_data = {held_copy, target_copy};
+  end else begin : g_cleared
+    assign target_data = target_copy;
   end
 
 endmodule
