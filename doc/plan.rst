@@ -68,9 +68,11 @@ their contents but are never read as valid data (Section 3.4). The
 delay-model table keeps its rows, and the row command's ``clk_dsp`` state
 (its copy of TABLE_ADDR, TABLE_WDATA_LO, TABLE_WDATA_HI and TABLE_CMD,
 TABLE_DONE_TAG and the read result) is cleared by ``rst_reg_n`` only
-(Section 4.3). The model evaluator and the table's command logic take the
-DSP reset at the second or third ``clk_dsp`` edge after ``rst_dsp_n``
-falls, and the host reset likewise after ``rst_reg_n`` falls. The
+(Section 4.3). The model evaluator, the table's command logic and the
+``clk_dsp`` side of the control crossing take the DSP reset at the second
+or third ``clk_dsp`` edge after ``rst_dsp_n`` falls, and the table's
+command logic and the crossing's copy of the row command registers take
+the host reset likewise after ``rst_reg_n`` falls. The
 registers in front of the table's macro inputs have no asynchronous reset
 and load only from registers of that logic, so a reset never changes a
 macro input inside a cycle, and a row write at the macro happens whole or
@@ -96,7 +98,8 @@ the latest. Until then MODEL_ENABLE is 0 at ``clk_dsp``, so an epoch
 starts no evaluation. A row command that the reset dropped is posted again
 at once and completes at ``clk_dsp`` by edge *r + 8*, ahead of the port. A
 TAG change that had not reached ``clk_dsp`` at the fall arrives with that
-transfer, and its command completes by edge *r + 31*.
+transfer, and its command completes by edge *r + 31*, or later if an
+evaluation that starts at once locks the command's bank (Section 4.3).
 The port is ready once the ``clk_reg`` side has seen the acknowledge of
 that transfer and has loaded a status snapshot sampled after the release.
 It sees a request at edge *s + 7* or *s + 8*.

@@ -48,7 +48,7 @@ module dtu_top (
   logic [3:0] slice_rst_n;
   logic       reg_rst_n;
   // The table banks' enable and write flops take the table reset
-  // synchronously.
+  // synchronously, and the control copy's clock gate samples it.
   /* verilator lint_off SYNCASYNCNET */
   logic       table_rst_n;
   /* verilator lint_on SYNCASYNCNET */
@@ -56,9 +56,8 @@ module dtu_top (
   logic       running_rst_n;
   logic       dsp_running_synced;
 
-  // The clock gates of the control copy and the output queue and the
-  // assertions' disable iff sample the DSP reset, which lint reports as
-  // a synchronous use.
+  // Clock gate enables and the assertions' disable iff sample the DSP
+  // reset, which lint reports as a synchronous use.
   /* verilator lint_off SYNCASYNCNET */
   logic       dsp_rst_n;
   /* verilator lint_on SYNCASYNCNET */
@@ -299,7 +298,9 @@ module dtu_top (
   // All eight control registers cross as one set, so host writes reach
   // clk_dsp in the order written. The row command bits are held bits
   // that only the host reset clears, so a DSP reset alone leaves the
-  // table's copy of TAG and its arguments as they were.
+  // table's copy of TAG and its arguments as they were. The clk_dsp side
+  // takes the table's DSP reset, which asserts just after an edge, so the
+  // reset never cuts short a load of the held bits.
   logic [CONTROL_WIDTH-1:0] control_set;
   logic [COMMAND_WIDTH-1:0] command_set;
   logic [CONTROL_WIDTH-1:0] dsp_control_set;
@@ -341,7 +342,7 @@ module dtu_top (
     .source_start      (control_start),
     .source_done       (control_done),
     .target_clk        (clk_dsp),
-    .target_rst_n      (dsp_rst_n),
+    .target_rst_n      (table_rst_n),
     .target_held_rst_n (host_rst_n),
     .target_data       ({dsp_command_set, dsp_control_set}),
     .target_load       (control_load)

@@ -67,10 +67,12 @@ module handshake_crossing #(
     end
   end
 
-  // A source reset clears request and sets acknowledge_synced at once,
-  // which can pass a short start pulse while the target samples the
-  // snapshot. The reset itself therefore also holds the load off.
-  assign snapshot_load = source_start & source_rst_n;
+  // The snapshot loads in every idle cycle, allowed or not, so its gate
+  // enable never follows source_allow, which a DSP reset clears at once
+  // and could cut a load short. A source reset clears request and sets
+  // acknowledge_synced at once, which can pass a short idle pulse while
+  // the target samples the snapshot, so the reset also holds the load off.
+  assign snapshot_load = ~request & ~acknowledge_synced & source_rst_n;
 
   clock_gate u_source_gate (
     .clk         (source_clk),

@@ -174,7 +174,20 @@ module model_broadcast (
   // Status
   // --------------------------------------------------------------------
 
-  logic interval_clk;
+  logic        interval_clk;
+  logic [31:0] interval_plus_one;
+
+  // A prefix incrementer, as for the frame count, because the ripple
+  // carry missed the period by 1.2 ns once placed.
+  prefix_adder #(
+    .WIDTH (32)
+  ) u_interval_incrementer (
+    .a         (interval_count),
+    .b         (32'd0),
+    .carry_in  (1'b1),
+    .sum       (interval_plus_one),
+    .carry_out ()
+  );
 
   clock_gate u_interval_gate (
     .clk         (clk),
@@ -189,7 +202,7 @@ module model_broadcast (
     end else if (epoch_seen) begin
       interval_count <= '0;
     end else begin
-      interval_count <= interval_count + 32'd1;
+      interval_count <= interval_plus_one;
     end
   end
 

@@ -314,6 +314,32 @@ module model_evaluator (
     .carry_out ()
   );
 
+  // q and rho adders
+  // Prefix adders, because the ripple carry after the product register
+  // missed the period by 0.56 ns once placed.
+  logic [31:0] q_sum;
+  logic [31:0] rho_sum;
+
+  prefix_adder #(
+    .WIDTH (32)
+  ) u_q_adder (
+    .a         (c1_value),
+    .b         (product[63:32]),
+    .carry_in  (1'b0),
+    .sum       (q_sum),
+    .carry_out ()
+  );
+
+  prefix_adder #(
+    .WIDTH (32)
+  ) u_rho_adder (
+    .a         (c1_value),
+    .b         (product[62:31]),
+    .carry_in  (1'b0),
+    .sum       (rho_sum),
+    .carry_out ()
+  );
+
   always_ff @(posedge datapath_clk) begin
     if (load_u) begin
       u_value <= frame_value - table_word[31:0];
@@ -324,8 +350,8 @@ module model_evaluator (
     end
 
     if (product_kind == KIND_P1) begin
-      q_value   <= c1_value + product[63:32];
-      rho_value <= c1_value + product[62:31];
+      q_value   <= q_sum;
+      rho_value <= rho_sum;
     end
 
     if (product_kind == KIND_LOW) begin

@@ -65,11 +65,12 @@ module reset_distribution (
   // Table branch
   // --------------------------------------------------------------------
 
-  // The table's command path and the evaluator that reads it take the
-  // DSP reset through two plain flops, so it asserts and releases just
-  // after a clk_dsp edge. A reset assertion then never changes a table
-  // macro input, or the logic in front of one, inside a cycle. The
-  // release is on the same edge as the top branch's.
+  // The table's command path, the evaluator that reads it and the
+  // clk_dsp side of the control crossing take the DSP reset through two
+  // plain flops, so it asserts and releases just after a clk_dsp edge. A
+  // reset assertion then never changes a table macro input, or the logic
+  // in front of one, inside a cycle. The release is on the same edge as
+  // the top branch's.
   always_ff @(posedge clk_dsp) begin
     table_stages <= {table_stages[0], synced_rst_n};
   end
