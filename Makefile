@@ -56,7 +56,7 @@ long-frame-count: $(SIM_DIR)/Vdtu_tb
 	if [ $$status -eq 0 ] && [ "$$(grep '^BENCH ' $(SIM_DIR)/frame_count.log | tail -1)" = "BENCH PASS" ]; \
 	then echo "LONG FRAME COUNT PASS"; else echo "LONG FRAME COUNT FAIL"; exit 1; fi
 
-# Register port rules under resets, seven rules on eight seeds
+# Register port rules and write order, eight rules on eight seeds
 host-port:
 	python3 scripts/host_port_sim.py
 

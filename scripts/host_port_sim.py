@@ -18,7 +18,7 @@ from pathlib import Path
 PROJECT = Path(__file__).resolve().parent.parent
 SRAM_MODEL = Path(os.environ.get("PDK_ROOT", "/opt/pdk")) / "ihp-sg13g2/libs.ref/sg13g2_sram/verilog"
 BENCH = PROJECT / "tests/host_port/host_port_tb.sv"
-RULES = (1, 2, 3, 4, 5, 6, 7)
+RULES = (1, 2, 3, 4, 5, 6, 7, 8)
 SHOWN = 8
 READY = re.compile(r"RULE 7 INFO ready edge after (.+): ([0-9]+) at \+7, ([0-9]+) at \+8, ([0-9]+) outside$")
 

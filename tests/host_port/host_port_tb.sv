@@ -49,6 +49,8 @@ module host_port_tb;
   logic        clk_reg;
   logic        rst_dsp_n;
   logic        rst_reg_n;
+  logic        smp_valid    = 1'b0;
+  logic        epoch_strobe = 1'b0;
   logic        pkt_valid;
   logic [31:0] pkt_data;
   logic [1:0]  pkt_slice;
@@ -65,9 +67,9 @@ module host_port_tb;
     .clk_reg      (clk_reg),
     .rst_dsp_n    (rst_dsp_n),
     .rst_reg_n    (rst_reg_n),
-    .smp_valid    (1'b0),
+    .smp_valid    (smp_valid),
     .smp_data     (64'd0),
-    .epoch_strobe (1'b0),
+    .epoch_strobe (epoch_strobe),
     .pkt_valid    (pkt_valid),
     .pkt_data     (pkt_data),
     .pkt_slice    (pkt_slice),
@@ -1696,6 +1698,702 @@ module host_port_tb;
   endtask
 
   // ====================================================================
+  // Rule 8, order of host writes across the clocks
+  // ====================================================================
+
+  localparam int  ORDER_OFF      = 0;
+  localparam int  ORDER_TRACK    = 1;
+  localparam int  ORDER_RESET    = 2;
+  localparam int  ORDER_LOST     = 3;
+  localparam int  LOAD_LIMIT     = 26;
+  localparam int  SETTLE_EDGES   = 7;
+  localparam int  GROUPS         = 13;
+  localparam int  RACE_OFFSETS   = 7;
+  localparam int  SWEEP_TRIALS   = 12;
+  localparam int  DISTANCES      = 24;
+  localparam int  BURST_GAP      = 40;
+  localparam int  START_LIMIT    = 200;
+  localparam real SAMPLE_NS      = 3.0 * (DSP_HIGH + DSP_LOW);
+  localparam real INTERVAL_NS    = 48.0 * SAMPLE_NS;
+  localparam real RACE_FIRST     = 275.0;
+  localparam real PAUSE_LEAD     = 900.0;
+
+  localparam logic [31:0] CONTROL_RESET_SET = {1'b0, 16'd16, 5'd0, 10'd64};
+
+  // Rows that the evaluator reads, relative to 32r
+  localparam int EVALUATED_ROWS [19] = '{0, 1, 2, 8, 9, 10, 11, 12, 13, 14, 15, 16, 17, 18, 19, 20, 21, 22, 23};
+
+  // Model stimulus. A held sample stretches its frame, so every later
+  // evaluation starts three clk_dsp cycles later.
+  bit samples_on    = 1'b0;
+  bit epoch_request = 1'b0;
+  int sample_phase  = 0;
+  int samples_held  = 0;
+
+  always @(posedge clk_dsp) begin
+    #(DRIVE_DELAY);
+    sample_phase = (sample_phase + 1) % 3;
+    smp_valid    = 1'b0;
+    if (samples_on && sample_phase == 0) begin
+      if (samples_held > 0) begin
+        samples_held = samples_held - 1;
+      end else begin
+        smp_valid = 1'b1;
+      end
+    end
+    epoch_strobe  = epoch_request;
+    epoch_request = 1'b0;
+  end
+
+  // Host register state after each write. order_states[0] is the state
+  // after write order_first, the latest that the clk_dsp copies have shown.
+  logic [31:0]  order_registers [8] = '{32'd0, 32'd16, 32'd0, 32'd64, 32'd0, 32'd0, 32'd0, 32'd0};
+  logic [107:0] order_states    [$];
+  logic [11:0]  order_addresses [$];
+  logic [31:0]  order_values    [$];
+  int           order_first        = 0;
+  int           order_mode         = ORDER_OFF;
+  int           order_release_edge = 0;
+  int           order_log_edge     = 0;
+  int           order_episodes     = 0;
+  int           order_round_edge   = 0;
+  realtime      dsp_edge_time      = 0.0;
+  string        rule8_text         = "set-up";
+
+  function automatic logic [31:0] control_set_of();
+    return {order_registers[0][0], order_registers[1][15:0], order_registers[2][4:0], order_registers[3][9:0]};
+  endfunction
+
+  function automatic logic [75:0] command_set_of();
+    return {order_registers[4][9:0], order_registers[6], order_registers[5], order_registers[7][1:0]};
+  endfunction
+
+  // A monitor failure names its check ahead of the trial
+  task automatic fail_check(input string check, input string reason);
+    string held;
+    held  = trial;
+    trial = {check, ", ", rule8_text};
+    fail(reason);
+    trial = held;
+  endtask
+
+  // Guards of check 2, armed by a macro write to a record that the host
+  // does not publish and cleared when the host publishes it
+  bit         record_guard     [32];
+  bit         guard_reported   [32];
+  logic [9:0] guard_row        [32];
+  int         guard_active     [32];
+  realtime    guard_written    [32];
+  int         record_failures  = 0;
+  int         evaluator_reads  = 0;
+  int         evaluation_starts = 0;
+  int         last_read_edge   = -1000;
+  realtime    start_times      [16];
+
+  task automatic order_restart();
+    order_states.delete();
+    order_addresses.delete();
+    order_values.delete();
+    order_states.push_back({control_set_of(), command_set_of()});
+    order_addresses.push_back(12'd0);
+    order_values.push_back(32'd0);
+    order_first = 0;
+    order_mode  = ORDER_TRACK;
+  endtask
+
+  task automatic log_write(input logic [11:0] address, input logic [31:0] data);
+    order_registers[address[2:0]] = data & field_mask(address);
+    order_states.push_back({control_set_of(), command_set_of()});
+    order_addresses.push_back(address);
+    order_values.push_back(data & field_mask(address));
+    order_log_edge = reg_edges;
+    if (address == ADDR_ACTIVE_RECORD) begin
+      record_guard[data[4:0]] = 1'b0;
+    end
+  endtask
+
+  function automatic string write_text(input int index);
+    return $sformatf("write %0d, %s = 0x%0h", order_first + index, name_of(order_addresses[index]),
+                     order_values[index]);
+  endfunction
+
+  function automatic int last_control(input logic [31:0] control);
+    for (int index = order_states.size() - 1; index >= 0; index--) begin
+      if (order_states[index][107:76] === control) begin
+        return index;
+      end
+    end
+    return -1;
+  endfunction
+
+  function automatic int last_command(input logic [75:0] command);
+    for (int index = order_states.size() - 1; index >= 0; index--) begin
+      if (order_states[index][75:0] === command) begin
+        return index;
+      end
+    end
+    return -1;
+  endfunction
+
+  function automatic int state_match(input logic [107:0] pair);
+    foreach (order_states[index]) begin
+      if (order_states[index] === pair) begin
+        return index;
+      end
+    end
+    return -1;
+  endfunction
+
+  // First write after from, up to to, that changed the control set
+  // (control set) or the command set
+  function automatic int overtaken(input int from, input int to, input bit control);
+    for (int index = from + 1; index <= to; index++) begin
+      if (control && order_states[index][107:76] !== order_states[from][107:76]) begin
+        return index;
+      end
+      if (!control && order_states[index][75:0] !== order_states[from][75:0]) begin
+        return index;
+      end
+    end
+    return -1;
+  endfunction
+
+  function automatic string order_text(input logic [107:0] pair);
+    int    control_at;
+    int    command_at;
+    int    passed;
+    string text;
+    control_at = last_control(pair[107:76]);
+    command_at = last_command(pair[75:0]);
+    text = $sformatf("clk_dsp copies after the edge at %0.1f ns hold control set 0x%08h and command set 0x%019h, no host state from write %0d on",
+                     dsp_edge_time, pair[107:76], pair[75:0], order_first);
+    if (control_at < 0 && pair[107:76] === CONTROL_RESET_SET) begin
+      return {text, ", with the control set at its reset value"};
+    end
+    if (control_at < 0 || command_at < 0) begin
+      return {text, $sformatf(", with a %s set of no write from write %0d on", control_at < 0 ? "control" : "command",
+                              order_first)};
+    end
+    if (command_at > control_at) begin
+      passed = overtaken(control_at, command_at, 1'b1);
+      return {text, $sformatf(". The command set is that after %s, the control set that after %s, so %s has not reached clk_dsp",
+                              write_text(command_at), write_text(control_at), write_text(passed))};
+    end
+    passed = overtaken(command_at, control_at, 1'b0);
+    return {text, $sformatf(". The control set is that after %s, the command set that after %s, so %s has not reached clk_dsp",
+                            write_text(control_at), write_text(command_at), write_text(passed))};
+  endfunction
+
+  // Check 1, sampled between clk_dsp edges
+  task automatic order_check(input logic [107:0] pair);
+    int index;
+    index = state_match(pair);
+    case (order_mode)
+      ORDER_TRACK: begin
+        if (index < 0) begin
+          order_episodes = order_episodes + 1;
+          fail_check("8 order at clk_dsp", order_text(pair));
+          order_mode = ORDER_LOST;
+        end
+      end
+      ORDER_LOST: begin
+        if (index >= 0) begin
+          order_mode = ORDER_TRACK;
+        end
+      end
+      ORDER_RESET: begin
+        if (rst_dsp_n === 1'b1 && dsp_edges >= order_release_edge && index >= 0) begin
+          order_mode = ORDER_TRACK;
+        end else if ((pair[107:76] !== CONTROL_RESET_SET && last_control(pair[107:76]) < 0)
+                     || last_command(pair[75:0]) < 0) begin
+          order_episodes = order_episodes + 1;
+          fail_check("8 order at clk_dsp", {order_text(pair), ", around the clk_dsp reset"});
+          order_mode = ORDER_LOST;
+        end else if (rst_dsp_n === 1'b1 && dsp_edges >= order_release_edge + LOAD_LIMIT) begin
+          order_episodes = order_episodes + 1;
+          fail_check("8 order at clk_dsp", $sformatf("%s, at edge r + %0d after rst_dsp_n rose at %0.1f ns, expected the host's set in force by r + %0d",
+                                                     order_text(pair), dsp_edges - order_release_edge, dsp_rise,
+                                                     LOAD_LIMIT));
+          order_mode = ORDER_LOST;
+        end
+      end
+      default: begin
+      end
+    endcase
+    if (order_mode == ORDER_TRACK && index > 0) begin
+      repeat (index) begin
+        void'(order_states.pop_front());
+        void'(order_addresses.pop_front());
+        void'(order_values.pop_front());
+      end
+      order_first = order_first + index;
+    end
+  endtask
+
+  always @(negedge clk_dsp) begin
+    if (order_mode != ORDER_OFF) begin
+      order_check({dut.dsp_control_set, dut.dsp_command_set});
+    end
+  end
+
+  always @(negedge rst_dsp_n) begin
+    if (order_mode != ORDER_OFF) begin
+      order_mode = ORDER_RESET;
+    end
+  end
+
+  always @(posedge rst_dsp_n) begin
+    order_release_edge = dsp_edges + 1;
+  end
+
+  // Check 2, at the macro pins. Rule 8 posts only row writes, so every
+  // read is the evaluator's. A read after BURST_GAP quiet edges is taken
+  // as the start of an evaluation, which only steers the stimulus.
+  task automatic record_check(input int bank, input logic enable, input logic write, input logic [8:0] address);
+    logic [9:0] row;
+    int         record;
+    if (enable !== 1'b1) begin
+      return;
+    end
+    row    = {bank[0], address};
+    record = int'(row[9:5]);
+    if (write === 1'b1) begin
+      if (record != int'(order_registers[2][4:0])) begin
+        record_guard[record]   = 1'b1;
+        guard_reported[record] = 1'b0;
+        guard_row[record]      = row;
+        guard_active[record]   = int'(order_registers[2][4:0]);
+        guard_written[record]  = $realtime;
+      end
+      return;
+    end
+
+    evaluator_reads = evaluator_reads + 1;
+    if (dsp_edges - last_read_edge > BURST_GAP) begin
+      start_times[evaluation_starts % 16] = $realtime;
+      evaluation_starts = evaluation_starts + 1;
+    end
+    last_read_edge = dsp_edges;
+    if (record_guard[record] && !guard_reported[record]) begin
+      guard_reported[record] = 1'b1;
+      record_failures        = record_failures + 1;
+      fail_check("8 record at the macros",
+                 $sformatf("evaluator read of row 0x%03h at %0.1f ns falls in record %0d, whose row 0x%03h reached its macro at %0.1f ns with ACTIVE_RECORD = %0d written, and the host has not published record %0d again",
+                           row, $realtime, record, guard_row[record], guard_written[record], guard_active[record],
+                           record));
+    end
+  endtask
+
+  always @(posedge clk_dsp) begin
+    dsp_edge_time = $realtime;
+    if (rule == 8) begin
+      record_check(0, dut.u_model_table.g_bank[0].u_sram.u_macro.A_MEN,
+                   dut.u_model_table.g_bank[0].u_sram.u_macro.A_WEN,
+                   dut.u_model_table.g_bank[0].u_sram.u_macro.A_ADDR);
+      record_check(1, dut.u_model_table.g_bank[1].u_sram.u_macro.A_MEN,
+                   dut.u_model_table.g_bank[1].u_sram.u_macro.A_WEN,
+                   dut.u_model_table.g_bank[1].u_sram.u_macro.A_ADDR);
+    end
+  end
+
+  // A strict write, logged at the drive point after its edge 1. The
+  // request stays up for the caller.
+  task automatic order_write(input logic [11:0] address, input logic [31:0] data);
+    realtime first_edge;
+    int      ack_edge;
+    first_edge = $realtime - DRIVE_DELAY + 2.0 * REG_HALF;
+    raise(1'b1, address, data);
+    ack_edge = -1;
+    for (int count = 0; count < 8; count++) begin
+      step();
+      if (count == 1) begin
+        log_write(address, data);
+      end
+      if (ack_sampled === 1'b1) begin
+        ack_edge = count;
+        break;
+      end
+    end
+    holding  = 1'b0;
+    accesses = accesses + 1;
+    if (ack_edge != ACK_EDGE) begin
+      fail($sformatf("%s first high at edge %0.1f ns: %s, expected edge %0d", access_text(1'b1, address, data),
+                     first_edge, ack_text(ack_edge, 8), ACK_EDGE));
+    end
+  endtask
+
+  task automatic spaced_write(input logic [11:0] address, input logic [31:0] data);
+    order_write(address, data);
+    drop();
+    idle(SPACING);
+  endtask
+
+  task automatic await_tag();
+    logic [31:0] status;
+    int          polls;
+    polls = 0;
+    read_register(ADDR_STATUS, status);
+    while (status[0] !== order_registers[7][0] && polls < POLL_LIMIT) begin
+      read_register(ADDR_STATUS, status);
+      polls = polls + 1;
+    end
+    if (status[0] !== order_registers[7][0]) begin
+      fail($sformatf("row command with TAG %0d never shown complete, TABLE_DONE_TAG still %0d after %0d STATUS reads",
+                     order_registers[7][0], status[0], polls + 1));
+    end
+  endtask
+
+  task automatic order_row_write(input logic [9:0] row, input logic [63:0] data);
+    order_write(ADDR_TABLE_ADDR, {22'd0, row});
+    order_write(ADDR_TABLE_WDATA_LO, data[31:0]);
+    order_write(ADDR_TABLE_WDATA_HI, data[63:32]);
+    order_write(ADDR_TABLE_CMD, {30'd0, 1'b1, ~order_registers[7][0]});
+    drop();
+    idle(SPACING);
+    await_tag();
+  endtask
+
+  // The copies must show the host's last write by SETTLE_EDGES edges
+  // after its edge 1
+  task automatic order_settle();
+    while (reg_edges < order_log_edge + SETTLE_EDGES) begin
+      step();
+    end
+    if (order_mode == ORDER_LOST) begin
+      fail_check("8 order at clk_dsp", $sformatf("clk_dsp copies match no host state from write %0d on at %0.1f ns, %0d edges after %s took effect",
+                                                 order_first, $realtime, reg_edges - order_log_edge,
+                                                 write_text(order_states.size() - 1)));
+    end else if (order_mode == ORDER_TRACK && order_states.size() > 1) begin
+      order_episodes = order_episodes + 1;
+      fail_check("8 order at clk_dsp", $sformatf("clk_dsp copies still hold the state after write %0d at %0.1f ns, %0d edges after %s took effect",
+                                                 order_first, $realtime, reg_edges - order_log_edge,
+                                                 write_text(order_states.size() - 1)));
+      order_mode = ORDER_LOST;
+    end
+  endtask
+
+  task automatic await_starts(input int count, input string after);
+    int target;
+    int edges;
+    target = evaluation_starts + count;
+    edges  = 0;
+    while (evaluation_starts < target && edges < START_LIMIT) begin
+      step();
+      edges = edges + 1;
+    end
+    if (evaluation_starts < target) begin
+      fail($sformatf("%0d of %0d evaluations started within %0d clk_reg edges after %s",
+                     count - (target - evaluation_starts), count, START_LIMIT, after));
+    end
+  endtask
+
+  // The second evaluation after an epoch is the first one on the commit
+  // cadence
+  task automatic start_model(input string after);
+    while (reg_edges < order_log_edge + SETTLE_EDGES) begin
+      step();
+    end
+    repeat (pick(0, 35)) begin
+      @(posedge clk_dsp);
+    end
+    epoch_request = 1'b1;
+    await_starts(2, {"the epoch that follows ", after});
+  endtask
+
+  int         records [2];
+  int         published     = 0;
+  int         switches      = 0;
+  int         distance_hits [DISTANCES];
+  int         distance_outside = 0;
+
+  task automatic rule8_setup();
+    rule8_text = "set-up";
+    trial      = "8 set-up";
+    order_restart();
+    records[0] = pick(0, 31);
+    records[1] = pick(0, 30);
+    if (records[1] >= records[0]) begin
+      records[1] = records[1] + 1;
+    end
+    foreach (records[which]) begin
+      foreach (EVALUATED_ROWS[index]) begin
+        order_row_write(10'(32 * records[which] + EVALUATED_ROWS[index]), {draw(), draw()});
+      end
+    end
+    spaced_write(ADDR_ACTIVE_RECORD, 32'(records[0]));
+    spaced_write(ADDR_INTERVAL_FRAMES, 32'd8);
+    spaced_write(ADDR_CTRL, 32'd1);
+    samples_on = 1'b1;
+    start_model("MODEL_ENABLE set");
+  endtask
+
+  // rst_dsp_n alone, released in clk_dsp cycle slot (0 to 5) of the
+  // clk_reg cycle before edge s, with s at residue of the six-cycle round
+  // counted from the power-up release. The residue sets the phase of the
+  // restarted control crossing against the command crossing.
+  task automatic rule8_reset(input int group, input int residue, input int slot);
+    realtime edge_now;
+    realtime fall_at;
+    realtime earliest;
+    realtime rise_at;
+    int      target_edge;
+    idle(pick(0, 5));
+    edge_now    = real'(reg_edge_ps) / 1000.0;
+    fall_at     = $realtime + pick_ns(0.1, 48.9);
+    earliest    = fall_at + pick_ns(200.0, 300.0);
+    target_edge = reg_edges + int'($ceil((earliest - edge_now) / (2.0 * REG_HALF))) + 1;
+    while ((target_edge - order_round_edge) % 6 != residue) begin
+      target_edge = target_edge + 1;
+    end
+    rise_at = edge_now + real'(target_edge - reg_edges - 1) * 2.0 * REG_HALF
+              + real'(slot) * (DSP_HIGH + DSP_LOW) + pick_ns(0.1, 8.2);
+    start_resets(1'b1, 1'b0, fall_at, rise_at - fall_at, 0.0);
+    rule8_text = $sformatf("group %0d, rst_dsp_n low from %0.1f ns to %0.1f ns", group, fall_at, release_at);
+    trial      = {"8 ", rule8_text};
+    wait_until(release_at);
+    idle(SPACING);
+    wait_ready("the clk_dsp reset");
+    start_model("the clk_dsp reset");
+  endtask
+
+  // Writes of one trial, TABLE_CMD last
+  function automatic string writes_text(input logic [11:0] addresses [$]);
+    string text;
+    text = name_of(addresses[0]);
+    for (int index = 1; index < addresses.size(); index++) begin
+      text = {text, " ", name_of(addresses[index])};
+    end
+    return text;
+  endfunction
+
+  function automatic logic [31:0] extra_value(input logic [11:0] address);
+    logic [31:0] value;
+    case (address)
+      ADDR_CTRL: return 32'd0;
+      // Every value up to 8 acts as 8, so the interval stays as it is
+      ADDR_INTERVAL_FRAMES: begin
+        do begin
+          value = 32'(pick(1, 8));
+        end while (value == order_registers[1]);
+        return value;
+      end
+      default: begin
+        do begin
+          value = 32'(pick(0, 1023));
+        end while (value == order_registers[3]);
+        return value;
+      end
+    endcase
+  endfunction
+
+  // Edge 0 of the ACTIVE_RECORD write goes to residue of the six-cycle
+  // round, after ahead other writes, and the next evaluation starts
+  // offset to offset - 25 ns after it. The samples held back to move that
+  // evaluation must come at least PAUSE_LEAD ahead of it, ahead of the
+  // frame that times its commit.
+  task automatic place_switch(input int residue, input real offset, input int ahead);
+    realtime edge_now;
+    realtime next_start;
+    realtime target;
+    int      edge_number;
+    edge_now   = real'(reg_edge_ps) / 1000.0;
+    next_start = start_times[(evaluation_starts - 1) % 16];
+    while (next_start < $realtime + PAUSE_LEAD
+           || next_start - offset < edge_now + real'(1 + 4 * ahead) * 2.0 * REG_HALF) begin
+      next_start = next_start + INTERVAL_NS;
+    end
+    target      = next_start - offset;
+    edge_number = reg_edges + int'($ceil((target - edge_now) / (2.0 * REG_HALF)));
+    while ((edge_number - order_round_edge) % 6 != residue) begin
+      edge_number = edge_number + 1;
+    end
+    samples_held = int'($floor((edge_now + real'(edge_number - reg_edges) * 2.0 * REG_HALF - target) / SAMPLE_NS));
+    idle(edge_number - reg_edges - 1 - 4 * ahead);
+  endtask
+
+  // A race trial has the shape that fails on two independent crossings:
+  // the row registers, ACTIVE_RECORD and TABLE_CMD back to back. A sweep
+  // trial draws its shape.
+  task automatic rule8_trial(input int group, input int number, input int residue, input real offset,
+                             input bit sweep);
+    logic [11:0] addresses [$];
+    logic [31:0] values [$];
+    logic [63:0] data;
+    logic [9:0]  row;
+    logic [11:0] extra;
+    realtime     switch_edge;
+    int          outgoing;
+    int          incoming;
+    int          active_at;
+    int          place;
+    int          gap;
+    int          first_start;
+    int          measured;
+
+    outgoing = records[published];
+    incoming = records[1 - published];
+    row      = 10'(32 * outgoing + EVALUATED_ROWS[pick(0, 18)]);
+    data     = {draw(), draw()};
+
+    addresses = '{ADDR_TABLE_ADDR, ADDR_TABLE_WDATA_LO, ADDR_TABLE_WDATA_HI};
+    values    = '{{22'd0, row}, data[31:0], data[63:32]};
+    active_at = 3;
+    extra     = 12'hfff;
+    gap       = 0;
+    if (sweep) begin
+      active_at = pick(0, 2) == 0 ? pick(0, 2) : 3;
+      case (pick(0, 9))
+        4, 5:    extra = ADDR_THRESHOLD;
+        6, 7:    extra = ADDR_INTERVAL_FRAMES;
+        8, 9:    extra = ADDR_CTRL;
+        default: extra = 12'hfff;
+      endcase
+      gap = pick(0, 4);
+      gap = gap < 2 ? 0 : gap - 1;
+    end
+    addresses.insert(active_at, ADDR_ACTIVE_RECORD);
+    values.insert(active_at, 32'(incoming));
+    if (extra != 12'hfff) begin
+      place = pick(0, 4);
+      addresses.insert(place, extra);
+      values.insert(place, extra_value(extra));
+      if (place <= active_at) begin
+        active_at = active_at + 1;
+      end
+    end
+    addresses.push_back(ADDR_TABLE_CMD);
+    values.push_back({30'd0, 1'b1, ~order_registers[7][0]});
+
+    rule8_text = $sformatf("group %0d trial %0d, ACTIVE_RECORD %0d to %0d with row write of row 0x%03h = 0x%016h, writes %s, TABLE_CMD %0d idle edges after the write before it, switch at residue %0d, %0.0f ns before an evaluation",
+                           group, number, outgoing, incoming, row, data, writes_text(addresses), gap, residue,
+                           offset);
+    trial      = {"8 ", rule8_text};
+    place_switch(residue, offset, active_at);
+
+    first_start = evaluation_starts;
+    switch_edge = 0.0;
+    foreach (addresses[index]) begin
+      if (addresses[index] == ADDR_TABLE_CMD && gap > 0) begin
+        drop();
+        idle(gap);
+      end
+      if (addresses[index] == ADDR_ACTIVE_RECORD) begin
+        switch_edge = $realtime - DRIVE_DELAY + 2.0 * REG_HALF;
+        first_start = evaluation_starts;
+      end
+      order_write(addresses[index], values[index]);
+    end
+    drop();
+    idle(SPACING);
+    await_tag();
+    published = 1 - published;
+    switches  = switches + 1;
+
+    // MODEL_ENABLE was cleared for the row command
+    if (extra == ADDR_CTRL) begin
+      spaced_write(ADDR_CTRL, 32'd1);
+      order_settle();
+      start_model("MODEL_ENABLE set again");
+      return;
+    end
+
+    // Distance to the first evaluation that starts after the switch edge
+    if (evaluation_starts > first_start && start_times[first_start % 16] < switch_edge) begin
+      first_start = first_start + 1;
+    end
+    if (evaluation_starts <= first_start) begin
+      await_starts(first_start + 1 - evaluation_starts, "the switch");
+    end
+    if (evaluation_starts > first_start) begin
+      measured = int'($floor((start_times[first_start % 16] - switch_edge) / (2.0 * REG_HALF)));
+      if (measured >= 0 && measured < DISTANCES) begin
+        distance_hits[measured]++;
+      end else begin
+        distance_outside++;
+      end
+    end
+    order_settle();
+  endtask
+
+  task automatic run_rule8();
+    int  plan_residues [$];
+    real plan_offsets [$];
+    bit  plan_sweeps [$];
+    int  reads_before;
+    int  distance_base;
+    int  residue_base;
+    int  other;
+    int  covered;
+    int  fewest;
+    int  most;
+    order_round_edge = dsp_release_edge;
+    rule8_setup();
+    distance_base = pick(0, DISTANCES - 1);
+    residue_base  = pick(0, 5);
+    for (int group = 0; group < GROUPS; group++) begin
+      if (group > 0) begin
+        rule8_reset(group, (residue_base + group) % 6, pick(0, 5));
+      end
+
+      // Race trials at every residue and offset, sweep trials at every
+      // distance over two groups, in a drawn order
+      plan_residues.delete();
+      plan_offsets.delete();
+      plan_sweeps.delete();
+      for (int residue = 0; residue < 6; residue++) begin
+        for (int step = 0; step < RACE_OFFSETS; step++) begin
+          plan_residues.push_back(residue);
+          plan_offsets.push_back(RACE_FIRST + real'(step) * SAMPLE_NS);
+          plan_sweeps.push_back(1'b0);
+        end
+      end
+      for (int number = 0; number < SWEEP_TRIALS; number++) begin
+        plan_residues.push_back(pick(0, 5));
+        plan_offsets.push_back(real'((distance_base + 5 * number + 12 * (group % 2)) % DISTANCES) * 2.0 * REG_HALF + 45.0);
+        plan_sweeps.push_back(1'b1);
+      end
+      for (int index = plan_sweeps.size() - 1; index > 0; index--) begin
+        int  residue;
+        real offset;
+        bit  sweep;
+        other   = pick(0, index);
+        residue = plan_residues[index];
+        offset  = plan_offsets[index];
+        sweep   = plan_sweeps[index];
+        plan_residues[index] = plan_residues[other];
+        plan_offsets[index]  = plan_offsets[other];
+        plan_sweeps[index]   = plan_sweeps[other];
+        plan_residues[other] = residue;
+        plan_offsets[other]  = offset;
+        plan_sweeps[other]   = sweep;
+      end
+
+      reads_before = evaluator_reads;
+      foreach (plan_sweeps[number]) begin
+        rule8_trial(group, number, plan_residues[number], plan_offsets[number], plan_sweeps[number]);
+      end
+      if (evaluator_reads == reads_before) begin
+        rule8_text = $sformatf("group %0d", group);
+        fail_check("8 record at the macros", $sformatf("no evaluator read in the %0d trials of the group",
+                                                       plan_sweeps.size()));
+      end
+    end
+    order_mode = ORDER_OFF;
+
+    covered = 0;
+    fewest  = 1000;
+    most    = 0;
+    foreach (distance_hits[index]) begin
+      covered = covered + int'(distance_hits[index] > 0);
+      fewest  = distance_hits[index] < fewest ? distance_hits[index] : fewest;
+      most    = distance_hits[index] > most ? distance_hits[index] : most;
+    end
+    note($sformatf("%0d switches in %0d groups, %0d evaluator reads, %0d evaluations; switch 0 to %0d cycles before an evaluation: %0d of %0d distances, %0d to %0d each, %0d outside; %0d order and %0d record failures",
+                   switches, GROUPS, evaluator_reads, evaluation_starts, DISTANCES - 1, covered, DISTANCES, fewest,
+                   most, distance_outside, order_episodes, record_failures));
+  endtask
+
+  // ====================================================================
   // Sequence
   // ====================================================================
 
@@ -1706,8 +2404,8 @@ module host_port_tb;
   real stretch_now = 0.0;
 
   initial begin
-    if (!$value$plusargs("rule=%d", rule) || rule < 1 || rule > 7) begin
-      $display("RULE %0d FAIL no +rule=1 to 7 given", rule);
+    if (!$value$plusargs("rule=%d", rule) || rule < 1 || rule > 8) begin
+      $display("RULE %0d FAIL no +rule=1 to 8 given", rule);
       $finish;
     end
     if ($value$plusargs("seed=%d", seed)) begin
@@ -1757,7 +2455,8 @@ module host_port_tb;
       4: run_rule4();
       5: run_rule5();
       6: run_rule6();
-      default: run_rule7();
+      7: run_rule7();
+      default: run_rule8();
     endcase
 
     if (failures == 0) begin
