@@ -867,8 +867,9 @@ memory that is left to flops.
 ======================
 
 ``tests/host_port/host_port_tb.sv`` drives ``dtu_top`` from a registered
-host at the rated clocks and checks seven rules of the register port
-around resets. It is built once with Verilator (``-DFUNCTIONAL``), with the
+host at the rated clocks and checks eight rules of the register port
+around resets and of the order in which host writes reach ``clk_dsp``. It
+is built once with Verilator (``-DFUNCTIONAL``), with the
 kit's RM_IHPSG13_1P_512x64_c2_bm_bist model and the cell models of the
 top-level testbench, and each rule runs alone (``+rule=N``) for seeds 1 to 8
 (``+seed=N``). The run is started with::
@@ -908,9 +909,10 @@ After every reset the host reads ID and waits up to 200 edges for its
 acknowledge before any other access. In rules 4 and 7 the access under
 test takes the place of that read. Rules 1, 2 and 5 to 7 leave four idle
 edges after every access, so their verdicts do not depend on rule 3. Rule
-4 reads STATUS back to back and relies on it. MODEL_ENABLE stays clear and
-no sample or epoch is driven, so only host commands reach the table
-macros.
+4 reads STATUS back to back and relies on it. In rules 1 to 7
+MODEL_ENABLE stays clear and no sample or epoch is driven, so only host
+commands reach the table macros. Rule 8 runs the model and drives its
+writes back to back.
 
 In rules 4 to 7 a reset release that lands exactly on an edge of either
 clock is moved 1 ps later, because such a release is a race in a
@@ -924,7 +926,11 @@ a new phase of the two clocks.
 The rules, their stimulus and their checks are listed below. The rules
 are those of the block specification, Sections 2.2 (rules 1, 2 and 4 to
 7), 4.1 (rule 3), 4.2 (rule 4) and 4.3 (rules 2, 4, 5 and 6), and of
-Meiktila-DTU Integration, Sections 4.2 and 4.3 (rules 6 and 7).
+Meiktila-DTU Integration, Sections 4.2 and 4.3 (rules 6 and 7). Rule 8
+requires that every write to the eight control registers reaches
+``clk_dsp`` in the order of the writes, which release 1.4 does not provide
+(block specification, Section 4.2, keeps the order only within each of
+its two register sets).
 
 ======== ================================================== ==============================================
 Trial    Stimulus                                           Check
@@ -986,6 +992,23 @@ Trial    Stimulus                                           Check
          each reset low 200 to 360 ns. A read of ID is      after ``rst_reg_n``, counted from the later
          raised at the first, second or third edge after    release with both, and returns ID
          the fall and held over the release
+8        Records A and B written, A published,              Order: between ``clk_dsp`` edges
+         INTERVAL_FRAMES 8, MODEL_ENABLE set, a sample      ``dsp_control_set`` and ``dsp_command_set``
+         every third cycle and an epoch. 13 groups of 54    equal the host's register state after a
+         trials, the first after power-up and each later    prefix of its writes, the prefix never
+         one after ``rst_dsp_n`` alone low 200 to 650 ns,   shrinks, and the last write is shown within
+         released twice at each residue of the six-cycle    7 edges of its edge 1. Around a ``rst_dsp_n``
+         crossing round. Each trial writes a row of the     reset the control copy may hold its reset
+         published record, publishes the other and posts    value until the host's state returns, by
+         the row write. The 42 race trials of a group       edge *r* + 26. Record: no evaluator read
+         write TABLE_ADDR, TABLE_WDATA_LO, TABLE_WDATA_HI,  falls in a record from the macro write of its
+         ACTIVE_RECORD and TABLE_CMD back to back, at each  row until the host publishes it again, and
+         residue and at 275 to 425 ns before an             every group has evaluator reads
+         evaluation. The 12 sweep trials draw the order,
+         0 to 3 idle edges before TABLE_CMD and one more
+         write of THRESHOLD, INTERVAL_FRAMES or CTRL, and
+         meet every distance of 0 to 23 cycles to the
+         next evaluation over two groups
 ======== ================================================== ==============================================
 
 The kept rows of rules 4 to 6 are row 0 and five or seven random rows,
@@ -1011,6 +1034,39 @@ transfer is in flight, with its snapshot taken and not yet loaded. That
 count reads the request and acknowledge flops of the status crossing and
 serves as coverage only.
 
+Rule 8 logs the host's whole register state at edge 1 of every write. The
+order check compares two registers of the top with that log, as listed
+below.
+
+========================= ===== ===================================================================
+Signal                    Width Fields, high to low
+========================= ===== ===================================================================
+``dut.dsp_control_set``   32    MODEL_ENABLE, INTERVAL_FRAMES[15:0], ACTIVE_RECORD[4:0],
+                                THRESHOLD[9:0]
+``dut.dsp_command_set``   76    TABLE_ADDR[9:0], TABLE_WDATA_HI, TABLE_WDATA_LO, WRITE, TAG
+========================= ===== ===================================================================
+
+A state that matches no entry of the log from the last match on fails
+once, and the check resumes at the next match. A fall of ``rst_dsp_n``
+restarts it, because the control copy returns to its reset value (block
+specification, Section 2.2), and it resynchronizes at the first match
+after the release. The record check watches the same macro pins as the
+monitor above. Rule 8 posts only row writes, so every macro read is the
+evaluator's. A macro write to a record that the host does not publish
+arms a guard on its rows, 32r to 32r + 31, and the host's next write of
+that record to ACTIVE_RECORD clears it.
+
+Release 1.4 carries the two register sets on two crossings that each
+start a transfer every six ``clk_reg`` cycles. They run in step after
+power-up, and a reset of ``rst_dsp_n`` alone restarts only the control
+crossing. Rule 8 therefore releases each reset in a drawn ``clk_dsp``
+cycle of the ``clk_reg`` cycle before an edge at a chosen residue of that
+round, counted from the power-up release. The host moves the evaluations
+against its writes by holding back 0 to 11 samples, which stretches a
+frame and delays every later evaluation by 25 ns a sample. A read after
+40 quiet ``clk_dsp`` edges is taken as the start of an evaluation. That
+start only places the trials and never decides a verdict.
+
 A failure is printed as ``RULE N FAIL`` with the trial, the access, the
 edge or time and the expected and seen values. The last line of a run is
 ``RULE N PASS`` or ``RULE N FAIL`` with the number of failed checks.
@@ -1025,6 +1081,53 @@ at 5 to 11 of the 16 falls of ``rst_reg_n`` in each seed. Of the open
 commands, 6 to 11 of 12 reached their macro before both resets in rule 5,
 and 5 to 9 of 12 before ``rst_reg_n`` in rule 6, so both outcomes occur in
 every seed.
+
+On the RTL of release 1.4 rules 1 to 7 still pass with the same figures,
+and rule 8 fails in all eight seeds, by both checks. ``make host-port``
+then passes 56 of its 64 runs in 133 s, of which the build takes 66 s. A
+run of rule 8 simulates about 2.1 ms in 21 to 27 s. The failures of rule 8
+by seed are listed below.
+
+==== ============== =============== ================== ========
+Seed Order failures Record failures Groups that fail   Run time
+==== ============== =============== ================== ========
+1    29             2               3, 9, 11           20.9 s
+2    44             4               5, 6, 7, 11, 12    24.2 s
+3    36             3               4, 6, 10, 12       21.1 s
+4    27             4               5, 9, 11           22.0 s
+5    15             2               4, 8               23.8 s
+6    36             3               3, 5, 9, 11        22.9 s
+7    34             3               2, 4, 8, 10        26.7 s
+8    54             6               3, 4, 5, 6, 10, 12 25.2 s
+==== ============== =============== ================== ========
+
+Group 0, which follows power-up with the two crossings in step, fails in
+no seed. Of the 275 order failures, 139 show a row command register at
+``clk_dsp`` ahead of an earlier control write and 136 a control register
+ahead of an earlier row command write. In 119 a TABLE_CMD write overtook
+the ACTIVE_RECORD write before it, and 27 of these trials, all race
+trials, also fail the record check. There the row write reaches the
+record that the host has just unpublished, and the next evaluation still
+takes that record and reads its new row with its old ones. Every distance
+of 0 to 23 ``clk_reg`` cycles from a switch to the next evaluation was met
+in every seed. The two failures of seed 1 in group 11, trial 0, are shown
+below.
+
+.. code-block:: text
+
+   RULE 8 FAIL 8 order at clk_dsp, group 11 trial 0, ACTIVE_RECORD 11 to 25 with row write of row
+     0x16c = 0x12fe791d666b4993, writes TABLE_ADDR TABLE_WDATA_LO TABLE_WDATA_HI ACTIVE_RECORD
+     TABLE_CMD, TABLE_CMD 0 idle edges after the write before it, switch at residue 4, 400 ns before
+     an evaluation: clk_dsp copies after the edge at 1744101.1 ns hold control set 0x8001ae00 and
+     command set 0x5b04bf9e47599ad264f, no host state from write 3220 on. The command set is that
+     after write 3222, TABLE_CMD = 0x3, the control set that after write 3220, TABLE_WDATA_HI =
+     0x12fe791d, so write 3221, ACTIVE_RECORD = 0x19 has not reached clk_dsp
+   RULE 8 FAIL 8 record at the macros, group 11 trial 0, ACTIVE_RECORD 11 to 25 with row write of
+     row 0x16c = 0x12fe791d666b4993, writes TABLE_ADDR TABLE_WDATA_LO TABLE_WDATA_HI ACTIVE_RECORD
+     TABLE_CMD, TABLE_CMD 0 idle edges after the write before it, switch at residue 4, 400 ns before
+     an evaluation: evaluator read of row 0x162 at 1744167.7 ns falls in record 11, whose row 0x16c
+     reached its macro at 1744126.1 ns with ACTIVE_RECORD = 25 written, and the host has not
+     published record 11 again
 
 The edges at which rule 7 saw the held read are listed below, for the
 eight seeds of ``make host-port`` and for seeds 1 to 64 run alone.
@@ -1117,7 +1220,8 @@ seed 2.
      raised at 18575.0 ns seen at edge s + 11, where s is the edge at 18774.0 ns (reg_ack sampled at
      19474.0 ns), expected s + 7 or s + 8
 
-The bench does not cover the table while the evaluator reads it, resets
+Only rule 8 covers the table while the evaluator reads it, and only with
+row writes. The bench does not cover resets
 that fall at different times (the two resets of rules 4, 5 and 7 fall
 together), or a host that holds an access in progress through
 ``rst_reg_n``, which the integration datasheet rules out. A
@@ -1130,4 +1234,22 @@ the host can post. The limit of the fourth ``clk_dsp`` edge for a dropped
 command is derived from Section 2.2 of the block specification, which
 gives no such figure itself. The in-flight count of rule 4 reads two flops
 inside the status crossing, so it depends on the RTL's names, while the
-checks do not.
+checks of rules 1 to 7 do not.
+
+The order check of rule 8 reads ``dsp_control_set`` and
+``dsp_command_set`` by name. It compares states, so a write that leaves
+its register unchanged is not seen, and a state met twice in the log is
+taken at its first entry. Around a ``rst_dsp_n`` reset it accepts any
+logged value of each set, or the control set's reset value, until the
+first match after the release, so order inside that window is not
+checked. The record check takes the host's write of ACTIVE_RECORD as the
+moment of publication, which is earlier than its arrival at ``clk_dsp``,
+and it guards whole records. On release 1.4 the record check can fail
+only in a group whose reset left the crossings at a phase where
+TABLE_CMD overtakes ACTIVE_RECORD, and only when an evaluation starts in
+the few ``clk_dsp`` cycles between the row write at the macro and the
+arrival of ACTIVE_RECORD (three cycles in the runs above). The race trials reach that window because they place the
+evaluation in 25 ns steps at every residue. Residues are counted from the
+power-up release, so the phases reached depend on the six-cycle round of
+the crossings, and a release that a synchronizer resolves one edge later
+can shift the phase by one.
