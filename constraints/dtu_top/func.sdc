@@ -108,14 +108,23 @@ set_false_path -hold -from $reset_ports
 # Crossings between clk_dsp and clk_reg
 # ======================================================================
 # The clocks are asynchronous. Every path between them ends on the first
-# stage (meta) of a sync_2ff, on a copy register of a handshake_crossing
-# (target_copy, and held_copy for the bits that only the host reset
-# clears), which loads a snapshot that the handshake holds still, or on
-# the clear of the running flag's reset synchronizer
-# (u_running_sync), whose release passes through its own two stages.
+# stage (meta) of a sync_2ff, on a copy register of a handshake_crossing,
+# which loads a snapshot that the handshake holds still, or on the clear
+# of the running flag's reset synchronizer (u_running_sync), whose
+# release passes through its own two stages.
 # Each is bounded to one clk_dsp period, and hold and removal are not
 # checked on them because the two edges have no fixed relation.
-set crossing_patterns {*_sync.meta* *_crossing.target_copy* *_crossing.g_held.held_copy* u_running_sync.stages*}
+# Synthesis names a copy register after the crossing's target_data port
+# where the port is the register alone (the status crossing), and keeps
+# target_copy and held_copy where held bits join it (the control
+# crossing), so all three names are listed.
+set crossing_patterns {
+    *_sync.meta*
+    *_crossing.target_data*
+    *_crossing.target_copy*
+    *_crossing.g_held.held_copy*
+    u_running_sync.stages*
+}
 
 foreach {launch capture} {clk_reg clk_dsp clk_dsp clk_reg} {
     set crossing_cells {}

@@ -85,7 +85,13 @@ set_false_path -hold -from $reset_ports
 # The clocks stay asynchronous and no chain mixes them. The functional
 # crossings keep the bound of func, in case a scan flop's D input is
 # still traced with scan_en high.
-set crossing_patterns {*_sync.meta* *_crossing.target_copy* *_crossing.g_held.held_copy* u_running_sync.stages*}
+set crossing_patterns {
+    *_sync.meta*
+    *_crossing.target_data*
+    *_crossing.target_copy*
+    *_crossing.g_held.held_copy*
+    u_running_sync.stages*
+}
 
 foreach {launch capture} {clk_reg clk_dsp clk_dsp clk_reg} {
     set crossing_cells {}
