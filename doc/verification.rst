@@ -928,9 +928,9 @@ are those of the block specification, Sections 2.2 (rules 1, 2 and 4 to
 7), 4.1 (rule 3), 4.2 (rule 4) and 4.3 (rules 2, 4, 5 and 6), and of
 Meiktila-DTU Integration, Sections 4.2 and 4.3 (rules 6 and 7). Rule 8
 requires that every write to the eight control registers reaches
-``clk_dsp`` in the order of the writes, which release 1.4 does not provide
-(block specification, Section 4.2, keeps the order only within each of
-its two register sets).
+``clk_dsp`` in the order of the writes (block specification, Section
+4.2). Release 1.4, whose row command registers crossed apart from the
+control set, fails it (Section 9.3).
 
 ======== ================================================== ==============================================
 Trial    Stimulus                                           Check
