@@ -442,7 +442,69 @@ cases V1 to V8 are that reading's.
        request.
      - Specification Sections 2.2, 4.1 and 4.2
 
-7. Open Changes
+7. Release 1.5 Repair
+=====================
+
+Simulation of the release 1.4 RTL showed that a row command could reach
+``clk_dsp`` ahead of an earlier control write (W1). The repair was then
+read by a reader who had only the requirements and the specification,
+and W2 and W4 are that reading's. W3 was found while W2 was fixed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - W1
+     - With record A published and the model running, the host writes a
+       row of A to TABLE_ADDR and the data registers, then ACTIVE_RECORD
+       = B and TABLE_CMD back to back. The row command crossing starts
+       one ``clk_reg`` cycle before the control crossing, so the row
+       write reaches A's macro first, and the next evaluation takes A
+       and reads its new row with its old ones.
+     - high
+     - All eight control registers cross on one crossing, so every
+       transfer carries them together. The row command bits load with
+       the rest, and only the host reset clears them.
+     - Host port bench rule 8 (fails on release 1.4 in every seed)
+   * - W2
+     - The fall of ``rst_dsp_n`` set the crossing's request synchronizer
+       and acknowledge asynchronously, so the enable of the held row
+       command copy's clock gate could change inside a cycle and load
+       the 76 bits in part. After the release the table posts the
+       partial command, and the reload that follows, with the same TAG,
+       posts nothing more.
+     - medium
+     - The crossing's ``clk_dsp`` side takes ``table_rst_n``, which
+       asserts and releases just after a ``clk_dsp`` edge, and releases
+       on *r* + 3 as before.
+     - ``make macro-inputs``, third level (the clock gate enables of the
+       registers behind the macro input flops)
+   * - W3
+     - With the crossing's ``clk_dsp`` side on that reset, a snapshot
+       load cut short by the asynchronous fall of the running flag, and
+       a request that the same edge let through, could reach the far
+       side in the two or three edges before its reset.
+     - medium
+     - The snapshot loads in every idle cycle, so its clock gate's
+       enable does not follow the running flag.
+     - Structure only. An RTL simulation does not show a cut-short
+       load, and ``make macro-inputs`` does not reach the snapshot.
+   * - W4
+     - A TAG change that is still crossing at a DSP reset now arrives
+       with the control set after the release. If an epoch starts an
+       evaluation of a record in the command's bank at once, the
+       command waits for the lock, past the *r* + 31 of the figures.
+     - low
+     - None in the design, since every command waits for a lock of its
+       bank. Section 2.2 of the specification states the exception.
+     - Specification Section 2.2
+
+8. Open Changes
 ===============
 
 One change to the floorplan came from the implementation and has not had
