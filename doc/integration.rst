@@ -453,8 +453,9 @@ A reset of one domain alone acts as listed below.
    ``rst_dsp_n`` the ``clk_dsp`` registers: slices, frame   the host's registers on ``clk_reg``, the
                  buffer state, model evaluator, output      contents of every bank, so the table
                  merge and FIFO, status counters and the    keeps its rows (the frame buffer is never
-                 ``clk_dsp`` copy of the control registers  read as valid), and the row command's
-                                                            ``clk_dsp`` state (TAG and arguments,
+                 ``clk_dsp`` copy of MODEL_ENABLE,          read as valid), and the row command's
+                 INTERVAL_FRAMES, ACTIVE_RECORD and
+                 THRESHOLD                                  ``clk_dsp`` state (TAG and arguments,
                                                             TABLE_DONE_TAG, read result)
    ``rst_reg_n`` every ``clk_reg`` register: the control    all other ``clk_dsp`` logic, which keeps
                  registers return to their reset values,    running and processing samples
@@ -468,7 +469,8 @@ strobes are ignored, and the register port sees no request from the
 moment ``rst_dsp_n`` falls. An access that the port saw before the fall
 completes with its ``reg_ack``. A row command in flight at ``rst_dsp_n``
 alone is posted again after the release with the arguments that the host
-keeps, and only then shows complete. After ``rst_reg_n`` alone TAG and
+keeps, and only then shows complete. One whose TAG change had not reached
+``clk_dsp`` at the fall arrives with the control set after the release. After ``rst_reg_n`` alone TAG and
 TABLE_DONE_TAG are 0 on both sides and no row command is posted
 (Meiktila-DTU Block Specification, Section 4.3).
 
@@ -515,7 +517,9 @@ Section 2.2).
                                       MODEL_ENABLE 0 until then, so an epoch starts   transfer after the release
                                       no evaluation
    row command                        one that the reset dropped is posted again and  none posted, TAG and TABLE_DONE_TAG
-                                      completes by edge *r* + 8                       0 on both sides
+                                      completes by edge *r* + 8, one still crossing   0 on both sides
+                                      at the fall completes by *r* + 31 unless an
+                                      evaluation locks its bank
    ================================== =============================================== ===================================
 
 Here *t_0* is the edge that accepts the sixth sample of input frame 0,
@@ -553,6 +557,13 @@ earliest (Meiktila-DTU Block Specification, Section 4.1).
    7     ``epoch_strobe`` high for one ``clk_dsp``    start the model time line
          cycle
    ===== ============================================ ===============================================
+
+A running model moves to a new record in the same way. The host writes
+every row of a record that is not published, with steps 2 and 3 for each,
+and then writes ACTIVE_RECORD. Writes reach ``clk_dsp`` in the order
+made, so the host can write rows of the record it has left from the next
+access on. An evaluation that still reads that record locks its bank,
+and the writes wait for it.
 
 ``smp_valid`` must keep at least three ``clk_dsp`` edges between
 accepted strobes, and an earlier strobe is ignored. The register map and
