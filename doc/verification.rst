@@ -748,12 +748,24 @@ there are listed and not judged. The clock of every register of both
 levels must come from the ``clk_dsp`` port through combinational cells
 and clock gates only.
 
-The script prints one line for each failing register and pin, and for a
+A second-level register that is clocked through a clock gate is loaded
+in part if the gate's enable changes inside a cycle and passes a
+cut-short pulse. For every clock gate on the clock of a second-level
+register, the walk therefore goes back from GATE and SCE, in the same
+functional netlist, to a third level of registers. These are judged by
+the second-level rule in the table above, and their clock must come from
+``clk_dsp`` as well. The check fails when the third level holds no
+register.
+
+The script prints one line for each failing register and pin, for a
 failing second-level register the reset source and the first-level
-registers that it feeds. It then lists the instances covered, the
-first-level registers by kind and the second-level registers grouped by
-reset source, and ends with ``MACRO INPUTS PASS`` or ``MACRO INPUTS
-FAIL``. It also fails when Yosys fails, when a file is missing or when it
+registers that it feeds, and for a failing third-level register the
+reset source, the clock gate and the second-level registers behind that
+gate. It then lists the instances covered, the first-level registers by
+kind, the second- and third-level registers grouped by reset source and
+each clock gate of the third level with the registers that it clocks and
+the registers at its enable. It ends with ``MACRO INPUTS PASS`` or
+``MACRO INPUTS FAIL``. It also fails when Yosys fails, when a file is missing or when it
 does not find exactly two matching instances. ``--instances`` takes
 another pattern for the flattened instance names and ``--count`` the
 number expected. ``--rtl-override FILE`` replaces the listed RTL file of
@@ -762,7 +774,9 @@ the same name, and ``--rtl-root DIR`` reads the whole list from the
 
 The self-test (``--self-test``) reads the banks in
 ``tests/cases/macro_inputs/``, with the clock named ``clk`` unless
-listed otherwise. The cases are listed below.
+listed otherwise. The first eight cases have no clock gate on the clock
+of a second-level register and are run with an empty third level
+allowed. The cases are listed below.
 
 ======================== ============ =========================================================
 Case                     Expected     Reason
@@ -779,6 +793,12 @@ Missing source           fail         ``other_table.sv`` does not exist
                                       two-flop synchronizer, through a ``scan_mode`` mux
 ``good_reset_table``     fail         Test ports not tied, so ``rst_n`` reaches the resets
 ``good_reset_table``     fail         Clock named ``clk_dsp``
+``bad_gate_table``       fail         ``row_load`` (into the enable of the clock gate of
+                                      ``held_row``) cleared from a flop that ``rst_n`` clears,
+                                      only ``row_load`` flagged, at the third level
+``good_gate_table``      pass         ``row_load`` cleared from the last flop of the two-flop
+                                      synchronizer
+``good_reset_table``     fail         Empty third level not allowed
 ======================== ============ =========================================================
 
 8.2 Results
@@ -845,6 +865,67 @@ by read_slang as a memory, which the walk does not know. The script
 therefore reads the RTL with ``--no-implicit-memories`` and maps any
 memory that is left to flops.
 
+The third level was run on commit ``fcbbacb``, on commit ``5cc43e7`` and
+on release 1.4 (commit ``978d193``). The two older trees were written
+with ``git archive`` and read with ``--rtl-root``. The results are listed
+below.
+
+============================= ===================== =========================== ======================== ======================
+Design                        First level           Second level                Third level              Result
+============================= ===================== =========================== ======================== ======================
+``fcbbacb``                   7 (86 bits), ``$dff`` 10 (94 bits), none flagged  12 (14 bits), 3 flagged  ``MACRO INPUTS FAIL``
+``5cc43e7``                   7 (86 bits), ``$dff`` 10 (94 bits), none flagged  12 (14 bits), 6 flagged  ``MACRO INPUTS FAIL``
+Release 1.4 (``978d193``)     7 (86 bits), ``$dff`` 10 (94 bits), none flagged  12 (14 bits), 4 flagged  ``MACRO INPUTS FAIL``
+============================= ===================== =========================== ======================== ======================
+
+The third level holds the registers at the enables of three clock gates,
+which are listed below with their verdicts. In release 1.4 the row
+command copy is ``u_command_crossing.target_data``, behind
+``u_command_crossing.u_target_gate``.
+
+========================================= ====================== ========================================= ========= ========= =========
+Clock gate                                Clocks                 Enable from                               fcbbacb   5cc43e7   978d193
+========================================= ====================== ========================================= ========= ========= =========
+``u_control_crossing.g_held.u_held_gate`` ``held_copy``          ``u_request_sync.q``, ``acknowledge``,    pass      fail      pass
+                                                                 ``u_host_reset_sync.q``
+``u_model_evaluator.u_datapath_gate``     ``busy``, ``step``,    ``epoch_seen``, ``flag_epoch_valid``,     fail      fail      fail
+                                          ``record``             ``mdl_commit``, the MODEL_ENABLE copy,
+                                                                 ``busy``
+``u_model_table.u_command_gate``          ``held_addr``,         ``held_copy[0]``, ``done_tag``,           pass      pass      pass
+                                          ``held_write``         ``in_flight``, ``pending``
+========================================= ====================== ========================================= ========= ========= =========
+
+On commit ``5cc43e7`` the crossing's request synchronizer and
+acknowledge are set by ``top_rst_n``, whose last stage is cleared from
+``rst_dsp_n``. At a DSP reset the enable of the held copy's gate
+(``target_load``) can then fall inside a cycle and load the 76 row
+command bits in part, as these lines of the report show:
+
+.. code-block:: text
+
+   FAIL  u_control_crossing.acknowledge           $aldff   reset from u_reset_distribution.top_stages[1] ($aldff, asynchronous)
+         in front of u_control_crossing.g_held.u_held_gate.u_cell, clock of u_control_crossing.g_held.held_copy
+   FAIL  u_control_crossing.u_request_sync.q      $aldff   reset from u_reset_distribution.top_stages[1] ($aldff, asynchronous)
+         in front of u_control_crossing.g_held.u_held_gate.u_cell, clock of u_control_crossing.g_held.held_copy
+
+On commit ``fcbbacb`` both registers are cleared from
+``table_stages[1]`` and pass, and the gate's third source,
+``u_host_reset_sync.q``, has no reset. Release 1.4 passes at the same
+gate because its command crossing's clk_dsp side took ``host_rst_n``.
+
+The evaluator's datapath gate fails on all three trees. Its enable
+(``start | busy``) comes from ``epoch_seen``, ``flag_epoch_valid`` and
+``mdl_commit`` of ``u_model_broadcast``, which takes ``top_rst_n``, and
+on ``5cc43e7`` and release 1.4 also from the ``clk_dsp`` copy of
+MODEL_ENABLE. A DSP reset in a cycle in which an evaluation starts can
+therefore cut the datapath clock short. ``busy``, ``step`` and
+``record`` reach the D input of ``bank_write`` through the grant of a row
+command, so the hazard is of the same kind as at the held copy, although
+the table reset clears these three registers at the second or third
+edge. A scratch copy of ``fcbbacb`` in which ``u_model_broadcast`` takes
+``table_rst_n`` passes all three levels. ``make macro-inputs`` fails on
+``fcbbacb`` until the evaluator's gate enable is repaired.
+
 8.3 Limits
 ----------
 
@@ -854,9 +935,13 @@ memory that is left to flops.
 * At the first level a flop whose asynchronous control is tied inactive
   is still flagged, while the second level takes it as a flop without
   one.
-* The walk stops at the second level. A register further back may still
-  be cleared at once by ``rst_dsp_n`` (the control copy read by the
-  evaluator, for example).
+* The walk stops at the third level, where it follows only the enables
+  of clock gates. The D inputs and enables of third-level registers, and
+  the gates on their own clocks, are not followed.
+* Input ports at a third-level gate enable are listed and not judged.
+* The check is structural. A flagged reset is not weighed against the
+  phase of ``clk_dsp`` in which it can reach a gate enable, nor against
+  a later reset of the gated registers.
 * Functional mode is ``scan_mode`` and ``scan_en`` at 0 only. Any other
   test input is taken as live.
 * The check reads the RTL only, never the synthesized or placed netlist.

@@ -5,7 +5,9 @@
 # ----------------------------------------------------------------------
 """Fails when a register feeding a delay-model table macro of dtu_top has
 an asynchronous set, reset or load, or when a register one level further
-back has an asynchronous reset that flops without one do not drive."""
+back has an asynchronous reset that flops without one do not drive. The
+registers in front of the clock gates on that second level's clocks are
+held to the same rule, and finding none of them is a failure."""
 
 import argparse
 import json
@@ -108,7 +110,7 @@ def elaborate(files, top, macro, liberty, black_boxes, test_ports, work):
     boxes = " ".join(f"--blackboxed-module {name}" for name in (macro, CLOCK_GATE, *black_boxes))
     commands = [f"read_liberty -lib {liberty}"] if liberty else []
     commands += [
-        f"read_slang --threads 4 --no-implicit-memories --top {top} {boxes} "
+        f"read_slang --threads 2 --no-implicit-memories --top {top} {boxes} "
         + " ".join(str(path) for path in files),
         f"hierarchy -top {top}",
         "proc",
@@ -292,11 +294,72 @@ class Netlist:
 
 
 # ======================================================================
+# Reset groups
+# ======================================================================
+def reset_groups(netlist, behind, sources):
+    """Register bits of one level by reset source and verdict, each register
+    with its kind, bits and the registers or gates that it feeds."""
+    groups = {}
+    for (name, index), targets in behind.items():
+        kind = netlist.cells[name]["type"]
+        register, bit = netlist.register_bit(name, index)
+        if kind in LATCHES:
+            source, good = "latch", False
+        else:
+            labels, good = set(), True
+            for control in netlist.asynchronous_controls(name, index):
+                registers, problems = sources(control)
+                for reset_name, reset_index in registers:
+                    reset_kind = netlist.cells[reset_name]["type"]
+                    text = netlist.register_text(reset_name, reset_index)
+                    if reset_kind in LATCHES or netlist.asynchronous_controls(reset_name, reset_index):
+                        text += f" ({reset_kind}, asynchronous)"
+                        good = False
+                    labels.add(text)
+                for problem in problems:
+                    labels.add(problem)
+                    good = False
+            source = ", ".join(sorted(labels)) or "none"
+        entry = groups.setdefault((source, good), {}).setdefault(register, [kind, set(), set()])
+        entry[1].add(bit)
+        entry[2].update(targets)
+    return groups
+
+
+def group_lines(groups):
+    lines = []
+    for (source, good), entries in sorted(groups.items(), key=lambda item: (item[0][0] != "none", item[0])):
+        bits = sum(len(entry[1]) for entry in entries.values())
+        lines.append("  no asynchronous reset" if source == "none" else f"  reset from {source}")
+        lines.append(f"    {len(entries)} registers, {bits} bits, {'pass' if good else 'fail'}")
+        for register, (kind, register_bits, _) in sorted(entries.items()):
+            indices = [bit for bit in register_bits if bit is not None]
+            lines.append(f"      {register + (bit_ranges(indices) if indices else ''):44} {kind}")
+    return lines
+
+
+def clock_faults(netlist, names, clock, clock_tree):
+    """Clock faults by register name of the given flop cells."""
+    wrong_clocks = {}
+    for name in names:
+        tree = clock_tree(name)
+        if tree is None:
+            continue
+        roots, _, problems = tree
+        found = sorted(f"input port {port}" for port in roots if port != clock) + sorted(problems)
+        if clock not in roots:
+            found.append(f"no path to {clock}")
+        if found:
+            wrong_clocks[netlist.register_bit(name, 0)[0]] = found
+    return wrong_clocks
+
+
+# ======================================================================
 # Second level
 # ======================================================================
 def second_level(netlist, pattern, macro, clock, test_ports):
-    """Failing lines, failures and summary lines of the registers whose
-    outputs reach the inputs of the first-level registers."""
+    """Failing lines, failures, summary lines and flop cells of the
+    registers whose outputs reach the inputs of the first-level registers."""
     lines, failures, summary = [], [], []
     cones = {}
     clocks = {}
@@ -349,44 +412,9 @@ def second_level(netlist, pattern, macro, clock, test_ports):
                 else:
                     unknown.setdefault(problem, set()).add(target)
 
-    # Reset source of every second-level bit
-    groups = {}
-    for (name, index), targets in behind.items():
-        kind = netlist.cells[name]["type"]
-        register, bit = netlist.register_bit(name, index)
-        if kind in LATCHES:
-            source, good = "latch", False
-        else:
-            labels, good = set(), True
-            for control in netlist.asynchronous_controls(name, index):
-                registers, problems = sources(control)
-                for reset_name, reset_index in registers:
-                    reset_kind = netlist.cells[reset_name]["type"]
-                    text = netlist.register_text(reset_name, reset_index)
-                    if reset_kind in LATCHES or netlist.asynchronous_controls(reset_name, reset_index):
-                        text += f" ({reset_kind}, asynchronous)"
-                        good = False
-                    labels.add(text)
-                for problem in problems:
-                    labels.add(problem)
-                    good = False
-            source = ", ".join(sorted(labels)) or "none"
-        entry = groups.setdefault((source, good), {}).setdefault(register, [kind, set(), set()])
-        entry[1].add(bit)
-        entry[2].update(targets)
-
-    # Clocks of both levels
-    wrong_clocks = {}
-    for name in {name for name in first} | {name for name, _ in behind}:
-        tree = clock_tree(name)
-        if tree is None:
-            continue
-        roots, _, problems = tree
-        found = sorted(f"input port {port}" for port in roots if port != clock) + sorted(problems)
-        if clock not in roots:
-            found.append(f"no path to {clock}")
-        if found:
-            wrong_clocks[netlist.register_bit(name, 0)[0]] = found
+    groups = reset_groups(netlist, behind, sources)
+    wrong_clocks = clock_faults(netlist, {name for name in first} | {name for name, _ in behind},
+                                clock, clock_tree)
 
     # Failing lines
     for (source, good), registers in sorted(groups.items()):
@@ -414,16 +442,123 @@ def second_level(netlist, pattern, macro, clock, test_ports):
     summary.append(f"macro_inputs: second level, {tied}")
     summary.append(f"macro_inputs: {registers} registers ({bit_count} bits) in front of "
                    f"{first_count} first-level registers and {len(gates)} clock gates")
-    for (source, good), entries in sorted(groups.items(), key=lambda item: (item[0][0] != "none", item[0])):
-        bits = sum(len(entry[1]) for entry in entries.values())
-        summary.append("  no asynchronous reset" if source == "none" else f"  reset from {source}")
-        summary.append(f"    {len(entries)} registers, {bits} bits, {'pass' if good else 'fail'}")
-        for register, (kind, register_bits, _) in sorted(entries.items()):
-            indices = [bit for bit in register_bits if bit is not None]
-            summary.append(f"      {register + (bit_ranges(indices) if indices else ''):44} {kind}")
+    summary += group_lines(groups)
     if ports:
         summary.append(f"macro_inputs: input ports in front of first-level registers, not judged: "
                        f"{', '.join(sorted(ports))}")
+    return lines, failures, summary, {name for name, _ in behind}
+
+
+# ======================================================================
+# Third level
+# ======================================================================
+def third_level(netlist, second, clock, test_ports, needed):
+    """Failing lines, failures and summary lines of the registers whose
+    outputs reach the enables of the clock gates on second-level clocks."""
+    lines, failures, summary = [], [], []
+    cones = {}
+    clocks = {}
+
+    def sources(bit):
+        if bit not in cones:
+            cones[bit] = netlist.sources(bit)
+        return cones[bit]
+
+    def clock_tree(name):
+        if name not in clocks:
+            connections = netlist.cells[name]["connections"]
+            clocks[name] = netlist.clock_tree(connections["CLK"][0]) if "CLK" in connections else None
+        return clocks[name]
+
+    # Clock gates of second-level registers
+    clocked = {}
+    for name in second:
+        tree = clock_tree(name)
+        if tree:
+            for gate in tree[1]:
+                clocked.setdefault(gate, set()).add(netlist.register_bit(name, 0)[0])
+
+    # Their GATE and SCE cones
+    behind = {}
+    ports = set()
+    unknown = {}
+    for gate in clocked:
+        connections = netlist.cells[gate]["connections"]
+        for pin in ("GATE", "SCE"):
+            if pin not in connections:
+                unknown.setdefault(f"clock gate {gate} without pin {pin}", set()).add(gate)
+                continue
+            for bit in connections[pin]:
+                registers, problems = sources(bit)
+                for register in registers:
+                    behind.setdefault(register, set()).add(gate)
+                for problem in problems:
+                    if problem.startswith("input port "):
+                        ports.add(problem[len("input port "):])
+                    else:
+                        unknown.setdefault(problem, set()).add(gate)
+
+    groups = reset_groups(netlist, behind, sources)
+    wrong_clocks = clock_faults(netlist, {name for name, _ in behind} - second, clock, clock_tree)
+
+    # Failing lines
+    for (source, good), registers in sorted(groups.items()):
+        if good:
+            continue
+        for register, (kind, bits, gates) in sorted(registers.items()):
+            indices = [bit for bit in bits if bit is not None]
+            label = register + (bit_ranges(indices) if indices else "")
+            lines.append(f"FAIL  {label:40} {kind:8} reset from {source}")
+            for gate in sorted(gates):
+                lines.append(f"      in front of {gate}, clock of {', '.join(sorted(clocked[gate]))}")
+            targets = set().union(*(clocked[gate] for gate in gates))
+            failures += [(label, register, target) for target in sorted(targets)]
+    for problem, gates in sorted(unknown.items()):
+        lines.append(f"FAIL  {problem}")
+        lines.append(f"      in front of {', '.join(sorted(gates))}")
+        failures.append((problem, None, None))
+    for register, found in sorted(wrong_clocks.items()):
+        lines.append(f"FAIL  clock of {register} from {', '.join(found)}")
+        failures.append((f"clock of {register}", None, None))
+
+    # Empty level
+    if needed and not behind:
+        if clocked:
+            text = f"no register in front of the {len(clocked)} clock gates of second-level registers"
+        else:
+            text = "no second-level register is clocked through a clock gate"
+        lines.append(f"FAIL  {text}")
+        failures.append((text, None, None))
+
+    # Summary by reset source
+    registers = sum(len(entries) for entries in groups.values())
+    bit_count = sum(len(entry[1]) for entries in groups.values() for entry in entries.values())
+    gated = set().union(*clocked.values()) if clocked else set()
+    tied = " and ".join(test_ports) + " tied to 0" if test_ports else "no test port tied"
+    summary.append(f"macro_inputs: third level, {tied}")
+    summary.append(f"macro_inputs: {registers} registers ({bit_count} bits) in front of "
+                   f"{len(clocked)} clock gates of {len(gated)} second-level registers")
+    summary += group_lines(groups)
+
+    # Enable sources by gate
+    enables = {}
+    for (name, index), gates in behind.items():
+        register, bit = netlist.register_bit(name, index)
+        for gate in gates:
+            enables.setdefault(gate, {}).setdefault(register, set()).add(bit)
+    if clocked:
+        summary.append("macro_inputs: clock gates of second-level registers")
+    for gate in sorted(clocked):
+        found = []
+        for register, bits in sorted(enables.get(gate, {}).items()):
+            indices = [bit for bit in bits if bit is not None]
+            found.append(register + (bit_ranges(indices) if indices else ""))
+        summary.append(f"  {gate}")
+        summary.append(f"    clock of    {', '.join(sorted(clocked[gate]))}")
+        summary.append(f"    enable from {', '.join(found) or 'no register'}")
+    if ports:
+        summary.append(f"macro_inputs: input ports in front of clock gates of second-level registers, "
+                       f"not judged: {', '.join(sorted(ports))}")
     return lines, failures, summary
 
 
@@ -431,9 +566,10 @@ def second_level(netlist, pattern, macro, clock, test_ports):
 # Check
 # ======================================================================
 def check(files, work, top=TOP, macro=MACRO, pattern=TABLE_BANKS, count=BANK_COUNT,
-          liberty=None, black_boxes=BLACK_BOXES, clock=CLOCK, test_ports=TEST_PORTS):
-    """Report lines, failures as (text, register or None, pin or first-level
-    register), and the verdict."""
+          liberty=None, black_boxes=BLACK_BOXES, clock=CLOCK, test_ports=TEST_PORTS,
+          third_needed=True):
+    """Report lines, failures as (text, register or None, pin or the register
+    one level down), and the verdict."""
     lines, failures = [], []
     try:
         module, functional = elaborate(files, top, macro, liberty, black_boxes, test_ports, work)
@@ -499,12 +635,15 @@ def check(files, work, top=TOP, macro=MACRO, pattern=TABLE_BANKS, count=BANK_COU
         verdict = "synchronous" if kind in SYNCHRONOUS else "asynchronous" if kind in ASYNCHRONOUS else "latch"
         lines.append(f"  {kind:8} {registers:4} registers {bits:6} bits  {verdict}")
 
-    # Second level, with its failures ahead of both summaries
-    second_lines, second_failures, second_summary = second_level(
-        Netlist(functional), pattern, macro, clock, test_ports)
-    lines[summary_start:summary_start] = second_lines
-    lines += second_summary
-    failures += second_failures
+    # Second and third levels, with their failures ahead of the summaries
+    functional_netlist = Netlist(functional)
+    second_lines, second_failures, second_summary, second = second_level(
+        functional_netlist, pattern, macro, clock, test_ports)
+    third_lines, third_failures, third_summary = third_level(
+        functional_netlist, second, clock, test_ports, third_needed)
+    lines[summary_start:summary_start] = second_lines + third_lines
+    lines += second_summary + third_summary
+    failures += second_failures + third_failures
 
     passed = not failures and bool(banks)
     lines.append("MACRO INPUTS PASS" if passed else "MACRO INPUTS FAIL")
@@ -540,23 +679,28 @@ def self_test(work):
     shell = FIXTURE / "table_macro.sv"
     gate = CELL_MODELS / f"{CLOCK_GATE}.v"
     scan = ("scan_mode", "scan_en")
+    # The first eight cases have no gate on a second-level clock and are
+    # run with an empty third level allowed.
     cases = [
-        ("bad", "bad_table", "u_macro", "clk", (), False, {("bank_address", "A_ADDR")}),
-        ("good", "good_table", "u_macro", "clk", (), True, set()),
-        ("no macro", "good_table", "u_table", "clk", (), False, None),
-        ("no source", "other_table", "u_macro", "clk", (), False, None),
-        ("bad reset", "bad_reset_table", "u_macro", "clk", scan, False,
+        ("bad", "bad_table", "u_macro", "clk", (), False, False, {("bank_address", "A_ADDR")}),
+        ("good", "good_table", "u_macro", "clk", (), False, True, set()),
+        ("no macro", "good_table", "u_table", "clk", (), False, False, None),
+        ("no source", "other_table", "u_macro", "clk", (), False, False, None),
+        ("bad reset", "bad_reset_table", "u_macro", "clk", scan, False, False,
          {("held_row", "bank_address"), ("address_load", "bank_address")}),
-        ("good reset", "good_reset_table", "u_macro", "clk", scan, True, set()),
-        ("not tied", "good_reset_table", "u_macro", "clk", (), False, None),
-        ("clock", "good_reset_table", "u_macro", "clk_dsp", scan, False, set()),
+        ("good reset", "good_reset_table", "u_macro", "clk", scan, False, True, set()),
+        ("not tied", "good_reset_table", "u_macro", "clk", (), False, False, None),
+        ("clock", "good_reset_table", "u_macro", "clk_dsp", scan, False, False, set()),
+        ("bad gate", "bad_gate_table", "u_macro", "clk", scan, True, False, {("row_load", "held_row")}),
+        ("good gate", "good_gate_table", "u_macro", "clk", scan, True, True, set()),
+        ("no gate", "good_reset_table", "u_macro", "clk", scan, True, False, set()),
     ]
 
     wrong = 0
-    for name, top, pattern, clock, ports, clean, flagged in cases:
+    for name, top, pattern, clock, ports, gated, clean, flagged in cases:
         lines, failures, passed = check([shell, gate, FIXTURE / f"{top}.sv"], work / name.replace(" ", "_"),
                                         top=top, pattern=pattern, count=1, black_boxes=(),
-                                        clock=clock, test_ports=ports)
+                                        clock=clock, test_ports=ports, third_needed=gated)
         registers = {(register, pin) for _, register, pin in failures if register}
         ok = passed == clean and (flagged is None or registers == flagged)
         wrong += not ok
