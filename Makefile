@@ -67,8 +67,9 @@ formal:
 # A reset must never change a table macro input inside a clk_dsp cycle
 # (block specification, Section 2.2), so every register in front of
 # those pins needs a synchronous reset or none. The registers behind
-# them, and those at the enables of their clock gates, may take an
-# asynchronous reset only from flops without one.
+# them may take an asynchronous reset only from flops without one. The
+# same holds at the enables of the clock gates of every such register
+# that keeps its value through a DSP reset (design review, row V7).
 macro-inputs:
 	python3 scripts/macro_inputs.py --self-test && python3 scripts/macro_inputs.py
 

@@ -750,23 +750,55 @@ and clock gates only.
 
 A second-level register that is clocked through a clock gate is loaded
 in part if the gate's enable changes inside a cycle and passes a
-cut-short pulse. For every clock gate on the clock of a second-level
-register, the walk therefore goes back from GATE and SCE, in the same
+cut-short pulse. Such a part load matters only in a register that keeps
+it. A register that the DSP reset clears is cleared two or three
+``clk_dsp`` edges after ``rst_dsp_n`` falls, and until then it can only
+steer whole accesses at clean edges. That access is a read of some
+row, or the posted write held back or let through, and its address and
+data come from clean registers (design review, Section 1, row V7). The
+held row command copy is cleared by the host reset only, so a part load
+there stays and is later written to a macro.
+
+A clock gate on the clock of a second-level register is therefore judged
+only for the gated registers that keep their value through a DSP reset.
+Such a register has no asynchronous control from the DSP reset tree,
+which leaves an asynchronous reset from
+``u_reset_distribution.u_host_reset_sync`` or none. A register with only
+some of its bits cleared from the tree is judged. The tree is given in
+the script as a name pattern (``DSP_RESETS``), and the check fails when
+the pattern matches no register. A register that the pattern misses is
+judged, so a renamed stage can only make the check stricter. On
+``fcbbacb`` the pattern matches the registers listed below.
+
+==================================================== ============ ===================================
+Register                                             Kind         Reset
+==================================================== ============ ===================================
+``u_reset_distribution.u_reset_sync.stages``         ``$aldff``   Cleared from ``rst_dsp_n``
+``u_reset_distribution.slice_stages[0]`` to ``[3]``  ``$aldff``   Cleared from ``rst_dsp_n``
+``u_reset_distribution.top_stages``                  ``$aldff``   Cleared from ``rst_dsp_n``
+``u_reset_distribution.table_stages``                ``$dff``     None, loaded from ``u_reset_sync``
+==================================================== ============ ===================================
+
+From GATE and SCE of every judged gate the walk goes back, in the same
 functional netlist, to a third level of registers. These are judged by
-the second-level rule in the table above, and their clock must come from
-``clk_dsp`` as well. The check fails when the third level holds no
-register.
+the second-level rule, and their clock must come from ``clk_dsp`` as
+well. A gate that is not judged is still walked and listed, with the
+reason and with any register at its enable that would fail if the gate
+were judged. The check fails when no gate is judged or when no register
+is in front of the gates judged.
 
 The script prints one line for each failing register and pin, for a
 failing second-level register the reset source and the first-level
 registers that it feeds, and for a failing third-level register the
 reset source, the clock gate and the second-level registers behind that
 gate. It then lists the instances covered, the first-level registers by
-kind, the second- and third-level registers grouped by reset source and
-each clock gate of the third level with the registers that it clocks and
-the registers at its enable. It ends with ``MACRO INPUTS PASS`` or
-``MACRO INPUTS FAIL``. It also fails when Yosys fails, when a file is missing or when it
-does not find exactly two matching instances. ``--instances`` takes
+kind, the second- and third-level registers grouped by reset source,
+the registers of the DSP reset tree, and each clock gate of the third
+level with the registers that it clocks, the registers at its enable and
+its verdict or the reason it is not judged. It ends with
+``MACRO INPUTS PASS`` or ``MACRO INPUTS FAIL``. It also fails when Yosys
+fails, when a file is missing or when it does not find exactly two
+matching instances. ``--instances`` takes
 another pattern for the flattened instance names and ``--count`` the
 number expected. ``--rtl-override FILE`` replaces the listed RTL file of
 the same name, and ``--rtl-root DIR`` reads the whole list from the
@@ -774,9 +806,14 @@ the same name, and ``--rtl-root DIR`` reads the whole list from the
 
 The self-test (``--self-test``) reads the banks in
 ``tests/cases/macro_inputs/``, with the clock named ``clk`` unless
-listed otherwise. The first eight cases have no clock gate on the clock
-of a second-level register and are run with an empty third level
-allowed. The cases are listed below.
+listed otherwise. The DSP reset tree is ``reset_stages`` (two plain
+flops) and ``port_stages`` (cleared from ``rst_n``) unless listed
+otherwise, and ``bad_table`` and ``good_table`` are run without one. In
+the gate cases ``host_stages`` stands for the host reset's synchronizer.
+The first eight cases have no clock gate on the clock of a second-level
+register and are run with an empty third level allowed. Each case checks
+the verdict, the flagged registers and the gates not judged. The cases
+are listed below.
 
 ======================== ============ =========================================================
 Case                     Expected     Reason
@@ -793,11 +830,17 @@ Missing source           fail         ``other_table.sv`` does not exist
                                       two-flop synchronizer, through a ``scan_mode`` mux
 ``good_reset_table``     fail         Test ports not tied, so ``rst_n`` reaches the resets
 ``good_reset_table``     fail         Clock named ``clk_dsp``
-``bad_gate_table``       fail         ``row_load`` (into the enable of the clock gate of
-                                      ``held_row``) cleared from a flop that ``rst_n`` clears,
-                                      only ``row_load`` flagged, at the third level
+``bad_gate_table``       fail         ``held_row`` cleared by ``host_stages`` only, and
+                                      ``row_load`` (into the enable of its clock gate) cleared
+                                      from a flop that ``rst_n`` clears, only ``row_load``
+                                      flagged, at the third level
 ``good_gate_table``      pass         ``row_load`` cleared from the last flop of the two-flop
                                       synchronizer
+``cleared_gate_table``   pass         As ``good_gate_table``, and ``held_write``, cleared from
+                                      ``reset_stages``, gated from a flop that ``rst_n`` clears,
+                                      ``u_write_gate`` not judged
+``good_gate_table``      fail         ``host_stages`` taken into the tree, so no gate is judged
+``good_gate_table``      fail         Tree pattern of ``dtu_top``, which matches no register
 ``good_reset_table``     fail         Empty third level not allowed
 ======================== ============ =========================================================
 
@@ -867,33 +910,38 @@ memory that is left to flops.
 
 The third level was run on commit ``fcbbacb``, on commit ``5cc43e7`` and
 on release 1.4 (commit ``978d193``). The two older trees were written
-with ``git archive`` and read with ``--rtl-root``. The results are listed
-below.
+with ``git archive`` and read with ``--rtl-root``. Each run takes about
+1.4 s, and ``make macro-inputs`` with its 14 self-test cases about 7 s.
+The results are listed below.
 
 ============================= ===================== =========================== ======================== ======================
 Design                        First level           Second level                Third level              Result
 ============================= ===================== =========================== ======================== ======================
-``fcbbacb``                   7 (86 bits), ``$dff`` 10 (94 bits), none flagged  12 (14 bits), 3 flagged  ``MACRO INPUTS FAIL``
-``5cc43e7``                   7 (86 bits), ``$dff`` 10 (94 bits), none flagged  12 (14 bits), 6 flagged  ``MACRO INPUTS FAIL``
-Release 1.4 (``978d193``)     7 (86 bits), ``$dff`` 10 (94 bits), none flagged  12 (14 bits), 4 flagged  ``MACRO INPUTS FAIL``
+``fcbbacb``                   7 (86 bits), ``$dff`` 10 (94 bits), none flagged  3 (3 bits), none flagged ``MACRO INPUTS PASS``
+``5cc43e7``                   7 (86 bits), ``$dff`` 10 (94 bits), none flagged  3 (3 bits), 2 flagged    ``MACRO INPUTS FAIL``
+Release 1.4 (``978d193``)     7 (86 bits), ``$dff`` 10 (94 bits), none flagged  3 (3 bits), none flagged ``MACRO INPUTS PASS``
 ============================= ===================== =========================== ======================== ======================
 
-The third level holds the registers at the enables of three clock gates,
-which are listed below with their verdicts. In release 1.4 the row
-command copy is ``u_command_crossing.target_data``, behind
+On each tree six second-level registers are clocked through three clock
+gates, and the DSP reset tree clears five of them. Only the gate of the
+held row command copy is judged, and the other two are listed as not
+judged. When every gate was judged, the third level held 12 registers
+(14 bits) on each tree and flagged 3, 6 and 4 of them, so all three
+trees failed. The gates are listed below with their verdicts. In release
+1.4 the row command copy is ``u_command_crossing.target_data``, behind
 ``u_command_crossing.u_target_gate``.
 
-========================================= ====================== ========================================= ========= ========= =========
-Clock gate                                Clocks                 Enable from                               fcbbacb   5cc43e7   978d193
-========================================= ====================== ========================================= ========= ========= =========
-``u_control_crossing.g_held.u_held_gate`` ``held_copy``          ``u_request_sync.q``, ``acknowledge``,    pass      fail      pass
+========================================= ====================== ========================================= =========== =========== ===========
+Clock gate                                Clocks                 Enable from                               fcbbacb     5cc43e7     978d193
+========================================= ====================== ========================================= =========== =========== ===========
+``u_control_crossing.g_held.u_held_gate`` ``held_copy``          ``u_request_sync.q``, ``acknowledge``,    pass        fail        pass
                                                                  ``u_host_reset_sync.q``
-``u_model_evaluator.u_datapath_gate``     ``busy``, ``step``,    ``epoch_seen``, ``flag_epoch_valid``,     fail      fail      fail
+``u_model_evaluator.u_datapath_gate``     ``busy``, ``step``,    ``epoch_seen``, ``flag_epoch_valid``,     not judged  not judged  not judged
                                           ``record``             ``mdl_commit``, the MODEL_ENABLE copy,
                                                                  ``busy``
-``u_model_table.u_command_gate``          ``held_addr``,         ``held_copy[0]``, ``done_tag``,           pass      pass      pass
+``u_model_table.u_command_gate``          ``held_addr``,         ``held_copy[0]``, ``done_tag``,           not judged  not judged  not judged
                                           ``held_write``         ``in_flight``, ``pending``
-========================================= ====================== ========================================= ========= ========= =========
+========================================= ====================== ========================================= =========== =========== ===========
 
 On commit ``5cc43e7`` the crossing's request synchronizer and
 acknowledge are set by ``top_rst_n``, whose last stage is cleared from
@@ -913,18 +961,26 @@ On commit ``fcbbacb`` both registers are cleared from
 ``u_host_reset_sync.q``, has no reset. Release 1.4 passes at the same
 gate because its command crossing's clk_dsp side took ``host_rst_n``.
 
-The evaluator's datapath gate fails on all three trees. Its enable
-(``start | busy``) comes from ``epoch_seen``, ``flag_epoch_valid`` and
-``mdl_commit`` of ``u_model_broadcast``, which takes ``top_rst_n``, and
-on ``5cc43e7`` and release 1.4 also from the ``clk_dsp`` copy of
-MODEL_ENABLE. A DSP reset in a cycle in which an evaluation starts can
-therefore cut the datapath clock short. ``busy``, ``step`` and
-``record`` reach the D input of ``bank_write`` through the grant of a row
-command, so the hazard is of the same kind as at the held copy, although
-the table reset clears these three registers at the second or third
-edge. A scratch copy of ``fcbbacb`` in which ``u_model_broadcast`` takes
-``table_rst_n`` passes all three levels. ``make macro-inputs`` fails on
-``fcbbacb`` until the evaluator's gate enable is repaired.
+The evaluator's datapath gate clocks ``busy``, ``step`` and ``record``,
+which ``table_stages[1]`` clears. Its enable (``start | busy``) comes
+from ``epoch_seen``, ``flag_epoch_valid`` and ``mdl_commit`` of
+``u_model_broadcast``, which takes ``top_rst_n``, and on ``5cc43e7`` and
+release 1.4 also from the ``clk_dsp`` copy of MODEL_ENABLE. A DSP reset
+in a cycle in which an evaluation starts can therefore still cut the
+datapath clock short. The gate is not judged for the reason given in
+Section 8.1, and the report keeps its enable sources in view:
+
+.. code-block:: text
+
+   u_model_evaluator.u_datapath_gate.u_cell
+     clock of    u_model_evaluator.busy, u_model_evaluator.record, u_model_evaluator.step
+     enable from u_control_crossing.target_copy[31], u_model_broadcast.epoch_seen, u_model_broadcast.flag_epoch_valid, u_model_broadcast.mdl_commit, u_model_evaluator.busy
+     not judged: the registers it clocks (u_model_evaluator.busy, u_model_evaluator.record, u_model_evaluator.step) are cleared by the DSP reset (u_reset_distribution.table_stages[1])
+     flagged if judged: u_model_broadcast.epoch_seen, u_model_broadcast.flag_epoch_valid, u_model_broadcast.mdl_commit
+
+The table's command gate clocks ``held_addr`` and ``held_write``, which
+``table_stages[1]`` clears as well, so it is not judged either. Every
+register at its enable meets the second-level rule on all three trees.
 
 8.3 Limits
 ----------
@@ -940,8 +996,18 @@ edge. A scratch copy of ``fcbbacb`` in which ``u_model_broadcast`` takes
   the gates on their own clocks, are not followed.
 * Input ports at a third-level gate enable are listed and not judged.
 * The check is structural. A flagged reset is not weighed against the
-  phase of ``clk_dsp`` in which it can reach a gate enable, nor against
-  a later reset of the gated registers.
+  phase of ``clk_dsp`` in which it can reach a gate enable. A later
+  reset of the gated registers counts only as a name match of its source
+  against the DSP reset tree, and its number of edges is not checked.
+* A second-level register counts as cleared by the DSP reset when a
+  register of the tree is anywhere in the cone of its asynchronous
+  reset. How that reset is combined with others (``pending`` and
+  ``in_flight`` take ``table_rst_n`` and ``host_rst_n``) is not checked.
+* Row V7 of the design review was given for the evaluator's registers.
+  The same rule also leaves out the table's command gate, where a part
+  load of ``held_addr`` would reach A_ADDR before the table reset clears
+  it. A register at its enable that breaks the rule is printed as
+  ``flagged if judged`` and does not fail the check.
 * Functional mode is ``scan_mode`` and ``scan_en`` at 0 only. Any other
   test input is taken as live.
 * The check reads the RTL only, never the synthesized or placed netlist.

@@ -7,7 +7,9 @@
 an asynchronous set, reset or load, or when a register one level further
 back has an asynchronous reset that flops without one do not drive. The
 registers in front of the clock gates on that second level's clocks are
-held to the same rule, and finding none of them is a failure."""
+held to the same rule where a gate clocks a register that keeps its value
+through a DSP reset. A gate whose registers the DSP reset tree clears is
+listed as not judged, and finding no register to judge is a failure."""
 
 import argparse
 import json
@@ -38,6 +40,9 @@ CLOCK_GATE = "sg13g2_slgcp_1"
 # boxes. Their frame-buffer banks are left out because a frame written
 # before a reset is never read as valid.
 BLACK_BOXES = ("dtu_slice",)
+
+# Registers these clear are cleared within three edges of a DSP reset (design review, row V7)
+DSP_RESETS = r"u_reset_distribution\.((table|top|slice)_stages(\[\d+\])?|u_reset_sync\..+)"
 
 CELL_MODELS = PROJECT / "tb" / "models"
 FIXTURE     = PROJECT / "tests" / "cases" / "macro_inputs"
@@ -358,7 +363,7 @@ def clock_faults(netlist, names, clock, clock_tree):
 # Second level
 # ======================================================================
 def second_level(netlist, pattern, macro, clock, test_ports):
-    """Failing lines, failures, summary lines and flop cells of the
+    """Failing lines, failures, summary lines and flop bits of the
     registers whose outputs reach the inputs of the first-level registers."""
     lines, failures, summary = [], [], []
     cones = {}
@@ -446,15 +451,17 @@ def second_level(netlist, pattern, macro, clock, test_ports):
     if ports:
         summary.append(f"macro_inputs: input ports in front of first-level registers, not judged: "
                        f"{', '.join(sorted(ports))}")
-    return lines, failures, summary, {name for name, _ in behind}
+    return lines, failures, summary, set(behind)
 
 
 # ======================================================================
 # Third level
 # ======================================================================
-def third_level(netlist, second, clock, test_ports, needed):
-    """Failing lines, failures and summary lines of the registers whose
-    outputs reach the enables of the clock gates on second-level clocks."""
+def third_level(netlist, second, clock, test_ports, needed, resets):
+    """Failing lines, failures, summary lines and the clock gates not judged,
+    for the registers whose outputs reach the enables of the clock gates on
+    second-level clocks. A gate is judged for the second-level registers
+    that it clocks and that no register of the DSP reset tree clears."""
     lines, failures, summary = [], [], []
     cones = {}
     clocks = {}
@@ -470,18 +477,46 @@ def third_level(netlist, second, clock, test_ports, needed):
             clocks[name] = netlist.clock_tree(connections["CLK"][0]) if "CLK" in connections else None
         return clocks[name]
 
+    # DSP reset tree
+    resetting = {}
+    if resets is not None:
+        for name, cell in netlist.cells.items():
+            if cell["type"] in SYNCHRONOUS | ASYNCHRONOUS | LATCHES:
+                register = netlist.register_bit(name, 0)[0]
+                if re.fullmatch(resets, register):
+                    resetting[name] = (register, cell["type"])
+        if not resetting:
+            text = f"no register matches the DSP reset tree {resets}"
+            lines.append(f"FAIL  {text}")
+            failures.append((text, None, None))
+
+    # Second-level registers that the DSP reset clears
+    # A register that keeps even one bit through the DSP reset is judged.
+    kept, cleared = set(), {}
+    for name, index in second:
+        register = netlist.register_bit(name, 0)[0]
+        found = set()
+        for control in netlist.asynchronous_controls(name, index):
+            found.update(netlist.register_text(*bit) for bit in sources(control)[0] if bit[0] in resetting)
+        if found:
+            cleared.setdefault(register, set()).update(found)
+        else:
+            kept.add(register)
+
     # Clock gates of second-level registers
     clocked = {}
-    for name in second:
+    for name in {name for name, _ in second}:
         tree = clock_tree(name)
         if tree:
             for gate in tree[1]:
                 clocked.setdefault(gate, set()).add(netlist.register_bit(name, 0)[0])
+    judged = {gate: registers & kept for gate, registers in clocked.items() if registers & kept}
 
     # Their GATE and SCE cones
-    behind = {}
+    behind, skipped = {}, {}
     ports = set()
     unknown = {}
+    outside = {}
     for gate in clocked:
         connections = netlist.cells[gate]["connections"]
         for pin in ("GATE", "SCE"):
@@ -491,27 +526,32 @@ def third_level(netlist, second, clock, test_ports, needed):
             for bit in connections[pin]:
                 registers, problems = sources(bit)
                 for register in registers:
-                    behind.setdefault(register, set()).add(gate)
+                    (behind if gate in judged else skipped).setdefault(register, set()).add(gate)
                 for problem in problems:
                     if problem.startswith("input port "):
                         ports.add(problem[len("input port "):])
-                    else:
+                    elif gate in judged:
                         unknown.setdefault(problem, set()).add(gate)
+                    else:
+                        outside.setdefault(gate, set()).add(problem)
 
     groups = reset_groups(netlist, behind, sources)
-    wrong_clocks = clock_faults(netlist, {name for name, _ in behind} - second, clock, clock_tree)
+    wrong_clocks = clock_faults(netlist, {name for name, _ in behind} - {name for name, _ in second},
+                                clock, clock_tree)
 
     # Failing lines
+    failing = set(wrong_clocks)
     for (source, good), registers in sorted(groups.items()):
         if good:
             continue
         for register, (kind, bits, gates) in sorted(registers.items()):
+            failing.add(register)
             indices = [bit for bit in bits if bit is not None]
             label = register + (bit_ranges(indices) if indices else "")
             lines.append(f"FAIL  {label:40} {kind:8} reset from {source}")
             for gate in sorted(gates):
-                lines.append(f"      in front of {gate}, clock of {', '.join(sorted(clocked[gate]))}")
-            targets = set().union(*(clocked[gate] for gate in gates))
+                lines.append(f"      in front of {gate}, clock of {', '.join(sorted(judged[gate]))}")
+            targets = set().union(*(judged[gate] for gate in gates))
             failures += [(label, register, target) for target in sorted(targets)]
     for problem, gates in sorted(unknown.items()):
         lines.append(f"FAIL  {problem}")
@@ -523,10 +563,13 @@ def third_level(netlist, second, clock, test_ports, needed):
 
     # Empty level
     if needed and not behind:
-        if clocked:
-            text = f"no register in front of the {len(clocked)} clock gates of second-level registers"
-        else:
+        if not clocked:
             text = "no second-level register is clocked through a clock gate"
+        elif not judged:
+            text = (f"no clock gate judged, the DSP reset clears every second-level register "
+                    f"behind the {len(clocked)} reached")
+        else:
+            text = f"no register in front of the {len(judged)} clock gates judged"
         lines.append(f"FAIL  {text}")
         failures.append((text, None, None))
 
@@ -536,16 +579,35 @@ def third_level(netlist, second, clock, test_ports, needed):
     gated = set().union(*clocked.values()) if clocked else set()
     tied = " and ".join(test_ports) + " tied to 0" if test_ports else "no test port tied"
     summary.append(f"macro_inputs: third level, {tied}")
+    if resets is None:
+        summary.append("macro_inputs: no DSP reset tree given")
+    else:
+        tree_registers = set(resetting.values())
+        summary.append(f"macro_inputs: DSP reset tree {resets}, {len(tree_registers)} registers")
+        for register, kind in sorted(tree_registers):
+            summary.append(f"      {register:44} {kind}")
+    summary.append(f"macro_inputs: {len(gated)} second-level registers behind {len(clocked)} clock gates, "
+                   f"{len(gated & kept)} kept through a DSP reset")
     summary.append(f"macro_inputs: {registers} registers ({bit_count} bits) in front of "
-                   f"{len(clocked)} clock gates of {len(gated)} second-level registers")
+                   f"{len(judged)} clock gates judged")
     summary += group_lines(groups)
 
     # Enable sources by gate
     enables = {}
-    for (name, index), gates in behind.items():
+    for (name, index), gates in list(behind.items()) + list(skipped.items()):
         register, bit = netlist.register_bit(name, index)
         for gate in gates:
             enables.setdefault(gate, {}).setdefault(register, set()).add(bit)
+    for (source, good), entries in reset_groups(netlist, skipped, sources).items():
+        if not good:
+            for register, (_, bits, gates) in entries.items():
+                indices = [bit for bit in bits if bit is not None]
+                for gate in gates:
+                    outside.setdefault(gate, set()).add(register + (bit_ranges(indices) if indices else ""))
+    failed = {gate for problem_gates in unknown.values() for gate in problem_gates}
+    failed |= {gate for gate, found in enables.items() if gate in judged and failing & set(found)}
+
+    # Verdict by gate
     if clocked:
         summary.append("macro_inputs: clock gates of second-level registers")
     for gate in sorted(clocked):
@@ -553,13 +615,24 @@ def third_level(netlist, second, clock, test_ports, needed):
         for register, bits in sorted(enables.get(gate, {}).items()):
             indices = [bit for bit in bits if bit is not None]
             found.append(register + (bit_ranges(indices) if indices else ""))
+        left = sorted(clocked[gate] - kept)
+        reason = ", ".join(sorted(set().union(*(cleared[register] for register in left)))) if left else ""
         summary.append(f"  {gate}")
         summary.append(f"    clock of    {', '.join(sorted(clocked[gate]))}")
         summary.append(f"    enable from {', '.join(found) or 'no register'}")
+        if gate in judged:
+            if left:
+                summary.append(f"    not judged for {', '.join(left)}, cleared by the DSP reset ({reason})")
+            summary.append(f"    judged, {'fail' if gate in failed else 'pass'}")
+        else:
+            summary.append(f"    not judged: the registers it clocks ({', '.join(left)}) "
+                           f"are cleared by the DSP reset ({reason})")
+            if gate in outside:
+                summary.append(f"    flagged if judged: {', '.join(sorted(outside[gate]))}")
     if ports:
         summary.append(f"macro_inputs: input ports in front of clock gates of second-level registers, "
                        f"not judged: {', '.join(sorted(ports))}")
-    return lines, failures, summary
+    return lines, failures, summary, set(clocked) - set(judged)
 
 
 # ======================================================================
@@ -567,14 +640,14 @@ def third_level(netlist, second, clock, test_ports, needed):
 # ======================================================================
 def check(files, work, top=TOP, macro=MACRO, pattern=TABLE_BANKS, count=BANK_COUNT,
           liberty=None, black_boxes=BLACK_BOXES, clock=CLOCK, test_ports=TEST_PORTS,
-          third_needed=True):
+          third_needed=True, dsp_resets=DSP_RESETS):
     """Report lines, failures as (text, register or None, pin or the register
-    one level down), and the verdict."""
+    one level down), the verdict and the clock gates not judged."""
     lines, failures = [], []
     try:
         module, functional = elaborate(files, top, macro, liberty, black_boxes, test_ports, work)
     except Failure as error:
-        return [f"macro_inputs: {error}", "MACRO INPUTS FAIL"], [(str(error), None, None)], False
+        return [f"macro_inputs: {error}", "MACRO INPUTS FAIL"], [(str(error), None, None)], False, set()
 
     netlist = Netlist(module)
     banks = sorted(name for name, cell in netlist.cells.items()
@@ -639,15 +712,15 @@ def check(files, work, top=TOP, macro=MACRO, pattern=TABLE_BANKS, count=BANK_COU
     functional_netlist = Netlist(functional)
     second_lines, second_failures, second_summary, second = second_level(
         functional_netlist, pattern, macro, clock, test_ports)
-    third_lines, third_failures, third_summary = third_level(
-        functional_netlist, second, clock, test_ports, third_needed)
+    third_lines, third_failures, third_summary, unjudged = third_level(
+        functional_netlist, second, clock, test_ports, third_needed, dsp_resets)
     lines[summary_start:summary_start] = second_lines + third_lines
     lines += second_summary + third_summary
     failures += second_failures + third_failures
 
     passed = not failures and bool(banks)
     lines.append("MACRO INPUTS PASS" if passed else "MACRO INPUTS FAIL")
-    return lines, failures, passed
+    return lines, failures, passed, unjudged
 
 
 def design_files(overrides, root=PROJECT):
@@ -677,36 +750,50 @@ def design_files(overrides, root=PROJECT):
 # ======================================================================
 def self_test(work):
     shell = FIXTURE / "table_macro.sv"
-    gate = CELL_MODELS / f"{CLOCK_GATE}.v"
+    gate_model = CELL_MODELS / f"{CLOCK_GATE}.v"
     scan = ("scan_mode", "scan_en")
-    # The first eight cases have no gate on a second-level clock and are
-    # run with an empty third level allowed.
+    resets = r"(reset|port)_stages"
+
+    # Cases
+    # The first eight have no gate on a second-level clock and are run
+    # with an empty third level allowed.
+    plain = dict(test_ports=(), dsp_resets=None)
+    staged = dict(test_ports=scan, dsp_resets=resets)
+    gated = dict(staged, third_needed=True)
     cases = [
-        ("bad", "bad_table", "u_macro", "clk", (), False, False, {("bank_address", "A_ADDR")}),
-        ("good", "good_table", "u_macro", "clk", (), False, True, set()),
-        ("no macro", "good_table", "u_table", "clk", (), False, False, None),
-        ("no source", "other_table", "u_macro", "clk", (), False, False, None),
-        ("bad reset", "bad_reset_table", "u_macro", "clk", scan, False, False,
-         {("held_row", "bank_address"), ("address_load", "bank_address")}),
-        ("good reset", "good_reset_table", "u_macro", "clk", scan, False, True, set()),
-        ("not tied", "good_reset_table", "u_macro", "clk", (), False, False, None),
-        ("clock", "good_reset_table", "u_macro", "clk_dsp", scan, False, False, set()),
-        ("bad gate", "bad_gate_table", "u_macro", "clk", scan, True, False, {("row_load", "held_row")}),
-        ("good gate", "good_gate_table", "u_macro", "clk", scan, True, True, set()),
-        ("no gate", "good_reset_table", "u_macro", "clk", scan, True, False, set()),
+        ("bad", "bad_table", False, {("bank_address", "A_ADDR")}, set(), plain),
+        ("good", "good_table", True, set(), set(), plain),
+        ("no macro", "good_table", False, None, None, dict(plain, pattern="u_table")),
+        ("no source", "other_table", False, None, None, plain),
+        ("bad reset", "bad_reset_table", False,
+         {("held_row", "bank_address"), ("address_load", "bank_address")}, set(), staged),
+        ("good reset", "good_reset_table", True, set(), set(), staged),
+        ("not tied", "good_reset_table", False, None, None, dict(staged, test_ports=())),
+        ("clock", "good_reset_table", False, set(), set(), dict(staged, clock="clk_dsp")),
+        ("bad gate", "bad_gate_table", False, {("row_load", "held_row")}, set(), gated),
+        ("good gate", "good_gate_table", True, set(), set(), gated),
+        ("cleared", "cleared_gate_table", True, set(), {"u_write_gate"}, gated),
+        ("all cleared", "good_gate_table", False, set(), {"u_row_gate"},
+         dict(gated, dsp_resets=r"(reset|port|host)_stages")),
+        ("no tree", "good_gate_table", False, set(), set(), dict(gated, dsp_resets=DSP_RESETS)),
+        ("no gate", "good_reset_table", False, set(), set(), gated),
     ]
 
     wrong = 0
-    for name, top, pattern, clock, ports, gated, clean, flagged in cases:
-        lines, failures, passed = check([shell, gate, FIXTURE / f"{top}.sv"], work / name.replace(" ", "_"),
-                                        top=top, pattern=pattern, count=1, black_boxes=(),
-                                        clock=clock, test_ports=ports, third_needed=gated)
+    for name, top, clean, flagged, unjudged, options in cases:
+        options = dict(dict(pattern="u_macro", clock="clk", third_needed=False), **options)
+        lines, failures, passed, skipped = check([shell, gate_model, FIXTURE / f"{top}.sv"],
+                                                 work / name.replace(" ", "_"), top=top, count=1,
+                                                 black_boxes=(), **options)
         registers = {(register, pin) for _, register, pin in failures if register}
         ok = passed == clean and (flagged is None or registers == flagged)
+        ok = ok and (unjudged is None or skipped == unjudged)
         wrong += not ok
-        print(f"{'ok' if ok else 'WRONG':5} {name:10} {top:16} {lines[-1]}")
+        print(f"{'ok' if ok else 'WRONG':5} {name:11} {top:18} {lines[-1]}")
         for text, _, pin in failures:
             print(f"      {text}" + (f" {pin}" if pin else ""))
+        for gate in sorted(skipped):
+            print(f"      {gate} not judged")
     print(f"macro_inputs self-test: {len(cases) - wrong} of {len(cases)} as expected")
     return 1 if wrong else 0
 
@@ -751,7 +838,7 @@ def main():
         print(f"macro_inputs: RTL taken from {args.rtl_root}")
     for override in args.rtl_override:
         print(f"macro_inputs: {override.name} taken from {override}")
-    lines, _, passed = check(files, args.work, pattern=args.instances, count=args.count, liberty=liberty)
+    lines, _, passed, _ = check(files, args.work, pattern=args.instances, count=args.count, liberty=liberty)
     print("\n".join(lines))
     return 0 if passed else 1
 

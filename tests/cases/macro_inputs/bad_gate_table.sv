@@ -6,6 +6,7 @@
 module bad_gate_table (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        reg_rst_n,
   input  logic        scan_mode,
   input  logic        scan_en,
   input  logic        request,
@@ -23,8 +24,10 @@ module bad_gate_table (
 
   logic [1:0] reset_stages;
   logic [1:0] port_stages;
+  logic [1:0] host_stages;
   logic       table_rst_n;
   logic       port_rst_n;
+  logic       host_rst_n;
 
   always_ff @(posedge clk) begin
     reset_stages <= {reset_stages[0], rst_n};
@@ -42,6 +45,13 @@ module bad_gate_table (
   end
 
   assign port_rst_n = scan_mode ? rst_n : port_stages[1];
+
+  // Host reset, which a DSP reset leaves alone
+  always_ff @(posedge clk) begin
+    host_stages <= {host_stages[0], reg_rst_n};
+  end
+
+  assign host_rst_n = scan_mode ? reg_rst_n : host_stages[1];
 
   always_ff @(posedge clk or negedge port_rst_n) begin
     if (!port_rst_n) begin
@@ -87,8 +97,9 @@ module bad_gate_table (
     .SCE  (scan_en)
   );
 
-  always_ff @(posedge row_clk or negedge table_rst_n) begin
-    if (!table_rst_n) begin
+  // Only the host reset clears the row copy
+  always_ff @(posedge row_clk or negedge host_rst_n) begin
+    if (!host_rst_n) begin
       held_row <= '0;
     end else begin
       held_row <= row;
