@@ -430,8 +430,10 @@ cases V1 to V8 are that reading's.
      - None needed. Those registers change only at ``clk_dsp`` edges, so
        the macro input flops still load a whole set, and a wrong but
        whole access is a read or the posted write.
-     - ``make macro-inputs``, which checks the flops at the pins and the
-       registers behind them. Registers further back are not checked.
+     - ``make macro-inputs``, which checks the flops at the pins, the
+       registers behind them and, for the registers that a DSP reset
+       does not clear, the enables of their clock gates. Registers
+       further back are not checked.
    * - V8
      - The release figures assumed the other reset high, and several
        sentences of 2.2, 4.1 and 4.2 gave no edge or order.
@@ -483,7 +485,9 @@ and W2 and W4 are that reading's. W3 was found while W2 was fixed.
        asserts and releases just after a ``clk_dsp`` edge, and releases
        on *r* + 3 as before.
      - ``make macro-inputs``, third level (the clock gate enables of the
-       registers behind the macro input flops)
+       registers behind the macro input flops that a DSP reset does not
+       clear), which fails on the first merged crossing (commit
+       ``5cc43e7``)
    * - W3
      - With the crossing's ``clk_dsp`` side on that reset, a snapshot
        load cut short by the asynchronous fall of the running flag, and
