@@ -178,10 +178,13 @@ signoff:
 # The top's flow needs only the slice views, so the slice sign-off runs
 # beside it. The top's own layout checks then run beside its sign-off.
 # Without the slice GDS the top GDS is streamed with empty slices, so
-# top-final also needs that file.
+# top-final also needs that file. The top's sign-off judges the slice GDS
+# by the slice's own verdict when it starts, so it waits for the slice
+# sign-off's line in the summary.
 	@( $(call signoff_step,slice-signoff,signoff run signoff/dtu_slice.toml -j 6 --record --out build/signoff/dtu_slice,^SIGNOFF PASS) ) & \
 	( $(call signoff_step,top-final,$(SIGNOFF_MAKE) top-final top-gds && ls -l $(SLICE_GDS)); \
-	  ( $(call signoff_step,top-signoff,signoff run signoff/dtu_top.toml -j 8 --record --out build/signoff/dtu_top,^SIGNOFF PASS) ) & \
+	  ( until grep -q '^slice-signoff ' $(SIGNOFF_LOGS)/summary.txt; do sleep 10; done; \
+	    $(call signoff_step,top-signoff,signoff run signoff/dtu_top.toml -j 8 --record --out build/signoff/dtu_top,^SIGNOFF PASS) ) & \
 	  ( $(call signoff_step,scan-shift,python3 scripts/scan_shift_sim.py --slice $(SLICE_DIR)/6_final.v --top $(TOP_DIR)/9_final.v,^SCAN PASS); \
 	    $(call signoff_step,four-state,python3 scripts/four_state_sim.py,^FOUR-STATE PASS); \
 	    $(call signoff_step,top-floorplan,python3 scripts/check_top_floorplan.py --def $(TOP_DIR)/9_final.def \

@@ -7,8 +7,12 @@
 Meiktila-DTU Releases
 =====================================
 
-1. Release
-==========
+@@RELEASE15@@
+9. Release 1.4
+==============
+
+9.1 Release
+-----------
 
 Release 1.4 of ``dtu_top`` is commit ``978d193``. Its databases come
 from run 41, ``make signoff`` on that commit from a clean checkout with
@@ -24,12 +28,12 @@ stage. Both checks pass on the latest commit.
 Release 1.4 repairs the top's register port and delay-model table. The
 slice, the outline, the pins, the grid, the spare cells and the ID
 register are those of release 1.3. Releases 1.3 (commit ``ef36218``,
-Section 9) and 1.2 (commit ``0a68155``, Section 10) stay buildable: a
+Section 10) and 1.2 (commit ``0a68155``, Section 11) stay buildable: a
 clean checkout of either commit and ``make signoff`` rebuild it, since
 every stage's key is the content of its own inputs.
 
-2. Changes from Release 1.3
-===========================
+9.2 Changes from Release 1.3
+----------------------------
 
 The changes of release 1.4 are listed below. The locked testbench
 passes with its held read acknowledged again in cycle 6, and every other
@@ -57,11 +61,11 @@ Constraints                     the clears of ``u_running_sync`` take the crossi
 Checks                          ``make host-port`` and ``make macro-inputs``, steps of ``make
                                 signoff`` and CI; the four-state run's epoch waits until
                                 MODEL_ENABLE is in force
-Metal-only change stage         no longer included by the Makefile (Section 8)
+Metal-only change stage         no longer included by the Makefile (Section 9.8)
 =============================== ==================================================================
 
-3. Power
-========
+9.3 Power
+---------
 
 The block's workload power at the typical corner, on the bench's
 ``workload`` run, is listed below against release 1.3. The run is 167.9
@@ -82,8 +86,8 @@ Top's own cells and banks          5.84      5.77      --
 The split of run 41 is in ``runs/dtu_power_run41_slice.txt`` and
 ``runs/dtu_power_run41_top.txt``.
 
-4. What Is Signed Off
-=====================
+9.4 What Is Signed Off
+----------------------
 
 The verdicts of run 41 are listed below. Every step is one of ``make
 signoff`` except the release bars and the hand-off, which followed in
@@ -123,8 +127,8 @@ Coupling analysis   done     slice and flat setup -1.647 ns, top -0.708 ns, hold
 Hand-off check      pass     HANDOFF PASS, ten sessions; self-test 7 of 7
 =================== ======== ==========================================================
 
-5. Hand-off Views
-=================
+9.5 Hand-off Views
+------------------
 
 ``make handoff HANDOFF_RUN=41`` wrote the views into ``build/handoff``
 with ``MANIFEST.json`` (2 min 12 s, and 52 s for the self-test), and its
@@ -157,8 +161,8 @@ The SHA-256 checksums follow.
    c50df22f9660974b8f0f5d6715a7bcae6b99067b97455b0d6b9c973f927350bb  ./spef/dtu_top_fast.spef
    4db8f01a9775ca7f835be74cd37f4aecce61d2f2158389564a543992afde57d9  ./spef/dtu_top_slow.spef
 
-6. Open Items
-=============
+9.6 Open Items
+--------------
 
 One item is not closed. It is listed below with its figure.
 
@@ -170,12 +174,12 @@ Cell count         33,980 a slice, 21,850 top, 157,770 block        logic of syn
                    of which 325 a slice and 182 top are spares      spares added in release 1.2
 ================== ================================================ =====================================
 
-7. Known Weaknesses
-===================
+9.7 Known Weaknesses
+--------------------
 
 The weaknesses that the checks pass but that an integrator should know
-are listed below, beside those of releases 1.3 and 1.2 (Sections 9.8 and
-10.7), which still hold unless a row here replaces them.
+are listed below, beside those of releases 1.3 and 1.2 (Sections 10.8 and
+11.7), which still hold unless a row here replaces them.
 
 ===================================== ===================================================================
 Weakness                              Figure and run
@@ -202,21 +206,21 @@ Crossing snapshot hold-off            the source reset holds the snapshot load o
                                       simulation shows
 ===================================== ===================================================================
 
-8. Metal-Only Change Stage
-==========================
+9.8 Metal-Only Change Stage
+---------------------------
 
 The metal-only change stage (``flow/dtu_top/metal_eco.mk``,
 ``flow/dtu_top/metal_eco.tcl``, ``eco/metal_trial`` and
 ``signoff/dtu_top_metal_trial.toml``) was built for release 1.3's layout
-and tried on run 40 (Section 9.7). Release 1.4's layout does not need it,
+and tried on run 40 (Section 10.7). Release 1.4's layout does not need it,
 so the files stay in the tree outside the build and CI, and ``make
 metal-trial`` runs at commit ``7df7237`` on that commit's build.
 
-9. Release 1.3
-==============
+10. Release 1.3
+===============
 
-9.1 Release
------------
+10.1 Release
+------------
 
 Release 1.3 of ``dtu_top`` is commit ``ef36218``. Its databases come
 from run 40, ``make signoff`` on commit ``e19fb7f`` from a clean checkout
@@ -228,19 +232,19 @@ slice's sign-off configuration only, so the checkout was brought to it,
 the slice's sign-off was run again on the same databases and passed, and
 ``signoff run --release`` then passed on both levels. Every project check
 of the run passed except the coupling analysis step, which is not a check
-and was run again (Section 9.4). The run is
+and was run again (Section 10.4). The run is
 recorded in ``runs/dtu_release_run40.rst`` and in the run table. Later
 commits change documents, recorded figures and the coupling analysis
 script, none of them an input of a flow stage.
 
 Release 1.3 lowers the block's workload power at the same function,
 timing, outline, pins, grid, spare cells and revision field. Release 1.2
-(commit ``0a68155``, Section 10) stays buildable: a clean checkout of that
+(commit ``0a68155``, Section 11) stays buildable: a clean checkout of that
 commit and ``make signoff`` rebuild it, since every stage's key is the
 content of its own inputs.
 
-9.2 Changes from Release 1.2
-----------------------------
+10.2 Changes from Release 1.2
+-----------------------------
 
 The changes of release 1.3 are listed below. The function, every port
 latency and every register of the interface document are unchanged, and
@@ -267,8 +271,8 @@ Power target, power split,      steps of ``make signoff`` (``scripts/power_targe
 coupling-derated timing         ``scripts/power_split.py``, ``make coupling-timing``)
 =============================== ==================================================================
 
-9.3 Power
----------
+10.3 Power
+----------
 
 The block's workload power at the typical corner, on the bench's
 ``workload`` run with the SDC's loads and drivers, is listed below by
@@ -291,8 +295,8 @@ Slice banks                        1.23      1.23      --
 ``make signoff`` checks the block's figure against its target
 (``scripts/power_target.py``, step ``power-target``).
 
-9.4 What Is Signed Off
-----------------------
+10.4 What Is Signed Off
+-----------------------
 
 The verdicts of run 40 are listed below. Every step is one of ``make
 signoff`` except the slice's second sign-off, the release bars, the
@@ -334,8 +338,8 @@ Coupling analysis   fail,    the first run lost the slice's cases when the slice
 Hand-off check      pass     HANDOFF PASS, ten sessions; self-test 7 of 7
 =================== ======== ==========================================================
 
-9.5 Hand-off Views
-------------------
+10.5 Hand-off Views
+-------------------
 
 ``make handoff HANDOFF_RUN=40`` wrote the views into ``build/handoff``
 with ``MANIFEST.json`` (5 min with the self-test), and its timing check
@@ -367,8 +371,8 @@ sign-off run. The SHA-256 checksums follow.
    8efbc25e3cca074538afd1ca8ee607b18d1264178920a97e1d9f4c8841140754  ./spef/dtu_top_fast.spef
    4d8f6e3c8cb96d414ad6ea0edfecac371aec415938b274611c17b50165d7f510  ./spef/dtu_top_slow.spef
 
-9.6 Open Items
---------------
+10.6 Open Items
+---------------
 
 One item is not closed. It is listed below with its figure.
 
@@ -380,8 +384,8 @@ Cell count         33,980 a slice, 21,788 top, 157,708 block        logic of syn
                    of which 325 a slice and 182 top are spares      spares added in release 1.2
 ================== ================================================ =====================================
 
-9.7 Metal-Only Change Trial
----------------------------
+10.7 Metal-Only Change Trial
+----------------------------
 
 The metal-only change stage was tried on run 40's top, in the trial
 variant that is never released (``runs/dtu_top_metal_trial.rst``), with
@@ -395,11 +399,11 @@ cases, LVS, DRC with the six extra decks, and timing at both corners
 (func setup +0.457 ns slow), and it wrote its rows to
 ``runs/signoff.csv``.
 
-9.8 Known Weaknesses
---------------------
+10.8 Known Weaknesses
+---------------------
 
 The weaknesses that the checks pass but that an integrator should know
-are listed below, beside those of release 1.2 (Section 10.7), which
+are listed below, beside those of release 1.2 (Section 11.7), which
 still hold.
 
 ===================================== ===================================================================
@@ -425,10 +429,10 @@ Repeatability rests on one tool step  ``optimize_mirroring`` repeats on a freshl
                                       (``runs/dtu_top_grt_repeat.rst``)
 ===================================== ===================================================================
 
-10. Release 1.2
+11. Release 1.2
 ===============
 
-10.1 Release
+11.1 Release
 ------------
 
 Release 1.2 of ``dtu_top`` is commit ``0a68155``. Its databases come
@@ -440,7 +444,7 @@ so the release is signed off. The run is recorded in
 ``runs/dtu_release_run38.rst`` and in the run table. Later commits
 change documents and recorded figures only.
 
-10.2 Changes from Release 1.1
+11.2 Changes from Release 1.1
 -----------------------------
 
 The changes of release 1.2 are listed below. The RTL is that of release
@@ -467,7 +471,7 @@ Grid electromigration           ``make grid-em``, a step of ``make signoff``
 Stage keys                      built files named while missing, no ``cat`` errors
 =============================== ==================================================================
 
-10.3 What Is Signed Off
+11.3 What Is Signed Off
 -----------------------
 
 The verdicts of run 38 are listed below. Every step is one of ``make
@@ -514,9 +518,9 @@ record was written (21 min), and passed with the record compared:
 Each noted that the kit's extra DRC rules were not run under
 ``--release``, because the level holds over 10,000 cells. The normal
 sign-off of both levels ran them. The project's own pending items are
-not read by the command, and they stand in Section 10.5.
+not read by the command, and they stand in Section 11.5.
 
-10.4 Hand-off Views
+11.4 Hand-off Views
 -------------------
 
 ``make handoff HANDOFF_RUN=38`` wrote the views below into
@@ -550,7 +554,7 @@ renewed. The SHA-256 checksums follow.
    3e11ee8dc629defec37f99530b7656bf69611fd8690c00430cde186d8463e04f  ./spef/dtu_top_fast.spef
    4ae682529c8a17b71a83e650780aa8b761beac60fe217c32d7a5371a41b61465  ./spef/dtu_top_slow.spef
 
-10.5 Open Items
+11.5 Open Items
 ---------------
 
 One item is not closed. It is listed below with its figure.
@@ -563,7 +567,7 @@ Cell count         34,220 a slice, 21,963 top, 158,843 block        logic of syn
                    of which 325 a slice and 182 top are spares      spares added in release 1.2
 ================== ================================================ =====================================
 
-10.6 Metal-Only Change Trial
+11.6 Metal-Only Change Trial
 ----------------------------
 
 The metal-only change stage was tried on run 38's top, in a trial
@@ -578,7 +582,7 @@ both corners (func setup +0.348 ns slow, hold +0.073 ns fast). Its
 record check failed, because the trial had never been run with
 ``--record``. Run again with ``--record`` in the same checkout (29 min at eight jobs), it gave SIGNOFF PASS (31 checks) and wrote its rows to ``runs/signoff.csv``.
 
-10.7 Known Weaknesses
+11.7 Known Weaknesses
 ---------------------
 
 The weaknesses that the checks pass but that an integrator should know
@@ -606,10 +610,10 @@ Unreached logic                       the interpolator's saturation branches, wh
                                       reaches (specification, Section 3.7)
 ===================================== ===================================================================
 
-11. Release 1.1
+12. Release 1.1
 ===============
 
-11.1 Release
+12.1 Release
 ------------
 
 Release 1.1 of ``dtu_top`` is commit ``0446e67``. Its databases come
@@ -627,7 +631,7 @@ top's tree on the extracted layout (``runs/dtu_top_clock.rst``), and the
 name pattern of those cells in the cell count. The RTL, the constraints,
 the slice and every view of the slice are those of release 1.0.
 
-11.2 What Is Signed Off
+12.2 What Is Signed Off
 -----------------------
 
 The verdicts of run 29 are listed below.
@@ -657,14 +661,14 @@ gave SIGNOFF PASS (30 checks at the slice, 31 at the top, the record
 compared) and named no bar. Each noted that the kit's extra DRC rules
 were not run, because the level holds over 10,000 cells. The project's
 own pending items are not read by the command, and they stand in
-Section 11.4.
+Section 12.4.
 
 .. code-block:: text
 
    SIGNOFF PASS dtu_slice: 30 passed; not applicable: frozen, rebuilt, levels, faults
    SIGNOFF PASS dtu_top: 31 passed; not applicable: frozen, rebuilt, faults
 
-11.3 Hand-off Views
+12.3 Hand-off Views
 -------------------
 
 ``make handoff HANDOFF_RUN=29`` wrote the views below into
@@ -694,7 +698,7 @@ alone in OpenSTA (HANDOFF PASS). Their SHA-256 checksums follow.
    60e0d90a405becf3851ac840449648de3caa2aa1ea09ce23e3f06b3e07066346  ./spef/dtu_top_fast.spef
    264c5237a96d65a5ea966c41bfd229aa1da40a3989e517530764ec6e2c4de35e  ./spef/dtu_top_slow.spef
 
-11.4 Open Items
+12.4 Open Items
 ---------------
 
 One item is not closed. It is listed below with its figure.
@@ -707,7 +711,7 @@ Cell count         33,813 a slice, 21,313 top, 156,565 block        logic of syn
                                                                     not traceable to a unit
 ================== ================================================ =====================================
 
-11.5 Known Weaknesses
+12.5 Known Weaknesses
 ---------------------
 
 The weaknesses that the checks pass but that an integrator should know
