@@ -470,19 +470,14 @@ simulation for the twelve runs. The gate-level group (``--only
 gatesim``) also passed at both levels with the twelve runs, 24 of 24
 items at each level.
 
-Run 41, release 1.4 (``make signoff`` on commit ``978d193``), drew again
-from the top's repaired RTL. The slice, whose RTL is unchanged, gave run
-40's figures and survivors. The top caught 27 of 30 and 19 of 20, with
-98.96% of lines and 95.61% of branches covered. Its survivors are the
-evaluator's u bit 21 on the hold path (proved equivalent, Section 5.4),
-the broadcast's epoch flag and the evaluator's issue kind without reset
-(as top 18 and 109 above), and one new mutant, the output of the command
-crossing's acknowledge synchronizer without reset. That register is
-equivalent under the minimum reset length, because the reset holds the
-synchronizer's first stage at one and the output takes that value at the
-first ``clk_reg`` edge of the reset. A copy of the RTL in which no
-sync_2ff output has a reset passed the twelve runs of the sign-off's
-list and the 56 runs of the host port bench (Section 9).
+Run 44, release 1.5 (``make signoff`` on commit ``b4b1bd3``), drew again
+from the top's RTL, in which the row command registers cross with the
+control set. The slice, whose RTL is unchanged, gave run 40's figures and
+survivors. The top caught 28 of 30 and 19 of 20, with 98.96% of lines and
+95.63% of branches covered. Its survivors are the evaluator's u bit 21 on
+the hold path (proved equivalent, Section 5.4) and the broadcast's epoch
+flag and the evaluator's issue kind without reset (as top 18 and 109
+above).
 
 5.7 Rate Registers
 ------------------
@@ -1225,9 +1220,12 @@ edge or time and the expected and seen values. The last line of a run is
 9.3 Results
 -----------
 
-On the repaired RTL all 56 runs pass (rules 1 to 7, seeds 1 to 8) in 65 s,
-of which the build takes 53 s and each run 0.1 to 2.7 s. The whole
-``make host-port`` takes 70 s. In rule 4 a status transfer was in flight
+On the RTL of release 1.5 all 64 runs pass (rules 1 to 8, seeds 1 to 8)
+in 150 s in the release run's ``make host-port``. A run of rules 1 to 7
+takes 0.1 to 4 s, and one of rule 8 18 to 24 s, with 702 record switches,
+about 1,500 evaluations and no order or record failure. Every distance of
+0 to 23 cycles from a switch to the next evaluation was met in every
+seed. In rule 4 a status transfer was in flight
 at 5 to 11 of the 16 falls of ``rst_reg_n`` in each seed. Of the open
 commands, 6 to 11 of 12 reached their macro before both resets in rule 5,
 and 5 to 9 of 12 before ``rst_reg_n`` in rule 6, so both outcomes occur in
