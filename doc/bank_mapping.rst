@@ -33,8 +33,8 @@ evaluator reads the other. Neither mapping adds a cycle at the ports.
 Every latency at the top's ports that the block specification states
 (Sections 2.2, 4.1, 4.4, 4.5, 6 and 7) is measured by the bench run
 ``test=workload`` against the reference model, which compares every
-output cycle. The figures are those of the top's sign-off bench in run 41
-(``make signoff`` on commit ``978d193``, release 1.4), whose
+output cycle. The figures are those of the top's sign-off bench in run 44
+(``make signoff`` on commit ``b4b1bd3``, release 1.5), whose
 ``test=workload`` log prints every line below, and the RTL is that of the
 release. Here t_n is the ``clk_dsp`` edge that accepts the sixth sample of
 input frame n, r and r' are the first ``clk_dsp`` and ``clk_reg`` edges

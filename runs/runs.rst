@@ -74,6 +74,13 @@ Run   Level      Stage reached  WNS (ns) TNS (ns)   Hold (ns) Overflow   DRC    
 40    dtu_top    metal trial    +0.458   0          +0.079    0          0       369,410      dtu_top_metal_trial.rst, SIGNOFF PASS with --record, 7 nets rerouted, 433 s
 41    dtu_slice  sign-off       +0.317   0          +0.053    0          0       545,138      dtu_release_run41.rst, release 1.4, SIGNOFF PASS, --release PASS, slice of release 1.3
 41    dtu_top    sign-off       +0.227   0          +0.083    0          0       371,241      dtu_release_run41.rst, release 1.4, SIGNOFF PASS, --release PASS, 64.01 mW block over a longer workload run
+42    dtu_top    global route   -4.239   -1071.328  +0.051    --         --      --           dtu_top_run42.rst, pass A, status crossing copy unbounded, stopped in routing
+42    dtu_top    ECO            -0.727   -2.331     -0.086    0          --      --           dtu_top_run42.rst, pass B, ripple interval counter, stopped
+42    dtu_top    final          +0.345   0          +0.057    0          0       372,694      dtu_top_run42.rst, pass C, commit fcbbacb, flow figures
+43    dtu_slice  sign-off       +0.317   0          +0.053    0          0       545,138      dtu_release_run44.rst, SIGNOFF PASS
+43    dtu_top    sign-off       +0.266   0          +0.076    0          0       372,373      dtu_release_run44.rst, 29 checks pass, levels failed before the slice's verdict
+44    dtu_slice  sign-off       +0.317   0          +0.053    0          0       545,138      dtu_release_run44.rst, release 1.5, SIGNOFF PASS, --release PASS
+44    dtu_top    sign-off       +0.292   0          +0.076    0          0       372,660      dtu_release_run44.rst, release 1.5, SIGNOFF PASS, --release PASS, 64.10 mW block
 ===== ========== ============== ======== ========== ========= ========== ======= ============ ===================================
 
 Runs 11, 12, 15 to 19, 22, 25, 28 and 29 report sign-off's hold at the
@@ -120,4 +127,10 @@ signoff`` of release 1.4 on commit ``978d193`` from a clean checkout (1 h
 stage when the four-state run failed in the working build
 (``runs/dtu_release_run41.rst``). Its top global route repaired to +0.044
 ns at the slow corner, as a build of the same commit in the working
-folder did.
+folder did. Run 42 is three builds of the top in the working folder for
+release 1.5's single control crossing, two of them stopped
+(``runs/dtu_top_run42.rst``). Run 43 is ``make signoff`` on commit
+``3b0bb3f`` from a clean checkout, whose top sign-off started before the
+slice's verdict, and run 44 is ``make signoff`` of release 1.5 on commit
+``b4b1bd3`` from a clean checkout (1 h 32 min,
+``runs/dtu_release_run44.rst``).

@@ -13,19 +13,19 @@ dtu_slice,synth_cells,35093
 dtu_slice,timed_endpoints,23800
 dtu_slice,wire_length_um,1.57735e+06
 dtu_top,bench_frame_cycles,18
-dtu_top,cell_area_um2,371241
+dtu_top,cell_area_um2,372660
 dtu_top,core_area_um2,7.89981e+06
 dtu_top,die_area_um2,7.89981e+06
-dtu_top,excepted_endpoints,4056
+dtu_top,excepted_endpoints,4020
 dtu_top,exceptions,12
-dtu_top,hold_slack_ns,0.083279
+dtu_top,hold_slack_ns,0.076425
 dtu_top,max_delays_ns,8.333
 dtu_top,period_ns,8.333
-dtu_top,power_mw,64.0117
-dtu_top,setup_slack_ns,0.22696
-dtu_top,synth_cells,16697
-dtu_top,timed_endpoints,15208
-dtu_top,wire_length_um,1.69075e+06
+dtu_top,power_mw,64.0981
+dtu_top,setup_slack_ns,0.292398
+dtu_top,synth_cells,17247
+dtu_top,timed_endpoints,15164
+dtu_top,wire_length_um,1.74262e+06
 dtu_top_metal_trial,bench_frame_cycles,18
 dtu_top_metal_trial,cell_area_um2,369410
 dtu_top_metal_trial,core_area_um2,7.89981e+06
