@@ -16,27 +16,28 @@ the ends of its TopMetal2 straps and clocks it with two asynchronous
 clocks. The register map and the port protocols are given in the
 Meiktila-DTU Interface.
 
-These notes describe release 1.4 (commit ``978d193``, run 41), and
-its hand-off views are the ones to integrate. Release 1.4 repairs the
-top's register port, its response to each reset and the row command of
-the delay-model table. It keeps release 1.3's outline, pins, grid, spare
-cells, slice and ID register, and its changes for an integrator are
-listed in Section 12. Those of releases 1.3 and 1.2 are kept in Sections
-11 and 10, and the Meiktila-DTU Releases document gives the verdicts and
-checksums.
+These notes describe release 1.5 (commit ``b4b1bd3``, run 44), and
+its hand-off views are the ones to integrate. Release 1.5 carries all
+eight control registers to ``clk_dsp`` on one crossing, so that host
+writes take effect there in the order in which they were made, and it
+replaces three ripple adders of the top with prefix adders. It keeps
+release 1.4's outline, pins, grid, spare cells, slice, register port and
+ID register, and its changes for an integrator are listed in Section 13.
+Those of releases 1.4, 1.3 and 1.2 are kept in Sections 12, 11 and 10,
+and the Meiktila-DTU Releases document gives the verdicts and checksums.
 
-Every figure names the run that made it. Run 41 is the release run of
-1.4, ``make signoff`` from a clean checkout of commit ``978d193``. Both
+Every figure names the run that made it. Run 44 is the release run of
+1.5, ``make signoff`` from a clean checkout of commit ``b4b1bd3``. Both
 sign-offs ended with SIGNOFF PASS in the run itself, with 29 checks
 passed in the slice and 30 at the top, and every other step of ``make
-signoff`` passed. The figures of run 41 in these notes come from both
+signoff`` passed. The figures of run 44 in these notes come from both
 sign-offs and the steps that follow them.
 
-Run 40 is the release run of 1.3 (commit ``ef36218``), run 38 that of
-1.2 (commit ``0a68155``) and run 29 that of 1.1 (commit ``0446e67``).
-Figures that name them were not taken again where release 1.4 does not
-change them. The outline, the pins and the grid are those of run 25
-(release 1.0).
+Run 41 is the release run of 1.4 (commit ``978d193``), run 40 that of
+1.3 (commit ``ef36218``), run 38 that of 1.2 (commit ``0a68155``) and
+run 29 that of 1.1 (commit ``0446e67``). Figures that name them were not
+taken again where release 1.5 does not change them. The outline, the
+pins and the grid are those of run 25 (release 1.0).
 
 1. Outline and Pins
 ===================
@@ -45,10 +46,10 @@ change them. The outline, the pins and the grid are those of run 25
 -----------
 
 The outline is listed below. The figures are read from the final DEF of
-run 41, and its die, pins and TopMetal2 straps give the figures of
-run 40 unchanged.
+run 44, whose die, pins and supply straps are those of run 41
+unchanged.
 
-.. table:: Outline, run 41
+.. table:: Outline, run 44
 
    ===================== =====================================================
    Item                  Value
@@ -78,7 +79,7 @@ none. The pins are listed below by edge, south to north on the west and
 east edges and west to east on the south edge. Positions are pin
 centres. Every pin is 0.30 um wide and reaches 1.00 um into the die.
 
-.. table:: Signal pins by edge, run 41
+.. table:: Signal pins by edge, run 44
 
    ======= ======= ======================================== =============================== ======================================
    Edge    Layer   Ports                                    Position (um)                   Placement
@@ -114,7 +115,7 @@ higher, which is the slice pitch. ``smp_data`` runs at a pitch of
 0.84 um with bit 0 at the top of each group. The scan pins of slice 0
 are listed below. Each ``scan_out`` lies 0.84 um above its ``scan_in``.
 
-.. table:: Scan pins of slice 0, run 41
+.. table:: Scan pins of slice 0, run 44
 
    ======= =========================== ======= ===========================
    Chain   ``scan_in`` y (um)          Chain   ``scan_in`` y (um)
@@ -134,9 +135,9 @@ are listed below. Each ``scan_out`` lies 0.84 um above its ``scan_in``.
 The block has no ring of its own. It is fed from the chip's core ring at
 the west and east ends of its horizontal TopMetal2 straps, which run from
 die edge to die edge. The straps are listed below, as they stand in the
-final DEF of run 41 and in the sign-off's feed points.
+final DEF of run 44 and in the sign-off's feed points.
 
-.. table:: Supply straps on TopMetal2, run 41
+.. table:: Supply straps on TopMetal2, run 44
 
    ====== ======= ======== ============================== ======== ===========
    Rail   Straps  Width    Centres (y)                    Pitch    Feed points
@@ -151,9 +152,9 @@ to its core ring on TopMetal2, or carry the straps on to the ring. The
 Metal1 rail ends on the west and east edges are not feed points, and the
 abstract leaves them under its obstruction.
 
-The sign-off's power analysis of run 41 gives 64.01 mW for the block at
+The sign-off's power analysis of run 44 gives 64.10 mW for the block at
 the sustained workload and the typical corner, of which each slice takes
-14.56 mW (67.29 mW and 15.36 mW in run 40, Section 2.3). This is about
+14.56 mW (64.01 mW and 14.56 mW in run 41, Section 2.3). This is about
 53 mA a rail at 1.2 V, and the straps are sized for 160 mA a rail.
 TopMetal2 covers 16.2% of the block's area (27 straps of 12 um over a
 height of 2003.40 um), so the chip's fill must bring the layer to its
@@ -166,10 +167,10 @@ The specification's limit is 3% a rail, shared as 1.0% for the top's
 grid and 2.0% inside a slice, because the two drops add. The top's share
 is counted from ideal supplies at the 54 feed points, and each slice's
 from ideal supplies at its own TopMetal1 supply pins. The figures of
-runs 29, 38, 40 and 41 are listed below as shares of the 1.2 V supply,
-as the ``ir-shares`` step of each run gives them.
+runs 29, 38, 40, 41 and 44 are listed below as shares of the 1.2 V
+supply, as the ``ir-shares`` step of each run gives them.
 
-.. table:: Static IR drop, runs 29, 38, 40 and 41
+.. table:: Static IR drop, runs 29, 38, 40, 41 and 44
 
    ============ ============ ============ ============
    Rail, run    Slice        Top          Together
@@ -183,13 +184,15 @@ as the ``ir-shares`` step of each run gives them.
    VSS, 40      0.0159%      0.6075%      0.6234%
    VDD, 41      0.0147%      0.0933%      0.1081%
    VSS, 41      0.0158%      0.0837%      0.0994%
+   VDD, 44      0.0147%      0.0932%      0.1080%
+   VSS, 44      0.0158%      0.0743%      0.0901%
    ============ ============ ============ ============
 
 The 3% is the block's own limit, and its two shares cover the whole
 path from the feed points to the cells. No part of it is left to the
 chip. The chip must therefore deliver the supply at every feed point,
 with the drop of its own ring and grid counted in its own budget. The
-2.90% that run 41 leaves unused on VSS (2.38% in run 40) is the block's
+2.91% that run 44 leaves unused on VSS (2.90% in run 41) is the block's
 margin and is not an allowance for the chip.
 
 Four VSS Metal1 rails of the west strip join the grid only in the east
@@ -209,20 +212,21 @@ rails, with the same grid. In runs 29 and 40 the input buffer of
 west end of the rail at y = 997.92 um, and their 6.8 and 6.9 uA gave
 0.614% and 0.608%. In run 38 the buffer sat on a joined rail, and the
 drop was 0.098% at a node in the east column. In the final layout of
-run 41 ``input148`` (``sg13g2_buf_1``) is placed at (10.08, 990.36) um,
-unflipped, with its VSS pin on the joined rail at y = 990.36 um, and the
-buffer that it drives (``place6294``, ``sg13g2_buf_2``) sits beside it
-at x = 17.76 um. The top's sign-off of run 41 reads 1.00 mV (0.0837%) on
-VSS, with its worst node at x = 3108 to 3120 um and y = 748.44 um,
-beside the east edge of ``u_slice1``. The west ends of the four rails
-read 0.61 to 0.75 mV.
+run 44, as in run 41, ``input148`` (``sg13g2_buf_1``) is placed at
+(10.08, 990.36) um, unflipped, with its VSS pin on the joined rail at
+y = 990.36 um, and the buffer that it drives (``place6121``,
+``sg13g2_buf_2``) sits beside it at x = 18.24 um. The top's sign-off of
+run 44 reads 0.89 mV (0.0743%) on VSS, with its worst node at x = 3107
+to 3118 um and y = 748.44 um, beside the east edge of ``u_slice1``. The
+west ends of the four rails read 0.58 to 0.77 mV.
 
-In run 41 the west parts of these rails carry, besides the cells of the
+In run 44 the west parts of these rails carry, besides the cells of the
 spare cluster ``spare_strip_0``, the input buffer of ``scan_en``
-(``input51``, on the rail at y = 997.92 um) and four scan chain
-repeaters (``wire8812``, ``wire8813``, ``wire8815`` and ``wire8817``,
-``sg13g2_buf_8``). On the workload they draw only leakage. They switch
-in shift, which no drop analysis covers. A new placement can put a
+(``input51``, on the rail at y = 997.92 um) and five scan chain
+repeaters (``sg13g2_buf_8``): ``wire8483``, ``wire8856``, ``wire8857``
+and ``wire8859`` on the rail at y = 491.40 um and ``wire6248`` on the
+rail at y = 498.96 um. On the workload they draw only leakage. They
+switch in shift, which no drop analysis covers. A new placement can put a
 switching cell on these rails again, and a metal-only change that uses
 the cells of ``spare_strip_0`` puts its load on the rails at y = 997.92
 and 1005.48 um, so the sign-off of either must be read for the top's VSS
@@ -238,74 +242,73 @@ typical corner on the sign-off's workload. Clock is the clock tree with
 the clock gates, sequential the scan flops, and combinational the logic
 with its hold and repair buffers, spare cells and ties. At the top, the
 four slices enter as macros at the power of the slice's own sign-off.
-The figures are those of run 41, with the totals of run 40 (release 1.3)
+The figures are those of run 44, with the totals of run 41 (release 1.4)
 beside them.
 
-.. table:: Workload power by kind of cell, runs 41 and 40
+.. table:: Workload power by kind of cell, runs 44 and 41
 
    ============== ============= ========== ========== ========== ========== ==========
    Level          Kind          Internal   Switching  Leakage    Total      Total,
-                                                                            run 40
+                                                                            run 41
    ============== ============= ========== ========== ========== ========== ==========
-   dtu_slice      Clock         2.516      1.630      0.0010     4.147      4.285
-                  Sequential    4.239      0.478      0.0027     4.720      4.969
-                  Combinational 1.502      3.038      0.0036     4.543      4.882
-                  SRAM banks    1.147      0.001      0.0008     1.150      1.227
-                  Slice         9.404      5.147      0.0081     14.559     15.363
-   dtu_top        Clock         1.522      1.185      0.0008     2.708      2.629
-                  Sequential    1.490      0.150      0.0020     1.642      1.690
-                  Combinational 0.252      0.493      0.0021     0.747      0.797
-                  SRAM banks    0.676      0.000      0.0008     0.677      0.721
-                  Own cells     3.940      1.828      0.0057     5.775      5.837
-                  Four slices                                    58.237     61.453
-                  Block                                          64.012     67.290
+   dtu_slice      Clock         2.516      1.630      0.0010     4.147      4.147
+                  Sequential    4.239      0.478      0.0027     4.720      4.720
+                  Combinational 1.502      3.038      0.0036     4.543      4.543
+                  SRAM banks    1.147      0.001      0.0008     1.150      1.150
+                  Slice         9.404      5.147      0.0081     14.559     14.559
+   dtu_top        Clock         1.591      1.201      0.0009     2.793      2.708
+                  Sequential    1.473      0.153      0.0020     1.628      1.642
+                  Combinational 0.252      0.509      0.0021     0.762      0.747
+                  SRAM banks    0.676      0.000      0.0008     0.677      0.677
+                  Own cells     3.992      1.863      0.0058     5.861      5.775
+                  Four slices                                    58.237     58.237
+                  Block                                          64.098     64.012
    ============== ============= ========== ========== ========== ========== ==========
 
-The slice has the RTL and flow of release 1.3, and run 41 gives it the
-same cells, wire length and slacks as run 40. Its power is lower because
-the workload, with the same stimulus, averages 3.758 M frames a second
-against 4.038 M in run 40. The bench starts the stimulus only after the
-host's register writes, which take longer on the repaired register port
-(Section 12), so the same frames are spread over a longer run. The
-slice's total falls by about 5% for this reason alone, and the fall is
-not a saving of the design.
+The slice has the RTL and flow of release 1.3, and run 44 rebuilds it
+with the same final DEF and netlist as run 41. The workload runs the same
+stimulus over the same 167.9 us as in run 41, at 3.758 M frames a second,
+so the slice's power is run 41's. The top's own cells draw 5.861 mW
+against 5.775 mW, and most of the difference lies in the clock tree
+(2.793 against 2.708 mW), which the new layout of the top built again
+(Section 3.2).
 
 The flops and logic of each level are split below by unit, in mW. A cell
 that synthesis left without a unit in its name takes the unit that its
 output cone reaches. At the top, 226 cells whose cones reach no unit are
-left out of this table, as in run 40. The unit ``dtu_slice`` is the
-slice's own port registers. The row command's crossing
-(``u_command_crossing``) and the running flag's reset synchronizer
-(``u_running_sync``) are new in release 1.4, and the row command
-registers have left ``u_control_crossing``.
+left out of this table, as in run 41. The unit ``dtu_slice`` is the
+slice's own port registers. The row command's crossing of release 1.4
+(``u_command_crossing``, 158 flops and 0.039 mW in run 41) no longer
+exists, because its bits are now held bits of ``u_control_crossing``, so
+the run 41 figure of ``u_control_crossing`` covers only the four
+registers that it carried then.
 
-.. table:: Workload power of flops and logic by unit, runs 41 and 40
+.. table:: Workload power of flops and logic by unit, runs 44 and 41
 
    ============== ======================== ======== ======== ========== ========== ========== ==========
    Level          Unit                     Flops    Logic    Flops      Logic      Total      Total,
-                                                    cells    (mW)       (mW)       (mW)       run 40
+                                                    cells    (mW)       (mW)       (mW)       run 41
    ============== ======================== ======== ======== ========== ========== ========== ==========
-   dtu_slice      ``u_interpolator``       738      6,198    1.310      1.037      2.347      2.495
-                  ``u_filter``             806      5,323    1.119      0.609      1.728      1.846
-                  ``u_fft``                345      4,081    0.653      0.729      1.382      1.476
-                  ``u_rotator``            220      2,505    0.609      0.565      1.174      1.252
-                  ``u_control``            1,334    3,932    0.474      0.158      0.632      0.657
-                  ``u_buffer``             269      1,067    0.146      0.044      0.190      0.199
-                  ``u_requantizer``        72       236      0.133      0.023      0.156      0.164
+   dtu_slice      ``u_interpolator``       738      6,198    1.310      1.037      2.347      2.347
+                  ``u_filter``             806      5,323    1.119      0.609      1.728      1.728
+                  ``u_fft``                345      4,081    0.653      0.729      1.382      1.382
+                  ``u_rotator``            220      2,505    0.609      0.565      1.174      1.174
+                  ``u_control``            1,334    3,932    0.474      0.158      0.632      0.632
+                  ``u_buffer``             269      1,067    0.146      0.044      0.190      0.190
+                  ``u_requantizer``        72       236      0.133      0.023      0.156      0.156
                   ``u_writer``             30       65       0.142      0.001      0.143      0.143
-                  ``dtu_slice``            67       0        0.133      0.000      0.133      0.138
-   dtu_top        ``u_model_evaluator``    677      9,316    0.767      0.424      1.192      1.265
-                  ``u_output_merge``       743      1,027    0.398      0.047      0.445      0.466
-                  ``u_model_table``        297      229      0.114      0.008      0.122      0.132
-                  ``u_status_crossing``    530      3        0.093      0.001      0.094      0.094
-                  ``u_model_broadcast``    111      585      0.077      0.001      0.077      0.079
-                  ``u_register_file``      193      405      0.046      0.002      0.047      0.049
-                  ``u_reset_distribution`` 8        1        0.042      0.000      0.042      0.026
-                  ``u_command_crossing``   158      8        0.039      0.000      0.039      new
-                  ``u_status_counters``    134      312      0.037      0.000      0.038      0.045
-                  ``u_control_crossing``   70       19       0.026      0.001      0.027      0.050
+                  ``dtu_slice``            67       0        0.133      0.000      0.133      0.133
+   dtu_top        ``u_model_evaluator``    677      9,480    0.770      0.437      1.207      1.192
+                  ``u_output_merge``       743      1,050    0.398      0.051      0.449      0.445
+                  ``u_model_table``        297      230      0.113      0.007      0.120      0.122
+                  ``u_status_crossing``    530      4        0.093      0.000      0.093      0.094
+                  ``u_model_broadcast``    111      583      0.077      0.001      0.077      0.077
+                  ``u_control_crossing``   222      19       0.049      0.002      0.050      0.027
+                  ``u_register_file``      193      407      0.045      0.002      0.047      0.047
+                  ``u_reset_distribution`` 8        1        0.042      0.000      0.042      0.042
+                  ``u_status_counters``    134      314      0.039      0.000      0.040      0.038
                   ``u_reg_reset_sync``     2        0        0.002      0.000      0.002      0.002
-                  ``u_running_sync``       2        1        0.002      0.000      0.002      new
+                  ``u_running_sync``       2        2        0.002      0.000      0.002      0.002
    ============== ======================== ======== ======== ========== ========== ========== ==========
 
 The split is written by ``make power-split``, a step of ``make signoff``
@@ -361,16 +364,16 @@ without the tree builder's insertion delay, and early branches are
 delayed below their gates, where the delay cells switch only while the
 gate is enabled.
 
-In run 41 two delay stages at the root (two ``sg13g2_dlygate4sd3_1``)
-aligned the latest registers at clock tree synthesis. On the routed
-extraction the top's latest register lay 0.253 ns before the slices'
-latest (0.502 ns in run 40), and the ECO lifted its window by that gap.
-With 27 balance cells it delayed the tree's root (``top_clock_delay_1``)
-by 0.155 ns and 16 branches below it by 0.123 to 0.417 ns, each at the
-root of a gated clock, and expected the top's registers to spread over
-0.218 ns at the slow corner and 0.098 ns at the fast corner on the
-flow's extraction. On the sign-off's extraction they spread over
-0.206 ns and 0.098 ns (Section 3.3).
+In run 44 one delay stage at the root (``sg13g2_dlygate4sd3_1``)
+aligned the latest registers at clock tree synthesis, where run 41 used
+two. On the routed extraction the top's latest register lay 0.458 ns
+before the slices' latest (0.253 ns in run 41), and the ECO lifted its
+window by that gap. With 32 balance cells it delayed the tree's root
+(``top_clock_delay_0``) by 0.357 ns and 25 points below it by 0.123 to
+0.719 ns, most of them at the root of a gated clock, and expected the
+top's registers to spread over 0.273 ns at the slow corner and 0.143 ns
+at the fast corner on the flow's extraction. On the sign-off's
+extraction they spread over 0.254 ns and 0.134 ns (Section 3.3).
 
 3.3 Insertion delay and skew
 ----------------------------
@@ -380,34 +383,37 @@ with the budgets of the specification for their spread. They count flops
 only and leave out clock gates and banks. The figures come from the flat
 netlists of both levels with the sign-off's extraction and no derate.
 
-.. table:: Clock latency from the port, run 41
+.. table:: Clock latency from the port, run 44
 
    ===================== ======= ========= ================= ========= ================= ===========
    Registers             Flops   Slow mean Slow range        Fast mean Fast range        Spread
                                                                                          budget
    ===================== ======= ========= ================= ========= ================= ===========
-   Top, ``clk_dsp``      2,349   4.222 ns  4.101 to 4.307    1.697 ns  1.649 to 1.747    0.42 ns
-   ``u_slice0``          3,881   4.404 ns  4.245 to 4.533    1.822 ns  1.732 to 1.886    0.42 ns
-   ``u_slice1``          3,881   4.409 ns  4.249 to 4.538    1.826 ns  1.735 to 1.890    0.42 ns
-   ``u_slice2``          3,881   4.388 ns  4.229 to 4.517    1.814 ns  1.724 to 1.879    0.42 ns
-   ``u_slice3``          3,881   4.390 ns  4.230 to 4.519    1.816 ns  1.726 to 1.880    0.42 ns
-   All ``clk_dsp``       17,873  4.375 ns  4.101 to 4.538    1.803 ns  1.649 to 1.890    0.63 ns
-   Top, ``clk_reg``      576     1.396 ns  1.222 to 1.517    0.598 ns  0.521 to 0.652    2.50 ns
+   Top, ``clk_dsp``      2,346   4.307 ns  4.169 to 4.424    1.718 ns  1.639 to 1.772    0.42 ns
+   ``u_slice0``          3,881   4.342 ns  4.182 to 4.471    1.795 ns  1.705 to 1.859    0.42 ns
+   ``u_slice1``          3,881   4.346 ns  4.186 to 4.475    1.797 ns  1.707 to 1.862    0.42 ns
+   ``u_slice2``          3,881   4.413 ns  4.253 to 4.542    1.821 ns  1.731 to 1.886    0.42 ns
+   ``u_slice3``          3,881   4.412 ns  4.252 to 4.541    1.821 ns  1.730 to 1.885    0.42 ns
+   All ``clk_dsp``       17,870  4.369 ns  4.169 to 4.542    1.797 ns  1.639 to 1.886    0.63 ns
+   Top, ``clk_reg``      573     1.333 ns  1.174 to 1.418    0.573 ns  0.511 to 0.608    2.50 ns
    ===================== ======= ========= ================= ========= ================= ===========
 
-In run 41 the top's own ``clk_dsp`` registers spread over 0.206 ns at the
+In run 44 the top's own ``clk_dsp`` registers spread over 0.254 ns at the
 slow corner against their budget of 0.42 ns. Each slice spreads over
-0.289 ns, every ``clk_dsp`` register over 0.437 ns and the ``clk_reg``
-registers over 0.295 ns, all within their budgets. The fast corner meets
-every budget, with 0.098 ns for the top's own registers, 0.154 ns for
-each slice and 0.241 ns for every ``clk_dsp`` register. The slices' mean
-latency lies 0.166 to 0.187 ns after the top's at the slow corner and
-0.118 to 0.129 ns after it at the fast corner. The budgets are those of
-release 1.2 (Meiktila-DTU Block Specification, Section 8.2). In run 29
-(release 1.1) each slice spread over 0.564 ns against the budget of
-0.60 ns of that release, and in run 25 (release 1.0) the top's own
-registers spread over 0.566 ns and missed their budget. The spreads of
-runs 38 and 40 are given in Sections 10 and 12.
+0.289 ns, every ``clk_dsp`` register over 0.372 ns and the ``clk_reg``
+registers over 0.244 ns, all within their budgets. The fast corner meets
+every budget, with 0.134 ns for the top's own registers, 0.154 ns for
+each slice and 0.247 ns for every ``clk_dsp`` register. The slices' mean
+latency lies 0.034 to 0.105 ns after the top's at the slow corner and
+0.077 to 0.103 ns after it at the fast corner, where run 41 read 0.166
+to 0.187 ns and 0.118 to 0.129 ns. The slices' own trees are those of
+run 41, so the 0.07 ns by which slices 2 and 3 lie later than slices 0
+and 1 at the slow corner arises in the top's slice branch. The budgets
+are those of release 1.2 (Meiktila-DTU Block Specification, Section
+8.2). In run 29 (release 1.1) each slice spread over 0.564 ns against the
+budget of 0.60 ns of that release, and in run 25 (release 1.0) the top's
+own registers spread over 0.566 ns and missed their budget. The spreads of
+runs 38, 40 and 41 are given in Sections 10 and 12.
 
 The chip's tree should deliver ``clk_dsp`` and ``clk_reg`` to the
 registers that talk to the block at about the mean latency of the top's
@@ -469,10 +475,11 @@ strobes are ignored, and the register port sees no request from the
 moment ``rst_dsp_n`` falls. An access that the port saw before the fall
 completes with its ``reg_ack``. A row command in flight at ``rst_dsp_n``
 alone is posted again after the release with the arguments that the host
-keeps, and only then shows complete. One whose TAG change had not reached
-``clk_dsp`` at the fall arrives with the control set after the release. After ``rst_reg_n`` alone TAG and
-TABLE_DONE_TAG are 0 on both sides and no row command is posted
-(Meiktila-DTU Block Specification, Section 4.3).
+keeps, and only then shows complete. One whose TAG change had not
+reached ``clk_dsp`` at the fall arrives with the control set after the
+release. After ``rst_reg_n`` alone TAG and TABLE_DONE_TAG are 0 on both
+sides and no row command is posted (Meiktila-DTU Block Specification,
+Section 4.3).
 
 ``rst_reg_n`` drops an access in progress, and the access is lost. A host
 that holds ``reg_req`` through ``rst_reg_n`` makes the access again after
@@ -601,10 +608,12 @@ paths are bounded to 8.333 ns and have no hold check, because the
 release is timed by the synchronizers. In mode func ``scan_en`` and
 ``scan_mode`` are held at 0, and in mode shift at 1.
 
-In run 41 the references are the means of the rows "Top, ``clk_dsp``"
-and "Top, ``clk_reg``" in Section 3.3. The hand-off SDC names one
-register for each clock, the one nearest that mean at both corners, as
-listed below.
+The references are the means of the rows "Top, ``clk_dsp``" and "Top,
+``clk_reg``" in Section 3.3. The hand-off SDC names one register for each
+clock, the one nearest that mean at both corners. The hand-off of run 44
+has not been built (Section 7), so the registers listed below are those
+that the hand-off of run 41 named in release 1.4's layout, and ``make
+handoff HANDOFF_RUN=44`` chooses them again from run 44's.
 
 .. table:: Reference registers of the hand-off SDC, run 41
 
@@ -620,10 +629,10 @@ listed below.
 
 Every flop of the block is a scan flop on one of 39 chains, and no chain
 mixes the clocks. The chains are listed below, with their lengths traced
-through the final netlists of run 41 by the scan shift simulation of
+through the final netlists of run 44 by the scan shift simulation of
 ``make signoff``, which shifts every chain of both levels and passed.
 
-.. table:: Scan chains, run 41
+.. table:: Scan chains, run 44
 
    ============== ================= ========== ============== ====================
    Chains         Location          Clock      Flops          Ports
@@ -633,14 +642,16 @@ through the final netlists of run 41 by the scan shift simulation of
    8s + 7         ``u_slice`` *s*   clk_dsp    486            west, level with
                                                               slice *s*
    32             top               clk_dsp    469            west, channel 0-1
-   33 to 36       top               clk_dsp    470 each       west, channels 1-2
+   33 to 35       top               clk_dsp    469 each       west, channels 1-2
                                                               and 2-3
-   37, 38         top               clk_reg    288 each       west, channel 0-1
+   36             top               clk_dsp    470            west, channel 2-3
+   37             top               clk_reg    286            west, channel 0-1
+   38             top               clk_reg    287            west, channel 0-1
    ============== ================= ========== ============== ====================
 
-The block holds 18,449 scan flops, which are 3,881 in each slice and
-2,925 at the top. The longest chain has 486 flops, so one load takes
-486 shift cycles (24.3 us at 20 MHz).
+The block holds 18,443 scan flops, which are 3,881 in each slice and
+2,919 at the top (2,925 in run 41). The longest chain has 486 flops, so
+one load takes 486 shift cycles (24.3 us at 20 MHz).
 
 Shifting runs with ``scan_mode`` and ``scan_en`` high and both clocks at
 20 MHz. ``scan_en`` makes every scan flop load from the chain and opens
@@ -695,9 +706,13 @@ Neither abstract carries antenna data. The views of the standard cells
 and of RM_IHPSG13_1P_512x64_c2_bm_bist come from the kit and are not in
 the hand-off.
 
-The hand-off of run 41 (``make handoff HANDOFF_RUN=41`` at commit
-``978d193``) times as listed below in OpenSTA with the sign-off's SPEF,
-and its check ends with HANDOFF PASS.
+``make handoff HANDOFF_RUN=44`` has not been run for these notes, so
+no hand-off view of release 1.5 has been timed or checked yet. The
+hand-off of run 41 (``make handoff HANDOFF_RUN=41`` at commit
+``978d193``, release 1.4) timed as listed below in OpenSTA with the
+sign-off's SPEF, and its check ended with HANDOFF PASS. The top's
+sign-off of run 44 reads +0.292 ns setup at the slow corner and
++0.076 ns hold at the fast corner in mode func (Section 13).
 
 .. table:: Timing of the hand-off views of dtu_top, run 41
 
@@ -712,7 +727,9 @@ and its check ends with HANDOFF PASS.
 
 The views of ``dtu_slice`` give setup +0.317 ns and hold +0.053 ns in
 func, and +34.244 ns and +0.053 ns in shift, as the worst of the three
-corners (run 41). The hand-off ships the sign-off's SPEF because a
+corners (run 41). Run 44 rebuilt the slice with the same final DEF,
+netlist, abstract and timing models as run 41, and its sign-off reads
+the same slacks. The hand-off ships the sign-off's SPEF because a
 first hand-off of run 25, with the flow's own final extraction, read
 hold of -0.007 ns at the fast corner at a top bank input that the
 sign-off read at +0.019 ns.
@@ -727,79 +744,78 @@ The weaknesses known at sign-off are listed below.
    ============================== ==================================================== ==========
    Weakness                       Figure                                               Run
    ============================== ==================================================== ==========
-   Top's clock balance            sized in the ECO on the flow's extraction, which     41
-                                  agreed with the sign-off's spread within 12 ps
-                                  (0.218 against 0.206 ns slow, 0.098 against
-                                  0.098 ns fast), and a new placement or tree of
+   Top's clock balance            sized in the ECO on the flow's extraction, which     44
+                                  agreed with the sign-off's spread within 19 ps
+                                  (0.273 against 0.254 ns slow, 0.143 against
+                                  0.134 ns fast), and a new placement or tree of
                                   the top gives new cells
-   Hold at the fast corner        +0.083 ns in the top's sign-off and +0.053 ns in     41
+   Hold at the fast corner        +0.076 ns in the top's sign-off and +0.053 ns in     44
                                   the flat timing, where the slices' own paths set
                                   it (+0.053 ns in the slice's sign-off)
    FFT butterfly of the slice     least setup margin before final extraction,          19, 21
                                   +0.051 ns at global route, -0.316 ns with a
                                   smaller netlist that was reverted
-   Surviving mutants              four in the slice's draw and four in the top's.      41
-                                  Seven match those answered in the Meiktila-DTU
-                                  Simulation Checks (Section 5.1). The top's
-                                  survivor 20, ``u_command_crossing``'s
-                                  ``u_acknowledge_sync.q`` never reset, is
-                                  answered nowhere yet
-   Coupling-derated timing        setup -1.647 ns flat (225 endpoints) and -0.708 ns   41
-                                  at the top (85), hold -0.035 ns at the top and
-                                  flat (3), with both neighbours of every net
-                                  switching at the worst time. The slice alone
-                                  reads -1.647 ns (35 endpoints) and hold +0.006 ns
+   Surviving mutants              four in the slice's draw and three in the top's,     44
+                                  all seven among those answered in the
+                                  Meiktila-DTU Simulation Checks (Section 5.1)
+   Coupling-derated timing        setup -1.647 ns flat (169 endpoints) and -0.957 ns   44
+                                  at the top (28), with both neighbours of every
+                                  net switching at the worst time. Hold is met,
+                                  +0.041 ns at the top and +0.006 ns flat. The
+                                  slice alone reads -1.647 ns (35 endpoints) and
+                                  hold +0.006 ns
    Unjoined VSS rails             four Metal1 rails of the west strip join the grid    29, 38,
-                                  3,128 um from the west edge, 0.95 mV for every       40, 41
+                                  3,128 um from the west edge, 0.95 mV for every       40, 44
                                   1 uA drawn at their west end. No cell that
                                   switches on the workload sits on their west
-                                  parts in run 41 (top VSS drop 0.084%), where
+                                  parts in run 44 (top VSS drop 0.074%), where
                                   run 40 had two buffers of ``smp_valid`` (0.61%,
                                   Section 2.2)
-   ID register                    0x44540001 in releases 1.2, 1.3 and 1.4, so the      41
-                                  ID does not tell them apart (Section 12)
+   ID register                    0x44540001 in releases 1.2 to 1.5, so the ID does    44
+                                  not tell them apart (Sections 12 and 13)
    ============================== ==================================================== ==========
 
-One item is open at sign-off. The block has 157,770 routed cells
-(4 x 33,980 + 21,850) against the estimate of 85,000, and its logic of
-synthesis alone (4 x 27,343 + 14,879 cells) lies 39,251 cells above the
-estimate (run 41). The outline, power and timing above are those of the
+One item is open at sign-off. The block has 157,854 routed cells
+(4 x 33,980 + 21,934) against the estimate of 85,000, and its logic of
+synthesis alone (4 x 27,343 + 15,056 cells) lies 39,428 cells above the
+estimate (run 44). The outline, power and timing above are those of the
 design at this count.
 
 The coupling-derated estimate times setup at the slow corner with every
 coupling capacitor grounded at twice its value on both of its nets, and
 hold at the fast corner with every coupling capacitor removed. Its worst
-paths in run 41 are listed below. With the extraction as given, the
-same cases read +0.227 ns flat and +0.232 ns at the top for setup in
-mode func, +0.083 ns at the top for hold and +1.729 ns flat for setup in
-mode shift. The top's case takes its port reference 5 ps earlier than
-the top's sign-off, which reads +0.227 ns on the same path.
+paths in run 44 are listed below. With the extraction as given, the
+same cases read +0.293 ns flat and +0.298 ns at the top for setup in
+mode func, +0.076 ns at the top for hold and +1.703 ns flat for setup in
+mode shift. The top's case takes its port reference 6 ps earlier than
+the top's sign-off, which reads +0.292 ns on the same path.
 
-.. table:: Worst coupling-derated paths, run 41
+.. table:: Worst coupling-derated paths, run 44
 
    ========= ====== ====== ===================================================== =========
    Level     Check  Mode   Path                                                  Derated
    ========= ====== ====== ===================================================== =========
    flat      setup  func   ``u_fft.g_value[6].entry_im[4]`` to                   -1.647 ns
                            ``u_buffer.g_bank[1].pin_data[34]``, in every slice
-   dtu_top   setup  func   ``u_status_counters.frame_count[0]`` to               -0.708 ns
-                           ``u_status_counters.frame_count[31]``
-   dtu_top   hold   func   ``u_model_table.held_wdata[20]`` to the data input    -0.035 ns
-                           of ``u_model_table.g_bank[1]``
-   flat      setup  shift  recovery from ``rst_dsp_n`` to                        +0.020 ns
-                           ``u_slice1/u_buffer.g_bank[1].captured[58]``
+   dtu_top   setup  func   ``u_model_evaluator.table_word[2]`` to                -0.957 ns
+                           ``u_model_evaluator.u_value[30]``
+   dtu_top   hold   func   ``u_output_merge.pkt_valid`` to                       +0.041 ns
+                           ``u_status_counters.saturation_count[16]``
+   flat      setup  shift  recovery from ``rst_dsp_n`` to                        +0.358 ns
+                           ``u_slice3/u_buffer.g_bank[1].captured[58]``
    ========= ====== ====== ===================================================== =========
 
 The flat block's worst path is the slice's path from the FFT's values to
-the frame buffer's bank data, as in run 40 (-1.647 ns). At the top the
-worst setup path is the carry of the status counters' FRAME_COUNT, and
-three hold paths into the data inputs of the table's bank 1 miss, by up
-to 35 ps. In mode shift every derated check is met in setup, where run 40
-missed eight by up to 224 ps, and hold misses the same three paths as in
-mode func. A miss needs both neighbours of a net switching against it
-in the same window, so the figures bound the loss and do not predict
-it. The analysis of run 40 is given in the run record Run 40,
-Coupling-Derated Timing.
+the frame buffer's bank data, as in runs 40 and 41 (-1.647 ns). At the
+top the worst setup path is the evaluator's subtractor ``u_value``, which
+is still a ripple carry. The carry of the status counters' FRAME_COUNT,
+the worst path of run 41 (-0.708 ns), is not among the five paths that
+the step reports. No hold check misses, where run 41 missed three paths
+into the data inputs of the table's bank 1 by up to 35 ps. In mode shift
+every derated check is met. A miss needs both neighbours of a net
+switching against it in the same window, so the figures bound the loss
+and do not predict it. The analysis of run 40 is given in the run record
+Run 40, Coupling-Derated Timing.
 
 9. What the Hand-off Does Not Analyze
 =====================================
@@ -816,34 +832,33 @@ measured.
    ======================= ============================ ================================================== ==========
    Item                    Analysis                     Nearest measured figure                            Run
    ======================= ============================ ================================================== ==========
-   Crosstalk               coupling-derated timing      derated setup -0.708 ns at the top and -1.647 ns   41
-                           (``make coupling-timing``)   flat, derated hold -0.035 ns at the top and flat
-                           in OpenSTA, an estimate and  (Section 8), and -1.647 ns and +0.006 ns for the
-                           not a check. No noise        slice alone. No noise or glitch is computed
-                           analysis
-   Slew and coupling       worst signal slew and        worst signal slew 0.564 ns in the slice, at a      41
-                           coupling share of the        bank data input, and 0.422 ns at the top, at a
-                           sign-off's extraction        bank write enable (limit 0.595 ns, slow corner),
-                                                        clock slew 64 and 84 ps (limit 150 ps, typical
+   Crosstalk               coupling-derated timing      derated setup -0.957 ns at the top and -1.647 ns   44
+                           (``make coupling-timing``)   flat, derated hold +0.041 ns at the top and
+                           in OpenSTA, an estimate and  +0.006 ns flat (Section 8), and -1.647 ns and
+                           not a check. No noise        +0.006 ns for the slice alone. No noise or glitch
+                           analysis                     is computed
+   Slew and coupling       worst signal slew and        worst signal slew 0.564 ns in the slice, at a      44
+                           coupling share of the        bank data input, and 0.532 ns at the top, at a
+                           sign-off's extraction        bank address input (limit 0.595 ns, slow corner),
+                                                        clock slew 64 and 80 ps (limit 150 ps, typical
                                                         corner). Coupling is 39.4% of the slice's net
-                                                        capacitance of 276.9 pF and 41.8% of the top's
-                                                        310.4 pF. The largest share of one net of 10 fF
+                                                        capacitance of 276.9 pF and 41.3% of the top's
+                                                        318.8 pF. The largest share of one net of 10 fF
                                                         or more is 84.1%
                                                         (``clknet_3_2_0_u_buffer.capture_clk``, slice)
-   Grid electromigration   analyze_power_grid           at most 15.0% of the limit (Metal1, 0.150 mA/um    41
-                           -enable_em on both nets of   on VSS of the slice, 13.5% at the top), vias at
+   Grid electromigration   analyze_power_grid           at most 18.7% of the limit (Metal1, 0.187 mA/um    44
+                           -enable_em on both nets of   on VSS at the top, 15.0% in the slice), vias at
                            both levels, judged          most 1.6% (TopVia2), TopMetal1 3.2% and
-                                                        TopMetal2 2.6% at the top
-                           against DCCURRENTDENSITY
+                           against DCCURRENTDENSITY     TopMetal2 2.6% at the top
                            AVERAGE of the kit's
                            technology LEF
-   Signal electromigration not analyzed                 largest switching power of one driver 43.3 uW      41
+   Signal electromigration not analyzed                 largest switching power of one driver 43.3 uW      44, 40
                                                         (``clkbuf_3_1_2_clk_dsp`` of the slice, on a net
-                                                        of 199.0 fF), an average of 36 uA at 1.2 V. No
-                                                        RMS or peak current is computed
-   Dynamic IR drop         not analyzed, the drop is    static drop 0.015% (VDD) and 0.016% (VSS) in the   41
-                           static only                  slice, 0.093% and 0.084% at the top. The power
-                                                        of 64.01 mW (14.56 mW a slice) is the workload's
+                                                        of 199.0 fF in run 40), an average of 36 uA at
+                                                        1.2 V. No RMS or peak current is computed
+   Dynamic IR drop         not analyzed, the drop is    static drop 0.015% (VDD) and 0.016% (VSS) in the   44
+                           static only                  slice, 0.093% and 0.074% at the top. The power
+                                                        of 64.10 mW (14.56 mW a slice) is the workload's
                                                         average at the typical corner, and no peak
                                                         power is computed
    ======================= ============================ ================================================== ==========
@@ -863,13 +878,14 @@ report at 1.2 V, the kit's layer resistances and the sign-off's feed
 points (the 54 strap ends at the top, the TopMetal1 supply pins in a
 slice). Each slice enters the top's analysis as a block that draws
 14.56 mW at its pins, and its own grid is covered by the slice's run. In
-run 41 the drops of this analysis agree with the sign-off's within
+run 44 the drops of this analysis agree with the sign-off's within
 0.02 mV. The solver cuts overlapping shapes into pieces down to 5 nm
 wide, and these are counted at the minimum width (0.16 um on Metal1), so
 the Metal1 figure is an upper bound. The limits are taken from the LEF
 as given, with no derating for temperature or lifetime. From release 1.3
 this analysis is the ``grid-em`` step of ``make signoff``. Section 10
-gives the current density of run 38, and Section 12 that of run 40.
+gives the current density of run 38, and Section 12 those of runs 40
+and 41.
 
 10. Release 1.2
 ===============
@@ -1037,3 +1053,102 @@ metal-only changes of one set of base layers, and release 1.4 changes
 the base layers. Parts of releases 1.2, 1.3 and 1.4 therefore read the
 same ID, and a host cannot tell from it which register port protocol a
 part follows. This is listed as a known weakness in Section 8.
+
+13. Release 1.5
+===============
+
+Release 1.5 makes host writes take effect at ``clk_dsp`` in the order in
+which they were made. The outline, the pins, the supply grid, the spare
+cells, the slice, the register port and the ID register are those of
+release 1.4, and so are the protocols of every port. What an integrator
+sees differently is listed below.
+
+.. table:: Changes of release 1.5
+
+   ============================== ================================== ========================================
+   Item                           Release 1.4                        Release 1.5
+   ============================== ================================== ========================================
+   Control register crossings     MODEL_ENABLE, INTERVAL_FRAMES,     all eight control registers on
+                                  ACTIVE_RECORD and THRESHOLD on     ``u_control_crossing``, carried together
+                                  ``u_control_crossing``, the row    in every transfer
+                                  command registers on
+                                  ``u_command_crossing``
+   Order of host writes at        a row command can take effect      the order written, whichever registers
+   ``clk_dsp``                    ahead of a control write made      the writes address
+                                  before it
+   Row command bits at            cleared only by ``rst_reg_n``      held bits of the control crossing,
+   ``clk_dsp``                                                       cleared only by ``rst_reg_n``
+   Control copy at ``rst_dsp_n``  cleared at the fall,               cleared at the second or third
+                                  asynchronously                     ``clk_dsp`` edge after the fall,
+                                                                     released on edge *r* + 3
+   TAG change still crossing at   carried on through the reset by    arrives with the control set after the
+   ``rst_dsp_n``                  the row command's own crossing     release, completes by edge *r* + 31
+                                                                     unless an evaluation locks its bank
+   Top setup, slow                +0.227 ns (run 41)                 +0.292 ns (run 44)
+   Top hold, fast                 +0.083 ns (run 41)                 +0.076 ns (run 44)
+   Flat timing, func              setup +0.227 ns slow, hold         setup +0.293 ns slow, hold +0.053 ns
+                                  +0.053 ns fast (run 41)            fast (run 44)
+   Flat timing, shift             setup +1.729 ns slow (run 41)      setup +1.703 ns slow (run 44)
+   Register clock spread, slow    top 0.206, slices 0.289, block     top 0.254, slices 0.289, block
+                                  0.437 ns (run 41)                  0.372 ns (run 44)
+   Register clock spread, fast    top 0.098, slices 0.154, block     top 0.134, slices 0.154, block
+                                  0.241 ns (run 41)                  0.247 ns (run 44)
+   Slice mean minus top mean      +0.166 to +0.187 ns slow, +0.118   +0.034 to +0.105 ns slow, +0.077 to
+                                  to +0.129 ns fast (run 41)         +0.103 ns fast (run 44)
+   Block workload power           64.01 mW, sign-off (run 41)        64.10 mW, sign-off (run 44), within the
+                                                                     target of 79.9 mW
+   Slice workload power           14.56 mW, sign-off (run 41)        14.56 mW, sign-off (run 44)
+   Top's own cells with banks     5.77 mW (run 41)                   5.86 mW (run 44)
+   Top's static drop              VSS 0.084%, VDD 0.093% (run 41)    VSS 0.074%, VDD 0.093% (run 44)
+   Supply grid current density    worst 15.0% of the LEF limit       worst 15.0% (slice), 18.7% (top)
+                                  (slice), 13.5% (top) (run 41)      (run 44)
+   Top's cells                    21,850 placed, 371,241 um2, of     21,934 placed, 372,660 um2, of them
+                                  them 14,879 from synthesis         15,056 from synthesis (run 44)
+                                  (run 41)
+   Top's scan chains 32 to 38     469, 470 each, 288 and 288 flops   469 each, 470, 286 and 287 flops
+                                  (run 41)                           (run 44)
+   ID register                    0x44540001                         0x44540001
+   ============================== ================================== ========================================
+
+Every transfer of the control crossing carries the eight registers as
+the host holds them when it starts, so no write reaches ``clk_dsp``
+before one that the host made earlier. In release 1.4 the row command
+crossed one ``clk_reg`` cycle ahead of the control set. A host that
+wrote ACTIVE_RECORD = B and then posted a row write to the record A that
+it had left could see the row written into A before B took effect, and
+the next evaluation read A with one new row (Meiktila-DTU Design Review,
+Section 7). The host must still publish a record only after the last
+row write of it shows complete, because a commit can start an evaluation
+between the post of a row write and its write at the bank (Section 4.4).
+
+The row command bits are held bits of the control crossing. They load
+with the rest of the set, and only ``rst_reg_n`` clears them, so the TAG
+handshake survives a DSP reset as in release 1.4. The crossing's
+``clk_dsp`` side takes the DSP reset from the table's reset branch, at
+the second or third ``clk_dsp`` edge after the fall, so that the fall
+cannot load the held bits in part. A TAG change that is still crossing
+at the fall arrives with the first control transfer after the release
+(Section 4.3).
+
+The interval counter of the model broadcast and the q and rho adders
+behind the evaluator's product register are prefix adders, as the frame
+count already was, because their ripple carries missed setup in the
+first builds with the merged crossing (run record Run 42, One Control
+Crossing). The top was placed and routed again for this RTL, with a new
+clock tree (Section 3.2), and the slice views are those of release 1.3,
+which run 44 rebuilt with the same final DEF, netlist, abstract and
+timing models as run 41. The top's tree now has one delay stage at its
+root, and the ECO lifted the top's registers by 0.458 ns (0.253 ns in
+run 41). The slices' registers lie 0.034 to 0.105 ns after the top's at
+the slow corner, and every ``clk_dsp`` register spreads over 0.372 ns.
+The top's worst setup path is again the one from ``pkt_ready`` to a
+clock gate of the output merge, at +0.292 ns. The top's worst grid
+current density, 18.7% of the LEF limit, lies on the Metal1 VSS rail at
+(3626.11, 899.15) um, at the east end of the clock buffer
+``delaybuf_31_clk_dsp`` (``sg13g2_buf_8``), which is the top's strongest
+switching driver (39.4 uW). The top's own cells draw
+0.09 mW more on the workload, most of it in the clock tree (Section 2.3).
+
+The ID register still reads 0x44540001. Parts of releases 1.2 to 1.5
+read the same ID, and a host cannot tell from it whether its writes keep
+their order at ``clk_dsp`` (Section 8).
