@@ -192,7 +192,7 @@ max delay 8.333 ns from ``rst_dsp_n``,          asynchronous assertion, release 
 ``rst_reg_n``, no hold check                    reset synchronizers
 max delay 8.333 ns into ``*_sync.meta``, no     first stage of a sync_2ff, clocks asynchronous
 hold check
-max delay 8.333 ns into a crossing's copy      loads a snapshot that the four-phase handshake
+max delay 8.333 ns into a crossing's copy       loads a snapshot that the four-phase handshake
 (``target_data``, ``target_copy``,              holds still
 ``g_held.held_copy``), no hold check
 max delay 8.333 ns into the clears of           the DSP reset clears the running flag at once,

@@ -7,7 +7,209 @@
 Meiktila-DTU Releases
 =====================================
 
-@@RELEASE15@@
+1. Release
+==========
+
+Release 1.5 of ``dtu_top`` is commit ``b4b1bd3``. Its databases come
+from run 44, ``make signoff`` on that commit from a clean checkout with
+an empty build folder (1 h 32 min), in which both levels gave SIGNOFF
+PASS and every project step passed. ``signoff run --release`` then
+passed on both levels, and ``make handoff HANDOFF_RUN=44`` was run in the
+same checkout on those databases. The run is recorded in
+``runs/dtu_release_run44.rst`` and in the run table. Later commits change
+documents and recorded figures only.
+
+Release 1.5 carries all eight control registers to ``clk_dsp`` on one
+crossing, so host writes take effect there in the order written. The
+slice, the outline, the pins, the grid, the spare cells and the ID
+register are those of release 1.4. Releases 1.4 (commit ``978d193``,
+Section 9), 1.3 (commit ``ef36218``, Section 10) and 1.2 (commit
+``0a68155``, Section 11) stay buildable: a clean checkout of any of them
+and ``make signoff`` rebuild it, since every stage's key is the content
+of its own inputs.
+
+2. Changes from Release 1.4
+===========================
+
+The changes of release 1.5 are listed below. The locked testbench passes
+unchanged, and every port latency is that of release 1.4 (bank-mapping
+note).
+
+=============================== ==================================================================
+Change                          Where
+=============================== ==================================================================
+One control crossing            MODEL_ENABLE, INTERVAL_FRAMES, ACTIVE_RECORD, THRESHOLD,
+                                TABLE_ADDR, TABLE_WDATA_LO, TABLE_WDATA_HI and TABLE_CMD cross
+                                together on ``u_control_crossing`` (``rtl/top/dtu_top.sv``), and
+                                ``u_command_crossing`` is gone
+Held bits                       the row command bits load with the rest, and only the host reset
+                                clears them (``HELD_WIDTH``, ``rtl/top/handshake_crossing.sv``)
+Crossing's ``clk_dsp`` side     takes ``table_rst_n``, which asserts just after a ``clk_dsp`` edge
+Snapshot load                   in every idle cycle, so its gate enable does not follow the
+                                running flag
+Adders                          the interval counter and the q and rho adders use
+                                ``prefix_adder`` (``rtl/top/model_broadcast.sv``,
+                                ``rtl/top/model_evaluator.sv``)
+Constraints                     the crossing bound names ``target_data``, ``target_copy`` and
+                                ``g_held.held_copy``
+Checks                          host port bench rule 8 (write order), third level of ``make
+                                macro-inputs`` (clock gate enables); both fail on release 1.4's
+                                faults
+``make signoff``                the top's sign-off waits for the slice's verdict
+=============================== ==================================================================
+
+3. Power
+========
+
+The block's workload power at the typical corner, on the bench's
+``workload`` run, is listed below against release 1.4.
+
+================================== ========= ========= =========
+Figure (mW)                        Run 41    Run 44    Target
+================================== ========= ========= =========
+Block                              64.01     64.10     79.9 at most
+Each slice                         14.56     14.56     --
+Top's own cells and banks          5.77      5.86      --
+================================== ========= ========= =========
+
+The workload run is 167.9 us long in both runs, and the block's energy
+over it rises from 10,748 nJ to 10,762 nJ.
+
+The split of run 44 is in ``runs/dtu_power_run44_slice.txt`` and
+``runs/dtu_power_run44_top.txt``.
+
+4. What Is Signed Off
+=====================
+
+The verdicts of run 44 are listed below. Every step is one of ``make
+signoff`` except the release bars and the hand-off, which followed in
+the same checkout.
+
+=================== ======== ==========================================================
+Step                Verdict  Figures
+=================== ======== ==========================================================
+Sign-off, dtu_slice pass     SIGNOFF PASS, 29 checks; setup +0.317 ns, hold +0.053 ns;
+                             DRC with the six extra decks (1,433 s)
+Sign-off, dtu_top   pass     SIGNOFF PASS, 30 checks; setup +0.292 ns, hold +0.076 ns;
+                             DRC with the six extra decks (1,092 s)
+Release bars        pass     ``--release`` on both levels: slice SIGNOFF PASS (30 checks),
+                             top SIGNOFF PASS (31 checks, the level check and the record
+                             compared), no bar named
+Host port bench     pass     64 of 64 runs (rules 1 to 8, seeds 1 to 8)
+Table macro inputs  pass     flops at the pins, the registers behind them and the clock
+                             gate enables of those that a DSP reset keeps
+Long frame count    pass     FRAME_COUNT after 2^19 frames equals the model
+Scan shift          pass     47 chains through both final netlists
+Four-state reset    pass     no unknown control output after reset
+Top floorplan       pass     TopMetal2 spacing, channels, pins, slices
+Strict antenna deck pass     no marker on the top GDS
+Flat timing, func   pass     setup +0.293 ns (slow), hold +0.053 ns (fast)
+Flat timing, shift  pass     setup +1.703 ns (slow), hold +0.053 ns (fast)
+IR-drop shares      pass     VDD 0.108%, VSS 0.090% of 3% (slice 0.015% and 0.016%, top
+                             0.093% and 0.074%)
+Clock latency, slow pass     top 0.254 ns, slices 0.289 ns, block 0.372 ns
+Clock latency, fast pass     top 0.134 ns, slices 0.154 ns, block 0.247 ns
+Cell kinds          pass     33,980 a slice, 21,934 top, 157,854 block
+Grid EM             pass     worst 15.0% of the LEF limit (slice), 18.7% (top)
+Power target        pass     block 64.10 mW against 79.9 mW
+Power split         pass     ``runs/dtu_power_run44_slice.txt``, ``runs/dtu_power_run44_top.txt``
+Coupling analysis   done     slice and flat setup -1.647 ns, top -0.957 ns, hold +0.006 ns
+                             with coupling doubled (an analysis, not a check)
+Hand-off check      pass     HANDOFF PASS, ten sessions; self-test 7 of 7
+=================== ======== ==========================================================
+
+5. Hand-off Views
+=================
+
+``make handoff HANDOFF_RUN=44`` wrote the views into ``build/handoff``
+with ``MANIFEST.json`` (2 min 12 s, and 51 s for the self-test), and its
+timing check read them alone in OpenSTA in ten sessions (HANDOFF PASS;
+top func setup +0.298 ns slow, hold +0.077 ns fast). ``make
+handoff-self-test`` passed (HANDOFF SELF-TEST PASS, 7 of 7). The slice's
+LEF, Liberty views and netlist are byte for byte those of release 1.3.
+The SHA-256 checksums follow.
+
+.. code-block:: text
+
+   9d372a7aa772e873101b2e5946e99a2b79e4d5411445c3f64ea32439cc3c28c0  ./MANIFEST.json
+   e6462e5a1ae7879f27387eb4229dfe6e232f357fadaa9352f26cd5180c3454b7  ./gds/dtu_top.gds
+   997005bc50df7312c8f2a97524807b62c856017dd88a75e948c50bd59d28b87c  ./lef/dtu_slice.lef
+   f2616285814f66e80b535e8b141b5100a39fdf27d3e9129f09009d88b333bcea  ./lef/dtu_top.lef
+   304a7bd346a04510e4c6037399c0115ef087b29c1dafe15fba3d3c38f8919819  ./lib/dtu_slice_fast.lib
+   1e5d22c339802c8210786c32a5622c84304f5feb151be9620336c34639f2cec6  ./lib/dtu_slice_slow.lib
+   5eba1a1c73ebb9c3cd4ffdc90c6f0b3c34c0d9ea8c7d4f0e5e4404148b65b2f9  ./lib/dtu_slice_typ.lib
+   37c8bce79c8ac48dfa8a961803f8eb0a98de4a4842be7b260297f3699d5f0bd2  ./lib/dtu_top_fast.lib
+   8cfc6fbe7bdfdbbc70c2204bb9f8b150f0a2caad0f8e1ad5ba8aa2a8cc5b6a92  ./lib/dtu_top_slow.lib
+   3240495e7106750bc69693711a9c36564f1af30f86235644d42f7bfc351ba8ea  ./netlist/dtu_slice.v
+   770e58c1d4dca27e3f92b791e2d4ee3dd98e8d80ecf74d4bda65e3d5b2116e0d  ./netlist/dtu_top.v
+   4a9b6839e7e8846dbdca640571b75b66493b9df4b4445f8bb96dd3ed0c6ba2e1  ./sdc/dtu_slice_func.sdc
+   c3c8b966d1eebfe8866495cc87d52b246391526730694ea74d4509c13bd4cea2  ./sdc/dtu_slice_shift.sdc
+   d6f145d5d9a9948501822c72e8dcbb0d8194d96185b4d69e34dd770a2d1c2f5b  ./sdc/dtu_top_func.sdc
+   b474627b2496d21402966963f9083c1914f8abd1b5fe90ea978b792721baba7b  ./sdc/dtu_top_shift.sdc
+   6d3b533f9a894ae12ed16d7e969fdcdd1e54490d5cc6ed62579f44ab5a6e8124  ./spef/dtu_slice_fast.spef
+   0d8419ffb62023507133a70a5f2ad1b0d7bceac445bee70d08c6d905bdc494c7  ./spef/dtu_slice_slow.spef
+   7425487a194b6b0d59017193ae50aca0d24228889812d46b433c1d583014833a  ./spef/dtu_slice_typ.spef
+   8dc50d0ef210b9765cc01ddc0c152e9ccd3d0385abbfffd4e1ca36e287862e8d  ./spef/dtu_top_fast.spef
+   175eae03abc9f23bc05d83fe0073627fe21960050013599e0204df04aa281cd6  ./spef/dtu_top_slow.spef
+
+6. Open Items
+=============
+
+One item is not closed. It is listed below with its figure.
+
+================== ================================================ =====================================
+Item               Figure                                           Reason
+================== ================================================ =====================================
+Cell count         33,980 a slice, 21,934 top, 157,854 block        logic of synthesis above the original
+                   against 18,000, 13,000 and 85,000 (estimates),   estimate, not traceable to a unit;
+                   of which 325 a slice and 182 top are spares      spares added in release 1.2
+================== ================================================ =====================================
+
+7. Known Weaknesses
+===================
+
+The weaknesses that the checks pass but that an integrator should know
+are listed below, beside those of releases 1.4, 1.3 and 1.2 (Sections
+9.7, 10.8 and 11.7), which still hold unless a row here replaces them.
+
+===================================== ===================================================================
+Weakness                              Figure and run
+===================================== ===================================================================
+Crosstalk                             with every coupling capacitance counted twice to ground, setup at
+                                      the slow corner reads -1.647 ns at the slice and flat, -0.957 ns
+                                      at the top (run 41: -0.708 ns), and hold +0.006 ns at the fast
+                                      corner (run 44, an analysis bound and not a sign-off)
+Unjoined VSS rails of the west strip  as in release 1.4 (Section 9.7); top VSS 0.074% in run 44
+ID of release 1.2 to 1.5 parts        all read 0x44540001; the revision field counts metal-only
+                                      changes of one base-layer set (specification Section 8.3)
+Clock offsets                         the slices' mean latency lies 0.034 to 0.105 ns after the top's
+                                      at the slow corner (run 41: 0.166 to 0.187 ns), and the block's
+                                      spread is 0.372 ns against its budget of 0.63 ns (run 44)
+Top layout not repeatable             two clean runs of the same flow inputs (runs 43 and 44) gave
+                                      top layouts of 21,909 and 21,934 cells, at +0.266 and +0.292
+                                      ns; the cause was not traced
+Ripple subtractor                     ``u_value = frame_value - table_word`` in the evaluator is a
+                                      ripple carry and was the worst path at global routing in run 42
+                                      (-0.122 ns); the flow closed it
+Third level of the macro input check  judges the clock gate enables only of registers that a DSP
+                                      reset keeps (the held row command copy); the evaluator's and
+                                      the table command gate's enables are listed, not judged
+                                      (design review, row V7)
+Snapshot load at a DSP reset          the control crossing's snapshot no longer follows the running
+                                      flag (design review, row W3), which no check or RTL simulation
+                                      shows
+===================================== ===================================================================
+
+8. Metal-Only Change Stage
+==========================
+
+The metal-only change stage (``flow/dtu_top/metal_eco.mk``,
+``flow/dtu_top/metal_eco.tcl``, ``eco/metal_trial`` and
+``signoff/dtu_top_metal_trial.toml``) was built for release 1.3's layout
+and tried on run 40 (Section 10.7). Releases 1.4 and 1.5 do not need it,
+so the files stay in the tree outside the build and CI, and ``make
+metal-trial`` runs at commit ``7df7237`` on that commit's build.
+
 9. Release 1.4
 ==============
 

@@ -138,7 +138,22 @@ than run 41's.
 5. Release Bars and Hand-off
 ============================
 
-@@RELEASE@@
+``signoff run --release`` passed on both levels, the slice's during the
+top's sign-off and the top's after it, at six jobs each, in 10 min at the
+slice and 15 min at the top. Neither includes the kit's extra DRC rules,
+which it leaves out above 10,000 cells, and both normal sign-off runs ran
+them.
+
+.. code-block:: text
+
+   SIGNOFF PASS dtu_slice: 30 passed; not applicable: frozen, rebuilt, levels, faults
+   SIGNOFF PASS dtu_top: 31 passed; not applicable: frozen, rebuilt, faults
+
+``make handoff HANDOFF_RUN=44`` took 2 min 12 s and ``make
+handoff-self-test`` 51 s, and both passed (HANDOFF PASS in ten sessions,
+top func setup +0.298 ns slow and hold +0.077 ns fast; self-test 7 of
+7). The slice's LEF, Liberty views and netlist have release 1.3's
+checksums. The checksums are in the releases document, Section 5.
 
 6. Not Checked
 ==============
