@@ -346,15 +346,19 @@ must run while either reset is low (Section 4).
 -------------------
 
 ``clk_dsp`` splits at its port into two branches. The slice branch feeds
-only the four slice clock pins, with the same wire and buffers to each,
-so the slices are clocked together and as early as the wire allows. The
+only the four slice clock pins, with the same buffers to each and as
+early as the wire allows. The pins of slices 2 and 3 lie farther from the
+port, and their registers are about 0.07 ns later than those of slices 0
+and 1 at the slow corner (run 44). The
 top branch feeds the top's own registers and banks through a balanced
 tree, and a chain of delay cells at its root starts it later. The chain
 is sized at clock tree synthesis, with parasitics estimated from
 placement, so that the top's latest register lines up with the slices'
 latest register at the slow corner. Once the layout is routed and
 extracted, the ECO delays the top's early branches so that every top
-register lies within 0.30 ns of the slices' latest register. ``clk_reg``
+register lies within 0.30 ns of the slices' latest register on the flow's
+own extraction (0.297 ns in run 44). On the sign-off's extraction the
+gap is 0.373 ns (run 44). ``clk_reg``
 has one tree of its own. This is the structure of the Meiktila-DTU Block
 Specification (Section 8.2).
 
