@@ -106,8 +106,8 @@ It runs `signoff run --only lock,design,bench,mutants,coverage` on both
 levels beside the slice flow through placement with its gates, the
 floorplan check, `signoff run --early` on both levels and the self-tests
 of the project's checks, the host port bench and the table macro input
-check. `.ci/run` passed in 11 min 24 s on commit `bc27a2d`, the release
-records of 1.4 (three lanes pass, empty HOME).
+check. `.ci/run` passed in 10 min 40 s on commit `d379cce`, the release
+records of 1.5 (three lanes pass, empty HOME).
 
 | Target | Does |
 |---|---|
